@@ -1,0 +1,116 @@
+module link_receiver #(
+  parameter int POINTER_BITS = 3
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        hold,
+  input  logic        scan_en,
+  input  logic        write_valid,
+  input  logic [31:0] write_data,
+  input  logic [4:0]  write_color,
+  input  logic [5:0]  write_mask,
+  input  logic [5:0]  grant,
+  output logic [5:0]  head_request,
+  output logic [31:0] head_data,
+  output logic [4:0]  head_color,
+  output logic        pop,
+  output logic        dropped,
+  output logic        space
+);
+
+  localparam int DEPTH = 1 << POINTER_BITS;
+
+  logic [DEPTH-1:0][31:0]  entry_data;
+  logic [DEPTH-1:0][4:0]   entry_color;
+  logic [DEPTH-1:0][5:0]   entry_mask;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_next_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    head_valid;
+  logic [5:0]              remaining;
+  logic                    head_drop;
+  logic                    head_load;
+  logic [5:0]              head_next_mask;
+  logic                    storage_enable;
+  logic                    storage_clk;
+
+  // storage
+  assign storage_enable = write_valid | reset;
+
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (storage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    if (write_valid) begin
+      entry_data[write_pointer] <= write_data;
+      entry_color[write_pointer] <= write_color;
+      entry_mask[write_pointer] <= write_mask;
+    end
+  end
+
+  // head entry and the outputs it still waits for
+  assign head_data = entry_data[read_pointer];
+  assign head_color = entry_color[read_pointer];
+  assign remaining = head_request & ~grant;
+  assign pop = head_valid & ~hold & (remaining == 6'd0);
+  assign dropped = pop & head_drop;
+  assign space = count != DEPTH[POINTER_BITS:0];
+
+  // the next head comes from the array or, when the array holds nothing behind the head, from the write
+  always_comb begin
+    head_load = 1'b0;
+    head_next_mask = write_mask;
+    if (pop) begin
+      if (count > 1) begin
+        head_load = 1'b1;
+        head_next_mask = entry_mask[read_next_pointer];
+      end else begin
+        head_load = write_valid;
+      end
+    end else if (!head_valid) begin
+      head_load = write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+      read_next_pointer <= 1;
+      write_pointer <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+      head_request <= '0;
+      head_drop <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_next_pointer;
+        read_next_pointer <= read_next_pointer + 1'b1;
+      end
+      if (write_valid && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !write_valid) begin
+        count <= count - 1'b1;
+      end
+      if (head_load) begin
+        head_valid <= 1'b1;
+        head_request <= head_next_mask;
+        head_drop <= head_next_mask == 6'd0;
+      end else if (pop) begin
+        head_valid <= 1'b0;
+        head_request <= '0;
+        head_drop <= 1'b0;
+      end else begin
+        head_request <= remaining;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+module reset_control (
+  input  logic clk_core,
+  input  logic clk_reg,
+  input  logic rst_core_n,
+  input  logic rst_reg_n,
+  input  logic test_mode,
+  output logic core_reset,
+  output logic reg_reset_core,
+  output logic tile_reset,
+  output logic reg_reset
+);
+
+  // core clock domain
+  reset_chain u_core_chain (
+    .clk       (clk_core),
+    .reset_n   (rst_core_n),
+    .test_mode (test_mode),
+    .reset     (core_reset)
+  );
+
+  reset_chain u_register_core_chain (
+    .clk       (clk_core),
+    .reset_n   (rst_reg_n),
+    .test_mode (test_mode),
+    .reset     (reg_reset_core)
+  );
+
+  assign tile_reset = core_reset & reg_reset_core;
+
+  // register clock domain
+  reset_chain u_register_chain (
+    .clk       (clk_reg),
+    .reset_n   (rst_reg_n),
+    .test_mode (test_mode),
+    .reset     (reg_reset)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        access,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic gated_clk;
+  logic write_enable;
+
+  assign write_enable = access & write;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (access | reset),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (gated_clk),
+    .ce_in   (access)
+  );
+
+endmodule
