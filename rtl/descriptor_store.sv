@@ -5,7 +5,7 @@ module descriptor_store #(
   input  logic                    core_reset,
   input  logic                    scan_en,
   input  logic                    push_accept,
-  input  logic [4:0]              push_engine,
+  input  logic [ENGINES-1:0]      push_target,
   input  logic [4:0]              push_color,
   input  logic [127:0]            push_data,
   input  logic [ENGINES-1:0]      engine_reserved,
@@ -35,7 +35,7 @@ module descriptor_store #(
   logic [127:0]            read_data;
 
   for (genvar e = 0; e < ENGINES; e++) begin : queue
-    assign push_select[e] = push_accept & (push_engine == 5'(e));
+    assign push_select[e] = push_accept & push_target[e];
     assign queue_full[e] = count[e][2];
     assign queue_pending[e] = count[e] != 3'd0;
     assign need[e] = engine_reserved[e] & ~engine_standby_valid[e] & queue_pending[e] & ~loading[e];

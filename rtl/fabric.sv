@@ -104,7 +104,7 @@ module fabric #(
   logic                    stage_push_valid;
   logic [4:0]              stage_push_color;
   logic                    store_push;
-  logic [4:0]              store_engine;
+  logic [ENGINES-1:0]      store_target;
   logic [127:0]            store_data;
   logic                    egress_release;
   logic [4:0]              egress_release_color;
@@ -190,10 +190,11 @@ module fabric #(
     .stage_push_valid     (stage_push_valid),
     .stage_push_color     (stage_push_color),
     .store_push           (store_push),
-    .store_engine         (store_engine),
+    .store_target         (store_target),
     .store_data           (store_data),
     .queue_full           (queue_full),
     .engine_reserved      (engine_reserved),
+    .engine_color         (engine_color),
     .engine_active        (engine_active),
     .engine_outbound      (engine_outbound),
     .engine_last          (engine_last),
@@ -243,7 +244,7 @@ module fabric #(
     .core_reset           (core_reset),
     .scan_en              (scan_en),
     .push_accept          (store_push),
-    .push_engine          (store_engine),
+    .push_target          (store_target),
     .push_color           (stage_push_color),
     .push_data            (store_data),
     .engine_reserved      (engine_reserved),

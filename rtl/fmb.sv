@@ -81,6 +81,7 @@ module fmb #(
 
   // resets
   logic core_reset;
+  logic fabric_reset;
   logic reg_reset_core;
   logic tile_reset;
   logic reg_reset;
@@ -92,6 +93,7 @@ module fmb #(
     .rst_reg_n      (rst_reg_n),
     .test_mode      (test_mode),
     .core_reset     (core_reset),
+    .fabric_reset   (fabric_reset),
     .reg_reset_core (reg_reset_core),
     .tile_reset     (tile_reset),
     .reg_reset      (reg_reset)
@@ -134,7 +136,7 @@ module fmb #(
     .ENGINES (ENGINES)
   ) u_fabric (
     .clk               (clk_core),
-    .core_reset        (core_reset),
+    .core_reset        (fabric_reset),
     .tile_reset        (tile_reset),
     .scan_en           (scan_en),
     .link_n_rx_data    (link_n_rx_data),

@@ -22,10 +22,11 @@ module ingress #(
   output logic                     stage_push_valid,
   output logic [4:0]               stage_push_color,
   output logic                     store_push,
-  output logic [4:0]               store_engine,
+  output logic [ENGINES-1:0]       store_target,
   output logic [127:0]             store_data,
   input  logic [ENGINES-1:0]       queue_full,
   input  logic [ENGINES-1:0]       engine_reserved,
+  input  logic [ENGINES-1:0][4:0]  engine_color,
   input  logic [ENGINES-1:0]       engine_active,
   input  logic [ENGINES-1:0]       engine_outbound,
   input  logic [ENGINES-1:0]       engine_last,
@@ -47,8 +48,9 @@ module ingress #(
   localparam logic [1:0] RESULT_QUEUE_FULL = 2'd3;
   localparam int GROUPS = (ENGINES + 3) / 4;
 
+  logic [ENGINES-1:0]            stage_push_match;
+  logic [ENGINES-1:0]            push_owner;
   logic                          push_map_valid;
-  logic [4:0]                    push_map_engine;
   logic                          push_full;
   logic [ENGINES-1:0]            free;
   logic [ENGINES-1:0]            free_below;
@@ -56,8 +58,12 @@ module ingress #(
   logic [4:0]                    free_index;
   logic                          allocate;
   logic                          accept_existing;
+  logic [1:0]                    head_valid;
+  logic [1:0]                    head_ready;
+  logic [1:0][31:0]              head_data;
+  logic [1:0][4:0]               head_color;
+  logic [1:0][ENGINES-1:0]       head_match;
   logic [1:0]                    lane_map_valid;
-  logic [1:0][4:0]               lane_engine;
   logic [1:0][ENGINES-1:0]       lane_select;
   logic [1:0]                    lane_ready;
   logic [1:0]                    lane_last;
@@ -84,10 +90,14 @@ module ingress #(
     end
   end
 
+  // engines of the pushed color, compared against the color an allocation gives at this edge
   always_ff @(posedge clk) begin
     if (push_valid) begin
       stage_push_color <= push_color;
       store_data <= push_data;
+      for (int e = 0; e < ENGINES; e++) begin
+        stage_push_match[e] <= engine_allocate[e] ? (stage_push_color == push_color) : (engine_color[e] == push_color);
+      end
     end
   end
 
@@ -111,20 +121,13 @@ module ingress #(
   end
 
   // push decision: a known color queues on its engine, a new color takes a free engine
-  assign push_map_valid = map_valid[stage_push_color];
-  assign push_map_engine = map_engine[stage_push_color];
-
-  always_comb begin
-    push_full = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      push_full = push_full | (queue_full[e] & (push_map_engine == 5'(e)));
-    end
-  end
-
+  assign push_owner = stage_push_match & engine_reserved;
+  assign push_map_valid = |push_owner;
+  assign push_full = |(push_owner & queue_full);
   assign accept_existing = stage_push_valid & push_map_valid & ~push_full;
   assign allocate = stage_push_valid & ~push_map_valid & (|free);
   assign store_push = accept_existing | allocate;
-  assign store_engine = push_map_valid ? push_map_engine : free_index;
+  assign store_target = push_map_valid ? push_owner : free_pick;
   assign engine_allocate = free_pick & {ENGINES{allocate}};
 
   always_ff @(posedge clk) begin
@@ -149,12 +152,28 @@ module ingress #(
 
   // lookup stage, one per ramp lane
   for (genvar l = 0; l < 2; l++) begin : lane
-    assign lane_map_valid[l] = map_valid[ramp_color[l]];
-    assign lane_engine[l] = map_engine[ramp_color[l]];
+    ramp_queue #(
+      .ENGINES (ENGINES)
+    ) u_queue (
+      .clk             (clk),
+      .reset           (core_reset),
+      .write_valid     (ramp_valid[l]),
+      .write_data      (ramp_data[l]),
+      .write_color     (ramp_color[l]),
+      .space           (ramp_ready[l]),
+      .read_valid      (head_valid[l]),
+      .read_ready      (head_ready[l]),
+      .read_data       (head_data[l]),
+      .read_color      (head_color[l]),
+      .engine_color    (engine_color),
+      .engine_allocate (engine_allocate),
+      .allocate_color  (stage_push_color),
+      .read_match      (head_match[l])
+    );
 
-    for (genvar e = 0; e < ENGINES; e++) begin : decode
-      assign lane_select[l][e] = lane_engine[l] == 5'(e);
-    end
+    // the owner is the reserved engine of the color, the same engine the map names, found one-hot without a mux
+    assign lane_select[l] = head_match[l] & engine_reserved;
+    assign lane_map_valid[l] = |lane_select[l];
 
     always_comb begin
       lane_ready[l] = 1'b0;
@@ -172,8 +191,8 @@ module ingress #(
     end
 
     assign fw_free[l] = ~fw_valid[l] | fw_ready[l];
-    assign discard[l] = ramp_valid[l] & ~lane_map_valid[l] & ~core_reset;
-    assign ramp_ready[l] = take[l] | discard[l];
+    assign discard[l] = head_valid[l] & ~lane_map_valid[l] & ~core_reset;
+    assign head_ready[l] = take[l] | discard[l];
     assign release_color[l] = take[l] & lane_last[l] & lane_release[l];
 
     // fabric write register
@@ -188,7 +207,7 @@ module ingress #(
     always_ff @(posedge clk) begin
       if (take[l]) begin
         fw_addr[l] <= lane_address[l];
-        fw_data[l] <= ramp_data[l];
+        fw_data[l] <= head_data[l];
         fw_last[l] <= lane_last[l];
         fw_task[l] <= lane_task[l];
       end
@@ -196,16 +215,16 @@ module ingress #(
   end
 
   // a lane change made before the color got its engine can leave its wavelets on both lanes, so lane 0 goes first
-  assign lane_conflict = ramp_valid[0] & lane_map_valid[0] & (lane_engine[0] == lane_engine[1]);
-  assign take[0] = ramp_valid[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~core_reset;
-  assign take[1] = ramp_valid[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict & ~core_reset;
+  assign lane_conflict = head_valid[0] & (|(lane_select[0] & lane_select[1]));
+  assign take[0] = head_valid[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~core_reset;
+  assign take[1] = head_valid[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict & ~core_reset;
   assign engine_step = (lane_select[0] & {ENGINES{take[0]}}) | (lane_select[1] & {ENGINES{take[1]}});
 
   // color map: set by the push that reserves an engine, cleared in the cycle the engine is released
   for (genvar c = 0; c < 32; c++) begin : map
     assign map_set[c] = allocate & (stage_push_color == 5'(c));
-    assign map_clear[c] = (release_color[0] & (ramp_color[0] == 5'(c)))
-                        | (release_color[1] & (ramp_color[1] == 5'(c)))
+    assign map_clear[c] = (release_color[0] & (head_color[0] == 5'(c)))
+                        | (release_color[1] & (head_color[1] == 5'(c)))
                         | (egress_release & (egress_release_color == 5'(c)));
 
     always_ff @(posedge clk) begin

@@ -1,54 +1,76 @@
-module ramp_queue (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        write_valid,
-  input  logic [31:0] write_data,
-  input  logic [4:0]  write_color,
-  output logic        space,
-  output logic        read_valid,
-  input  logic        read_ready,
-  output logic [31:0] read_data,
-  output logic [4:0]  read_color
+module ramp_queue #(
+  parameter int ENGINES = 16
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     write_valid,
+  input  logic [31:0]              write_data,
+  input  logic [4:0]               write_color,
+  output logic                     space,
+  output logic                     read_valid,
+  input  logic                     read_ready,
+  output logic [31:0]              read_data,
+  output logic [4:0]               read_color,
+  input  logic [ENGINES-1:0][4:0]  engine_color,
+  input  logic [ENGINES-1:0]       engine_allocate,
+  input  logic [4:0]               allocate_color,
+  output logic [ENGINES-1:0]       read_match
 );
 
-  logic [1:0][31:0] entry_data;
-  logic [1:0][4:0]  entry_color;
-  logic             read_pointer;
-  logic             write_pointer;
-  logic [1:0]       count;
-  logic             pop;
+  logic                     second_valid;
+  logic [31:0]              second_data;
+  logic [4:0]               second_color;
+  logic [ENGINES-1:0]       head_match;
+  logic [ENGINES-1:0]       second_match;
+  logic [ENGINES-1:0]       write_match;
+  logic [ENGINES-1:0]       head_match_kept;
+  logic [ENGINES-1:0]       second_match_kept;
+  logic                     pop;
+  logic                     head_load;
+  logic                     second_load;
+  logic                     second_valid_next;
 
-  // two entries give full rate with space taken from flops only
-  assign space = ~count[1];
-  assign read_valid = count != 2'd0;
+  // each entry keeps the engines whose color equals its own, so the lookup starts from flops. an allocation
+  // changes an engine's color at the next edge, so that engine is compared with the new color.
+  for (genvar e = 0; e < ENGINES; e++) begin : match
+    assign write_match[e] = engine_allocate[e] ? (allocate_color == write_color) : (engine_color[e] == write_color);
+    assign head_match_kept[e] = engine_allocate[e] ? (allocate_color == read_color) : head_match[e];
+    assign second_match_kept[e] = engine_allocate[e] ? (allocate_color == second_color) : second_match[e];
+  end
+
+  // head and second entry, the head at the outputs
+  assign space = ~second_valid;
+  assign read_match = head_match;
   assign pop = read_valid & read_ready;
-  assign read_data = entry_data[read_pointer];
-  assign read_color = entry_color[read_pointer];
+  assign head_load = pop | ~read_valid;
+  assign second_load = write_valid & read_valid & ~pop;
+  assign second_valid_next = (second_valid & ~pop) | second_load;
 
+  // two entries give full rate with space taken from a flop
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
-      count <= 2'd0;
+      read_valid <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      if (write_valid) begin
-        write_pointer <= ~write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
-      end
-      if (write_valid && !pop) begin
-        count <= count + 2'd1;
-      end else if (pop && !write_valid) begin
-        count <= count - 2'd1;
-      end
+      read_valid <= second_valid | write_valid | (read_valid & ~pop);
+      second_valid <= second_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_data[write_pointer] <= write_data;
-      entry_color[write_pointer] <= write_color;
+    if (head_load) begin
+      read_data <= second_valid ? second_data : write_data;
+      read_color <= second_valid ? second_color : write_color;
+      head_match <= second_valid ? second_match_kept : write_match;
+    end else begin
+      head_match <= head_match_kept;
+    end
+    if (second_load) begin
+      second_data <= write_data;
+      second_color <= write_color;
+      second_match <= write_match;
+    end else begin
+      second_match <= second_match_kept;
     end
   end
 

@@ -5,17 +5,20 @@ module reset_control (
   input  logic rst_reg_n,
   input  logic test_mode,
   output logic core_reset,
+  output logic fabric_reset,
   output logic reg_reset_core,
   output logic tile_reset,
   output logic reg_reset
 );
 
-  // core clock domain
-  reset_chain u_core_chain (
+  // core clock domain, with a copy of the core reset for the fabric side
+  reset_chain #(
+    .COPIES (2)
+  ) u_core_chain (
     .clk       (clk_core),
     .reset_n   (rst_core_n),
     .test_mode (test_mode),
-    .reset     (core_reset)
+    .reset     ({fabric_reset, core_reset})
   );
 
   reset_chain u_register_core_chain (

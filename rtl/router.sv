@@ -55,7 +55,6 @@ module router (
   logic [OUTPUTS-1:0][31:0] send_data;
   logic [OUTPUTS-1:0][4:0] send_color;
   logic [3:0]              credit_available;
-  logic [1:0]              ramp_space;
 
   // link input registers, kept through a core reset
   always_ff @(posedge clk) begin
@@ -162,7 +161,7 @@ module router (
 
   // one round robin per output
   assign output_enable[3:0] = credit_available & {4{~core_reset}};
-  assign output_enable[5:4] = ramp_space & {2{~core_reset}};
+  assign output_enable[5:4] = ramp_ready & {2{~core_reset}};
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : output_port
     output_arbiter #(
@@ -206,20 +205,9 @@ module router (
     );
   end
 
-  // ramp lanes down to ingress
-  for (genvar l = 0; l < 2; l++) begin : ramp
-    ramp_queue u_queue (
-      .clk         (clk),
-      .reset       (core_reset),
-      .write_valid (send_valid[4+l]),
-      .write_data  (send_data[4+l]),
-      .write_color (send_color[4+l]),
-      .space       (ramp_space[l]),
-      .read_valid  (ramp_valid[l]),
-      .read_ready  (ramp_ready[l]),
-      .read_data   (ramp_data[l]),
-      .read_color  (ramp_color[l])
-    );
-  end
+  // ramp lanes down to ingress, whose lane registers take a grant only with ready
+  assign ramp_valid = send_valid[5:4];
+  assign ramp_data = send_data[5:4];
+  assign ramp_color = send_color[5:4];
 
 endmodule

@@ -40,13 +40,30 @@ module stream_engine (
   logic [2:0][15:0] loaded_count;
   logic [2:0]       loaded_zero;
   logic             push_hit;
+  logic [2:0]       promote_ready;
+  logic             promote_idle;
   logic             promote;
   logic [12:0]      step_stride;
   logic [12:0]      next_address;
   logic [2:0][15:0] count_less;
   logic [2:0]       count_one;
+  logic             step_reserved;
+  logic             step_last;
+  logic             step_promote_ready;
+  logic             hold_last;
+  logic             hold_promote_ready;
+  logic             step_active;
+  logic             step_standby_valid;
+  logic [12:0]      step_address;
+  logic [2:0][15:0] step_count;
+  logic [2:0]       step_count_zero;
+  logic             hold_active;
+  logic             hold_standby_valid;
+  logic [2:0]       hold_count_zero;
   logic             gate_enable;
   logic             engine_clk;
+  logic             stream_enable;
+  logic             stream_clk;
 
   // a count of zero runs one iteration
   for (genvar k = 0; k < 3; k++) begin : convert
@@ -61,8 +78,10 @@ module stream_engine (
   assign push_hit = push_valid & reserved & (push_color == color);
   assign release_on_last = ~standby_valid & ~queue_pending & ~loading & ~push_hit;
 
-  assign last = active & (&count_zero);
-  assign promote = standby_valid & ((step & last) | ~active);
+  // the step comes late from the lookup, so the state with and without a step is formed ahead and the step
+  // only picks one. the last and promote flags are registered, the promote flag in three copies for its load.
+  assign promote_idle = standby_valid & ~active;
+  assign promote = step ? promote_ready[0] : promote_idle;
 
   // address step: the innermost level with iterations left advances
   always_comb begin
@@ -83,7 +102,7 @@ module stream_engine (
   end
 
   // engine clock gate
-  assign gate_enable = reset | allocate | step | standby_write | promote;
+  assign gate_enable = reset | allocate | step | standby_write | promote_ready[2];
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -92,30 +111,49 @@ module stream_engine (
     .gated_clk   (engine_clk)
   );
 
+  // the address and counts are clocked only by a step or by a promote while idle, which never meet because a
+  // step needs an active stream, so the late step drives the gate enable and not their data
+  assign stream_enable = reset | step | promote_idle;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
   // control
+  assign step_reserved = allocate | (reserved & ~(last & release_on_last));
+  assign step_active = promote_ready[0] | (active & ~last);
+  assign step_standby_valid = ~promote_ready[0] & (standby_valid | standby_write);
+  assign hold_active = promote_idle | active;
+  assign hold_standby_valid = ~promote_idle & (standby_valid | standby_write);
+
+  // flags of the next step
+  assign step_last = step_active & (&step_count_zero);
+  assign step_promote_ready = step_standby_valid & (step_last | ~step_active);
+  assign hold_last = hold_active & (&hold_count_zero);
+  assign hold_promote_ready = hold_standby_valid & (hold_last | ~hold_active);
+
   always_ff @(posedge engine_clk) begin
     if (reset) begin
       reserved <= 1'b0;
       active <= 1'b0;
       standby_valid <= 1'b0;
+      last <= 1'b0;
+      promote_ready <= '0;
+    end else if (step) begin
+      reserved <= step_reserved;
+      active <= step_active;
+      standby_valid <= step_standby_valid;
+      last <= step_last;
+      promote_ready <= {3{step_promote_ready}};
     end else begin
-      if (allocate) begin
-        reserved <= 1'b1;
-      end
-      if (promote) begin
-        active <= 1'b1;
-        standby_valid <= 1'b0;
-      end else begin
-        if (standby_write) begin
-          standby_valid <= 1'b1;
-        end
-        if (step && last) begin
-          active <= 1'b0;
-          if (release_on_last) begin
-            reserved <= 1'b0;
-          end
-        end
-      end
+      reserved <= reserved | allocate;
+      active <= hold_active;
+      standby_valid <= hold_standby_valid;
+      last <= hold_last;
+      promote_ready <= {3{hold_promote_ready}};
     end
   end
 
@@ -140,35 +178,59 @@ module stream_engine (
     end
   end
 
+  // active stream after a step: the next word, or the standby descriptor after the last word
+  always_comb begin
+    step_address = next_address;
+    step_count = count;
+    step_count_zero = count_zero;
+    if (promote_ready[1]) begin
+      step_address = standby_base;
+      step_count = standby_count;
+      step_count_zero = standby_zero;
+    end else if (!count_zero[0]) begin
+      step_count[0] = count_less[0];
+      step_count_zero[0] = count_one[0];
+    end else if (!count_zero[1]) begin
+      step_count[0] = reload[0];
+      step_count_zero[0] = reload_zero[0];
+      step_count[1] = count_less[1];
+      step_count_zero[1] = count_one[1];
+    end else if (!count_zero[2]) begin
+      step_count[0] = reload[0];
+      step_count_zero[0] = reload_zero[0];
+      step_count[1] = reload[1];
+      step_count_zero[1] = reload_zero[1];
+      step_count[2] = count_less[2];
+      step_count_zero[2] = count_one[2];
+    end
+  end
+
   // active stream
-  always_ff @(posedge engine_clk) begin
-    if (promote) begin
+  assign hold_count_zero = promote_idle ? standby_zero : count_zero;
+
+  always_ff @(posedge stream_clk) begin
+    if (promote_idle) begin
       address <= standby_base;
-      stride <= standby_stride;
       count <= standby_count;
       count_zero <= standby_zero;
+    end else begin
+      address <= step_address;
+      count <= step_count;
+      count_zero <= step_count_zero;
+    end
+  end
+
+  // strides and reloads load whenever a promote may follow, since the last word uses neither. the task and
+  // direction wait for the promote because the last word still carries them.
+  always_ff @(posedge engine_clk) begin
+    if (promote_ready[2]) begin
+      stride <= standby_stride;
       reload <= standby_count[1:0];
       reload_zero <= standby_zero[1:0];
+    end
+    if (promote) begin
       task_id <= standby_task;
       outbound <= standby_outbound;
-    end else if (step) begin
-      address <= next_address;
-      if (!count_zero[0]) begin
-        count[0] <= count_less[0];
-        count_zero[0] <= count_one[0];
-      end else if (!count_zero[1]) begin
-        count[0] <= reload[0];
-        count_zero[0] <= reload_zero[0];
-        count[1] <= count_less[1];
-        count_zero[1] <= count_one[1];
-      end else if (!count_zero[2]) begin
-        count[0] <= reload[0];
-        count_zero[0] <= reload_zero[0];
-        count[1] <= reload[1];
-        count_zero[1] <= reload_zero[1];
-        count[2] <= count_less[2];
-        count_zero[2] <= count_one[2];
-      end
     end
   end
 
