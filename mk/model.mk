@@ -1,4 +1,4 @@
-MURPHI_BUILD ?= /var/cache/fmb/murphi
+MURPHI_BUILD ?= $(BUILD)/murphi
 MURPHI_MODELS := messages hub
 MURPHI_THREADS ?= 4
 MURPHI_FLAGS_messages :=
