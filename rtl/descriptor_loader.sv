@@ -6,10 +6,12 @@ module descriptor_loader #(
   input  logic               scan_en,
   input  logic [ENGINES-1:0] need,
   input  logic               port_busy,
+  output logic [ENGINES-1:0] pick,
   output logic [ENGINES-1:0] issue,
   input  logic [127:0]       read_data,
   output logic [ENGINES-1:0] standby_write,
   output logic [127:0]       standby_descriptor,
+  output logic [2:0]         standby_zero_flags,
   output logic [ENGINES-1:0] loading
 );
 
@@ -27,7 +29,8 @@ module descriptor_loader #(
     end
   end
 
-  assign issue = port_busy ? '0 : need & ~below;
+  assign pick = need & ~below;
+  assign issue = port_busy ? '0 : pick;
 
   // command register, macro read, then the capture register
   always_ff @(posedge clk) begin
@@ -54,9 +57,13 @@ module descriptor_loader #(
     .gated_clk   (capture_clk)
   );
 
+  // the zero flags of the stored counts are formed once here, in the time the macro leaves
   always_ff @(posedge capture_clk) begin
     if (|read_stage) begin
       standby_descriptor <= read_data;
+      for (int k = 0; k < 3; k++) begin
+        standby_zero_flags[k] <= read_data[64+16*k +: 16] == 16'd0;
+      end
     end
   end
 

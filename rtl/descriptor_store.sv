@@ -15,7 +15,8 @@ module descriptor_store #(
   output logic [ENGINES-1:0]      queue_pending,
   output logic [ENGINES-1:0]      loading,
   output logic [ENGINES-1:0]      standby_write,
-  output logic [127:0]            standby_descriptor
+  output logic [127:0]            standby_descriptor,
+  output logic [2:0]              standby_zero_flags
 );
 
   // queue pointers sit with the engine that owns the color
@@ -24,7 +25,9 @@ module descriptor_store #(
   logic [ENGINES-1:0][2:0] count;
   logic [ENGINES-1:0]      push_select;
   logic [ENGINES-1:0]      need;
+  logic [ENGINES-1:0]      pick;
   logic [ENGINES-1:0]      issue;
+  logic [ENGINES-1:0]      issued;
   logic [1:0]              push_slot;
   logic [4:0]              issue_color;
   logic [1:0]              issue_slot;
@@ -33,25 +36,46 @@ module descriptor_store #(
   logic [6:0]              command_address;
   logic [127:0]            command_data;
   logic [127:0]            read_data;
+  logic [2:0][15:0]        stored_count;
+  logic [2:0]              stored_zero;
 
+  // value minus one with the borrow from a prefix tree, since a plain decrement maps to a ripple chain
+  function automatic logic [15:0] minus_one(input logic [15:0] value);
+    logic [15:0] borrow;
+    borrow = {~value[14:0], 1'b1};
+    for (int span = 1; span < 16; span = span * 2) begin
+      borrow = borrow & ~(~borrow << span);
+    end
+    return value ^ borrow;
+  endfunction
+
+  // the head and count of an issued load move one edge later, so the wide select of the loader drives only
+  // the command register. the outputs correct for the move and read as if the count had dropped at the issue.
   for (genvar e = 0; e < ENGINES; e++) begin : queue
     assign push_select[e] = push_accept & push_target[e];
-    assign queue_full[e] = count[e][2];
-    assign queue_pending[e] = count[e] != 3'd0;
-    assign need[e] = engine_reserved[e] & ~engine_standby_valid[e] & queue_pending[e] & ~loading[e];
+    assign queue_full[e] = count[e][2] & ~issued[e];
+    assign queue_pending[e] = issued[e] ? (count[e] > 3'd1) : (count[e] != 3'd0);
+    assign need[e] = engine_reserved[e] & ~engine_standby_valid[e] & (count[e] != 3'd0) & ~loading[e];
 
-    // a push and a load never meet in one cycle because they share the macro port
     always_ff @(posedge clk) begin
       if (core_reset) begin
         head[e] <= 2'd0;
         tail[e] <= 2'd0;
         count[e] <= 3'd0;
-      end else if (push_select[e]) begin
-        tail[e] <= tail[e] + 2'd1;
-        count[e] <= count[e] + 3'd1;
-      end else if (issue[e]) begin
-        head[e] <= head[e] + 2'd1;
-        count[e] <= count[e] - 3'd1;
+        issued[e] <= 1'b0;
+      end else begin
+        issued[e] <= issue[e];
+        if (push_select[e]) begin
+          tail[e] <= tail[e] + 2'd1;
+        end
+        if (issued[e]) begin
+          head[e] <= head[e] + 2'd1;
+        end
+        if (push_select[e] && !issued[e]) begin
+          count[e] <= count[e] + 3'd1;
+        end else if (issued[e] && !push_select[e]) begin
+          count[e] <= count[e] - 3'd1;
+        end
       end
     end
   end
@@ -64,22 +88,24 @@ module descriptor_store #(
     .scan_en            (scan_en),
     .need               (need),
     .port_busy          (push_accept),
+    .pick               (pick),
     .issue              (issue),
     .read_data          (read_data),
     .standby_write      (standby_write),
     .standby_descriptor (standby_descriptor),
+    .standby_zero_flags (standby_zero_flags),
     .loading            (loading)
   );
 
-  // slot of the push and of the load
+  // slot of the push and of the load, taken before the push decides between them
   always_comb begin
     push_slot = '0;
     issue_color = '0;
     issue_slot = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      push_slot = push_slot | (tail[e] & {2{push_select[e]}});
-      issue_color = issue_color | (engine_color[e] & {5{issue[e]}});
-      issue_slot = issue_slot | (head[e] & {2{issue[e]}});
+      push_slot = push_slot | (tail[e] & {2{push_target[e]}});
+      issue_color = issue_color | (engine_color[e] & {5{pick[e]}});
+      issue_slot = issue_slot | (head[e] & {2{pick[e]}});
     end
   end
 
@@ -89,18 +115,29 @@ module descriptor_store #(
       command_access <= 1'b0;
       command_write <= 1'b0;
     end else begin
-      command_access <= push_accept | (|issue);
+      command_access <= push_accept | (|need);
       command_write <= push_accept;
     end
   end
 
+  // the macro keeps each count reduced by one, a count of zero running one iteration, so that the engines
+  // load their standby copy without logic
+  for (genvar k = 0; k < 3; k++) begin : convert
+    logic [15:0] raw;
+
+    assign raw = push_data[64+16*k +: 16];
+    assign stored_zero[k] = raw[15:1] == 15'd0;
+    assign stored_count[k] = stored_zero[k] ? 16'd0 : minus_one(raw);
+  end
+
+  // the push data is held by the push stage, so it is copied every cycle and written only with the push
   always_ff @(posedge clk) begin
     if (push_accept) begin
       command_address <= {push_color, push_slot};
-      command_data <= push_data;
-    end else if (|issue) begin
+    end else if (|need) begin
       command_address <= {issue_color, issue_slot};
     end
+    command_data <= {push_data[127:112], stored_count, push_data[63:0]};
   end
 
   // entry = color * 4 + slot

@@ -4,6 +4,7 @@ module egress #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     arbiter_reset,
   input  logic [ENGINES-1:0]       engine_active,
   input  logic [ENGINES-1:0]       engine_outbound,
   input  logic [ENGINES-1:0]       engine_last,
@@ -64,6 +65,14 @@ module egress #(
   logic [POINTER_BITS:0]       free_slots;
   logic                        arrive;
   logic                        pop;
+  logic [POINTER_BITS-1:0]     head_next_pointer;
+  logic                        head_arrive;
+  logic                        next_arrive;
+  logic                        head_tag;
+  logic                        next_tag;
+  logic                        head_valid;
+  logic [31:0]                 head_data;
+  logic [4:0]                  head_color;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
     if (pointer == LAST_SLOT) begin
@@ -75,7 +84,7 @@ module egress #(
   // read issue: one round robin over the outbound engines, only with a free slot
   assign request = engine_active & engine_outbound;
   assign issue_free = ~fr_valid | fr_ready;
-  assign issue_enable = ((free_slots != '0) | pop) & issue_free & ~core_reset;
+  assign issue_enable = ((free_slots != '0) | pop) & issue_free & ~arbiter_reset;
 
   output_arbiter #(
     .INPUTS (ENGINES)
@@ -124,11 +133,11 @@ module egress #(
   end
 
   // outbound buffer: tag written at issue, data in issue order at the fixed latency
-  assign arrive = fr_rvalid & ~core_reset;
-  assign up_valid = slot_arrived[head_pointer];
-  assign up_data = slot_data[head_pointer];
-  assign up_color = slot_color[head_pointer];
-  assign pop = up_valid & up_ready;
+  assign arrive = fr_rvalid & ~arbiter_reset;
+  assign up_valid = head_valid;
+  assign up_data = head_data;
+  assign up_color = head_color;
+  assign pop = head_valid & up_ready;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -165,6 +174,41 @@ module egress #(
       end else if (pop && !issue) begin
         free_slots <= free_slots + 1'b1;
       end
+    end
+  end
+
+  // head slot in flops, loaded from the slot that is head after this edge, with the writes of this edge
+  assign head_next_pointer = advance(head_pointer);
+  assign head_arrive = arrive & (data_pointer == head_pointer);
+  assign next_arrive = arrive & (data_pointer == head_next_pointer);
+  assign head_tag = issue & (tag_pointer == head_pointer);
+  assign next_tag = issue & (tag_pointer == head_next_pointer);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= slot_arrived[head_next_pointer] | next_arrive;
+    end else begin
+      head_valid <= head_valid | head_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_data <= next_arrive ? fr_rdata : slot_data[head_next_pointer];
+    end else if (head_arrive) begin
+      head_data <= fr_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_color <= slot_color[0];
+    end else if (pop) begin
+      head_color <= next_tag ? grant_color : slot_color[head_next_pointer];
+    end else if (head_tag) begin
+      head_color <= grant_color;
     end
   end
 

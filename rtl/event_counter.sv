@@ -12,7 +12,10 @@ module event_counter #(
 
   logic [EVENTS-1:0]    events_seen;
   logic [StepWidth-1:0] step;
-  logic [16:0]          sum;
+  logic [StepWidth:0]   low_sum;
+  logic [15:StepWidth]  upper_carry;
+  logic [15:0]          sum;
+  logic                 overflow;
 
   // events are registered first, as they arrive from deep logic in other units
   always_ff @(posedge clk) begin
@@ -30,16 +33,32 @@ module event_counter #(
     end
   end
 
-  assign sum = {1'b0, count} + 17'(step);
+  // the step adds into the low bits, and its carry ripples through the upper bits by a prefix tree
+  assign low_sum = {1'b0, count[StepWidth-1:0]} + {1'b0, step};
+
+  always_comb begin
+    upper_carry = count[15:StepWidth];
+    for (int span = 1; span < 16 - StepWidth; span = span * 2) begin
+      upper_carry = upper_carry & ~(~upper_carry << span);
+    end
+  end
+
+  assign sum[StepWidth-1:0] = low_sum[StepWidth-1:0];
+  assign sum[StepWidth] = count[StepWidth] ^ low_sum[StepWidth];
+  assign overflow = low_sum[StepWidth] & upper_carry[15];
+
+  for (genvar bit_index = StepWidth + 1; bit_index < 16; bit_index++) begin : carry
+    assign sum[bit_index] = count[bit_index] ^ (low_sum[StepWidth] & upper_carry[bit_index - 1]);
+  end
 
   // saturating count, a clear drops the events of its own cycle
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       count <= '0;
-    end else if (sum[16]) begin
+    end else if (overflow) begin
       count <= 16'hffff;
     end else begin
-      count <= sum[15:0];
+      count <= sum;
     end
   end
 

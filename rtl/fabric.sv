@@ -4,6 +4,7 @@ module fabric #(
 ) (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                arbiter_reset,
   input  logic                tile_reset,
   input  logic                scan_en,
 
@@ -113,6 +114,7 @@ module fabric #(
   logic [ENGINES-1:0]      loading;
   logic [ENGINES-1:0]      standby_write;
   logic [127:0]            standby_descriptor;
+  logic [2:0]              standby_zero_flags;
   logic [ENGINES-1:0]      inbound_step;
   logic [ENGINES-1:0]      outbound_step;
   logic [ENGINES-1:0]      engine_allocate;
@@ -139,6 +141,7 @@ module fabric #(
   router u_router (
     .clk            (clk),
     .core_reset     (core_reset),
+    .arbiter_reset  (arbiter_reset),
     .tile_reset     (tile_reset),
     .scan_en        (scan_en),
     .link_rx_valid  (link_rx_valid),
@@ -171,6 +174,7 @@ module fabric #(
   ) u_ingress (
     .clk                  (clk),
     .core_reset           (core_reset),
+    .arbiter_reset        (arbiter_reset),
     .ramp_valid           (ramp_valid),
     .ramp_ready           (ramp_ready),
     .ramp_data            (ramp_data),
@@ -221,6 +225,7 @@ module fabric #(
       .step               (inbound_step[e] | outbound_step[e]),
       .standby_write      (standby_write[e]),
       .standby_descriptor (standby_descriptor),
+      .standby_zero_flags (standby_zero_flags),
       .queue_pending      (queue_pending[e]),
       .loading            (loading[e]),
       .push_valid         (stage_push_valid),
@@ -254,7 +259,8 @@ module fabric #(
     .queue_pending        (queue_pending),
     .loading              (loading),
     .standby_write        (standby_write),
-    .standby_descriptor   (standby_descriptor)
+    .standby_descriptor   (standby_descriptor),
+    .standby_zero_flags   (standby_zero_flags)
   );
 
   egress #(
@@ -263,6 +269,7 @@ module fabric #(
   ) u_egress (
     .clk             (clk),
     .core_reset      (core_reset),
+    .arbiter_reset   (arbiter_reset),
     .engine_active   (engine_active),
     .engine_outbound (engine_outbound),
     .engine_last     (engine_last),

@@ -82,6 +82,7 @@ module fmb #(
   // resets
   logic core_reset;
   logic fabric_reset;
+  logic arbiter_reset;
   logic reg_reset_core;
   logic tile_reset;
   logic reg_reset;
@@ -94,6 +95,7 @@ module fmb #(
     .test_mode      (test_mode),
     .core_reset     (core_reset),
     .fabric_reset   (fabric_reset),
+    .arbiter_reset  (arbiter_reset),
     .reg_reset_core (reg_reset_core),
     .tile_reset     (tile_reset),
     .reg_reset      (reg_reset)
@@ -137,6 +139,7 @@ module fmb #(
   ) u_fabric (
     .clk               (clk_core),
     .core_reset        (fabric_reset),
+    .arbiter_reset     (arbiter_reset),
     .tile_reset        (tile_reset),
     .scan_en           (scan_en),
     .link_n_rx_data    (link_n_rx_data),

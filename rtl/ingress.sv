@@ -3,6 +3,7 @@ module ingress #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     arbiter_reset,
   input  logic [1:0]               ramp_valid,
   output logic [1:0]               ramp_ready,
   input  logic [1:0][31:0]         ramp_data,
@@ -90,13 +91,13 @@ module ingress #(
     end
   end
 
-  // engines of the pushed color, compared against the color an allocation gives at this edge
+  // engines of the pushed color, a free engine compared against the color an allocation gives it at this edge
   always_ff @(posedge clk) begin
     if (push_valid) begin
       stage_push_color <= push_color;
       store_data <= push_data;
       for (int e = 0; e < ENGINES; e++) begin
-        stage_push_match[e] <= engine_allocate[e] ? (stage_push_color == push_color) : (engine_color[e] == push_color);
+        stage_push_match[e] <= free[e] ? (stage_push_color == push_color) : (engine_color[e] == push_color);
       end
     end
   end
@@ -166,7 +167,7 @@ module ingress #(
       .read_data       (head_data[l]),
       .read_color      (head_color[l]),
       .engine_color    (engine_color),
-      .engine_allocate (engine_allocate),
+      .engine_free     (free),
       .allocate_color  (stage_push_color),
       .read_match      (head_match[l])
     );
@@ -191,7 +192,7 @@ module ingress #(
     end
 
     assign fw_free[l] = ~fw_valid[l] | fw_ready[l];
-    assign discard[l] = head_valid[l] & ~lane_map_valid[l] & ~core_reset;
+    assign discard[l] = head_valid[l] & ~lane_map_valid[l] & ~arbiter_reset;
     assign head_ready[l] = take[l] | discard[l];
     assign release_color[l] = take[l] & lane_last[l] & lane_release[l];
 
@@ -216,8 +217,8 @@ module ingress #(
 
   // a lane change made before the color got its engine can leave its wavelets on both lanes, so lane 0 goes first
   assign lane_conflict = head_valid[0] & (|(lane_select[0] & lane_select[1]));
-  assign take[0] = head_valid[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~core_reset;
-  assign take[1] = head_valid[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict & ~core_reset;
+  assign take[0] = head_valid[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~arbiter_reset;
+  assign take[1] = head_valid[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict & ~arbiter_reset;
   assign engine_step = (lane_select[0] & {ENGINES{take[0]}}) | (lane_select[1] & {ENGINES{take[1]}});
 
   // color map: set by the push that reserves an engine, cleared in the cycle the engine is released

@@ -12,7 +12,7 @@ module ramp_queue #(
   output logic [31:0]              read_data,
   output logic [4:0]               read_color,
   input  logic [ENGINES-1:0][4:0]  engine_color,
-  input  logic [ENGINES-1:0]       engine_allocate,
+  input  logic [ENGINES-1:0]       engine_free,
   input  logic [4:0]               allocate_color,
   output logic [ENGINES-1:0]       read_match
 );
@@ -30,12 +30,13 @@ module ramp_queue #(
   logic                     second_load;
   logic                     second_valid_next;
 
-  // each entry keeps the engines whose color equals its own, so the lookup starts from flops. an allocation
-  // changes an engine's color at the next edge, so that engine is compared with the new color.
+  // each entry keeps the engines whose color equals its own, so the lookup starts from flops. a free engine
+  // is compared with the color that an allocation would give it at this edge. its bit is read only once the
+  // engine is reserved, and then it came from the allocation.
   for (genvar e = 0; e < ENGINES; e++) begin : match
-    assign write_match[e] = engine_allocate[e] ? (allocate_color == write_color) : (engine_color[e] == write_color);
-    assign head_match_kept[e] = engine_allocate[e] ? (allocate_color == read_color) : head_match[e];
-    assign second_match_kept[e] = engine_allocate[e] ? (allocate_color == second_color) : second_match[e];
+    assign write_match[e] = engine_free[e] ? (allocate_color == write_color) : (engine_color[e] == write_color);
+    assign head_match_kept[e] = engine_free[e] ? (allocate_color == read_color) : head_match[e];
+    assign second_match_kept[e] = engine_free[e] ? (allocate_color == second_color) : second_match[e];
   end
 
   // head and second entry, the head at the outputs

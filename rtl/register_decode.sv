@@ -86,10 +86,10 @@ module register_decode #(
       select_ready_low <= access_address == 16'h0060;
       select_ready_high <= access_address == 16'h0061;
       select_task <= access_address[15:6] == 10'h004;
+      route_color <= route_offset[4:0];
     end
   end
 
-  assign route_color = route_offset[4:0];
   assign route_wdata = access_write_data[5:0];
   assign map_color = access_address[4:0];
   assign task_address = access_address[5:0];

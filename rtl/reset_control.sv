@@ -6,19 +6,21 @@ module reset_control (
   input  logic test_mode,
   output logic core_reset,
   output logic fabric_reset,
+  output logic arbiter_reset,
   output logic reg_reset_core,
   output logic tile_reset,
   output logic reg_reset
 );
 
-  // core clock domain, with a copy of the core reset for the fabric side
+  // core clock domain, with a copy of the core reset for the fabric side and one of small load for the
+  // grant terms of the fabric arbiters
   reset_chain #(
-    .COPIES (2)
+    .COPIES (3)
   ) u_core_chain (
     .clk       (clk_core),
     .reset_n   (rst_core_n),
     .test_mode (test_mode),
-    .reset     ({fabric_reset, core_reset})
+    .reset     ({arbiter_reset, fabric_reset, core_reset})
   );
 
   reset_chain u_register_core_chain (

@@ -1,6 +1,7 @@
 module router (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             arbiter_reset,
   input  logic             tile_reset,
   input  logic             scan_en,
   input  logic [3:0]       link_rx_valid,
@@ -51,6 +52,7 @@ module router (
   logic [OUTPUTS-1:0]      output_enable;
   logic [OUTPUTS-1:0][INPUTS-1:0] output_request;
   logic [OUTPUTS-1:0][INPUTS-1:0] output_grant;
+  logic [OUTPUTS-1:0][INPUTS-1:0] data_grant;
   logic [OUTPUTS-1:0]      send_valid;
   logic [OUTPUTS-1:0][31:0] send_data;
   logic [OUTPUTS-1:0][4:0] send_color;
@@ -112,7 +114,7 @@ module router (
     ) u_receiver (
       .clk          (clk),
       .reset        (tile_reset),
-      .hold         (core_reset),
+      .hold         (arbiter_reset),
       .scan_en      (scan_en),
       .write_valid  (write_valid[i]),
       .write_data   (write_data[i]),
@@ -133,7 +135,7 @@ module router (
   ) u_up_receiver (
     .clk          (clk),
     .reset        (core_reset),
-    .hold         (core_reset),
+    .hold         (arbiter_reset),
     .scan_en      (scan_en),
     .write_valid  (write_valid[4]),
     .write_data   (write_data[4]),
@@ -160,8 +162,8 @@ module router (
   end
 
   // one round robin per output
-  assign output_enable[3:0] = credit_available & {4{~core_reset}};
-  assign output_enable[5:4] = ramp_ready & {2{~core_reset}};
+  assign output_enable[3:0] = credit_available & {4{~arbiter_reset}};
+  assign output_enable[5:4] = ramp_ready & {2{~arbiter_reset}};
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : output_port
     output_arbiter #(
@@ -174,12 +176,24 @@ module router (
       .grant   (output_grant[o])
     );
 
+    // a second copy of the arbiter, with its own pointer register, drives the wide data select, so that the
+    // grant that pops the fifos carries no data load
+    output_arbiter #(
+      .INPUTS (INPUTS)
+    ) u_data_arbiter (
+      .clk     (clk),
+      .reset   (core_reset),
+      .enable  (output_enable[o]),
+      .request (output_request[o]),
+      .grant   (data_grant[o])
+    );
+
     always_comb begin
       send_data[o] = '0;
       send_color[o] = '0;
       for (int i = 0; i < INPUTS; i++) begin
-        send_data[o] = send_data[o] | (head_data[i] & {32{output_grant[o][i]}});
-        send_color[o] = send_color[o] | (head_color[i] & {5{output_grant[o][i]}});
+        send_data[o] = send_data[o] | (head_data[i] & {32{data_grant[o][i]}});
+        send_color[o] = send_color[o] | (head_color[i] & {5{data_grant[o][i]}});
       end
     end
 

@@ -7,6 +7,7 @@ module stream_engine (
   input  logic         step,
   input  logic         standby_write,
   input  logic [127:0] standby_descriptor,
+  input  logic [2:0]   standby_zero_flags,
   input  logic         queue_pending,
   input  logic         loading,
   input  logic         push_valid,
@@ -38,10 +39,11 @@ module stream_engine (
   logic             standby_outbound;
 
   logic [2:0][15:0] loaded_count;
-  logic [2:0]       loaded_zero;
   logic             push_hit;
   logic [2:0]       promote_ready;
   logic             promote_idle;
+  logic             step_promote_idle;
+  logic             hold_promote_idle;
   logic             promote;
   logic [12:0]      step_stride;
   logic [12:0]      next_address;
@@ -64,15 +66,22 @@ module stream_engine (
   logic             engine_clk;
   logic             stream_enable;
   logic             stream_clk;
+  logic             standby_enable;
+  logic             idle_with_standby;
+  logic             standby_clk;
 
-  // a count of zero runs one iteration
-  for (genvar k = 0; k < 3; k++) begin : convert
-    logic [15:0] raw;
+  // value minus one with the borrow from a prefix tree, since a plain decrement maps to a ripple chain
+  function automatic logic [15:0] minus_one(input logic [15:0] value);
+    logic [15:0] borrow;
+    borrow = {~value[14:0], 1'b1};
+    for (int span = 1; span < 16; span = span * 2) begin
+      borrow = borrow & ~(~borrow << span);
+    end
+    return value ^ borrow;
+  endfunction
 
-    assign raw = standby_descriptor[64+16*k +: 16];
-    assign loaded_zero[k] = raw[15:1] == 15'd0;
-    assign loaded_count[k] = loaded_zero[k] ? 16'd0 : raw - 16'd1;
-  end
+  // the descriptor store keeps the counts reduced by one
+  assign loaded_count = standby_descriptor[111:64];
 
   // release check for the step that ends the stream
   assign push_hit = push_valid & reserved & (push_color == color);
@@ -80,7 +89,7 @@ module stream_engine (
 
   // the step comes late from the lookup, so the state with and without a step is formed ahead and the step
   // only picks one. the last and promote flags are registered, the promote flag in three copies for its load.
-  assign promote_idle = standby_valid & ~active;
+  assign promote_idle = idle_with_standby;
   assign promote = step ? promote_ready[0] : promote_idle;
 
   // address step: the innermost level with iterations left advances
@@ -97,7 +106,7 @@ module stream_engine (
   assign next_address = address + step_stride;
 
   for (genvar k = 0; k < 3; k++) begin : decrement
-    assign count_less[k] = count[k] - 16'd1;
+    assign count_less[k] = minus_one(count[k]);
     assign count_one[k] = count[k] == 16'd1;
   end
 
@@ -135,6 +144,10 @@ module stream_engine (
   assign hold_last = hold_active & (&hold_count_zero);
   assign hold_promote_ready = hold_standby_valid & (hold_last | ~hold_active);
 
+  // standby valid and not active, kept in a flop of its own because it selects the whole stream state
+  assign step_promote_idle = step_standby_valid & ~step_active;
+  assign hold_promote_idle = hold_standby_valid & ~hold_active;
+
   always_ff @(posedge engine_clk) begin
     if (reset) begin
       reserved <= 1'b0;
@@ -142,18 +155,21 @@ module stream_engine (
       standby_valid <= 1'b0;
       last <= 1'b0;
       promote_ready <= '0;
+      idle_with_standby <= 1'b0;
     end else if (step) begin
       reserved <= step_reserved;
       active <= step_active;
       standby_valid <= step_standby_valid;
       last <= step_last;
       promote_ready <= {3{step_promote_ready}};
+      idle_with_standby <= step_promote_idle;
     end else begin
       reserved <= reserved | allocate;
       active <= hold_active;
       standby_valid <= hold_standby_valid;
       last <= hold_last;
       promote_ready <= {3{hold_promote_ready}};
+      idle_with_standby <= hold_promote_idle;
     end
   end
 
@@ -164,18 +180,25 @@ module stream_engine (
     end
   end
 
-  // standby copy
-  always_ff @(posedge engine_clk) begin
-    if (standby_write) begin
-      standby_base <= standby_descriptor[12:0];
-      standby_stride[0] <= standby_descriptor[25:13];
-      standby_stride[1] <= standby_descriptor[38:26];
-      standby_stride[2] <= standby_descriptor[51:39];
-      standby_count <= loaded_count;
-      standby_zero <= loaded_zero;
-      standby_task <= standby_descriptor[117:112];
-      standby_outbound <= standby_descriptor[118];
-    end
+  // standby copy on a clock of its own, so the load pulse drives one gate and not every enable
+  assign standby_enable = reset | standby_write;
+
+  clock_gate u_standby_gate (
+    .clk         (clk),
+    .enable      (standby_enable),
+    .test_enable (scan_en),
+    .gated_clk   (standby_clk)
+  );
+
+  always_ff @(posedge standby_clk) begin
+    standby_base <= standby_descriptor[12:0];
+    standby_stride[0] <= standby_descriptor[25:13];
+    standby_stride[1] <= standby_descriptor[38:26];
+    standby_stride[2] <= standby_descriptor[51:39];
+    standby_count <= loaded_count;
+    standby_zero <= standby_zero_flags;
+    standby_task <= standby_descriptor[117:112];
+    standby_outbound <= standby_descriptor[118];
   end
 
   // active stream after a step: the next word, or the standby descriptor after the last word
