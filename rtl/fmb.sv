@@ -1,5 +1,5 @@
 module fmb #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 20
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
