@@ -1,0 +1,66 @@
+# Fabric memory bridge: the specification's limits for the flat block.
+
+kind = "block"
+kit = "asap7"
+cells = 156000                 # twice the planned 78,000 synthesized cells
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.714              # 1.4 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 10.0               # 100 MHz, asynchronous to clk_core
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.0, 0.39]         # the next tile's router
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]         # the abutting core
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]          # register port, against clk_reg
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"               # M8 and M9 carry power
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_ingress_per_kcycle"     # two inbound wavelets a cycle, sustained
+min = 2000
+
+[[goal]]
+figure = "bench_egress_per_kcycle"      # one outbound wavelet a cycle, sustained
+min = 1000
+
+[[goal]]
+figure = "bench_load_latency_cycles"    # core load to the farthest bank, no conflict
+max = 6
