@@ -1,0 +1,135 @@
+# design and build
+set design fmb
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set place_dir [file join $build_dir place]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : [file join $build_dir synth fmb.v]}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : [file join $flow_dir .. constraints fmb_func.sdc]}]
+
+set_thread_count 4
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# side and notch in um of the L-shaped die
+proc outline {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set notch [$die xMax]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > 0 && $x < [$die xMax]} {
+      set notch [expr {min($notch, $x)}]
+    }
+  }
+  return [list [expr {double([$die xMax]) / $dbu}] [expr {double($notch) / $dbu}]]
+}
+
+# platform
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) \
+  : [file join $::env(FLOW_HOME) platforms asap7]}]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+set macro_cells {fakeram7_256x32 fakeram7_128x64 fakeram7_64x28}
+set corner_tag SS
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# floorplan
+# utilization counts standard cells and macros over the L-shaped core
+set start_utilization 0.58
+set notch_share 0.45
+set core_margin 1.08
+# the outline steps in units of four rows so that both arms end on a row boundary
+set outline_step 1.08
+# A frozen side in um replaces the one derived from the netlist.
+set outline_side [expr {[info exists ::env(OUTLINE_SIDE)] ? $::env(OUTLINE_SIDE) : ""}]
+set notch_keepout_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set notch_keepout_margin 0.2
+
+# macros
+set bank_cell fakeram7_256x32
+set descriptor_cell fakeram7_128x64
+set task_cell fakeram7_64x28
+set banks_per_field 16
+set banks_per_row 8
+# pin channel between two banks that face each other
+set bank_channel 8.0
+set task_offset {18.0 24.0}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo {1.08 1.08}
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set core_pin_pitch 0.192
+set core_pin_corner_gap 3.0
+set core_pin_length 0.192
+
+# power grid
+set rail_width 0.018
+# every bank channel (5.8 um of rows) must hold a VDD and a VSS strap
+set m9_width 0.40
+set m9_spacing 0.20
+set m9_pitch 4.32
+set m9_offset 1.08
+set m5_width 0.12
+set m8_width 0.40
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.54
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 16
+set plain_flop_regexp {^DFF(H|L)QNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set async_flop_cells DFFASR*
+set clock_gate_cells ICG*
+set reset_chain_patterns {*reset_control.*}
+set synchronizer_first_stages {*first_stage*}
+set clock_ports {clk_core clk_reg}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_band 10.0
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# picture: fine enough that standard cells are drawn
+set picture_resolution 0.1
+
+# floorplan check
+set utilization_limits {0.55 0.72}
+set core_pin_reach 40.0
+set macro_count 35
+
+# placement
+set place_density 0.62
+set place_seed 7
+# repairs add no SLVT cells, which the specification caps at a quarter of the cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL}
+set max_wire_length 180
+set setup_margin 0
+
+# timing
+# worst setup slack in ps allowed at placement
+set setup_goal -36
