@@ -7,9 +7,12 @@ part in it and received only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported each fault
 with its failing case. Findings O1 to O5 concern ordinary operation, L1 to L5
 limits, errors and mode changes, and B1 to B3 budgets. The fixed plan was
-reviewed again, which gave the cases R1 to R5. Every fix is part of *Fabric
-memory bridge specification* and *Fabric memory bridge interface*. A later
-change to the architecture is reviewed in the same way.
+reviewed again, which gave the cases R1 to R5. The Murphi models of the link
+credit and register handshake messages and of the hub then gave the cases
+F1 to F13, of which the rows below keep those that changed a rule. Every fix
+is part of *Fabric memory bridge specification* and *Fabric memory bridge
+interface*, and the fix column says how the RTL builds it. A later change to
+the architecture is reviewed in the same way.
 
 Tests are runs of the testbench, selected by ``+test``. Runs of the flow are
 named by their check.
@@ -21,7 +24,7 @@ named by their check.
    * - Case
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - O1
      - Color 7 runs a two-word stream with a second stream queued. The last
@@ -30,9 +33,9 @@ named by their check.
        engine. The second stream is shifted by one word and its task is
        marked late.
      - high
-     - The lookup stage owns the color-to-engine map. The lookup that takes
-       an engine's flagged last step switches it to the standby descriptor,
-       or clears the map entry, in the same cycle.
+     - The ingress lookup owns the color-to-engine map. The lane take that
+       carries an engine's flagged last step switches it to the standby copy
+       or clears the map entry in the same cycle.
      - ``+test=streams``: one-word and two-word streams back to back on one
        color, on both lanes
    * - O2
@@ -41,14 +44,18 @@ named by their check.
        to 86.9 Gb/s against the required 89.6 Gb/s.
      - medium
      - Each engine holds a standby copy of its color's next descriptor and
-       switches to it with no lost cycle.
-     - ``+test=workload`` with short streams, ``ingress_per_kcycle`` of 2000
+       switches to it with no lost cycle. The loader refills the standby
+       copy 5 cycles after a switch, so later streams shorter than 5 words
+       wait on it, and the throughput target assumes streams of 5 words or
+       more.
+     - ``+test=workload`` with streams of 5 words or more,
+       ``ingress_per_kcycle`` of 2000
    * - O3
      - Two engines can't run the sustained workload, which needs two inbound
        streams and one outbound stream at once.
      - medium
-     - The throughput targets are stated to need ``ENGINES`` of 3 or more.
-       Trial synthesis sets ``ENGINES``.
+     - The throughput targets need ``ENGINES`` of 3 or more. Trial synthesis
+       set ``ENGINES`` to 20.
      - trial synthesis, ``+test=workload``
    * - O4
      - A three-level loop with counts (3, 2, 1) has no copy of its inner
@@ -56,7 +63,7 @@ named by their check.
        or wraps.
      - medium
      - The engine holds the reload counts of levels 0 and 1, and the color
-       for outbound wavelets.
+       for outbound wavelets. The counts are stored reduced by one.
      - ``+test=streams``: three-level patterns with negative and zero
        strides, against the model
    * - O5
@@ -64,9 +71,9 @@ named by their check.
        The ID changes a cycle before the entry read returns, so a core that
        accepts in that cycle gets one task's ID with the other's entry.
      - low
-     - ID and entry are loaded together and held until acceptance or a
-       replacement that changes both in one cycle (R5). A ready mark in the
-       cycle of the clear keeps the task ready.
+     - ID and entry load together from the macro's read register, and only
+       a replacement under R5 changes them. A mark in the cycle of the clear
+       keeps the task ready.
      - ``+test=tasks``: a better task arriving while the core holds ready
        low
    * - L1
@@ -75,9 +82,9 @@ named by their check.
        end completes the read with zero or mixed data.
      - high
      - The core side of the handshake is cleared only by the tile reset and
-       by the request falling, and performs no new access during a core
-       reset. The front end keeps a sticky bit of the core reset
-       (FRONT_STATUS).
+       by the request falling, and starts no access during a core reset. The
+       front end keeps FRONT_STATUS, set through a notice that holds a short
+       core reset until the front end has seen it.
      - ``+test=reset_core``: core reset at each phase of a register read
        and write
    * - L2
@@ -85,19 +92,19 @@ named by their check.
        neighbour that has spent its credits stops for good, and a counter
        that restarts at eight overruns the neighbour's FIFO.
      - high
-     - The link credit layer is cleared only by the tile reset, and the
-       transmit counters keep counting during a core reset (see also R1 and
+     - The link input registers, receive FIFOs, credit registers and
+       transmit counters are cleared only by the tile reset (see also R1 and
        R4).
-     - ``+test=reset_core``: core reset in mid-traffic on all four links,
-       then full rate and a credit count, and ``+test=links``
+     - ``+test=reset_core``: long core reset with every neighbour sending,
+       and ``+test=links``: credit count after core resets
    * - L3
      - With every engine holding a stream, the first wavelet of a new color
        stalls a ramp lane. The streams behind it never end, the link FIFOs
        stop popping and the mesh deadlocks.
      - high
-     - An engine is reserved at the first push of a color, and a push that
-       finds none is refused and counted. A wavelet whose color owns no
-       engine is discarded and counted.
+     - The first push of a color reserves the lowest-numbered free engine,
+       and a push that finds none is refused and counted. A wavelet whose
+       color owns no engine is discarded and counted.
      - ``+test=engines``: more colors than engines, refused pushes and
        discarded wavelets counted, no stall
    * - L4
@@ -106,15 +113,16 @@ named by their check.
        step one engine in a cycle, and the task can be marked before its
        data is written.
      - medium
-     - A write that changes the ramp lane of a color that owns an engine is
-       refused and counted in REFUSED_LANE.
+     - The route table refuses a write that changes the ramp lane of a color
+       that owns an engine and counts it in REFUSED_LANE. Wavelets left on
+       both lanes by an earlier change step the engine one at a time, lane 0
+       first.
      - ``+test=registers``: lane change during a stream
    * - L5
      - Flops behind a clock gate that no event opens miss the synchronous
        reset, so a ready mask or FIFO pointers keep stale state through it.
      - medium
-     - The clock-gate wrapper forces its enable on while the reset of its
-       domain is asserted.
+     - Every clock-gate enable is ORed with the reset of its domain.
      - ``+test=reset_core`` and ``+test=reset_reg``: reset with a task ready
        and FIFOs full, then nothing offered or replayed
    * - B1
@@ -123,8 +131,8 @@ named by their check.
        four-entry receive FIFO covers. The link then carries less than one
        wavelet a cycle.
      - medium
-     - Receive FIFOs are sized for the worst loop through both tiles, 7
-       cycles, with eight entries.
+     - Receive FIFOs have eight entries, which cover loops up to 8 cycles.
+       The longest loop is 7 cycles, from a W or S transmitter.
      - ``+test=links``: full rate W to E and S to N, measured
    * - B2
      - The fakeram Liberty charges 1.345 pJ on every clock edge, so 35
@@ -142,28 +150,33 @@ named by their check.
        banks take 66.9 um, and four pin channels of about 8 um leave no room
        for repeaters, hold buffers or taps.
      - medium
-     - The channels hold only the request mux, the read register and hold
-       buffers. The return tree and repeaters sit in the lane strip, and the
-       field may run east of the notch corner line.
+     - The 8 um channels hold only the request mux, the read register and
+       hold buffers. The return tree and repeaters sit outside the field,
+       and the field runs east of the notch corner line.
      - placed floorplan check in CI, and the layout picture
    * - R1
      - A core reset clears a wavelet that was granted to a link and still
-       waits in the extra transmit stage or the output register. Its credit
-       is spent but the neighbour never receives it, so each such reset
-       leaves the counter one short until the link stops.
+       waits in a transmit stage. Its credit is spent but the neighbour never
+       receives it, so each such reset leaves the counter one short until
+       the link stops.
      - high
-     - A granted wavelet discarded by the core reset before it reaches the
-       link gives its credit back to its transmit counter.
-     - ``+test=reset_core``: core resets while the W and S transmit stages
-       hold wavelets, then full rate and a credit count
+     - The W and S transmitters add the valid of the extra stage at a core
+       reset edge to their credit counter, next to a returned credit. The N
+       and E transmitters need none, because the arbiters grant nothing
+       during a core reset and the pin register's wavelet is delivered.
+     - ``+test=links``: ten core resets in traffic, then the credit count
+       and full rate, and ``+test=reset_core``
    * - R2
      - The reset synchronizer's output falls at once with the pin and drives
        the synchronous resets and clock-gate enables of the whole block, so
        its assertion is an untimed path. Distant flops enter reset in
        different cycles or go metastable.
      - high
-     - Two plain flops follow each synchronizer, and only their output is
-       used, so both edges of every internal reset are timed.
+     - Three chains, each of two asynchronously cleared flops with a
+       ``test_mode`` bypass followed by two plain flops, and only the plain
+       flops' output is used. The synthesized bypass mux also passes the raw
+       pin to the first plain flop, which the crossing check has yet to
+       judge.
      - sign-off timing and clock-domain crossing checks, with
        ``+test=reset_core`` and ``+test=reset_reg``
    * - R3
@@ -172,9 +185,9 @@ named by their check.
        descriptor is queued for a color without an engine, so its stream
        never starts or runs on an engine given to another color.
      - high
-     - An engine is released only when the color's queue, standby copy and
-       loader are empty and no push for the color is performed in that
-       cycle.
+     - An engine releases at its last step only with no standby copy, an
+       empty queue, no loader stage busy for it and no push for its color in
+       the push stage. The map entry clears in the same cycle.
      - ``+test=engines``: pushes swept across the end of a color's last
        stream
    * - R4
@@ -183,9 +196,9 @@ named by their check.
        behind it was in reset, and wavelets passing through the tile were
        lost without a count.
      - high
-     - Receive FIFOs keep their content through a core reset and return no
-       credit until they pop, so a neighbour stops after at most eight
-       wavelets, all kept.
+     - Receive FIFOs keep their content through a core reset, and their pop
+       is held, so no credit returns until they pop. A neighbour stops after
+       at most eight wavelets, all kept.
      - ``+test=reset_core``: a neighbour streaming into the tile across a
        core reset, every wavelet delivered after it
    * - R5
@@ -193,12 +206,73 @@ named by their check.
        of higher priority that becomes ready after it, for as long as the
        core holds ready low.
      - medium
-     - A ready task of strictly higher priority, or of equal priority and
-       lower ID, replaces the offer, ID and entry changing in one cycle. The
-       payload counts only on acceptance, and acceptance wins over a
-       replacement in the same cycle.
+     - A new macro read starts only for a winner strictly better than the
+       offer (higher priority, or equal and lower ID), and ID and entry load
+       together. The replaced task stays ready. An acceptance in the cycle of
+       a replacement takes the task on the port.
      - ``+test=tasks``: replacement while ready is low, acceptance and
        replacement in one cycle
+   * - F1
+     - Read literally, R1 also gives back the credit of a wavelet in the pin
+       register at the reset edge. That wavelet is delivered and its credit
+       comes back from the neighbour, so the credit is counted twice.
+     - high
+     - Only the extra stage gives back, and the counter takes up to two
+       credits in one cycle.
+     - ``+test=links`` and ``+test=reset_core``. The exact phase is not yet
+       covered by a directed step.
+   * - F3
+     - A core reset clears a wavelet in the link input register of the
+       receiving tile. The wavelet and its credit are lost.
+     - high
+     - The link input registers and the credit input register are cleared
+       only by the tile reset.
+     - ``+test=reset_core``: long core reset with every neighbour sending
+   * - F5
+     - A tile reset of one tile alone, or an overlap of its core and
+       register resets, empties its receive FIFOs while the neighbour keeps
+       its counter. Credits leak for good.
+     - high
+     - No fix in the design, which has no link re-initialization. The tile
+       reset is applied to the whole mesh, and a core and a register reset
+       of one tile never overlap otherwise (a system rule).
+     - ``+test=reset_reg``: tile reset with the link neighbours. The
+       one-sided case is not tested.
+   * - F8
+     - After a register reset the front end raises a new request and takes a
+       stale acknowledge of the aborted access, still in flight through the
+       crossing, for it.
+     - medium
+     - The acknowledge synchronizer has no reset. The front end waits for
+       the synchronized acknowledge to be low, and relies on a reset pulse of
+       at least four ``clk_reg`` cycles and on ``clk_core`` at least twice as
+       fast as ``clk_reg``. This is reasoned from the RTL, not model-checked.
+     - ``+test=reset_reg`` at the design's clock ratio. A ratio of 2 is not
+       yet covered.
+   * - F9
+     - A register reset falls after the core side has performed an access
+       but before the host has seen ``reg_ack``. The front end serves the
+       still-high ``reg_req`` again, so a DESC_PUSH pushes twice.
+     - medium
+     - No fix in the design. The host drops ``reg_req`` when a register
+       reset is asserted and waits for ``reg_ack`` low after it.
+     - ``+test=reset_reg`` for a ROUTE write and an ID read held through a
+       reset. A held DESC_PUSH is not yet covered.
+   * - F11
+     - A half of a later bundle is granted while a half of the earlier
+       bundle still waits.
+     - high
+     - Only the lane heads carrying the tag of the oldest open bundle
+       request a bank, judged at the start of the cycle.
+     - ``+test=ordering``
+   * - F12
+     - A store half masked by any queued load to its word is blocked by a
+       load of a later bundle that is not yet eligible, and no bank grants
+       again.
+     - high
+     - The store hold-back looks only at load halves of the store's own
+       bundle.
+     - ``+test=ordering``: random bundles on a window of eight words
 
 The reviewers also recomputed these items and found them consistent: the
 macro areas and the outline, the address split and its wrap, the six-cycle

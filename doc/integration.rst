@@ -55,18 +55,35 @@ Input          To provide
                a reset lasts
 ``clk_reg``    100 MHz, asynchronous to ``clk_core``, running while a reset
                lasts
-``rst_core_n`` asynchronous, active low, pulse as under *Resets* in the
-               interface
-``rst_reg_n``  asynchronous, active low, pulse as under *Resets* in the
-               interface
+``rst_core_n`` asynchronous, active low, low for at least 4 cycles of
+               ``clk_core``
+``rst_reg_n``  asynchronous, active low, low for at least 4 cycles of
+               ``clk_reg``
 ``scan_en``    0 in function, 1 in scan shift
 ``test_mode``  0 in function, 1 in scan shift
 ============== ===============================================================
 
-The tile reset is both pins low together. It clears the link credit layer,
-so the tiles at both ends of a link must take it together, or the link must
-be idle with its FIFOs empty. A core reset alone can be applied to one tile while its neighbours run. No
-port of the block runs on a divided clock.
+The tile must keep these rules:
+
+* In function mode ``clk_core`` runs at least twice as fast as ``clk_reg``
+  (the design ratio is 14). After a register reset the front end relies on
+  this ratio and on the reset pulse width to let the acknowledge of an
+  aborted access pass its synchronizer before it raises a new request.
+* The tile reset is both pins low together for at least 4 cycles of
+  ``clk_reg``. It clears the link credit layer on this side of every link
+  only, so every tile of the mesh must take the tile reset together.
+* A core reset and a register reset of one tile must not overlap outside a
+  mesh-wide tile reset, since any overlap is a tile reset of that tile alone.
+* A core reset alone or a register reset alone can be applied to one tile
+  while its neighbours run.
+* The register host drops ``reg_req`` when ``rst_reg_n`` is asserted and
+  raises a new request only after the reset has ended and ``reg_ack`` is
+  low. A host that holds ``reg_req`` across the reset can have its access
+  performed twice. A host reset by the same pin meets this rule.
+* A core reset must not be asserted while a DESC_PUSH write is open, because
+  the push is repeated after the reset with the cleared staging words.
+
+No port of the block runs on a divided clock.
 
 
 Port timing budgets
@@ -113,35 +130,39 @@ specification.
 Bring-up
 ========
 
-After the tile reset:
-
-1. Read ID (0x464D_0001) and CONFIG for ``ENGINES``, and write 1 to
-   FRONT_STATUS to clear it.
-2. Write TASK[t] for every task that a stream will mark. The entry addresses
-   are not reset.
-3. Write ROUTE[c] for every color in use: the link outputs for wavelets that
+1. Start both clocks. Hold ``rst_core_n`` and ``rst_reg_n`` low together on
+   every tile for at least 4 cycles of ``clk_reg``, then release them.
+2. Read ID (0x464D_0001) and CONFIG (20 engines). The first request is
+   acknowledged once both resets have ended. Write 1 to FRONT_STATUS to
+   clear it, since it can read 1 after the tile reset.
+3. Write TASK[t] for every task that a stream will mark. The task table is
+   not reset and is unknown after power-up.
+4. Write ROUTE[c] for every color in use: the link outputs for wavelets that
    pass through, and the ramp bit and the ramp lane for colors that end in
    this tile. Set the ramp lane before the first push of a color, because a
-   lane change is refused while the color owns an engine.
-4. For each stream, write DESC_STAGE0 to DESC_STAGE3, write the color to
+   lane change is refused while the color owns an engine. A color that runs
+   an outbound stream in this tile must not be routed to its ramp.
+5. For each stream, write DESC_STAGE0 to DESC_STAGE3, write the color to
    DESC_PUSH, and read PUSH_STATUS, where 1 means accepted. Push an inbound
    descriptor before its wavelets arrive, or they are discarded. An outbound
-   stream starts when it is pushed.
-5. The core starts tasks from its task port. Before data that the core has
+   stream starts when it is loaded.
+6. The core starts tasks from its task port. Before data that the core has
    stored is pushed out, the core waits for the return of a load taken after
    the stores.
 
 DISCARDED, DROPPED, REFUSED_PUSH and REFUSED_LANE count what software got
 wrong, and ENGINE_USE shows how many engines are reserved. After a core reset
-alone, FRONT_STATUS is set, routes and task priorities are kept, and
-descriptors must be pushed again.
+alone, FRONT_STATUS is set, routes and the task table are kept, and
+descriptors must be pushed again. Software clears FRONT_STATUS no earlier
+than 14 cycles of ``clk_reg`` after the core reset has ended.
 
 
 Not yet closed
 ==============
 
-* ``ENGINES``, the cell count and S are planning values until the trial
-  synthesis replaces them. The outline is frozen at RTL freeze.
+* The cell count and S come from the trial synthesis and the layout record
+  of a netlist taken before RTL freeze. ``ENGINES`` is 20. The outline is
+  frozen at RTL freeze.
 * SRAM timing and power rest on the fakeram Liberty, which has one typical
   view only, and are estimates.
 * The Liberty model, SPEF, netlist and GDS come from the routed layout. Until

@@ -19,9 +19,9 @@ Ports
 =====
 
 In the tables, d stands for n, e, s or w, and p for 0 or 1. A reset value is
-the value that an output takes while the reset that controls it is asserted.
-Outputs marked *not reset* carry data that a valid or acknowledge output
-qualifies.
+the value that an output takes while the reset that controls it is asserted,
+from the edge described under `Timing`_. Outputs marked *not reset* carry data
+that a valid output qualifies.
 
 Clocks, resets and test
 -----------------------
@@ -79,8 +79,8 @@ Name                  Dir Width Clock    Reset     Meaning
                                                    bits 63:32
 ``core_task_valid``   out 1     clk_core 0         a task is offered
 ``core_task_ready``   in  1     clk_core \-        the core accepts the offer
-``core_task_id``      out 6     clk_core not reset offered task ID
-``core_task_entry``   out 24    clk_core not reset entry address of the offered task
+``core_task_id``      out 6     clk_core 0         offered task ID
+``core_task_entry``   out 24    clk_core 0         entry address of the offered task
 ===================== === ===== ======== ========= ==================================
 
 Register port signals
@@ -95,7 +95,7 @@ Name                  Dir Width Clock    Reset     Meaning
 ``reg_addr``          in  16    clk_reg  \-        register word address
 ``reg_wdata``         in  32    clk_reg  \-        write data
 ``reg_ack``           out 1     clk_reg  0         acknowledge
-``reg_rdata``         out 32    clk_reg  not reset read data, valid while ``reg_ack``
+``reg_rdata``         out 32    clk_reg  0         read data, valid while ``reg_ack``
                                                    is high after a read
 ===================== === ===== ======== ========= ==================================
 
@@ -110,14 +110,16 @@ A wavelet is sent by holding ``link_d_tx_valid`` high for one cycle with its
 data and color. Wavelets may follow each other in consecutive cycles. A
 transmitter sends only while it holds a credit. It holds eight credits after
 the tile reset, spends one on each wavelet, and gains one for each cycle in
-which ``link_d_tx_credit`` is high. A credit returned while it holds eight is
-ignored.
+which ``link_d_tx_credit`` is high. The count is not limited to eight, so a
+neighbour that returns a credit it does not owe lets the transmitter send one
+wavelet more than the neighbour's FIFO holds.
 
 The receiver stores each wavelet in an eight-entry FIFO together with the
 route of its color, read from the route table when the wavelet arrives. It
 raises ``link_d_rx_credit`` for one cycle for each entry that it pops. A
-wavelet that arrives while the FIFO is full is lost and returns no credit.
-This happens only if the neighbour breaks the credit rule.
+wavelet that arrives while the FIFO is full overwrites an entry, and the
+FIFO's content is undefined from then on. Only a neighbour that breaks the
+credit rule causes it.
 
 A transmitter that has spent its credits and gets one on
 ``link_d_tx_credit`` in cycle 0 can send on ``link_d_tx_valid`` from cycle 3
@@ -125,7 +127,9 @@ on the N and E links and from cycle 4 on the W and S links. A wavelet on
 ``link_d_rx_valid`` in cycle 0 that is popped as soon as it can be gives
 ``link_d_rx_credit`` in cycle 3 on every link. A wavelet that passes through
 reaches the pins of an N or E output in cycle 3, and of a W or S output in
-cycle 4.
+cycle 4. Between two tiles the credit loop is 7 cycles from a W or S
+transmitter and 6 cycles from an N or E transmitter, so every link runs at
+one wavelet a cycle.
 
 Routing
 -------
@@ -139,10 +143,11 @@ wait behind its head. Each output chooses among its five inputs (the four
 receive FIFOs and the ramp-up input) by round robin.
 
 Wavelets from one input to one output leave in the order in which they
-arrived. A wavelet whose route is empty is popped without being sent when it
-reaches the head of its FIFO, is counted in DROPPED, and returns its credit.
-Wavelets of outbound streams enter through the ramp-up input and take the
-route of their color at the time they enter the router.
+arrived. A wavelet whose route is empty (no link and no ramp) is popped
+without being sent when it reaches the head of its FIFO, is counted in
+DROPPED, and returns its credit. Wavelets of outbound streams enter through
+the ramp-up input and take the route of their color at the time they enter
+the router, and an empty route drops them in the same way.
 
 
 Core loads and stores
@@ -168,17 +173,18 @@ Load latency
 
 A load taken in cycle 0 returns in cycle 6 when neither of its two banks is
 requested by another lane in the cycle of its arbitration and no earlier
-bundle is still waiting. Otherwise it returns later, still in order. Each
-bank takes one request a cycle, chosen by round robin among the nine lanes.
+bundle is still waiting. Each lost arbitration adds a cycle, and the load
+still returns in order. Each bank takes one request a cycle, chosen by round
+robin among the nine lanes.
 
 Order
 -----
 
 The loads and the store taken in one cycle form a bundle, and bundles are
-served in the order taken. Among core accesses, a load returns for each
-word the value of the latest store of an earlier bundle. The loads of a
-bundle see the words from before the store of the same bundle. The return of
-a load also shows that every store of an earlier bundle has been written.
+served in the order taken. Among core accesses, a load returns for each word
+the value of the latest store of an earlier bundle. The loads of a bundle see
+the words from before the store of the same bundle. The return of a load also
+shows that every store of an earlier bundle has been written.
 
 The fabric lanes are ordered only among their own accesses. Each stream's
 accesses are performed in its address order, so that a later write of one
@@ -202,28 +208,30 @@ Task start
 The task port offers a task with ``core_task_valid`` high and its ID and
 entry address on ``core_task_id`` and ``core_task_entry``. The core accepts
 the offer in a cycle in which ``core_task_valid`` and ``core_task_ready`` are
-both high. The payload counts only in the cycle of acceptance. While the
-offer is not accepted, ID and entry may change.
+both high. The payload counts only in the cycle of acceptance.
+``core_task_valid`` is low in the cycle after the acceptance.
 
 The trigger offers the ready task of highest priority (15 is highest), and of
 the lower ID where priorities are equal. While an offer is not accepted, a
 ready task of strictly higher priority, or of equal priority and lower ID,
 replaces it. ID and entry then change together in one cycle,
-``core_task_valid`` stays high, and the replaced task stays ready. The comparison uses the priority
-with which the offer was selected. If acceptance and replacement fall in one
-cycle, the task accepted is the one on the port in that cycle, and the other
-stays ready and is offered next.
+``core_task_valid`` stays high, and the replaced task stays ready. The
+comparison uses the priority with which the offer was selected. If acceptance
+and replacement fall in one cycle, the task on the port in that cycle is
+accepted, and the other stays ready for a later selection.
 
-Acceptance clears the task's ready mark, and ``core_task_valid`` is low in
-the next cycle. A task that becomes ready is on the port within four cycles
-if the port holds no offer or the task would replace the offer, and the next
-ready task follows an acceptance within four cycles.
+A stream that completes in cycle 0 puts its task on the port in cycle 8 if
+the port holds no offer or the task replaces the offer. After an acceptance
+the next offer appears 8 cycles later at the earliest, so with
+``core_task_ready`` held high one task starts every 8 cycles.
 
-A task is marked ready when a stream with its ID is complete (see `Streams
-and engines`_). A mark on a task that is already ready has no further
-effect, so a task is offered once for any number of marks before its
-acceptance. A mark in the cycle of its acceptance keeps the task ready, and
-it is offered again.
+A stream marks its task ready when it completes (see `Streams and
+engines`_), and READY_LO and READY_HI show the mark from the second cycle
+after. A mark on a task that is already ready has no further effect, so a
+task is offered once for any number of completions before its acceptance.
+A completion in the cycle in which the core accepts the task, or later, leaves
+the task ready, and it is offered again. A completion in an earlier cycle is
+merged with the mark that the acceptance clears.
 
 
 Register port
@@ -243,12 +251,17 @@ Every access is one four-phase handshake on ``clk_reg``:
 4. The block drops ``reg_ack``. Only then may the host raise ``reg_req``
    again.
 
-Each access is performed once, between the rise of ``reg_req`` and the rise
-of ``reg_ack``, and a write has taken effect when ``reg_ack`` rises. While no
-reset is asserted, ``reg_ack`` rises within 16 cycles of ``clk_reg`` after
-``reg_req`` rises and falls within 16 cycles after ``reg_req`` falls.
-``reg_req`` passes a two-flop synchronizer, so the port also works from a
-host on another clock that keeps the other inputs stable.
+Outside resets each access is performed once, between the rise of
+``reg_req`` and the rise of ``reg_ack``, and a write has taken effect when
+``reg_ack`` rises. Counted from the ``clk_reg`` edge at which a host on
+``clk_reg`` raises ``reg_req``, ``reg_ack`` rises at the sixth edge for every
+register served by the core side and at the third for FRONT_STATUS, so the
+host samples it high at the seventh and the fourth edge. ``reg_ack`` falls at
+the third edge after the one at which the host drops ``reg_req``. These
+counts hold for the clock frequencies of the targets, at which the core side
+completes any access within one ``clk_reg`` cycle. ``reg_req`` passes a
+two-flop synchronizer, so a host on another clock can use the port if it keeps
+the other inputs stable, and its counts can then be one edge longer.
 
 Registers
 ---------
@@ -293,7 +306,7 @@ given with the reset that sets them (see `Resets`_).
      - RO
      - 4:0
      - ``ENGINES``
-     - number of stream engines
+     - number of stream engines, 20
    * - 0x0003
      - ENGINE_USE
      - RO
@@ -355,7 +368,8 @@ given with the reset that sets them (see `Resets`_).
      - RO
      - 8, 4:0
      - 0, core reset
-     - bit 8 color c owns an engine, bits 4:0 its number
+     - bit 8 color c owns an engine, bits 4:0 its number (meaningful only
+       while bit 8 is set)
    * - 0x0060
      - READY_LO
      - RO
@@ -372,27 +386,30 @@ given with the reset that sets them (see `Resets`_).
      - TASK[t]
      - RW
      - 27:0
-     - 27:24 0, tile reset, and 23:0 not reset
+     - not reset
      - bits 23:0 entry address, 27:24 priority of task t
 
 Notes on the registers:
 
 * FRONT_STATUS is held in the register front end and is read and cleared
-  also during a core reset. Bit 0 is set in every ``clk_reg`` cycle in which
-  the front end is out of reset and sees the core reset. A tile reset in
-  which both pins rise together leaves it 0, and a core reset that outlasts
-  the register reset leaves it 1. A set and a clearing write in one cycle
-  leave it set.
-* The counters stop at 0xFFFF. An event in the cycle of a clearing write may
-  or may not be counted.
+  also during a core reset. A core reset of any length sets it, through a
+  notice that crosses to ``clk_reg`` and is repeated while the reset lasts.
+  The last notice can set the bit up to about 13 ``clk_reg`` cycles after the
+  core reset ends, so software clears it after that. After a tile reset it
+  reads 0 or 1, order free. A set and a clearing write in one cycle leave it
+  set.
+* The counters stop at 0xFFFF. An event close to the cycle of a clearing
+  write may or may not be counted.
 * A ROUTE write that would change bit 5 of a color that owns an engine is
   refused as a whole: the entry keeps its old value and REFUSED_LANE counts
-  it. Other ROUTE writes take effect at once.
-* A TASK write sets the priority flops and the entry in the task macro. The
-  entry address is not cleared by any reset and is unknown after power-up
-  until written.
+  it. Other ROUTE writes take effect before the acknowledge.
+* A TASK write sets the entry and priority in the task macro and the
+  priority flops. A read returns the macro's copy. The task table is not
+  cleared by any reset and is unknown after power-up until written.
 * READY_LO and READY_HI include the task on the port, which stays ready until
   it is accepted.
+* PUSH_STATUS holds the result of a push from the acknowledge of its
+  DESC_PUSH write.
 
 
 Formats
@@ -457,24 +474,27 @@ change a pushed descriptor. The result is in PUSH_STATUS:
 * If the color owns an engine and fewer than four of its descriptors are
   waiting in its queue, the descriptor is queued (status 1).
 * If the color owns no engine, the lowest-numbered free engine is reserved for
-  it in the cycle of the push, COLOR_MAP and ENGINE_USE show it, and the
-  descriptor is queued (status 1).
+  it, COLOR_MAP and ENGINE_USE show it, and the descriptor is queued
+  (status 1).
 * If the color owns no engine and none is free, the push is refused (status
   2) and counted in REFUSED_PUSH.
 * If four descriptors of the color are waiting, the push is refused (status
   3) and counted in REFUSED_PUSH.
 
-A descriptor leaves the queue when the loader copies it into its engine: into
-the active stream if the engine has none, otherwise into the standby copy.
-With no traffic on a color, six pushes are therefore accepted (active,
-standby and four waiting) and the seventh is refused. Streams of one color
-run in push order. An outbound stream starts as soon as it is active. An
-inbound stream takes the wavelets of its color from its ramp lane.
+A descriptor leaves the queue when the loader copies it into the standby copy
+of its engine, and the standby copy becomes the active stream when the engine
+has none. With inbound streams and no traffic on a color, six pushes are
+therefore accepted (active, standby and four waiting) and the seventh is
+refused. Streams of one color run in push order. An outbound stream starts as
+soon as it is active. An inbound stream takes the wavelets of its color from
+its ramp lane.
 
 The engine of a color is released, and COLOR_MAP shows the color without an
-engine, when its last stream is complete and its queue, standby copy and
-loader are empty. A push for the color in that cycle keeps the engine
-reserved, and the pushed descriptor runs on it.
+engine, in the cycle in which its last stream takes its last word (the lookup
+of its last wavelet, or the issue of its last read) while its queue, standby
+copy and loader are empty. A push for the color in that cycle keeps the
+engine reserved, and the pushed descriptor runs on it. A wavelet of the color
+that arrives after the release is discarded.
 
 A wavelet that goes down a ramp lane is handled by the color's engine:
 
@@ -482,16 +502,31 @@ A wavelet that goes down a ramp lane is handled by the color's engine:
   DISCARDED.
 * If the color's engine runs an inbound stream, the wavelet is written to
   the stream's next address.
-* If the color's engine has no loaded stream, the wavelet waits, and so does
-  its ramp lane, until the loader has loaded one.
-* If the color's engine runs an outbound stream, the wavelet is discarded and
-  counted in DISCARDED.
+* If the color's engine has no loaded stream, or runs an outbound stream, the
+  wavelet waits at the head of its ramp lane, and so does the lane, until an
+  inbound stream of the color is loaded or the engine is released.
 
-An inbound stream is complete in the cycle after the grant of its last write,
-and an outbound stream when its last wavelet enters the router. Either marks
-the stream's task ready. A following stream of the same color may access the
-store before the accesses of the previous stream are complete, so software
-waits for the previous stream's task before it relies on the data.
+An outbound stream whose color is routed to the ramp of its own tile
+therefore stops itself: its first wavelet to reach the ramp lane waits for
+the stream to end, the ramp lane and the ramp-up input fill, and the stream
+never ends. The ramp lane then holds every other color routed to it, and the
+links behind it. Software must not route a color to the ramp of a tile in
+which that color runs an outbound stream, and must not send the color's
+inbound wavelets to that tile while the stream runs.
+
+An inbound stream is complete in the cycle of the grant of its last write,
+which is 5 cycles after its last wavelet reaches the link pins when nothing
+waits. An outbound stream is complete in the cycle after its last wavelet
+enters the router. Either marks the stream's task ready. A following stream
+of the same color may access the store before the accesses of the previous
+stream are complete, so software waits for the previous stream's task before
+it relies on the data.
+
+The first two streams of a color run back to back with no lost cycle. The
+loader then needs 5 cycles to load the next descriptor, so a later stream of
+fewer than 5 words ends before its successor is loaded, and the color's
+wavelets wait for the load. A run of short streams therefore takes about 5
+cycles a stream, and the sustained rates assume streams of at least 5 words.
 
 
 Collisions
@@ -505,6 +540,9 @@ Collisions
      - Outcome
    * - Load and store to one word in one bundle
      - The load returns the word from before the store.
+   * - Load and store to different words of one bank in one bundle
+     - The store half waits until the load half is granted. Only latency
+       changes.
    * - Store, then load of one word in the next bundle
      - The load returns the stored word.
    * - Load, then store to one word in the next bundle
@@ -522,15 +560,19 @@ Collisions
      - The later write in the stream's order wins.
    * - Several lanes to one bank in one cycle
      - Round robin. Only latency changes.
+   * - Wavelets of one color on both ramp lanes (its lane changed while it
+       owned no engine)
+     - Both lanes step the one engine, lane 0 first in a cycle in which both
+       heads wait. Order between the lanes free.
    * - Two streams ending for one task in one cycle, or a stream ending for
        a task that is ready
      - One mark. The task is offered and started once.
-   * - Ready mark in the cycle the task is accepted
+   * - Completion in or after the cycle in which its task is accepted
      - The task stays ready and is offered again.
    * - Better task ready while an offer waits
      - The offer is replaced. The replaced task stays ready.
    * - Acceptance and replacement in one cycle
-     - The task on the port is accepted. The other is offered next.
+     - The task on the port is accepted. The other stays ready.
    * - ROUTE write while wavelets of the color are in flight
      - Wavelets that arrived before ``reg_req`` rose keep the old route, and
        wavelets that arrive after ``reg_ack`` rose take the new one. Between
@@ -553,17 +595,20 @@ Collisions
      - Refused, status 2, counted in REFUSED_PUSH.
    * - Wavelet on the ramp whose color owns no engine
      - Discarded, counted in DISCARDED. Its credit is returned as usual.
+   * - Wavelet on the ramp whose color's engine runs an outbound stream
+     - Waits at the head of its ramp lane until the color's engine loads an
+       inbound stream or is released.
    * - Wavelet with an empty route
      - Popped unsent, counted in DROPPED, credit returned.
-   * - Counter event in the cycle of a clearing write
+   * - Counter event close to a clearing write
      - Order free.
    * - FRONT_STATUS set and cleared in one cycle
      - It stays set.
    * - Wavelet arriving at a full receive FIFO
-     - Lost, no credit. Only a neighbour that breaks the credit rule causes
-       it.
+     - The FIFO's content is undefined. Only a neighbour that breaks the
+       credit rule causes it.
    * - Credit returned to a transmitter that holds eight
-     - Ignored.
+     - Counted. Only a neighbour that breaks the credit rule causes it.
 
 
 Resets
@@ -574,19 +619,33 @@ Timing
 
 Each reset pin is synchronized into each clock domain that uses it, as
 described under *Clocks and resets* in *Fabric memory bridge
-specification*. Counted in rising edges of the domain's clock, the logic
-behind a pin is cleared from the third or fourth edge after the pin falls.
-It runs again from the fifth or sixth edge after the pin rises, and ports
-that come from registers show their first value after the reset in the cycle
-that starts at that edge. Transfers taken before the logic is cleared count
-as in flight when the reset starts.
+specification*. Counted in rising edges of the domain's clock from the pin
+change, the internal reset asserts at the second edge after the pin falls,
+and the outputs that come from registers take their reset values at the
+third edge. The cycle between the second and the third edge is the first
+reset cycle. The internal reset releases at the fourth or fifth edge after
+the pin rises, and the outputs show their first values after the reset from
+the fifth or sixth edge.
 
-The environment must keep both clocks running while a reset lasts, hold a
+In the first reset cycle the port registers still show their values from
+before the reset, and transfers in that cycle count as in flight when the
+reset starts:
+
+* A load or store taken in that cycle is discarded.
+* A ``core_ldp_rvalid`` or ``link_d_tx_valid`` in that cycle delivers its
+  data, and the neighbour returns the wavelet's credit as usual.
+* An offer accepted in that cycle is started by the core, while the trigger
+  clears its ready marks.
+
+The environment must keep both clocks running while a reset lasts, keep
+``clk_core`` at least twice as fast as ``clk_reg`` in function mode, hold a
 reset pin low for at least four cycles of its own clock, and, for the tile
 reset, hold both pins low together for at least four cycles of ``clk_reg``.
-Because the tile reset clears the link credit layer, the tiles at both ends
-of a link must take the tile reset together, or the link must be idle with
-its FIFOs empty.
+The tile reset must be applied to every tile of the mesh together, and a core
+reset and a register reset of one tile must not overlap otherwise, because
+the tile reset clears the link credit layer on one side of each link only.
+When a register reset is asserted the host must drop ``reg_req``, and it may
+raise a new request only after the reset has ended and ``reg_ack`` is low.
 
 Core reset alone
 ----------------
@@ -597,27 +656,34 @@ While it lasts:
 
 * ``core_ldp_ready``, ``core_st_ready``, ``core_ldp_rvalid``,
   ``core_task_valid`` and every ``link_d_tx_valid`` are 0.
-* Receive FIFOs store arriving wavelets, pop nothing and return no credit,
-  so a neighbour stops after at most eight wavelets, all kept.
-* Credits returned by neighbours are counted. A wavelet that had been granted
-  to a link but had not reached its pins is lost and its credit is given back
-  to the transmitter.
+* Receive FIFOs store arriving wavelets with their routes, pop nothing and
+  return no credit, so a neighbour stops after at most eight wavelets, all
+  kept.
+* Credits returned by neighbours are counted. A wavelet that the first reset
+  edge clears from the extra transmit stage of a W or S link is lost, and its
+  credit is given back to the transmitter.
 * A register access to FRONT_STATUS completes. Any other request waits until
   the reset ends. An access that was already acknowledged keeps ``reg_ack``
   and ``reg_rdata`` until ``reg_req`` falls, and then completes as usual.
 
 Of the transfers in flight when it starts, loads that have not returned
 never return, and each word of a store not yet written is written or not,
-order free. Wavelets in the ramp lanes, ingress, engines, outbound buffer and
-hub are lost. Ready marks and the offer are cleared, and streams cut short
-never mark their tasks. A register access that had not been performed is
-performed after the reset ends.
+order free. Wavelets in the ramp-up input, the ramp lanes, ingress, engines,
+outbound buffer and hub are lost. Ready marks and the offer are cleared, and
+streams cut short never mark their tasks. A register access that the core
+side had started and not acknowledged is started again after the reset ends.
+A DESC_PUSH caught in this way pushes the staging words as the reset cleared
+them, so an all-zero descriptor (an inbound one-word stream at word 0 for
+task 0) is queued for the color written and reserves an engine for it. No
+register removes it, so software must not let a core reset meet an open
+DESC_PUSH.
 
-When it ends, engines are free and queues are empty, and COLOR_MAP, the
-ready marks, the counters, PUSH_STATUS and the staging words are 0. Routes,
-task priorities and the contents of every macro are kept. Receive FIFOs keep
-their wavelets and send them on by their stored routes. A wavelet for the
-ramp is discarded until a descriptor is pushed for its color.
+When it ends, engines are free and queues are empty, and COLOR_MAP, ENGINE_USE,
+the ready marks, the counters, PUSH_STATUS and the staging words are 0.
+Routes, the task table and the contents of every macro are kept, and
+FRONT_STATUS is set. Receive FIFOs keep their wavelets and send them on by
+their stored routes. A wavelet for the ramp is discarded until a descriptor
+is pushed for its color.
 
 A load or store presented in the first cycle after the pin rises waits for
 ``ready``, which rises at the fifth or sixth edge, and is then served as usual
@@ -629,17 +695,20 @@ Register reset alone
 
 ``rst_reg_n`` low with ``rst_core_n`` high.
 
-While it lasts, ``reg_ack`` is 0 and FRONT_STATUS is 0. The links, core
-ports and task port are not affected.
+While it lasts, ``reg_ack`` and ``reg_rdata`` are 0 and FRONT_STATUS is 0.
+The links, core ports and task port are not affected.
 
-A register access that had been passed to the core side when it starts is
-performed once or not at all, order free. The core side drops its
-acknowledge when the front end's request falls.
+An access whose acknowledge the host had not seen when the reset started is
+performed once or not at all, order free, if the host drops ``reg_req`` as
+required. If the host holds ``reg_req`` across the reset, the front end
+performs it again as a new access after the reset, so it can be performed
+twice. The core side drops its acknowledge when the front end's request
+falls.
 
-A request raised in the first ``clk_reg`` cycle after the pin rises is taken
-at the fifth or sixth edge, or later if the core side's acknowledge of an
-earlier access has not yet fallen, and completes as usual. A request still
-high from before the reset is performed as a new access.
+A request raised in the first ``clk_reg`` cycle after the pin rises, with
+``reg_ack`` low, is taken at the first edge after the release. ``reg_ack``
+rises at the fifth or sixth edge after the pin rises for FRONT_STATUS, and at
+the eighth or ninth for a register of the core side.
 
 Tile reset
 ----------
@@ -656,9 +725,9 @@ link credit layer is cleared as well:
 * The core side of the register handshake is cleared.
 
 Transfers in flight are lost as in both resets above. When it ends, the state
-is as after a core reset, and in addition routes and task priorities are 0,
-so every wavelet is dropped and counted in DROPPED until its color's route is
-written.
+is as after a core reset, and in addition routes are 0, so every wavelet is
+dropped and counted in DROPPED until its color's route is written. The task
+table keeps its contents. FRONT_STATUS reads 0 or 1.
 
 Core ports behave in the first cycles after it as after a core reset. A
 wavelet that arrives once the logic runs again is stored and handled by its

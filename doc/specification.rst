@@ -11,9 +11,9 @@ through two load ports and one store port. A register port on a slow clock
 configures routes, descriptors and tasks.
 
 The block is one flat level in ASAP7, clocked at 1.4 GHz (714 ps) at the slow
-corner, with 35 SRAM macros and a planned 78,000 standard cells. Ports,
-registers, formats and the outcome of every collision are specified in the
-document *Fabric memory bridge interface*.
+corner, with 35 SRAM macros and 20 stream engines. Ports, registers, formats
+and the outcome of every collision are specified in the document *Fabric
+memory bridge interface*.
 
 
 Function
@@ -26,11 +26,13 @@ A wavelet is a 32-bit word with a 5-bit color. Wavelets arrive on four mesh
 links (north, east, south and west) and on the ramp-up input, which carries
 the tile's outbound streams. The route table has one entry per color. The
 entry names any set of the four link outputs and the ramp, and the ramp lane
-(0 or 1) that the color uses. A wavelet is copied to every output that its
-entry names, and it leaves its receive FIFO when every one of them has taken
-it. Each output chooses among its five inputs by round robin. A color always
-goes down the same ramp lane, so the words of one stream stay in one
-fabric-write lane and keep their order.
+(0 or 1) that the color uses. A receive FIFO stores each wavelet with the
+route of its color, read when the wavelet arrives. The wavelet is copied to
+every output that its route names, and it leaves the FIFO when every one of
+them has taken it. A wavelet with an empty route is popped when it reaches
+the head of its FIFO and counted. Each output chooses among its five inputs by
+round robin. A color always goes down the same ramp lane, so the words of one
+stream stay in one fabric-write lane and keep their order.
 
 Links are flow-controlled by credits. A transmitter holds one credit for each
 free entry of the neighbour's receive FIFO and sends only while it holds one.
@@ -43,19 +45,19 @@ A stream moves a block of words between the fabric and the local store. It is
 described by a 128-bit descriptor that holds a base address, three strides and
 three counts (a three-level loop), a task ID and a direction. Software stages
 a descriptor through the register port and pushes it onto the queue of a
-color. Each color's queue holds up to four descriptors waiting to be
-loaded into its engine.
+color. Each color's queue holds up to four descriptors.
 
-The first push for a color reserves a stream engine for it, and that engine
-runs the color's streams in push order. An inbound stream writes each arriving
-wavelet of its color to its next address. An outbound stream reads its
-addresses in order and sends each word up the ramp with the color. Each engine
-keeps a standby copy of its color's next descriptor, so it moves from one
-stream to the next without a lost cycle. The engine is released when its
-color has nothing left to run. A push that finds no free engine is refused,
-and a wavelet whose color owns no engine is discarded. Because of these two
-rules a lane never waits for an engine that another stream holds, so running
-out of engines can't stall the mesh.
+The first push for a color reserves the lowest-numbered free stream engine for
+it, and that engine runs the color's streams in push order. An inbound stream
+writes each arriving wavelet of its color to its next address. An outbound
+stream reads its addresses in order and sends each word up the ramp with the
+color. The loader copies the color's next queued descriptor into the engine's
+standby copy, which becomes the active stream when the engine has none or when
+the active stream takes its last step. The engine is released at the last
+step of a stream when its color has nothing queued, loaded or being pushed. A
+push that finds no free engine is refused, and a wavelet whose color owns no
+engine is discarded. Because of these two rules a lane never waits for an
+engine that another color holds.
 
 The engine count ``ENGINES`` sets how many colors can run streams at the same
 time. It does not set the rate, which is one word a cycle on each fabric lane.
@@ -66,48 +68,57 @@ Local store
 The local store holds 8192 words of 32 bits in 32 banks of
 ``fakeram7_256x32``, interleaved by word. The bank is ``addr[4:0]`` and the
 row ``addr[12:5]``. A 64-bit core access at word w uses words w and w+1
-(modulo 8192), so it may start on any word and takes two adjacent banks.
+(modulo 8192). Its high half goes to the next bank (bank 0 after bank 31) and
+keeps the row of the low half, except that the row is incremented when the
+high half's bank is 0.
 
 Nine request lanes reach every bank: the low and high halves of load port 0,
 of load port 1 and of the store port, two fabric-write lanes and one
 fabric-read lane. Each lane has a two-entry queue in the hub. Each bank has a
-round-robin arbiter over the nine lanes that decides in one cycle and moves
-its pointer only on a grant. A lane whose head loses keeps it and tries again
-in the next cycle. With no two lanes on one bank, the store serves two core
-loads, one core store, two fabric writes and one fabric read every cycle.
+round-robin arbiter over the nine lanes that decides in one cycle. A lane
+whose head loses keeps it and tries again in the next cycle. With no two lanes
+on one bank, the store serves two core loads, one core store, two fabric
+writes and one fabric read every cycle.
 
 The loads and the store that the core ports accept in one cycle form a
-bundle. The hub grants bundles in order. No half of a later bundle is granted
-before every half of the earlier one, and a store half is not granted while a
-load half of its own bundle to the same word is waiting, so a load sees the
-data from before the stores of its own bundle. Each fabric lane is granted in
-order. Fabric and core accesses are not ordered with each other. Software
-orders them through tasks and descriptors.
+bundle. Each bundle carries a 3-bit tag, and only the lane heads of the oldest
+bundle with a half not yet granted may request a bank, so halves of two
+bundles are never granted in one cycle. At most six bundles are open, two for
+each core port. A store half does not request a bank at which a load half of
+its own bundle is still waiting. This holds per bank, not per word, and costs
+no cycle, because a bank grants one half a cycle anyway. The load therefore
+returns the data from before the store of its own bundle. Each fabric lane is
+granted in order. Fabric and core accesses are not ordered with each other,
+and software orders them through tasks and descriptors.
 
 Tasks
 -----
 
 The task table (``fakeram7_64x28``) holds a 24-bit entry address and a 4-bit
 priority for each of 64 tasks. A copy of the priorities is kept in flops for
-the selection. A stream that is complete marks its task ready. The task of an
-inbound stream is ready from the cycle after the grant of the stream's last
-write. An outbound stream is complete when its last wavelet enters the
-router.
+the selection. Neither the macro nor the priority flops are reset, so the
+task table keeps its contents through every reset and is unknown after
+power-up until written. A stream that is complete marks its task ready. An
+inbound stream is complete at the grant of its last write, and an outbound
+stream when its last wavelet enters the router.
 
 The trigger offers the ready task of highest priority to the core, the lower
-task ID winning ties. The ID and the entry address are loaded together and
-stay on the port until the core accepts them or a better task
-replaces them. Acceptance clears the task's ready mark, and a new mark in the
-same cycle keeps the task ready.
+task ID winning ties. The select tree (64 to 16, 16 to 4, 4 to 1) has a
+register stage after every two levels. The winner's entry is read from the
+macro, and the ID and entry are loaded into the port registers together. They
+stay there until the core accepts them or a better ready task replaces them.
+Acceptance clears the task's ready mark, and a mark that arrives in the cycle
+of the clear keeps the task ready.
 
 Configuration
 -------------
 
 The register port runs on ``clk_reg`` at 100 MHz, asynchronous to
-``clk_core``. A front end on ``clk_reg`` takes the four-phase handshake and
-passes each access through synchronizers to the register decode on
-``clk_core``, which reads and writes the route table, the descriptor staging
-words and pushes, the task table, and the status and error counters.
+``clk_core``. A front end on ``clk_reg`` takes the four-phase handshake,
+serves FRONT_STATUS itself, and passes every other access through a second
+four-phase handshake with synchronizers to the core side on ``clk_core``. The
+register decode behind it reads and writes the route table, the descriptor
+staging words and pushes, the task table, and the status and error counters.
 
 
 Targets
@@ -136,8 +147,9 @@ Routing layers                     signals on M1 to M7, power on M8 and M9
 =================================  ==============================================
 
 The sustained rates hold while the core loads and stores to banks that the
-streams are not using, and need at least three engines (two inbound streams
-and one outbound stream at once).
+streams are not using. They need at least three engines (two inbound streams
+and one outbound stream at once), and they assume streams of at least five
+words after the first two streams of a color (see `Short streams`_).
 
 
 Units
@@ -153,54 +165,64 @@ Units
    * - router
      - ``router``, ``link_receiver``, ``link_transmitter``,
        ``output_arbiter``, ``route_table``
-     - Four link receivers with eight-entry FIFOs that store each wavelet
-       with its route and served bits, the route table, six outputs (four
-       links and two ramp lanes) with a round-robin arbiter each, a credit
-       counter per transmitter, and one extra transmit stage on the W and S
-       links.
+     - Link input registers, four receive FIFOs of eight entries that store
+       each wavelet with its route and served bits, a two-entry FIFO on the
+       ramp-up input, the route table, six outputs (four links and two ramp
+       lanes) with a round-robin arbiter each, a credit counter per
+       transmitter, and one extra transmit stage on the W and S links.
    * - ingress
-     - ``ingress``
-     - For each ramp lane, the color lookup in the color-to-engine map, the
-       engine step and the entry into the lane's fabric-write queue. Engine
-       reservation at push, engine release, and discard counting.
+     - ``ingress``, ``ramp_queue``
+     - For each ramp lane, a two-entry queue that keeps the engine match of
+       each entry, the engine step and the fabric-write register. The
+       color-to-engine map, engine reservation at push, engine release,
+       and discard counting.
    * - stream engines
      - ``stream_engine`` (``ENGINES`` copies), ``egress``
      - The active stream (address, three counts, reload counts of levels 0
-       and 1, strides, task ID, color, direction) and the standby descriptor.
-       Outbound engines share the fabric-read lane through one round robin
-       and an eight-entry outbound buffer.
+       and 1, strides, task ID, color, direction) and the standby copy, with
+       three clock gates per engine. Outbound engines share the fabric-read
+       lane through one round robin and an eight-entry outbound buffer.
    * - descriptor store
      - ``descriptor_store``, ``descriptor_loader``, ``sram_128x64``
      - Two ``fakeram7_128x64`` (bits 63:0 and 127:64 of each descriptor,
-       entry = color x 4 + slot), queue pointers for each color, and the
-       loader that fills the standby copies.
+       entry = color x 4 + slot, counts stored reduced by one), queue
+       pointers kept with each engine, and the loader that fills the
+       standby copies.
    * - local store
      - ``local_store``, ``hub``, ``lane_queue``, ``bank_arbiter``,
        ``bank_slice``, ``return_path``, ``load_assembly``, ``sram_256x32``
-     - Nine lane queues, 32 bank arbiters and the launch registers in the
-       hub. 32 bank slices, each with its 9:1 request mux, macro, read
-       register and return gating. The return path and a 64-bit assembly
+     - Nine lane queues, the bundle tags, 32 bank arbiters and the launch
+       registers in the hub. 32 bank slices, each with its 9:1 request mux,
+       macro and read register. The return AND-OR tree and a 64-bit assembly
        register for each load port.
    * - task trigger
      - ``task_trigger``, ``sram_64x28``
-     - Task macro, ready mask, priority flops, select tree and offer
-       register.
+     - Task macro, ready mask, priority flops, three-stage select tree, offer
+       control and the port registers.
    * - register port
-     - ``register_front_end``, ``register_decode``
-     - Front end on ``clk_reg`` with the FRONT_STATUS register, the
-       handshake crossing, and the decode on ``clk_core``.
+     - ``register_front_end``, ``register_core_side``,
+       ``register_decode``, ``event_counter``
+     - Front end on ``clk_reg`` with FRONT_STATUS, the core side of the
+       crossing, and the decode with the staging words and the saturating
+       counters on ``clk_core``.
    * - clocking and reset
      - ``clock_gate``, ``synchronizer``, ``reset_synchronizer``,
-       ``reset_control``
-     - Clock-gate wrapper, two-flop synchronizer and the reset chains.
+       ``reset_chain``, ``reset_control``, ``reset_notice``
+     - Clock-gate wrapper, two-flop synchronizer, the three reset chains,
+       and the notice that carries a core reset to FRONT_STATUS.
    * - top
-     - ``fmb``
+     - ``fmb``, ``fabric``
      - Unit connections.
 
-Every output port is driven from a flop placed at its pin, and every input
-port except the register port goes into a flop first. The SRAMs, clock gates
-and synchronizers are instantiated only through their wrappers. Own
-behavioural models of the three macros serve simulation and are never
+Every output port but ``scan_out`` is driven from a flop placed at its pin.
+Every input port
+except the register port, ``core_task_ready`` and the static test inputs
+reaches a flop first. The core load and store inputs reach the lane queues
+through the bank decode, the bundle-order logic and the queue's entry mux. ``core_task_ready`` reaches the offer's valid flop through one gate, so
+that an offer can't be accepted twice. The register inputs are held stable by
+the handshake, and ``reg_req`` enters a two-flop synchronizer. The SRAMs,
+clock gates and synchronizers are instantiated only through their wrappers.
+Own behavioural models of the three macros serve simulation and are never
 synthesized.
 
 
@@ -219,12 +241,12 @@ conflict.
 ====  ===================================================  ===============
 Edge  Registered                                           Place
 ====  ===================================================  ===============
-1     request in the lane queues, bank and row of both     hub, beside the
-      halves decoded                                       notch corner
-2     result of arbitration in cycle 1 in the lane launch  hub
-      registers and the grant index of each bank
-3     address and write data sampled by the macro, after   bank slice
-      the lane broadcast and the bank mux
+1     request in the lane queues, with the row and the     hub, beside the
+      one-hot bank of both halves                          notch corner
+2     arbitration of cycle 1 in the launch registers and   hub
+      the grant index of each bank
+3     row and write data sampled by the macro, after the   bank slice
+      lane broadcast and the bank mux
 4     macro data in the bank read register                 bank slice
 5     return data after the AND-OR along the arm           hub
 6     assembled halves in ``core_ldp_rdata``, with         port register
@@ -232,12 +254,12 @@ Edge  Registered                                           Place
 ====  ===================================================  ===============
 
 The load returns in cycle 6, which meets the bound of six cycles with no
-stage to spare. If its two halves are granted in different cycles, the first
-half waits in the port's assembly register and the load returns later, still
-in order. Stores and fabric writes use edges 1 to 3, so a bank is written at
-the second edge after its grant cycle. A fabric read uses edges 1 to 5 and
-hands its word to the outbound buffer at edge 6. Bank decode is done when the
-request enters its lane, so that the arbiters see a one-hot bank request.
+stage to spare. Each arbitration lost delays it by one cycle. If its two
+halves are granted in different cycles, the first half waits in the port's
+assembly register and the load returns later, still in order. Stores and
+fabric writes use edges 1 to 3, so a bank is written at the second edge after
+the grant. A fabric read accepted in cycle 0 returns its word in cycle 5,
+which is 4 cycles after its grant, in issue order and with no back-pressure.
 
 Ingress
 -------
@@ -248,40 +270,42 @@ passes these stages.
 ====  ===========================================================
 Edge  Registered
 ====  ===========================================================
-1     link receive register at the pin
+1     link input register at the pin
 2     receive FIFO entry, with the route read for its color
-3     ramp-lane output register, after the output's round robin
-4     fabric-write lane queue entry, after the lookup and engine step
-5     launch register, after arbitration in cycle 4
-6     macro write
+3     ramp-lane queue in ingress, after the output's round robin
+4     fabric-write register, after the engine lookup and step
+5     hub lane queue
+6     launch register, after arbitration in cycle 5
+7     macro write
 ====  ===========================================================
 
-Every stage takes one wavelet a cycle on each lane with no bubble, also
-across a stream boundary. The lookup stage owns the color-to-engine map. An
-engine flags its last step, and the lookup that takes that step either
-switches the engine to its standby descriptor in the same cycle or, when the
-color has nothing left, releases the engine and clears the map entry. A
-wavelet whose color owns an engine that has no loaded stream waits in the
-lookup stage for the loader.
+The grant of the stream's last write in cycle 5 is its completion, and the
+offer of its task can appear on the task port in cycle 13 (see `Task
+offer`_). Every stage takes one wavelet a cycle on each lane with no bubble.
+A ramp-lane queue entry keeps the match of its color against every engine's
+color, so the lookup selects the owner one-hot. The engine flags its last
+step, and the lookup that takes that step switches the engine to its standby
+copy in the same cycle or, when the color has nothing left, releases the
+engine and clears the map entry. A wavelet whose color owns an engine that has
+no loaded inbound stream waits in the ramp-lane queue, and the lane with it.
 
-An engine is released only in a cycle in which its color's queue, its
-standby copy and the loader are all empty and no push for the color is being
-performed. Otherwise it stays reserved and the color's wavelets wait for the
-load, so a push that meets the end of the color's last stream always finds
-its engine. The last write of a stream is marked, and its grant pulses the
-completion to the task trigger.
+An engine is released only in a cycle in which its standby copy is empty, its
+queue is empty, the loader holds nothing for it, and no push for its color is
+in the push stage. Otherwise it stays reserved and the color's wavelets wait
+for the load, so a push that meets the end of the color's last stream always
+finds its engine.
 
 Egress
 ------
 
-In cycle 0 the egress round robin picks an outbound engine and issues its
-next read onto the fabric-read lane, which it may do only after reserving a
-slot in the outbound buffer. The read passes the hub as above, and the word
-is written into the outbound buffer at edge 6. The buffer head is offered to
-the router's ramp-up input in cycle 6, and the slot is free again from cycle
-7. The buffer depth that covers this loop is derived under `Sizes and
-margins`_. An outbound stream is complete when its last wavelet is taken by
-the ramp-up input.
+In cycle 0 the egress round robin picks an outbound engine, steps it and
+issues its read, which it may do only with a free slot in the outbound buffer.
+The read enters the fabric-read lane in cycle 1 and returns in cycle 6. The
+word is written into the buffer at edge 7 and offered to the ramp-up input in
+cycle 7. A slot freed by that pop can be issued again in the same cycle. The
+buffer depth that covers this loop is derived under `Outbound buffer depth`_.
+The completion of an outbound stream is registered in the cycle after its
+last wavelet enters the ramp-up input.
 
 Links
 -----
@@ -289,21 +313,35 @@ Links
 The router sits in the northeast quadrant, next to the N and E pins. The W
 and S pins lie about 190 um away, so the W and S transmitters have one extra
 register stage between the output arbiter and the pin register. On the
-receive side the 190 um are covered inside the stage from the pin register to
-the FIFO, and inside the stage from the pop to the credit register.
+receive side the distance is covered inside the stage from the input register
+to the FIFO and inside the stage from the pop to the credit register.
 
 ===================================================  ==========  ==========
 Stage count, in cycles                               N and E     W and S
 ===================================================  ==========  ==========
 ``tx_credit`` at the pin to ``tx_valid`` at the pin  3           4
 ``rx_valid`` at the pin to ``rx_credit`` at the pin  3           3
+``rx_valid`` at the pin to ``tx_valid`` at the pin   3           4
+(pass-through, counted to the output's pins)
 ===================================================  ==========  ==========
 
-The second row holds when the entry is popped in the first cycle it can be.
-The credit loop through both tiles is the sum of one tile's receive count and
-the other's transmit count. A link always joins a W or S side to an E or N
-side, so the loop is 7 cycles in the directions W to E and S to N, and 6
-cycles in the directions E to W and N to S.
+The second and third rows hold when the entry is popped in the first cycle it
+can be. The credit loop through both tiles is one tile's transmit count plus
+the other's receive count: 7 cycles from a W or S transmitter to the
+neighbour's E or N receiver, and 6 cycles from an N or E transmitter.
+
+Task offer
+----------
+
+A completion pulse in cycle 0 (the grant of a last write, or the registered
+completion of an outbound stream) is registered at edge 1 and sets the ready
+mark at edge 2. The select tree takes three more edges, the macro read and its
+read register two, and ``core_task_valid`` rises at edge 8. The offer is
+therefore on the port in cycle 8 when the port is free or the task replaces
+the offer. After an acceptance the trigger ignores its winner for four
+cycles, until the cleared mark has passed the tree, so with ``core_task_ready``
+held high one task is started every 8 cycles. A register access to the task
+macro waits for a cycle in which the offer lookup does not use it.
 
 Cycle budget
 ------------
@@ -325,11 +363,11 @@ timing replaces.
      - Left (ps)
      - Must fit
    * - link input
-     - external 390 ps to the receive register
+     - external 390 ps to the input register
      - 284
      - input buffer and the wire to the pin register
    * - FIFO write
-     - receive register to FIFO entry
+     - input register to FIFO entry
      - 624
      - route read (32:1 by color), up to 190 um of wire on W and S
    * - router arbitration
@@ -345,18 +383,18 @@ timing replaces.
      - 254
      - wire and buffer from the register to the pin
    * - lookup and step
-     - ramp-lane register to lane queue
+     - ramp-lane queue to fabric-write register
      - 624
-     - map read, engine select, next address (13-bit add, 3:1 stride mux),
-       count decrement, about 80 um to the hub
+     - one-hot owner from the kept match bits, the step select of the
+       precomputed next address, about 80 um to the hub
    * - core input
      - external 250 ps to lane queue
      - 424
-     - bank decode of both halves, w+1 increment
+     - 5 to 32 bank decode, rotation for the high half, queue entry mux
    * - bank arbitration
      - lane heads to launch registers
      - 624
-     - 32 nine-request round robins, bundle order and same-word checks,
+     - 32 nine-request round robins, bundle tag compare, store hold-back,
        queue pop
    * - lane broadcast
      - launch register to macro pins
@@ -375,17 +413,17 @@ timing replaces.
    * - load assembly
      - hub register to port register
      - 624
-     - half select and swap, wire to the port register at the pins
+     - half select, wire to the port register at the pins
    * - core output
      - port register to external 250 ps
      - 394
      - wire from the register to the pin
    * - task select
-     - ready mask to selected ID
+     - ready mask to stage register, three times
      - 624
-     - highest priority of 64 as a tree, then the task macro address
+     - two levels of the priority tree per stage
    * - task entry
-     - task macro clock to offer register
+     - task macro clock to read register
      - 456
      - macro clock to output of 218 ps (est.) is already taken off
    * - register port
@@ -420,21 +458,15 @@ Regions
    * - Region
      - Contents
    * - upper bank field
-     - Banks 0 to 15 at the west end of the upper arm, above the lane strip.
-       The field may run east of the notch corner line.
-   * - upper lane strip
-     - Along the notch's north edge, under the upper field. Lane repeaters,
-       the return AND-OR tree, and the load port registers at its east end
-       beside the notch corner.
-   * - west band
-     - Along the west edge above the upper field. W link registers, the
-       register front end, test ports, clocks and resets.
+     - Banks 0 to 15 against the west and north edges of the upper arm. The
+       field may run east of the notch corner line.
+   * - upper strip
+     - Between the upper field and the notch's north edge. W link registers,
+       the register front end, test ports, clocks and resets at its west end,
+       lane repeaters and the return AND-OR tree along it, and the load port
+       registers at its east end beside the notch corner.
    * - right bank field
-     - Banks 16 to 31 at the south end of the right arm, against its east
-       edge.
-   * - right lane strip
-     - Above the right field, up to the notch corner line. Lane repeaters and
-       the return AND-OR tree.
+     - Banks 16 to 31 against the east and south edges of the right arm.
    * - notch strip
      - Between the right field and the notch's east edge. Store and task
        port registers at its north end beside the notch corner, S link
@@ -443,27 +475,26 @@ Regions
      - Northeast of the notch corner. Hub, load assembly, task trigger and
        the task macro.
    * - northeast quadrant
-     - Router, ingress, engines, egress, the two descriptor macros and the
-       loader. N and E link registers at their edges.
+     - Router, ingress, engines, egress, the two descriptor macros against
+       the north edge and the loader. N and E link registers at their edges.
 
 Bank fields and channels
 ------------------------
 
 Each field holds two rows of eight upright banks (R0 and MY only). In each
 row the banks form four mirrored pairs, so that the M4 pins of each pair face
-a shared vertical channel. A channel is 10 um wide and runs through both rows.
-It holds only the request mux and read register of its four slices and the
-hold buffers on their macro inputs. The return tree and the lane repeaters
-sit in the lane strip outside the field. A field is 8 x 8.36 um of macros
-plus four channels, about 107 um wide, and two macros high, 84 um, before
-halos.
+a shared vertical channel of 8 um that runs through both rows. The channel
+holds only the request mux and read register of its slices and the hold
+buffers on their macro inputs. The return tree and the lane repeaters sit
+outside the field. A field is 8 x 8.36 um of macros plus four channels,
+98.9 um wide, and two macros high, 84 um.
 
-Banks are numbered along each row from the end farthest from the hub. In
-the upper field the north row holds banks 0 to 7 from the west edge and the
-south row banks 8 to 15. In the right field the south row holds banks 16 to
-23 from the east edge and the north row banks 24 to 31. Banks 0 and 16 are
-the farthest from the hub. Signals cross the macros on M5 to M7, since the
-macros block M1 to M4.
+In the upper field the south row holds banks 0 to 7 and the north row banks 8
+to 15, each numbered from the west edge. In the right field the south row
+holds banks 16 to 23 and the north row banks 24 to 31, each numbered from the
+field's west side. The banks whose pins lie farthest from the hub are 8 and 9
+in the upper field and 22 and 23 in the right field. Signals cross the
+macros on M5 to M7, since the macros block M1 to M4.
 
 Pins
 ----
@@ -481,9 +512,10 @@ notch, east inner edge     store port, task port                           111
 =========================  ==============================================  ====
 
 The N and E link pins take the parts of their edges nearest the router, the
-W link pins lie beside the west band, and the S link pins lie at the south
-end of the notch strip. Every port register sits at its pin. Core pins are
-grouped at the notch corner, in this order from the corner outward.
+W link and register pins lie on the upper strip's west edge, and the S link
+pins lie at the south end of the notch strip. Every port register sits at its
+pin. Core pins are placed in this order, starting 3 um from the notch corner
+and running away from it.
 
 ============================  =================================================
 Edge                          Order from the notch corner
@@ -501,10 +533,11 @@ east inner edge (southward)   ``core_st_valid``, ``core_st_ready``,
 Power grid
 ----------
 
-The standard-cell rows take M1 rails with M2 over them. Straps on M8 and M9
-cover the outline outside the notch, with via stacks from M8 down to the
-rails. Over each macro, M5 straps cross its M4 supply stripes and are stacked
-up to M8.
+The standard-cell rows take M1 and M2 rails. M9 straps cover the outline
+outside the notch and reach the rails through via stacks. Over each macro, M5
+straps cross its M4 supply pins and M8 straps join them to M9. M8 runs only
+over the macros, so that every bank channel has a VDD and a VSS strap on M9
+above it.
 
 The fakeram Liberty charges 1.345 pJ on each rising and each falling clock
 edge, whether or not the macro is selected. At 1.4 GHz that is about 3.8 mW
@@ -527,18 +560,20 @@ Clocks
 
 ``clk_core`` drives everything except the register front end, which alone
 runs on ``clk_reg``. The two clocks are asynchronous and cross only in the
-register handshake and the reset chains. Every macro clock goes through its
-own clock gate, enabled by the grant valid that reaches the bank slice in the
-cycle before the macro edge. The gated macro clocks hang on the register
-tree, not on a separate macro tree, so that the macros are clocked with the
-flops around them. Port registers lie within 30 ps of the mean arrival of
-their clock at every corner, which is why they are placed at their pins.
+register handshake, the core reset notice and the reset chains. In function
+mode ``clk_core`` must run at least twice as fast as ``clk_reg`` (the design
+ratio is 14), for the reason given under `Register reset`_. Every macro clock
+goes through its own clock gate, enabled by the grant that reaches the bank
+slice in the cycle before the macro edge. The gated macro clocks hang on the
+register tree, not on a separate macro tree. Port registers lie within 30 ps
+of the mean arrival of their clock at every corner, which is why they are
+placed at their pins.
 
 Clock gates are instantiated through the ``clock_gate`` wrapper around
-``ICGx1_ASAP7_75t_R``: per SRAM, per engine, per receive FIFO, per bank read
-register, and in the descriptor and task logic. The enable is ORed with the
-reset of its domain, so that synchronous resets reach the flops behind every
-gate, and the test enable is ``scan_en``.
+``ICGx1_ASAP7_75t_R``: per SRAM, three per engine, per receive FIFO, per bank
+read register, and in the descriptor and task logic. The enable is ORed with
+the reset of its domain, so that synchronous resets reach the flops behind
+every gate, and the test enable is ``scan_en``.
 
 Reset chain
 -----------
@@ -549,11 +584,13 @@ synchronizer of two flops cleared asynchronously by the pin, then two plain
 flops without reset in the same domain. In ``test_mode`` the synchronizer
 passes the pin straight through. Only the output of the plain flops is used,
 for synchronous resets, retained-state control and clock-gate enables, so
-that both edges of every internal reset are timed paths. The internal reset
-asserts at the second or third rising edge of its clock after the pin falls
-and releases at the fourth or fifth rising edge after the pin rises.
-Synchronous logic is cleared at the edge after the assertion. The clocks must
-run while a reset lasts.
+that both edges of every internal reset are timed paths. Counted in rising
+edges of its clock from the pin change, the internal reset asserts at the
+second edge after the pin falls and releases at the fourth or fifth edge
+after it rises (the fifth when the rise comes too close to an edge for the
+synchronizer). The last plain flop of the core chain is copied three times
+(``core_reset``, ``fabric_reset``, ``arbiter_reset``) with equal value and
+timing, to split its load. The clocks must run while a reset lasts.
 
 =====================  ===========  ==========================================
 Internal reset         Domain       Source
@@ -567,8 +604,7 @@ Internal reset         Domain       Source
 
 The two asynchronously cleared flops of each chain, six in all, are the only
 asynchronous flops of the design. All others have a synchronous reset or
-none, and datapath flops that travel with a valid bit have none. The front
-end sees ``core_reset`` through a two-flop synchronizer for its status bit.
+none, and datapath flops that travel with a valid bit have none.
 
 What each reset clears
 ----------------------
@@ -579,77 +615,113 @@ What each reset clears
 
    * - Reset
      - Clears
-   * - tile reset
-     - Everything, which is the state in the three rows below.
-   * - core reset alone
-     - Router arbiters and output registers, ingress, color-to-engine map,
+   * - core reset (alone or within the tile reset)
+     - Router arbiters, transmit pin and extra stage valids, the ramp-up
+       FIFO, ingress with its ramp-lane queues, the color-to-engine map,
        engines, descriptor queues and loader, outbound buffer, hub, bank
-       slices, return path, load assembly, task trigger (ready mask and
-       offer), register decode with the descriptor staging words, status and
-       error counters.
+       slices, return path, load assembly, task trigger (marks, ready mask,
+       select stages and offer), register decode with the descriptor staging
+       words, PUSH_STATUS and the error counters.
    * - tile reset only
-     - Receive FIFOs with their stored routes and served bits, transmit
-       credit counters and the credit bookkeeping of the transmit stages, the
-       route table, the task priority flops, and the core side of the
-       register handshake.
-   * - register reset alone
-     - The register front end and its FRONT_STATUS register.
-
-No reset clears the contents of the macros: the local store, the queued
-descriptor words and the task entry addresses keep their values.
+     - Link input registers, receive FIFOs with their stored routes and
+       served bits, the credit output and input registers, transmit credit
+       counters, the route table, and the core side of the register
+       handshake.
+   * - register reset (alone or within the tile reset)
+     - The register front end with FRONT_STATUS, and the core reset notice.
+   * - no reset
+     - The task priority flops and every macro (local store, descriptor
+       words, task table). They keep their contents through every reset.
 
 A core reset alone keeps the link credit layer running, so that neighbours
 that keep running stay consistent. While it lasts, the receive FIFOs store
-arriving wavelets but pop nothing and return no credit, so a neighbour stops
-after at most eight wavelets, all of them kept. A wavelet that was granted to
-a link but had not left the transmit stages when the reset cleared them
-returns its credit to its own transmit counter, so that the counter is back
-at eight once the neighbour's FIFO is empty, after any number of core resets.
-The transmit counters keep counting the credits that neighbours return. The
-core side of the register handshake keeps a completed access's acknowledge and
-read data until the request falls and performs no new access until the reset
-ends.
+arriving wavelets with their routes but pop nothing and return no credit, so
+a neighbour stops after at most eight wavelets, all of them kept. The
+arbiters grant nothing, so no credit is spent. A wavelet that the first reset
+edge clears from the extra transmit stage of a W or S link never reaches the
+neighbour, and its credit is added back to the transmit counter alongside any
+credit returned in that cycle, so the counter can gain two in one cycle. A
+wavelet already in the pin register in the first reset cycle is on the wire
+and is delivered. The counter is therefore back at eight once the
+neighbour's FIFO is empty, after any number of core resets. The core side of
+the register handshake keeps a completed access's acknowledge and read data
+until the request falls, and starts no access until the reset ends.
 
-A register reset alone clears the front end, which then waits for the core
-side's acknowledge to fall before it raises a new request. It leaves the
-``clk_core`` logic running.
+A register reset alone clears the front end and leaves the ``clk_core`` logic
+running. The edge counts, the values of every port, and the fate of transfers
+in flight are specified under *Resets* in *Fabric memory bridge interface*.
 
-No port accepts a transfer while the logic behind it is in reset. While a
-core reset lasts, the ready and valid outputs of the core and link ports are
-0 and the link receivers pop nothing, and while a register reset lasts
-``reg_ack`` is 0. In the first cycle after a pin rises the logic behind it is
-still in reset, because the chain releases it some edges later, so an access
-presented then waits for its ready or acknowledge. The edge counts, the
-values of every port, and the fate of transfers in flight are specified
-under *Resets* in *Fabric memory bridge interface*.
+Register reset
+--------------
+
+The front end's acknowledge synchronizer has no reset. After a register reset
+the front end raises a new request only when the synchronized acknowledge is
+low, and relies on two bounds so that an acknowledge still in flight from the
+aborted access has passed the synchronizer first. The core side drops its
+acknowledge at most five ``clk_core`` cycles after the front end's request
+falls (three for the request synchronizer, one for an access that completes
+then, one to drop it), and the synchronizer shows the low value at the second
+``clk_reg`` edge that samples it. With ``clk_core`` at least twice as fast as
+``clk_reg`` the synchronized acknowledge is low by the fifth ``clk_reg`` edge
+of the reset, and by the third at the design ratio of 14. A pin held low for
+four ``clk_reg`` cycles, as the interface requires, holds the front end in
+reset for at least six edges. This bound is reasoned from the RTL.
+The Murphi model of the handshake checked a different form (the register
+reset presets the acknowledge synchronizer to 1) at a clock ratio of 2, and
+did not check the RTL form.
+
+A register reset aborts the open transfer of the front end, but the host is
+not reset with it. A host that holds ``reg_req`` high across the reset has
+its access performed again as a new access once the reset ends, so an access
+whose acknowledge the host had not yet seen can be performed twice. Harmless
+for plain registers, this pushes a descriptor twice and applies a clearing
+write twice. The host must therefore drop ``reg_req`` when the register
+reset is asserted and raise a new request only after the reset has ended and
+``reg_ack`` is low.
+
+System rules
+------------
+
+Because ``tile_reset`` is the AND of the two internal resets, any overlap of
+a core reset and a register reset of one tile clears that tile's link credit
+layer. Its neighbours keep their counters, and the credits of every wavelet
+in flight are lost for good. A tile reset must therefore be applied to every
+tile of the mesh together, and a core reset and a register reset of one tile
+must not overlap otherwise. The design has no link re-initialization.
 
 
 Sizes and margins
 =================
 
-Planning figures
-----------------
+Engine count
+------------
 
-These figures will be replaced by measured ones. Every other figure in this
-document that depends on them is derived from them here.
+The sustained workload needs three engines at once, two for the inbound
+streams and one for the outbound stream, so the throughput targets hold only
+with ``ENGINES`` of 3 or more. The range is 2 to 20. The trial synthesis
+(slow corner, cells including the 35 macros) gave these counts.
 
-=====================  =============  =========================================
-Figure                 Planning       Replaced by
-=====================  =============  =========================================
-standard cells         78,000 cells,  trial synthesis
-                       11,000 um2
-``ENGINES``            16             trial synthesis (see `Engine count`_)
-S                      224 um         the outline derived again from the
-                                      trial synthesis area, frozen at RTL
-                                      freeze
-load latency           6 cycles       ``FIGURE load_latency_cycles`` of the
-                                      workload run
-=====================  =============  =========================================
+=======  =======  =========  ===========
+ENGINES  cells    registers  area (um2)
+=======  =======  =========  ===========
+4        38,660   9,211      17,516.7
+8        42,418   10,350     18,140.5
+12       46,009   11,489     18,772.6
+16       50,018   12,628     19,386.0
+20       55,432   13,767     20,144.8
+=======  =======  =========  ===========
+
+One engine costs about 1,050 cells. The planned 78,000 cells are not reachable
+within the range, since about 40 engines would be needed, so ``ENGINES`` is
+set to 20, the count nearest 78,000. The value is read back in the CONFIG
+register.
 
 Outline size
 ------------
 
-Utilization counts macros and standard cells against the outline area.
+Utilization counts macros and standard cells against the outline area. The
+standard-cell area is that of the trial synthesis at 20 engines (20,144.8 um2
+less 11,770.7 um2 of macros in their Liberty views).
 
 =========================================  ===================================
 Item                                       Value
@@ -658,58 +730,68 @@ Item                                       Value
 2 descriptor macros, 16.72 x 21.6 um       722.3 um2
 1 task macro, 14.63 x 6.0 um               87.8 um2
 macro area                                 12,045.9 um2
-standard cells (planning)                  11,000 um2
-outline area at 58% utilization            (12,045.9 + 11,000) / 0.58 =
-                                           39,734 um2
+standard cells, 20 engines                 8,374 um2
+outline area at 58% utilization            (12,045.9 + 8,374) / 0.58 =
+                                           35,207 um2
 L area                                     S\ :sup:`2` (1 - 0.45\ :sup:`2`)
                                            = 0.7975 S\ :sup:`2`
-S                                          223.2 um, rounded up to 224 um
-notch                                      0.45 S = 100.8 um
-arm width                                  0.55 S = 123.2 um
-outline area at S = 224 um                 40,015 um2, 57.6% utilized
+S                                          210.1 um, planned as 211 um
+notch                                      0.45 S = 95.0 um
+arm width                                  0.55 S = 116.0 um
+outline area at S = 211 um                 35,505 um2, 57.5% utilized
 =========================================  ===================================
 
+The layout stages derive S again from the synthesized netlist, in steps of
+1.08 um with the core 1.08 um inside the die, until cells and macros fill 58%
+of the core. The layout record in ``runs/`` gives the outline from the trial
+netlist. S is frozen at RTL freeze.
+
 The fields fit the arms at this S. West of the notch corner line the upper
-arm is 100.8 um long, and the field of about 107 um runs about 6 um past the
-line. The upper arm's 123.2 um of height takes the lane strip (12 um), the
-field (84 um) and the west band (27 um). The right arm's 123.2 um of width
-takes the field (107 um) and the notch strip (16 um), and its 100.8 um below
-the notch corner line take the field (84 um) and the right lane strip
-(about 17 um).
+arm is 95.0 um long, and the field of 98.9 um runs about 5 um past the line.
+The upper arm's 116.0 um of height takes the field (84 um) and the upper strip
+(about 31 um). The right arm's 116.0 um of width takes the field (98.9 um) and
+the notch strip (about 16 um), and its 95.0 um below the notch corner line
+take the field (84 um) and about 10 um above it.
 
 Receive FIFO depth
 ------------------
 
-A link runs at one wavelet a cycle only if the receive FIFO holds at least
-as many entries as the credit loop has cycles. The longest loop is 7 cycles
-(W to E and S to N, under `Links`_). The FIFO has eight entries, which leaves
-one entry for a register stage that layout may add on a W or S path. Each
-transmitter starts with eight credits after the tile reset. The testbench
-runs W to E and S to N at full rate to measure it.
+A link runs at one wavelet a cycle only if the receive FIFO holds at least as
+many entries as the credit loop has cycles. The longest loop is 7 cycles
+(from a W or S transmitter, under `Links`_). Eight entries sustain full rate
+up to a loop of 8 cycles, which leaves one cycle for a register stage that
+layout may add on a W or S path. A loop of 9 would lose rate. Each
+transmitter starts with eight credits after the tile reset.
 
 Outbound buffer depth
 ---------------------
 
-A slot is reserved when a read issues in cycle 0 and is free again in cycle
-7 (under `Egress`_), so seven slots cover the loop at one wavelet a cycle. The
-buffer has eight entries, one more than the loop, so that the count of free
-slots can come from a register. Bank conflicts lengthen the loop and cost
-outbound cycles only while they last.
+A slot is reserved at issue in cycle 0 and freed by the pop in cycle 7 (under
+`Egress`_), and it can be issued again in the cycle of its pop, so seven
+slots cover the loop at one wavelet a cycle. The buffer has eight, one more
+than the loop, so that one cycle of delay in the loop (a lost bank
+arbitration or a stalled ramp-up input) costs no issue slot. Longer delays
+cost outbound cycles only while they last.
 
 Lane queues
 -----------
 
-Each hub lane has two entries, so that ``ready`` can come from a register
-and a lane still takes one request a cycle.
+Each hub lane and each ramp lane has two entries, so that ``ready`` can come
+from a register and a lane still takes one request a cycle.
 
-Engine count
-------------
+Short streams
+-------------
 
-The sustained workload needs three engines at once, two for the inbound
-streams and one for the outbound stream, so the throughput targets hold only
-with ``ENGINES`` of 3 or more. The range is 2 to 20 and the planning value is
-16. Trial synthesis sets ``ENGINES`` to the value in range whose cell count
-comes nearest 78,000 cells. The value is read back in the CONFIG register.
+Each engine runs the first two streams of its color (the active one and the
+standby copy) with no lost cycle at the boundary. After each switch the
+loader needs 5 cycles to fill the standby copy again, because it reads the
+descriptor macros through a command register, the macro and a capture
+register. A stream shorter than 5 words that follows therefore ends before
+its successor is loaded, and the color's wavelets wait on the loader. A run
+of one-word streams takes about 5 cycles a stream. A standby load that lands in the cycle of the last step switches
+one cycle late. A push has the descriptor macros first, and one loader serves
+every engine, lowest engine first. The throughput targets assume streams of
+at least 5 words after the first two of a color.
 
 
 Scan
@@ -718,12 +800,14 @@ Scan
 The design has full scan with ``SDFH`` flops in sixteen chains. Chains 0 to 14
 hold the ``clk_core`` flops and chain 15 holds the ``clk_reg`` flops, so that
 no chain crosses a domain. The chains are stitched by location after the first
-global placement and balanced within each domain. No chain ends on the first
-stage of a synchronizer. The asynchronously cleared flops of the reset
-synchronizers are not on a chain, because no scan flop of the library has an
-asynchronous clear. ``scan_en`` drives the test enable of every clock gate.
-The macros have no scan, and their pins are reached only through the flops
-around them. The RTL ties ``scan_out`` low, and the layout connects it.
+global placement and balanced within each domain. Each synchronizer's first
+stage is followed in its chain by its own second stage, so no chain ends on a
+first stage. The flops of the reset chains (six cleared asynchronously and
+eight plain stages) stay plain flops off the chains, because no scan flop of
+the library has an asynchronous clear. ``scan_en`` drives the test enable of
+every clock gate. The macros have no scan, and their pins are reached only
+through the flops around them. The RTL ties ``scan_out`` low, and the layout
+connects it.
 
 In the shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The platform's default list of cells not to use bars
@@ -732,6 +816,9 @@ In the shift mode both clocks run at 100 MHz with ``scan_en`` and
 
 Verification
 ============
+
+Testbench
+---------
 
 A SystemVerilog reference model is written from this specification and the
 interface specification ahead of the RTL. The self-checking testbench
@@ -746,46 +833,170 @@ compares the RTL with the model. Each run is selected by ``+test``.
      - Content
    * - ``workload``
      - Two inbound streams on different ramp lanes, one outbound stream, and
-       core loads and stores to other banks, with short streams so that
-       stream boundaries are frequent. Prints ``FIGURE ingress_per_kcycle``,
+       core loads and stores to other banks, with frequent stream boundaries
+       and streams of at least 5 words. Prints ``FIGURE ingress_per_kcycle``,
        ``FIGURE egress_per_kcycle`` and ``FIGURE load_latency_cycles`` (to
-       banks 0 and 16), and writes the activity for the power run.
+       the farthest bank of each field), and writes the activity for the
+       power run.
    * - ``ordering``
-     - Bundle order, loads and stores to one word in one bundle and in
-       consecutive bundles, 64-bit overlaps and the wrap at word 8191.
+     - Bundle order, loads and stores to one word and to one bank in one
+       bundle and in consecutive bundles, 64-bit overlaps, random bundles on
+       a window of eight words, and the wraps at bank 31 and word 8191.
    * - ``streams``
      - Three-level patterns with negative and zero strides, one-word and
        two-word streams back to back on one color on both lanes, outbound
        streams.
    * - ``engines``
-     - More colors than engines, refused pushes, full queues, discarded
-       wavelets, and pushes swept across the end of a color's last stream.
+     - More colors than engines, refused pushes, full queues (six pushes
+       accepted), discarded wavelets, an inbound wavelet for a color that
+       runs an outbound stream, and pushes swept across the end of a color's
+       last stream.
    * - ``tasks``
-     - Priority and ties, a better task arriving while the core holds
-       ``core_task_ready`` low, acceptance and replacement in one cycle,
-       marks in the cycle of acceptance, two streams ending for one task in
-       one cycle.
+     - Completion to offer timing, priority and ties, a better task arriving
+       while the core holds ``core_task_ready`` low, acceptance and
+       replacement in one cycle, marks around the cycle of acceptance, two
+       streams ending for one task in one cycle.
    * - ``registers``
-     - Access and reset value of every register, refused ramp-lane changes
-       during a stream, route, task and descriptor writes while in use.
+     - Access, latency and reset value of every register, refused ramp-lane
+       changes during a stream, route, task and descriptor writes while in
+       use.
    * - ``reset_core``
-     - Core reset alone in mid-traffic, at each phase of a register read and
+     - Core reset alone in mid-traffic, a long core reset with every
+       neighbour sending, a core reset at each phase of a register read and
        write, with tasks ready and FIFOs full, and an access on every port in
        the first cycle after it ends.
    * - ``reset_reg``
-     - Register reset alone and the tile reset, in mid-traffic and during
-       register transfers, and an access in the first cycle after each ends.
+     - Register reset alone and the tile reset, in mid-traffic, with a read
+       open, with the request held through it, with the acknowledge high,
+       and an access in the first cycle after each ends.
    * - ``links``
-     - Full rate W to E and S to N, multicast, empty routes, and the credit
-       count after core resets.
+     - Full rate W to E and S to N and the reverse, stage counts, multicast,
+       empty routes, exactly eight credits, and ten core resets at random
+       phases in traffic followed by a credit count and full rate.
    * - ``banks``
      - Every bank from every lane, conflicts between all nine lanes, and the
        latency to every bank.
    * - ``random``
      - Random traffic on every port, checked against the model.
 
-Two Murphi models check the protocols before their RTL. The first holds the
-link credit and register handshake messages across both resets. The second
-follows the hub pipeline cycle by cycle, with two banks and all nine lanes,
-and checks ordering, completion before the task is ready, and freedom from
-deadlock. ``make model`` runs them outside CI.
+Models
+------
+
+Two Murphi models checked the protocols before their RTL. ``make model``
+builds and runs both outside CI (rumur, C compiled with ``-O2 -mcx16``, 4
+threads, 300 s limit a run). Every check counted below was seen to fail on a
+mutant of its model.
+
+The messages model (``model/murphi/messages.m``) holds one W link from tile a
+to tile b and the register port of tile b across core resets, register
+resets and tile resets. It checks credit conservation, that no wavelet is lost
+or duplicated, that register read data belongs to the open request and is
+defined, that the link drains, and the range of the credit counter. It has a FIFO of depth 2
+with 2 credits, the six-cycle loop of a W link, 3 wavelet tags, at most 2
+reset events a run, 2 host request tags, and ``clk_reg`` ticking at most once
+every 2 ``clk_core`` cycles. It reached 168,292 states and 1,000,186 rules in
+2 s. It leaves out the N and E links, the other direction and the other
+three links, the FIFO depth of 8, multicast, route storage and the router
+after the pop, the data and color fields, the reset synchronizers (resets are
+levels that change at cycle boundaries, each lasting at least one cycle of
+each clock it reaches), one-sided tile resets, metastability, the host's
+``reg_req`` synchronizer, register writes, FRONT_STATUS, the register decode
+(the access takes one cycle) and unmapped addresses.
+
+The hub model (``model/murphi/hub.m``) follows the hub cycle by cycle with 2
+banks, all nine lanes, two-entry lane queues, 2 core bundles, one write on
+each fabric-write lane and one fabric read. It checks that a load returns the
+right data, that no half of a later bundle is granted first,
+that a task is ready only after its last write is granted, and that a cycle
+with a request queued grants one. It reached 282,145 states and 1,681,760
+rules in 31 s. A first version with 3 bundles and 2 writes a lane was still
+running after 30 minutes at 74 million states and was cut to this size. It
+leaves out the other 30 banks, data wider than one bit, overlap between core
+and fabric words, starvation under unbounded traffic, the bank slices, read
+registers, return path and load assembly (the access is taken at the grant),
+fabric read data and its latency, the task trigger beyond the ready flag,
+streams longer than one write, and the core reset of the hub. The messages
+model's check for receive FIFO overflow and the hub model's checks for
+lane queue overflow, a lane granted twice, a half granted once and an empty
+hub at the end of a run were never seen to fail and are not counted as
+evidence.
+
+Findings
+--------
+
+Each finding of the models is a rule of this specification, and each
+counterexample is a case of a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 62 32
+
+   * - Case
+     - Rule
+     - Covered by
+   * - F1
+     - A credit is given back only for a wavelet that the first core reset
+       edge clears from the extra transmit stage. A wavelet in the pin
+       register at that edge is delivered and its credit comes back from the
+       neighbour. The arbiters grant nothing during a core reset, the counter
+       can gain two in a cycle, and ``link_d_tx_valid`` can still be 1 in the
+       first reset cycle.
+     - ``+test=links`` and ``+test=reset_core``. A reset edge placed on a
+       wavelet in the pin register is not yet covered by a directed step.
+   * - F2
+     - The give-back is needed. Without it credits leak and the link stops
+       draining.
+     - ``+test=links``, credit count after ten core resets
+   * - F3
+     - The link input registers and the credit input register belong to the
+       credit layer and are cleared only by the tile reset.
+     - ``+test=reset_core``, long core reset with every neighbour sending
+   * - F4
+     - A core reset keeps the receive FIFOs and returns no credit until they
+       pop. Dropping queued wavelets with their credits returned loses
+       wavelets.
+     - ``+test=reset_core``
+   * - F5
+     - The tile reset is applied to every tile of the mesh together, and a
+       core reset and a register reset of one tile do not overlap otherwise
+       (`System rules`_).
+     - ``+test=reset_reg`` applies the tile reset with its link neighbours.
+       The one-sided case is a system rule and not tested.
+   * - F6
+     - The transmit credit counters are not cleared by a core reset.
+     - ``+test=links`` and ``+test=reset_core``
+   * - F7
+     - The core side of the register handshake is not cleared by a core
+       reset.
+     - ``+test=reset_core``, core reset at each phase of a read and a write
+   * - F8
+     - Every reset lasts at least one cycle of each clock it reaches, and the
+       front end takes no acknowledge that was in flight before a register
+       reset (`Register reset`_). The RTL relies on the reset length and the
+       clock ratio, which is reasoned and not model-checked.
+     - ``+test=reset_reg`` at the design's clock ratio. A clock ratio of 2 is
+       not yet covered.
+   * - F9
+     - The host drops ``reg_req`` when a register reset is asserted, or an
+       access can be performed twice.
+     - ``+test=reset_reg`` holds the request through a reset for a ROUTE
+       write and an ID read. A DESC_PUSH or clearing write held through a
+       reset is not yet covered.
+   * - F10
+     - A store half is held back while a load half of its own bundle waits
+       at the same bank, so the load returns the old data.
+     - ``+test=ordering``
+   * - F11
+     - Only the lane heads of the oldest bundle with an ungranted half
+       request a bank, judged at the start of the cycle, so halves of two
+       bundles are never granted in one cycle. Halves of one bundle may be.
+     - ``+test=ordering``
+   * - F12
+     - The hold-back looks only at load halves of the store's own bundle. A
+       load of a later bundle must not block an earlier store, or the hub
+       deadlocks.
+     - ``+test=ordering``, random bundles on eight words
+   * - F13
+     - A task becomes ready only after the grant of its stream's last write,
+       not when the write enters the lane queue.
+     - ``+test=tasks``, completion to offer timing
