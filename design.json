@@ -65,15 +65,14 @@
     "top": "fmb_tb",
     "files": [
       "model/fmb_reference.sv",
-      "tb/core_port_driver.sv",
       "tb/link_source.sv",
       "tb/link_sink.sv",
+      "tb/core_port_driver.sv",
       "tb/register_host.sv",
       "tb/fmb_tb.sv"
     ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -88,8 +87,10 @@
       "+test=reset_reg",
       "+test=links",
       "+test=banks",
-      "+test=random +seed=7"
-    ]
+      "+test=random",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fmb_reference.sv",
