@@ -81,6 +81,7 @@ module fmb #(
 
   // resets
   logic core_reset;
+  logic core_reset_early;
   logic fabric_reset;
   logic arbiter_reset;
   logic reg_reset_core;
@@ -88,17 +89,18 @@ module fmb #(
   logic reg_reset;
 
   reset_control u_reset_control (
-    .clk_core       (clk_core),
-    .clk_reg        (clk_reg),
-    .rst_core_n     (rst_core_n),
-    .rst_reg_n      (rst_reg_n),
-    .test_mode      (test_mode),
-    .core_reset     (core_reset),
-    .fabric_reset   (fabric_reset),
-    .arbiter_reset  (arbiter_reset),
-    .reg_reset_core (reg_reset_core),
-    .tile_reset     (tile_reset),
-    .reg_reset      (reg_reset)
+    .clk_core         (clk_core),
+    .clk_reg          (clk_reg),
+    .rst_core_n       (rst_core_n),
+    .rst_reg_n        (rst_reg_n),
+    .test_mode        (test_mode),
+    .core_reset       (core_reset),
+    .core_reset_early (core_reset_early),
+    .fabric_reset     (fabric_reset),
+    .arbiter_reset    (arbiter_reset),
+    .reg_reset_core   (reg_reset_core),
+    .tile_reset       (tile_reset),
+    .reg_reset        (reg_reset)
   );
 
   // fabric side
@@ -207,36 +209,37 @@ module fmb #(
 
   // local store
   local_store u_local_store (
-    .clk             (clk_core),
-    .core_reset      (core_reset),
-    .scan_en         (scan_en),
-    .core_ld0_valid  (core_ld0_valid),
-    .core_ld0_ready  (core_ld0_ready),
-    .core_ld0_addr   (core_ld0_addr),
-    .core_ld0_rvalid (core_ld0_rvalid),
-    .core_ld0_rdata  (core_ld0_rdata),
-    .core_ld1_valid  (core_ld1_valid),
-    .core_ld1_ready  (core_ld1_ready),
-    .core_ld1_addr   (core_ld1_addr),
-    .core_ld1_rvalid (core_ld1_rvalid),
-    .core_ld1_rdata  (core_ld1_rdata),
-    .core_st_valid   (core_st_valid),
-    .core_st_ready   (core_st_ready),
-    .core_st_addr    (core_st_addr),
-    .core_st_data    (core_st_data),
-    .fw_valid        (fw_valid),
-    .fw_ready        (fw_ready),
-    .fw_addr         (fw_addr),
-    .fw_data         (fw_data),
-    .fw_last         (fw_last),
-    .fw_task         (fw_task),
-    .fw_done         (fw_done),
-    .fw_done_task    (fw_done_task),
-    .fr_valid        (fr_valid),
-    .fr_ready        (fr_ready),
-    .fr_addr         (fr_addr),
-    .fr_rvalid       (fr_rvalid),
-    .fr_rdata        (fr_rdata)
+    .clk              (clk_core),
+    .core_reset       (core_reset),
+    .core_reset_early (core_reset_early),
+    .scan_en          (scan_en),
+    .core_ld0_valid   (core_ld0_valid),
+    .core_ld0_ready   (core_ld0_ready),
+    .core_ld0_addr    (core_ld0_addr),
+    .core_ld0_rvalid  (core_ld0_rvalid),
+    .core_ld0_rdata   (core_ld0_rdata),
+    .core_ld1_valid   (core_ld1_valid),
+    .core_ld1_ready   (core_ld1_ready),
+    .core_ld1_addr    (core_ld1_addr),
+    .core_ld1_rvalid  (core_ld1_rvalid),
+    .core_ld1_rdata   (core_ld1_rdata),
+    .core_st_valid    (core_st_valid),
+    .core_st_ready    (core_st_ready),
+    .core_st_addr     (core_st_addr),
+    .core_st_data     (core_st_data),
+    .fw_valid         (fw_valid),
+    .fw_ready         (fw_ready),
+    .fw_addr          (fw_addr),
+    .fw_data          (fw_data),
+    .fw_last          (fw_last),
+    .fw_task          (fw_task),
+    .fw_done          (fw_done),
+    .fw_done_task     (fw_done_task),
+    .fr_valid         (fr_valid),
+    .fr_ready         (fr_ready),
+    .fr_addr          (fr_addr),
+    .fr_rvalid        (fr_rvalid),
+    .fr_rdata         (fr_rdata)
   );
 
   // task trigger
@@ -250,25 +253,26 @@ module fmb #(
   logic [63:0] ready_mask;
 
   task_trigger u_task_trigger (
-    .clk             (clk_core),
-    .core_reset      (core_reset),
-    .scan_en         (scan_en),
-    .fw_done         (fw_done),
-    .fw_done_task    (fw_done_task),
-    .out_done        (out_done),
-    .out_done_task   (out_done_task),
-    .task_request    (task_request),
-    .task_write      (task_write),
-    .task_address    (task_address),
-    .task_write_data (task_write_data),
-    .task_grant      (task_grant),
-    .task_read_valid (task_read_valid),
-    .task_read_data  (task_read_data),
-    .ready_mask      (ready_mask),
-    .core_task_valid (core_task_valid),
-    .core_task_ready (core_task_ready),
-    .core_task_id    (core_task_id),
-    .core_task_entry (core_task_entry)
+    .clk              (clk_core),
+    .core_reset       (core_reset),
+    .core_reset_early (core_reset_early),
+    .scan_en          (scan_en),
+    .fw_done          (fw_done),
+    .fw_done_task     (fw_done_task),
+    .out_done         (out_done),
+    .out_done_task    (out_done_task),
+    .task_request     (task_request),
+    .task_write       (task_write),
+    .task_address     (task_address),
+    .task_write_data  (task_write_data),
+    .task_grant       (task_grant),
+    .task_read_valid  (task_read_valid),
+    .task_read_data   (task_read_data),
+    .ready_mask       (ready_mask),
+    .core_task_valid  (core_task_valid),
+    .core_task_ready  (core_task_ready),
+    .core_task_id     (core_task_id),
+    .core_task_entry  (core_task_entry)
   );
 
   // register port
@@ -339,6 +343,7 @@ module fmb #(
   ) u_register_decode (
     .clk               (clk_core),
     .core_reset        (core_reset),
+    .tile_reset        (tile_reset),
     .access_start      (access_start),
     .access_write      (access_write),
     .access_address    (access_address),

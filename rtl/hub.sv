@@ -1,6 +1,7 @@
 module hub (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              core_reset_early,
 
   input  logic              core_ld0_valid,
   output logic              core_ld0_ready,
@@ -209,9 +210,10 @@ module hub (
     .space_next   (space_next[8])
   );
 
-  // readies from registers
+  // Readies from registers. They take the reset one cycle ahead of the lanes and release with them, so no
+  // transfer is taken in the first reset cycle, when the lanes clear.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || core_reset_early) begin
       core_ld0_ready <= 1'b0;
       core_ld1_ready <= 1'b0;
       core_st_ready <= 1'b0;

@@ -65,6 +65,8 @@ module ingress #(
   logic [1:0][4:0]               head_color;
   logic [1:0][ENGINES-1:0]       head_match;
   logic [1:0]                    lane_map_valid;
+  logic [ENGINES-1:0]            engine_receiving;
+  logic [1:0]                    lane_receiving;
   logic [1:0][ENGINES-1:0]       lane_select;
   logic [1:0]                    lane_ready;
   logic [1:0]                    lane_last;
@@ -151,6 +153,9 @@ module ingress #(
     end
   end
 
+  // engines that take or await their color's wavelets
+  assign engine_receiving = engine_reserved & ~(engine_active & engine_outbound);
+
   // lookup stage, one per ramp lane
   for (genvar l = 0; l < 2; l++) begin : lane
     ramp_queue #(
@@ -192,7 +197,12 @@ module ingress #(
     end
 
     assign fw_free[l] = ~fw_valid[l] | fw_ready[l];
-    assign discard[l] = head_valid[l] & ~lane_map_valid[l] & ~arbiter_reset;
+
+    // a wavelet whose engine runs an outbound stream is discarded as well, because waiting for the end of that
+    // stream stops the lane for good when the stream is routed to its own ramp. the check starts from the
+    // match flops, so it adds no load to the owner select of the step.
+    assign lane_receiving[l] = |(head_match[l] & engine_receiving);
+    assign discard[l] = head_valid[l] & ~lane_receiving[l] & ~arbiter_reset;
     assign head_ready[l] = take[l] | discard[l];
     assign release_color[l] = take[l] & lane_last[l] & lane_release[l];
 

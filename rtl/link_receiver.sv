@@ -32,11 +32,18 @@ module link_receiver #(
   logic                    head_drop;
   logic                    head_load;
   logic [5:0]              head_next_mask;
+  logic                    write_accept;
+  logic                    overflow;
   logic                    storage_enable;
   logic                    storage_clk;
 
+  // a wavelet that finds the fifo full comes from a neighbour that broke the credit rule. it is dropped and
+  // counted, and the stored entries stay as they are.
+  assign write_accept = write_valid & space;
+  assign overflow = write_valid & ~space;
+
   // storage
-  assign storage_enable = write_valid | reset;
+  assign storage_enable = write_accept | reset;
 
   clock_gate u_storage_gate (
     .clk         (clk),
@@ -46,7 +53,7 @@ module link_receiver #(
   );
 
   always_ff @(posedge storage_clk) begin
-    if (write_valid) begin
+    if (write_accept) begin
       entry_data[write_pointer] <= write_data;
       entry_color[write_pointer] <= write_color;
       entry_mask[write_pointer] <= write_mask;
@@ -58,7 +65,7 @@ module link_receiver #(
   assign head_color = entry_color[read_pointer];
   assign remaining = head_request & ~grant;
   assign pop = head_valid & ~hold & (remaining == 6'd0);
-  assign dropped = pop & head_drop;
+  assign dropped = (pop & head_drop) | overflow;
   assign space = count != DEPTH[POINTER_BITS:0];
 
   // the next head comes from the array or, when the array holds nothing behind the head, from the write
@@ -70,10 +77,10 @@ module link_receiver #(
         head_load = 1'b1;
         head_next_mask = entry_mask[read_next_pointer];
       end else begin
-        head_load = write_valid;
+        head_load = write_accept;
       end
     end else if (!head_valid) begin
-      head_load = write_valid;
+      head_load = write_accept;
     end
   end
 
@@ -87,16 +94,16 @@ module link_receiver #(
       head_request <= '0;
       head_drop <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (write_accept) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_next_pointer;
         read_next_pointer <= read_next_pointer + 1'b1;
       end
-      if (write_valid && !pop) begin
+      if (write_accept && !pop) begin
         count <= count + 1'b1;
-      end else if (pop && !write_valid) begin
+      end else if (pop && !write_accept) begin
         count <= count - 1'b1;
       end
       if (head_load) begin

@@ -21,6 +21,7 @@ module link_transmitter #(
   logic        credit_in;
   logic [3:0]  credits;
   logic [3:0]  credits_up;
+  logic [3:0]  credits_limited;
 
   // far links get one more stage before the pin register
   if (EXTRA_STAGE) begin : far
@@ -60,8 +61,10 @@ module link_transmitter #(
     tx_color <= stage_color;
   end
 
-  // credit counter, kept through a core reset
+  // credit counter, kept through a core reset. a credit beyond eight is ignored, so a neighbour that returns
+  // too many can't make the link send into a full fifo.
   assign credits_up = credits + {3'd0, credit_in} + {3'd0, give_back};
+  assign credits_limited = credits_up[3] ? 4'd8 : credits_up;
   assign credit_available = credits != 4'd0;
 
   always_ff @(posedge clk) begin
@@ -70,7 +73,7 @@ module link_transmitter #(
       credits <= 4'd8;
     end else begin
       credit_in <= tx_credit;
-      credits <= credits_up - {3'd0, send_valid};
+      credits <= credits_limited - {3'd0, send_valid};
     end
   end
 

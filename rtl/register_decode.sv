@@ -5,6 +5,7 @@ module register_decode #(
 ) (
   input  logic                      clk,
   input  logic                      core_reset,
+  input  logic                      tile_reset,
   input  logic                      access_start,
   input  logic                      access_write,
   input  logic [15:0]               access_address,
@@ -158,10 +159,12 @@ module register_decode #(
 
   assign push_descriptor = stage;
 
+  // the staging words outlive a core reset, because a push that the reset cuts short runs again after it and
+  // must queue the descriptor that was staged
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (tile_reset) begin
       stage <= '0;
-    end else if (state == Execute && access_write && select_stage) begin
+    end else if (!core_reset && state == Execute && access_write && select_stage) begin
       stage[access_address[1:0]] <= access_write_data;
     end
   end

@@ -1,6 +1,7 @@
 module task_trigger (
   input  logic            clk,
   input  logic            core_reset,
+  input  logic            core_reset_early,
   input  logic            scan_en,
   input  logic [1:0]      fw_done,
   input  logic [1:0][5:0] fw_done_task,
@@ -319,10 +320,11 @@ module task_trigger (
   assign candidate_load = candidate_valid & ~accepted;
 
   // core_task_ready reaches the valid flop through one gate, not through a port
-  // register, because a registered ready would let the core take an offer twice
+  // register, because a registered ready would let the core take an offer twice.
+  // valid drops with the early reset, so no offer is taken in the first reset cycle.
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || core_reset_early) begin
       core_task_valid <= 1'b0;
     end else if (candidate_load && !core_task_valid) begin
       core_task_valid <= 1'b1;
