@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is the
+functional mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+20 ps of setup uncertainty, from the stage's own timing report. Before the
+clock tree the clocks are ideal and the wires are estimated from placement,
+so hold is not yet repaired. Area is the movable cell area that the
+detailed placer reports (taps included); the starred figure is the sign-off
+placement check's cell area of that run, which leaves taps out. Macro timing rests on the single-corner fakeram
+views and is an estimate. The 35 macros add 12,046 um2.
+
+=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+run    RTL        ENGINES  stage        WNS (ps)  TNS (ps)  hold      ovfl  DRC  area um2   record
+=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+S1     d8691a4    4 to 20  synthesis    n/a       n/a       n/a       n/a   n/a  n/a        synthesis.rst
+P1     d8691a4    16       placement    +29.3     0         -5.3      0     n/a  9,054      floorplan.rst
+P2     a537ce8    20       placement    +26.6     0         -5.4      n/a   n/a  9,889*     this page
+P3     2858e5b    20       placement    +34.3     0         -5.3      n/a   n/a  9,864      this page
+=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+
+Overflow for P1 is from a trial global route of that placement; P2 and P3
+were not routed. DRC is counted only after detailed routing.
+
+P2 and P3: 20 engines
+---------------------
+
+P2 was the first placement after ``ENGINES`` was set to 20, the value nearest
+the planned 78,000 cells (55,432 synthesized cells). The outline followed the
+netlist to S = 212.76 um with a 95.58 um notch. Placed setup slack stayed
+positive (+26.6 ps) with no repair beyond the placement step's own, and
+utilization over the L was 63.0% placed against 58% from the netlist.
+
+P3 took the RTL after five functional fixes (discard of ramp wavelets for an
+outbound color, credit counts held to 0..8, full receive FIFO guarded, core
+readies silenced from the first reset cycle, staging words kept through a
+core reset). Synthesis gave 55,503 cells. The placed setup slack rose to
++34.3 ps, within noise of P2; the worst paths are in the hub's bundle
+bookkeeping and the stream engines' count and address updates, as in P1.
+
+==========================  ========  ========
+figure                      P2        P3
+==========================  ========  ========
+synthesized cells           55,432    55,503
+side S (um)                 212.76    212.76
+utilization, placed         63.0%     62.9%
+setup WNS (ps)              +26.6     +34.3
+hold WNS, ideal clocks      -5.4      -5.3
+scan flops in 16 chains     13,753    13,753
+floorplan check             pass      pass
+==========================  ========  ========
+
+Not run on P2 and P3: the clock tree, routing, extraction and every sign-off
+check that needs them. The placed DEF of P3 passed ``signoff run --early``
+(lock, placement taps, exceptions, constrained, sdc) and the placement,
+macros and grid checks.
