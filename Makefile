@@ -10,8 +10,10 @@ all: place
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/checks.mk
 
 # sign-off groups that need only the sources
 bench:
@@ -29,6 +31,7 @@ layout-checks: $(BUILD)/place/fmb.def
 	$(SIGNOFF) --only placement,macros,grid --out $(SIGNOFF_DIR)/layout
 
 # continuous integration
-ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early layout-checks
+ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early layout-checks \
+  check-own check-own-broken
 
 test: ci

@@ -1,0 +1,185 @@
+# own checks of what the sign-off does not measure
+BUILD ?= build
+CHECK_DIR := $(BUILD)/checks
+BROKEN_DIR := $(CHECK_DIR)/broken
+CHECK_THREADS ?= $(if $(THREADS),$(THREADS),4)
+CHECK_OPENROAD ?= openroad
+CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_STDCELL_DIR := $(CHECK_PLATFORM_DIR)/verilog/stdcell
+CHECK_MACRO_MODELS := $(sort $(wildcard macros/fakeram7_*.v))
+
+.PHONY: check-own check-own-broken check-scan check-xprop check-latency check-utilization \
+  check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken check-always
+
+check-own: check-scan check-xprop check-latency check-utilization
+
+# Each check must fail on its bad input from tests/cases, and for the
+# right reason, or this target fails.
+check-own-broken: check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
+
+# cell models for the netlist
+# Functions and flops come from the slow-corner Liberty of every threshold
+# flavour, the clock gates from their state tables, the empty physical
+# cells from the platform. Flops written with nonblocking assignments keep
+# a zero-delay clock tree free of races, which the platform's table-based
+# models are not in this simulator.
+CHECK_CELL_DIR := $(CHECK_DIR)/cells
+CHECK_CELL_MODELS := $(CHECK_CELL_DIR)/cells.v
+CHECK_CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(CHECK_CELL_GROUPS),\
+  $(wildcard $(CHECK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+$(CHECK_CELL_MODELS): scripts/clock_gate_models.tcl
+	@mkdir -p $(@D)
+	@test $(words $(CHECK_CELL_LIBS)) -eq 15 || { echo "expected 15 Liberty files, found: $(CHECK_CELL_LIBS)"; exit 1; }
+	@echo "cell models from $(words $(CHECK_CELL_LIBS)) Liberty files into $@"
+	@yosys -q -l $(@D)/liberty.log -p "$(foreach lib,$(CHECK_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $(@D)/functions.v" > /dev/null 2>&1 || { tail -n 20 $(@D)/liberty.log; exit 1; }
+	@tclsh scripts/clock_gate_models.tcl $(foreach lib,$(CHECK_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
+	  > $(@D)/clock_gates.v
+	@cat $(@D)/functions.v $(@D)/clock_gates.v $(CHECK_STDCELL_DIR)/empty.v > $@.part
+	@mv $@.part $@
+
+# scan shift on the placed netlist
+# The chains are traced in the database on every run, which takes a
+# second, and the netlist and chain table are replaced only when they
+# change, so the simulator build is redone only for a new layout.
+SCAN_ODB ?= $(BUILD)/place/5_place.odb
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_SEED ?= 1
+SCAN_OUTPUTS := fmb_scan.v scan_chains.svh chains.txt
+# the shift takes a fraction of a second, so the compiler need not optimize
+SCAN_CFLAGS ?= OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+# $(call scan_trace,DATABASE,FOLDER)
+scan_trace = mkdir -p $(2)/trace && rm -f $(addprefix $(2)/trace/,$(SCAN_OUTPUTS)) \
+  && SCAN_ODB=$(1) SCAN_DIR=$(2)/trace $(PNR) scripts/scan_chains.tcl > $(2)/chains.log 2>&1 \
+  && for file in $(SCAN_OUTPUTS); do cmp -s $(2)/trace/$$file $(2)/$$file || cp $(2)/trace/$$file $(2)/$$file; done
+
+# $(call scan_build,FOLDER)
+scan_build = rm -f $(1)/obj/scan_shift \
+  && verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -MAKEFLAGS "$(SCAN_CFLAGS)" -I$(1) --top-module scan_shift_tb -o scan_shift --Mdir $(1)/obj \
+  scripts/scan_shift_tb.sv $(1)/fmb_scan.v $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) > $(1)/build.log 2>&1
+
+# $(call scan_run,FOLDER): fails unless every chain shifts its pattern through
+scan_run = $(1)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) > $(1)/shift.log 2>&1 \
+  && grep -q "^SCAN PASS" $(1)/shift.log
+
+$(addprefix $(SCAN_DIR)/,$(SCAN_OUTPUTS)) &: $(SCAN_ODB) scripts/scan_chains.tcl flow/settings.tcl check-always
+	$(call scan_trace,$(SCAN_ODB),$(SCAN_DIR)) \
+	  || { grep "^scan chains:" $(SCAN_DIR)/chains.log || tail -n 20 $(SCAN_DIR)/chains.log; exit 1; }
+
+$(SCAN_DIR)/obj/scan_shift: $(SCAN_DIR)/fmb_scan.v $(SCAN_DIR)/scan_chains.svh scripts/scan_shift_tb.sv \
+  $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS)
+	$(call scan_build,$(SCAN_DIR)) || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
+
+check-scan: $(SCAN_DIR)/obj/scan_shift
+	@cat $(SCAN_DIR)/chains.txt
+	@$(call scan_run,$(SCAN_DIR)) || { grep -E "^(scan shift|SCAN)" $(SCAN_DIR)/shift.log \
+	  || tail -n 20 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -E "^(scan shift|SCAN)" $(SCAN_DIR)/shift.log
+
+# Chain 5 loses its first flop's scan input: the trace must stop there.
+# The same flop's scan enable tied low leaves the chain whole in the
+# database, so only the simulation can see it, on chain 5 alone.
+check-scan-broken: $(SCAN_ODB) $(CHECK_CELL_MODELS) scripts/scan_shift_tb.sv tests/cases/scan_chain_broken.tcl
+	rm -rf $(BROKEN_DIR)/scan_input $(BROKEN_DIR)/scan_enable
+	mkdir -p $(BROKEN_DIR)/scan_input $(BROKEN_DIR)/scan_enable
+	SCAN_ODB=$(SCAN_ODB) BROKEN_ODB=$(BROKEN_DIR)/scan_input/broken.odb SCAN_CASE_PIN=SI \
+	  $(PNR) tests/cases/scan_chain_broken.tcl > $(BROKEN_DIR)/scan_input/case.log 2>&1 \
+	  || { tail -n 20 $(BROKEN_DIR)/scan_input/case.log; exit 1; }
+	@if $(call scan_trace,$(BROKEN_DIR)/scan_input/broken.odb,$(BROKEN_DIR)/scan_input); then \
+	  echo "scan check passed a chain whose scan input is tied low"; exit 1; fi
+	grep "FAIL chain 5 breaks" $(BROKEN_DIR)/scan_input/chains.log
+	SCAN_ODB=$(SCAN_ODB) BROKEN_ODB=$(BROKEN_DIR)/scan_enable/broken.odb SCAN_CASE_PIN=SE \
+	  $(PNR) tests/cases/scan_chain_broken.tcl > $(BROKEN_DIR)/scan_enable/case.log 2>&1 \
+	  || { tail -n 20 $(BROKEN_DIR)/scan_enable/case.log; exit 1; }
+	$(call scan_trace,$(BROKEN_DIR)/scan_enable/broken.odb,$(BROKEN_DIR)/scan_enable) \
+	  || { tail -n 20 $(BROKEN_DIR)/scan_enable/chains.log; exit 1; }
+	$(call scan_build,$(BROKEN_DIR)/scan_enable) || { tail -n 20 $(BROKEN_DIR)/scan_enable/build.log; exit 1; }
+	@if $(call scan_run,$(BROKEN_DIR)/scan_enable); then \
+	  echo "scan check passed a flop whose scan enable is tied low"; exit 1; fi
+	grep -E "^SCAN FAIL: 1 of|^scan shift: chain 5," $(BROKEN_DIR)/scan_enable/shift.log
+	@grep -q "^SCAN FAIL: 1 of" $(BROKEN_DIR)/scan_enable/shift.log \
+	  && grep -Eq "^scan shift: chain 5, .* [1-9][0-9]* wrong" $(BROKEN_DIR)/scan_enable/shift.log \
+	  || { echo "scan check failed, but not on chain 5 alone"; exit 1; }
+
+# four-state reset check of the RTL
+XPROP_DIR := $(CHECK_DIR)/xprop
+XPROP_SEED ?= 1
+XPROP_CELLS := $(wildcard $(CHECK_STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(CHECK_STDCELL_DIR)/asap7sc7p5t_INVBUF_RVT_*.v)
+
+$(XPROP_DIR)/files.f: design.json scripts/design_files.tcl $(CHECK_MACRO_MODELS) scripts/xprop_tb.sv
+	@mkdir -p $(@D)
+	tclsh scripts/design_files.tcl design.json > $@.part
+	printf "%s\n" $(CHECK_MACRO_MODELS) scripts/xprop_tb.sv >> $@.part
+	mv $@.part $@
+
+# $(call xprop_run,FILE_LIST,TOP,LOG)
+xprop_run = $(call four_state_sim,$(1),$(XPROP_CELLS),$(2),$(XPROP_SEED),$(3)) && grep -q "^XPROP PASS" $(3)
+
+check-xprop: $(XPROP_DIR)/files.f
+	@test $(words $(XPROP_CELLS)) -eq 2 || { echo "expected two cell model files, found: $(XPROP_CELLS)"; exit 1; }
+	$(call xprop_run,$<,xprop_tb,$(XPROP_DIR)/xprop.log) \
+	  || { grep -E "^(xprop|XPROP|ERROR)" $(XPROP_DIR)/xprop.log || tail -n 20 $(XPROP_DIR)/xprop.log; exit 1; }
+	@grep -E "^(xprop|XPROP)" $(XPROP_DIR)/xprop.log
+
+# The register reset pin is left unknown: the register domain is never
+# reset and its outputs must show it.
+check-xprop-broken: $(XPROP_DIR)/files.f tests/cases/xprop_reset_x_tb.sv
+	@mkdir -p $(BROKEN_DIR)/xprop
+	{ cat $<; echo tests/cases/xprop_reset_x_tb.sv; } > $(BROKEN_DIR)/xprop/files.f
+	@test $(words $(XPROP_CELLS)) -eq 2 || { echo "expected two cell model files, found: $(XPROP_CELLS)"; exit 1; }
+	@if $(call xprop_run,$(BROKEN_DIR)/xprop/files.f,xprop_reset_x_tb,$(BROKEN_DIR)/xprop/xprop.log); then \
+	  echo "xprop check passed with the register reset unknown"; exit 1; fi
+	grep -E "^XPROP FAIL|unknown control output" $(BROKEN_DIR)/xprop/xprop.log
+
+# load latency to the farthest bank
+LATENCY_LIMITS ?= signoff/fmb.limits.toml
+LATENCY_SOURCE ?= $(BUILD)/signoff/bench/report.json
+LATENCY_CASES := tests/cases/latency_report_slow.json tests/cases/latency_report_missing.json
+
+check-latency:
+	tclsh scripts/check_latency.tcl $(LATENCY_LIMITS) $(LATENCY_SOURCE)
+
+check-latency-broken: $(LATENCY_CASES)
+	@mkdir -p $(BROKEN_DIR)
+	@for report in $^; do \
+	  if tclsh scripts/check_latency.tcl $(LATENCY_LIMITS) $$report > $(BROKEN_DIR)/latency.log 2>&1; then \
+	    echo "latency check passed $$report"; exit 1; fi; \
+	  grep "^load latency: FAIL" $(BROKEN_DIR)/latency.log || { cat $(BROKEN_DIR)/latency.log; exit 1; }; \
+	done
+
+# utilization over the L outline
+# The floorplan check gives the placed figure. The start figure is the
+# synthesized netlist over the same core.
+UTILIZATION_DEF ?= $(BUILD)/place/fmb.def
+UTILIZATION_NETLIST ?= $(if $(NETLIST),$(NETLIST),$(BUILD)/synth/fmb.v)
+UTILIZATION_DIR := $(CHECK_DIR)/utilization
+
+# $(call utilization_run,DEF,FOLDER)
+define utilization_run
+	mkdir -p $(2)
+	-BUILD=$(BUILD) FLOORPLAN_DEF=$(1) $(CHECK_OPENROAD) -exit scripts/check_floorplan.tcl > $(2)/floorplan.log 2>&1
+	-FLOORPLAN_DEF=$(1) NETLIST=$(UTILIZATION_NETLIST) $(CHECK_OPENROAD) -exit scripts/start_utilization.tcl \
+	  > $(2)/start.log 2>&1
+	@grep -E "^floorplan check: (ok  |FAIL) utilization" $(2)/floorplan.log || echo "placed utilization: not reported"
+	@grep -E "^start utilization" $(2)/start.log || echo "start utilization: not reported"
+endef
+
+check-utilization: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST)
+	$(call utilization_run,$(UTILIZATION_DEF),$(UTILIZATION_DIR))
+	@grep -q "^floorplan check: ok   utilization" $(UTILIZATION_DIR)/floorplan.log \
+	  && grep -q "^start utilization: ok" $(UTILIZATION_DIR)/start.log
+
+# The die is grown by a tenth on each side: both figures must fall out.
+check-utilization-broken: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST) tests/cases/outline_grown.tcl
+	@mkdir -p $(BROKEN_DIR)/utilization
+	tclsh tests/cases/outline_grown.tcl $(UTILIZATION_DEF) $(BROKEN_DIR)/utilization/grown.def
+	$(call utilization_run,$(BROKEN_DIR)/utilization/grown.def,$(BROKEN_DIR)/utilization)
+	@grep -q "^floorplan check: FAIL utilization" $(BROKEN_DIR)/utilization/floorplan.log \
+	  && grep -q "^start utilization: FAIL" $(BROKEN_DIR)/utilization/start.log \
+	  || { echo "utilization check passed a grown outline"; exit 1; }
+
+check-always:
