@@ -95,8 +95,9 @@ named by their check.
      - The link input registers, receive FIFOs, credit registers and
        transmit counters are cleared only by the tile reset (see also R1 and
        R4).
-     - ``+test=reset_core``: long core reset with every neighbour sending,
-       and ``+test=links``: credit count after core resets
+     - ``+test=reset_core``: core reset of 100 cycles with every neighbour
+       sending and no wavelet lost, and ``+test=links``: credit count after
+       ten core resets
    * - L3
      - With every engine holding a stream, the first wavelet of a new color
        stalls a ramp lane. The streams behind it never end, the link FIFOs
@@ -104,9 +105,12 @@ named by their check.
      - high
      - The first push of a color reserves the lowest-numbered free engine,
        and a push that finds none is refused and counted. A wavelet whose
-       color owns no engine is discarded and counted.
+       color owns no engine, or whose engine runs an outbound stream, is
+       discarded and counted.
      - ``+test=engines``: more colors than engines, refused pushes and
-       discarded wavelets counted, no stall
+       discarded wavelets counted, no stall, and an outbound color routed to
+       its own ramp with its inbound wavelets discarded while another color's
+       stream completes on the same lane
    * - L4
      - A route write moves a color with a running stream to the other ramp
        lane. The stream is split over both fabric-write lanes, two wavelets
@@ -144,7 +148,8 @@ named by their check.
        ahead. The grid and the sign-off use the Liberty figure, with all
        macros clocked as during a reset.
      - sign-off power and static drop runs on the routed layout, with the
-       activity of ``+test=workload``
+       activity of ``+test=workload``. Not yet run, since the layout is not
+       yet routed.
    * - B3
      - West of the notch corner the upper arm is 100.8 um long. Eight upright
        banks take 66.9 um, and four pin channels of about 8 um leave no room
@@ -164,8 +169,8 @@ named by their check.
        reset edge to their credit counter, next to a returned credit. The N
        and E transmitters need none, because the arbiters grant nothing
        during a core reset and the pin register's wavelet is delivered.
-     - ``+test=links``: ten core resets in traffic, then the credit count
-       and full rate, and ``+test=reset_core``
+     - ``+test=links``: ten core resets at random phases in traffic, then
+       exactly eight credits on every link and full rate on all four
    * - R2
      - The reset synchronizer's output falls at once with the pin and drives
        the synchronous resets and clock-gate enables of the whole block, so
@@ -177,8 +182,10 @@ named by their check.
        flops' output is used. The synthesized bypass mux also passes the raw
        pin to the first plain flop, which the crossing check has yet to
        judge.
-     - sign-off timing and clock-domain crossing checks, with
-       ``+test=reset_core`` and ``+test=reset_reg``
+     - sign-off timing and clock-domain crossing checks for the chains.
+       ``+test=reset_core`` and ``+test=reset_reg`` assert each reset in
+       mid-traffic and then check routes, tasks, counters and store contents
+       and run streams again.
    * - R3
      - The engine of a color is released at the end of its last stream in
        the cycle in which a push for that color is performed. The pushed
@@ -188,8 +195,9 @@ named by their check.
      - An engine releases at its last step only with no standby copy, an
        empty queue, no loader stage busy for it and no push for its color in
        the push stage. The map entry clears in the same cycle.
-     - ``+test=engines``: pushes swept across the end of a color's last
-       stream
+     - ``+test=engines``: a push swept in single cycles over 90 cycles from
+       its request, across the last step of the color's last stream, each
+       pushed stream then run and read back
    * - R4
      - During a core reset the plan dropped arriving and queued wavelets and
        returned their credits. The link port took transfers while the logic
@@ -199,8 +207,9 @@ named by their check.
      - Receive FIFOs keep their content through a core reset, and their pop
        is held, so no credit returns until they pop. A neighbour stops after
        at most eight wavelets, all kept.
-     - ``+test=reset_core``: a neighbour streaming into the tile across a
-       core reset, every wavelet delivered after it
+     - ``+test=reset_core``: a core reset of 100 cycles with every neighbour
+       sending continuously, at most eight wavelets taken a link, and every
+       wavelet delivered after it except one in a W or S extra stage
    * - R5
      - An offer of low priority that the core does not accept blocks a task
        of higher priority that becomes ready after it, for as long as the
@@ -219,15 +228,17 @@ named by their check.
      - high
      - Only the extra stage gives back, and the counter takes up to two
        credits in one cycle.
-     - ``+test=links`` and ``+test=reset_core``. The exact phase is not yet
-       covered by a directed step.
+     - ``+test=links``: the first reset edge placed on a wavelet in the W and
+       S extra stages (lost) and in their pin registers (delivered), then
+       exactly eight wavelets into neighbours that return no credit
    * - F3
      - A core reset clears a wavelet in the link input register of the
        receiving tile. The wavelet and its credit are lost.
      - high
      - The link input registers and the credit input register are cleared
        only by the tile reset.
-     - ``+test=reset_core``: long core reset with every neighbour sending
+     - ``+test=reset_core``: core reset of 100 cycles with every neighbour
+       sending, every wavelet delivered after it
    * - F5
      - A tile reset of one tile alone, or an overlap of its core and
        register resets, empties its receive FIFOs while the neighbour keeps
@@ -247,8 +258,10 @@ named by their check.
        the synchronized acknowledge to be low, and relies on a reset pulse of
        at least four ``clk_reg`` cycles and on ``clk_core`` at least twice as
        fast as ``clk_reg``. This is reasoned from the RTL, not model-checked.
-     - ``+test=reset_reg`` at the design's clock ratio. A ratio of 2 is not
-       yet covered.
+     - ``+test=reset_reg``: a register reset in each ``clk_core`` cycle of
+       the span in which the core side completes a read, at the design's
+       ratio of 14, then a read that returns its own data. A ratio of 2 is
+       not covered.
    * - F9
      - A register reset falls after the core side has performed an access
        but before the host has seen ``reg_ack``. The front end serves the
@@ -256,8 +269,9 @@ named by their check.
      - medium
      - No fix in the design. The host drops ``reg_req`` when a register
        reset is asserted and waits for ``reg_ack`` low after it.
-     - ``+test=reset_reg`` for a ROUTE write and an ID read held through a
-       reset. A held DESC_PUSH is not yet covered.
+     - ``+test=reset_reg``: a ROUTE write, an ID read, a DESC_PUSH and a
+       DISCARDED clear held through a register reset. The push is done once
+       or twice, both outcomes seen, and never more.
    * - F11
      - A half of a later bundle is granted while a half of the earlier
        bundle still waits.

@@ -80,8 +80,6 @@ The tile must keep these rules:
   raises a new request only after the reset has ended and ``reg_ack`` is
   low. A host that holds ``reg_req`` across the reset can have its access
   performed twice. A host reset by the same pin meets this rule.
-* A core reset must not be asserted while a DESC_PUSH write is open, because
-  the push is repeated after the reset with the cleared staging words.
 
 No port of the block runs on a divided clock.
 
@@ -140,8 +138,7 @@ Bring-up
 4. Write ROUTE[c] for every color in use: the link outputs for wavelets that
    pass through, and the ramp bit and the ramp lane for colors that end in
    this tile. Set the ramp lane before the first push of a color, because a
-   lane change is refused while the color owns an engine. A color that runs
-   an outbound stream in this tile must not be routed to its ramp.
+   lane change is refused while the color owns an engine.
 5. For each stream, write DESC_STAGE0 to DESC_STAGE3, write the color to
    DESC_PUSH, and read PUSH_STATUS, where 1 means accepted. Push an inbound
    descriptor before its wavelets arrive, or they are discarded. An outbound
@@ -151,9 +148,10 @@ Bring-up
    the stores.
 
 DISCARDED, DROPPED, REFUSED_PUSH and REFUSED_LANE count what software got
-wrong, and ENGINE_USE shows how many engines are reserved. After a core reset
-alone, FRONT_STATUS is set, routes and the task table are kept, and
-descriptors must be pushed again. Software clears FRONT_STATUS no earlier
+wrong, and DROPPED also counts wavelets that a neighbour sent into a full
+receive FIFO. ENGINE_USE shows how many engines are reserved. After a core
+reset alone, FRONT_STATUS is set, routes, the staging words and the task table
+are kept, and descriptors must be pushed again. Software clears FRONT_STATUS no earlier
 than 14 cycles of ``clk_reg`` after the core reset has ended.
 
 

@@ -110,16 +110,19 @@ A wavelet is sent by holding ``link_d_tx_valid`` high for one cycle with its
 data and color. Wavelets may follow each other in consecutive cycles. A
 transmitter sends only while it holds a credit. It holds eight credits after
 the tile reset, spends one on each wavelet, and gains one for each cycle in
-which ``link_d_tx_credit`` is high. The count is not limited to eight, so a
-neighbour that returns a credit it does not owe lets the transmitter send one
-wavelet more than the neighbour's FIFO holds.
+which ``link_d_tx_credit`` is high. The count stays within 0 to 8. A credit
+returned while the transmitter holds eight is ignored, and the transmitter
+never sends more than eight wavelets without a new credit.
 
 The receiver stores each wavelet in an eight-entry FIFO together with the
 route of its color, read from the route table when the wavelet arrives. It
 raises ``link_d_rx_credit`` for one cycle for each entry that it pops. A
-wavelet that arrives while the FIFO is full overwrites an entry, and the
-FIFO's content is undefined from then on. Only a neighbour that breaks the
-credit rule causes it.
+wavelet that arrives while the FIFO holds eight entries is dropped and counted
+in DROPPED. The stored entries are kept, and no credit is returned for the
+dropped wavelet. Only a neighbour that breaks the credit rule causes it. If
+the head of the same FIFO is popped with an empty route in that cycle, the
+two drops add one to DROPPED, not two, so DROPPED can then read one less than
+the wavelets dropped.
 
 A transmitter that has spent its credits and gets one on
 ``link_d_tx_credit`` in cycle 0 can send on ``link_d_tx_valid`` from cycle 3
@@ -342,7 +345,7 @@ given with the reset that sets them (see `Resets`_).
      - DESC_STAGE0 to DESC_STAGE3
      - RW
      - 31:0
-     - 0, core reset
+     - 0, tile reset
      - descriptor staging words 0 to 3
    * - 0x000C
      - DESC_PUSH
@@ -362,7 +365,8 @@ given with the reset that sets them (see `Resets`_).
      - RO, WC
      - 15:0
      - 0, core reset
-     - wavelets popped with an empty route, saturating
+     - wavelets popped with an empty route or dropped at a full receive
+       FIFO, saturating
    * - 0x0040 + c
      - COLOR_MAP[c]
      - RO
@@ -498,21 +502,18 @@ that arrives after the release is discarded.
 
 A wavelet that goes down a ramp lane is handled by the color's engine:
 
-* If the color owns no engine, the wavelet is discarded and counted in
-  DISCARDED.
+* If the color owns no engine, or its engine runs an outbound stream, the
+  wavelet is discarded and counted in DISCARDED.
 * If the color's engine runs an inbound stream, the wavelet is written to
   the stream's next address.
-* If the color's engine has no loaded stream, or runs an outbound stream, the
-  wavelet waits at the head of its ramp lane, and so does the lane, until an
-  inbound stream of the color is loaded or the engine is released.
+* If the color's engine has no loaded stream, the wavelet waits at the head
+  of its ramp lane, and so does the lane, until the engine loads a stream or
+  is released.
 
-An outbound stream whose color is routed to the ramp of its own tile
-therefore stops itself: its first wavelet to reach the ramp lane waits for
-the stream to end, the ramp lane and the ramp-up input fill, and the stream
-never ends. The ramp lane then holds every other color routed to it, and the
-links behind it. Software must not route a color to the ramp of a tile in
-which that color runs an outbound stream, and must not send the color's
-inbound wavelets to that tile while the stream runs.
+An outbound stream whose color is routed to the ramp of its own tile runs to
+its end, and each of its wavelets that comes back down the ramp is discarded
+and counted, as is every inbound wavelet of the color that reaches the ramp
+while the stream runs. The ramp lane goes on serving the other colors.
 
 An inbound stream is complete in the cycle of the grant of its last write,
 which is 5 cycles after its last wavelet reaches the link pins when nothing
@@ -596,8 +597,7 @@ Collisions
    * - Wavelet on the ramp whose color owns no engine
      - Discarded, counted in DISCARDED. Its credit is returned as usual.
    * - Wavelet on the ramp whose color's engine runs an outbound stream
-     - Waits at the head of its ramp lane until the color's engine loads an
-       inbound stream or is released.
+     - Discarded, counted in DISCARDED. Its credit is returned as usual.
    * - Wavelet with an empty route
      - Popped unsent, counted in DROPPED, credit returned.
    * - Counter event close to a clearing write
@@ -605,10 +605,14 @@ Collisions
    * - FRONT_STATUS set and cleared in one cycle
      - It stays set.
    * - Wavelet arriving at a full receive FIFO
-     - The FIFO's content is undefined. Only a neighbour that breaks the
-       credit rule causes it.
+     - Dropped, counted in DROPPED. The stored entries are kept and no credit
+       is returned for it. Only a neighbour that breaks the credit rule
+       causes it.
+   * - Wavelet dropped at a full receive FIFO in the cycle in which the
+       FIFO's head is popped with an empty route
+     - Both are dropped, and DROPPED counts one.
    * - Credit returned to a transmitter that holds eight
-     - Counted. Only a neighbour that breaks the credit rule causes it.
+     - Ignored. Only a neighbour that breaks the credit rule causes it.
 
 
 Resets
@@ -627,15 +631,12 @@ reset cycle. The internal reset releases at the fourth or fifth edge after
 the pin rises, and the outputs show their first values after the reset from
 the fifth or sixth edge.
 
-In the first reset cycle the port registers still show their values from
-before the reset, and transfers in that cycle count as in flight when the
-reset starts:
-
-* A load or store taken in that cycle is discarded.
-* A ``core_ldp_rvalid`` or ``link_d_tx_valid`` in that cycle delivers its
-  data, and the neighbour returns the wavelet's credit as usual.
-* An offer accepted in that cycle is started by the core, while the trigger
-  clears its ready marks.
+``core_ldp_ready``, ``core_st_ready`` and ``core_task_valid`` take their
+reset values one edge earlier, at the second edge, so they are 0 in the first
+reset cycle and no load, store or task start is taken in it. The other port
+registers still show their values from before the reset in that cycle. A
+``core_ldp_rvalid`` or ``link_d_tx_valid`` in the first reset cycle delivers
+its data, and the neighbour returns the wavelet's credit as usual.
 
 The environment must keep both clocks running while a reset lasts, keep
 ``clk_core`` at least twice as fast as ``clk_reg`` in function mode, hold a
@@ -672,15 +673,13 @@ order free. Wavelets in the ramp-up input, the ramp lanes, ingress, engines,
 outbound buffer and hub are lost. Ready marks and the offer are cleared, and
 streams cut short never mark their tasks. A register access that the core
 side had started and not acknowledged is started again after the reset ends.
-A DESC_PUSH caught in this way pushes the staging words as the reset cleared
-them, so an all-zero descriptor (an inbound one-word stream at word 0 for
-task 0) is queued for the color written and reserves an engine for it. No
-register removes it, so software must not let a core reset meet an open
-DESC_PUSH.
+The staging words survive a core reset, so a DESC_PUSH caught in this way
+queues the staged descriptor after the reset. A DESC_PUSH that the core side
+had acknowledged before the reset is cleared with the queues.
 
 When it ends, engines are free and queues are empty, and COLOR_MAP, ENGINE_USE,
-the ready marks, the counters, PUSH_STATUS and the staging words are 0.
-Routes, the task table and the contents of every macro are kept, and
+the ready marks, the counters and PUSH_STATUS are 0. Routes, the staging
+words, the task table and the contents of every macro are kept, and
 FRONT_STATUS is set. Receive FIFOs keep their wavelets and send them on by
 their stored routes. A wavelet for the ramp is discarded until a descriptor
 is pushed for its color.
@@ -725,8 +724,9 @@ link credit layer is cleared as well:
 * The core side of the register handshake is cleared.
 
 Transfers in flight are lost as in both resets above. When it ends, the state
-is as after a core reset, and in addition routes are 0, so every wavelet is
-dropped and counted in DROPPED until its color's route is written. The task
+is as after a core reset, and in addition routes and the staging words are 0,
+so every wavelet is dropped and counted in DROPPED until its color's route is
+written. The task
 table keeps its contents. FRONT_STATUS reads 0 or 1.
 
 Core ports behave in the first cycles after it as after a core reset. A

@@ -35,8 +35,10 @@ round robin. A color always goes down the same ramp lane, so the words of one
 stream stay in one fabric-write lane and keep their order.
 
 Links are flow-controlled by credits. A transmitter holds one credit for each
-free entry of the neighbour's receive FIFO and sends only while it holds one.
-The receiver returns a credit for each entry it pops.
+free entry of the neighbour's receive FIFO and sends only while it holds one,
+and never counts more than eight. The receiver returns a credit for each entry
+it pops. A wavelet that a neighbour sends into a full FIFO is dropped and
+counted, and the stored entries are kept.
 
 Streams
 -------
@@ -55,9 +57,10 @@ color. The loader copies the color's next queued descriptor into the engine's
 standby copy, which becomes the active stream when the engine has none or when
 the active stream takes its last step. The engine is released at the last
 step of a stream when its color has nothing queued, loaded or being pushed. A
-push that finds no free engine is refused, and a wavelet whose color owns no
-engine is discarded. Because of these two rules a lane never waits for an
-engine that another color holds.
+push that finds no free engine is refused. A wavelet on a ramp lane is
+discarded and counted when its color owns no engine, or when the color's
+engine runs an outbound stream. Because of these rules a lane never waits for
+an engine that another color holds, nor for an outbound stream to end.
 
 The engine count ``ENGINES`` sets how many colors can run streams at the same
 time. It does not set the rate, which is one word a cycle on each fabric lane.
@@ -286,8 +289,10 @@ A ramp-lane queue entry keeps the match of its color against every engine's
 color, so the lookup selects the owner one-hot. The engine flags its last
 step, and the lookup that takes that step switches the engine to its standby
 copy in the same cycle or, when the color has nothing left, releases the
-engine and clears the map entry. A wavelet whose color owns an engine that has
-no loaded inbound stream waits in the ramp-lane queue, and the lane with it.
+engine and clears the map entry. A wavelet whose color's engine has no loaded
+stream waits in the ramp-lane queue, and the lane with it. One whose color owns
+no engine, or whose engine runs an outbound stream, is discarded at the lookup
+and counted in DISCARDED.
 
 An engine is released only in a cycle in which its standby copy is empty, its
 queue is empty, the loader holds nothing for it, and no push for its color is
@@ -590,7 +595,13 @@ second edge after the pin falls and releases at the fourth or fifth edge
 after it rises (the fifth when the rise comes too close to an edge for the
 synchronizer). The last plain flop of the core chain is copied three times
 (``core_reset``, ``fabric_reset``, ``arbiter_reset``) with equal value and
-timing, to split its load. The clocks must run while a reset lasts.
+timing, to split its load. The registers of ``core_ld0_ready``,
+``core_ld1_ready``, ``core_st_ready`` and ``core_task_valid`` take their reset
+from the plain flop before the last one, which asserts one edge earlier. They
+are therefore low from the first reset cycle on, so that no core transfer is
+taken in a cycle in which the logic behind the port is in reset. The readies
+still rise at the fifth or sixth edge after the pin rises, as the other
+outputs do. The clocks must run while a reset lasts.
 
 =====================  ===========  ==========================================
 Internal reset         Domain       Source
@@ -620,13 +631,13 @@ What each reset clears
        FIFO, ingress with its ramp-lane queues, the color-to-engine map,
        engines, descriptor queues and loader, outbound buffer, hub, bank
        slices, return path, load assembly, task trigger (marks, ready mask,
-       select stages and offer), register decode with the descriptor staging
-       words, PUSH_STATUS and the error counters.
+       select stages and offer), register decode with PUSH_STATUS and the
+       error counters.
    * - tile reset only
      - Link input registers, receive FIFOs with their stored routes and
        served bits, the credit output and input registers, transmit credit
-       counters, the route table, and the core side of the register
-       handshake.
+       counters, the route table, the descriptor staging words, and the core
+       side of the register handshake.
    * - register reset (alone or within the tile reset)
      - The register front end with FRONT_STATUS, and the core reset notice.
    * - no reset
@@ -645,7 +656,10 @@ wavelet already in the pin register in the first reset cycle is on the wire
 and is delivered. The counter is therefore back at eight once the
 neighbour's FIFO is empty, after any number of core resets. The core side of
 the register handshake keeps a completed access's acknowledge and read data
-until the request falls, and starts no access until the reset ends.
+until the request falls, and starts no access until the reset ends. An access
+that it had not completed, a DESC_PUSH included, is performed after the
+reset, and because the staging words survive the core reset such a push
+queues the descriptor that software staged.
 
 A register reset alone clears the front end and leaves the ``clk_core`` logic
 running. The edge counts, the values of every port, and the fate of transfers
@@ -823,7 +837,11 @@ Testbench
 A SystemVerilog reference model is written from this specification and the
 interface specification ahead of the RTL. The self-checking testbench
 (``fmb_tb``) is written from them by an author other than the RTL's, and
-compares the RTL with the model. Each run is selected by ``+test``.
+compares the RTL with the model. Each run is selected by ``+test``, and
+``random`` runs twice, with ``+seed=2`` the second time. In every run the
+bench checks each core reset's first cycle (readies and ``core_task_valid``
+low) and the quiet outputs after it, and counts the wavelets from the links
+that a core reset loses, at most the one in each W and S extra stage.
 
 .. list-table::
    :header-rows: 1
@@ -836,8 +854,8 @@ compares the RTL with the model. Each run is selected by ``+test``.
        core loads and stores to other banks, with frequent stream boundaries
        and streams of at least 5 words. Prints ``FIGURE ingress_per_kcycle``,
        ``FIGURE egress_per_kcycle`` and ``FIGURE load_latency_cycles`` (to
-       the farthest bank of each field), and writes the activity for the
-       power run.
+       the farthest bank of each field). The sign-off power run takes its
+       activity from this run.
    * - ``ordering``
      - Bundle order, loads and stores to one word and to one bank in one
        bundle and in consecutive bundles, 64-bit overlaps, random bundles on
@@ -848,9 +866,12 @@ compares the RTL with the model. Each run is selected by ``+test``.
        streams.
    * - ``engines``
      - More colors than engines, refused pushes, full queues (six pushes
-       accepted), discarded wavelets, an inbound wavelet for a color that
-       runs an outbound stream, and pushes swept across the end of a color's
-       last stream.
+       accepted), discarded wavelets, pushes swept cycle by cycle across the
+       end of a color's last stream, and an outbound stream of 600 words whose
+       color is routed to its own ramp lane, with inbound wavelets of that
+       color arriving while it runs. Both are discarded and counted, the
+       stream ends, and an inbound stream of another color on the same lane
+       completes meanwhile.
    * - ``tasks``
      - Completion to offer timing, priority and ties, a better task arriving
        while the core holds ``core_task_ready`` low, acceptance and
@@ -861,18 +882,30 @@ compares the RTL with the model. Each run is selected by ``+test``.
        changes during a stream, route, task and descriptor writes while in
        use.
    * - ``reset_core``
-     - Core reset alone in mid-traffic, a long core reset with every
-       neighbour sending, a core reset at each phase of a register read and
-       write, with tasks ready and FIFOs full, and an access on every port in
-       the first cycle after it ends.
+     - Core reset alone in mid-traffic, then the kept routes, tasks and
+       store contents. A core reset of 100 cycles with every neighbour
+       sending, at most eight wavelets taken a link and none lost. A core
+       reset at each phase of a register read, a write and a DESC_PUSH (the
+       push done after the reset with the staged words, or cleared when it
+       was acknowledged before). A core reset with a task ready and the
+       receive FIFOs full, loads, a store and an acceptance presented in the
+       first reset cycle, and an access on every port in the first cycle
+       after a reset ends.
    * - ``reset_reg``
      - Register reset alone and the tile reset, in mid-traffic, with a read
        open, with the request held through it, with the acknowledge high,
-       and an access in the first cycle after each ends.
+       and an access in the first cycle after each ends. A DESC_PUSH and a
+       clearing write held through a register reset at six phases, each done
+       once or twice. A register reset in each of 96 ``clk_core`` cycles
+       from the rise of a read request, the host dropping it, and a read right
+       after the reset that must return its own data.
    * - ``links``
      - Full rate W to E and S to N and the reverse, stage counts, multicast,
-       empty routes, exactly eight credits, and ten core resets at random
-       phases in traffic followed by a credit count and full rate.
+       empty routes, exactly eight credits, a ninth credit ignored, a
+       neighbour that overruns a full receive FIFO, a core reset whose first
+       edge finds a wavelet in the W and S extra stages and in their pin
+       registers, and ten core resets at random phases in traffic followed by
+       a credit count and full rate.
    * - ``banks``
      - Every bank from every lane, conflicts between all nine lanes, and the
        latency to every bank.
@@ -941,8 +974,11 @@ counterexample is a case of a testbench run.
        neighbour. The arbiters grant nothing during a core reset, the counter
        can gain two in a cycle, and ``link_d_tx_valid`` can still be 1 in the
        first reset cycle.
-     - ``+test=links`` and ``+test=reset_core``. A reset edge placed on a
-       wavelet in the pin register is not yet covered by a directed step.
+     - ``+test=links``: core resets placed so that the first reset edge
+       finds a wavelet in the W and S extra stages (lost, credit given back)
+       and, one cycle later, in their pin registers (delivered), each
+       followed by exactly eight wavelets into neighbours that return no
+       credit
    * - F2
      - The give-back is needed. Without it credits leak and the link stops
        draining.
@@ -950,12 +986,14 @@ counterexample is a case of a testbench run.
    * - F3
      - The link input registers and the credit input register belong to the
        credit layer and are cleared only by the tile reset.
-     - ``+test=reset_core``, long core reset with every neighbour sending
+     - ``+test=reset_core``, core reset of 100 cycles with every neighbour
+       sending, every wavelet delivered after it
    * - F4
      - A core reset keeps the receive FIFOs and returns no credit until they
        pop. Dropping queued wavelets with their credits returned loses
        wavelets.
-     - ``+test=reset_core``
+     - ``+test=reset_core``: receive FIFOs filled behind stalled neighbours,
+       then a core reset with no wavelet allowed to be lost
    * - F5
      - The tile reset is applied to every tile of the mesh together, and a
        core reset and a register reset of one tile do not overlap otherwise
@@ -974,14 +1012,16 @@ counterexample is a case of a testbench run.
        front end takes no acknowledge that was in flight before a register
        reset (`Register reset`_). The RTL relies on the reset length and the
        clock ratio, which is reasoned and not model-checked.
-     - ``+test=reset_reg`` at the design's clock ratio. A clock ratio of 2 is
-       not yet covered.
+     - ``+test=reset_reg``: a register reset in each ``clk_core`` cycle of
+       an open read, at the design's clock ratio of 14, then a read that
+       returns its own data. A clock ratio of 2 is not covered.
    * - F9
      - The host drops ``reg_req`` when a register reset is asserted, or an
        access can be performed twice.
      - ``+test=reset_reg`` holds the request through a reset for a ROUTE
-       write and an ID read. A DESC_PUSH or clearing write held through a
-       reset is not yet covered.
+       write, an ID read, a DESC_PUSH and a DISCARDED clear. The push is done
+       twice when the reset starts in the first three ``clk_reg`` cycles after
+       the request and once later, and the bench accepts once or twice.
    * - F10
      - A store half is held back while a load half of its own bundle waits
        at the same bank, so the load returns the old data.

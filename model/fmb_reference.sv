@@ -162,14 +162,15 @@ module fmb_reference;
     refused_lane = 0;
     dropped = 0;
     push_status = PUSH_NONE;
-    for (int k = 0; k < 4; k++)
-      staging[k] = 0;
   endfunction
 
+  // staging words are cleared by the tile reset alone
   function automatic void tile_reset();
     core_reset();
     for (int c = 0; c < COLORS; c++)
       route[c] = 0;
+    for (int k = 0; k < 4; k++)
+      staging[k] = 0;
   endfunction
 
   // local store
@@ -251,6 +252,10 @@ module fmb_reference;
     push_status = PUSH_ACCEPTED;
     if (value[118]) begin
       outbound_pending[color]++;
+
+      // an outbound color routed to its own ramp comes back down while its engine runs the stream
+      if (route[color][4])
+        discarded = saturate(discarded + words_of(value));
       return push_status;
     end
     queued[color].push_back(value);
@@ -292,7 +297,7 @@ module fmb_reference;
     release_engine(color);
   endfunction
 
-  // inbound wavelet down the ramp: the word address, or -1 when discarded
+  // inbound wavelet down the ramp: the word address, or -1 when discarded (no engine, or an outbound stream)
   function automatic int inbound(input int color, input logic [31:0] value, output bit last,
                                  output int task_id);
     int address;
@@ -357,6 +362,8 @@ module fmb_reference;
     if (address == REG_DROPPED)
       return 32'(dropped);
     if (address >= REG_COLOR_MAP && address < REG_COLOR_MAP + COLORS) begin
+      if (!owns_engine[address - REG_COLOR_MAP])
+        mask = 32'hFFFF_FFE0;
       return owns_engine[address - REG_COLOR_MAP] ? 32'h100 | 32'(engine_of[address - REG_COLOR_MAP]) : 32'h0;
     end
     if (address >= REG_TASK && address < REG_TASK + TASKS) begin

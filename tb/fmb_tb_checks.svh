@@ -23,6 +23,8 @@
   longint rx_credit_sample [LINKS];
   longint tx_credit_sample [LINKS];
   bit lose_next [LINKS];
+  bit overrun_next [LINKS];
+  int loss_allowed [LINKS];
 
   // outbound pushes still on their way out
   int push_color [$];
@@ -103,6 +105,13 @@
   int task_ready_percent;
   int offers_accepted;
 
+  // first cycles of core resets, and what was presented in them
+  int first_cycles;
+  int first_cycle_requests;
+  int first_cycle_offers;
+
+  int ramp_beside_outbound;
+
   // rates
   int ingress_count;
   int egress_count;
@@ -123,6 +132,8 @@
       rx_credit_sample[d] = 0;
       tx_credit_sample[d] = 0;
       lose_next[d] = 0;
+      overrun_next[d] = 0;
+      loss_allowed[d] = 0;
     end
     for (int c = 0; c < 32; c++) begin
       route_changing[c] = 0;
@@ -161,7 +172,11 @@
     valid_previous = 0;
     task_ready_percent = 100;
     offers_accepted = 0;
+    first_cycles = 0;
+    first_cycle_requests = 0;
+    first_cycle_offers = 0;
     ingress_count = 0;
+    ramp_beside_outbound = 0;
     egress_count = 0;
     egress_color = 0;
     egress_by_color = 0;
@@ -280,13 +295,21 @@
   function automatic void check_delivered();
     wavelet_t record;
     int missing;
+    int lost [LINKS];
     missing = 0;
+    for (int d = 0; d < LINKS; d++)
+      lost[d] = 0;
     foreach (open_wavelets[k]) begin
       record = wavelets[open_wavelets[k]];
       if (record.seen == record.allowed_a || record.seen == record.allowed_b)
         continue;
-      if (record.lossy && (record.seen & ~(record.allowed_a | record.allowed_b)) == 0)
+      if (record.lossy && (record.seen & ~(record.allowed_a | record.allowed_b)) == 0) begin
+        if (record.push < 0) begin
+          for (int d = 0; d < LINKS; d++)
+            lost[d] += record.allowed_a[d] && !record.seen[d];
+        end
         continue;
+      end
       missing++;
       if (missing <= 5)
         fail($sformatf("wavelet 0x%08x color %0d from source %0d (cycle %0d) went to links %b, expected %b%s",
@@ -296,6 +319,14 @@
     end
     if (missing > 5)
       fail($sformatf("%0d wavelets were not delivered as expected", missing));
+
+    // a core reset loses at most the wavelet in the extra stage of each W and S transmitter
+    for (int d = 0; d < LINKS; d++) begin
+      if (lost[d] > loss_allowed[d])
+        fail($sformatf("link %s lost %0d wavelets from its neighbours over %0d core resets", link_name(d), lost[d],
+                       loss_allowed[d]));
+      loss_allowed[d] = 0;
+    end
     open_wavelets.delete();
     waiting.delete();
     wavelets.delete();
@@ -338,6 +369,12 @@
       expect_wavelet(color, data, source_of_link(link), 0, 0, -1);
       return;
     end
+    if (overrun_next[link]) begin
+      overrun_next[link] = 0;
+      expect_wavelet(color, data, source_of_link(link), 0, 0, -1);
+      model.count_dropped();
+      return;
+    end
     other = route;
     if (route_changing[color]) begin
       route = route_before[color];
@@ -360,6 +397,8 @@
       expect_wavelet(color, data, source_of_link(link), route[3:0], other[3:0], -1);
     if (route[4]) begin
       ingress_count++;
+      if (model.owns_engine[color] && model.outbound_pending[color] > 0)
+        ramp_beside_outbound++;
       recent_ramps.push_back(cycle);
       if (near_core_reset())
         discard_slack++;
@@ -559,9 +598,17 @@
       end
     end
     recent_writes.delete();
+
+    // Outbound wavelets short of the pins are lost. Of the wavelets from the links only those for the W and S
+    // links can be, one a link, since the receive FIFOs keep theirs and the N and E pin registers deliver.
     if (!strict_reset) begin
-      foreach (open_wavelets[k])
-        wavelets[open_wavelets[k]].lossy = 1;
+      foreach (open_wavelets[k]) begin
+        if (wavelets[open_wavelets[k]].push >= 0 || (wavelets[open_wavelets[k]].allowed_a & 4'b1100) != 0 ||
+            (wavelets[open_wavelets[k]].allowed_b & 4'b1100) != 0)
+          wavelets[open_wavelets[k]].lossy = 1;
+      end
+      loss_allowed[SOUTH]++;
+      loss_allowed[WEST]++;
     end
     for (int p = 0; p < push_left.size(); p++) begin
       if (push_left[p] > 0) begin
@@ -655,6 +702,19 @@
           if (rx_credit[d])
             fail($sformatf("link %s returns a credit during the core reset", link_name(d)));
         end
+      end
+
+      // readies and the task valid are low from the first reset cycle, so nothing is taken in it
+      if (core_pin_low && cycle == core_fall + 2) begin
+        first_cycles++;
+        if (core_ld0_valid || core_ld1_valid || core_st_valid)
+          first_cycle_requests++;
+        if (core_task_ready && valid_previous === 1'b1)
+          first_cycle_offers++;
+        if (core_ld0_ready !== 1'b0 || core_ld1_ready !== 1'b0 || core_st_ready !== 1'b0)
+          fail("a core port is ready in the first cycle of the core reset");
+        if (core_task_valid !== 1'b0)
+          fail("a task is offered in the first cycle of the core reset");
       end
 
       // receivers and transmitters

@@ -274,6 +274,10 @@
       void'(model.write_route(address - REG_ROUTE, value[5:0]));
       route_changing[address - REG_ROUTE] = 0;
       route_settled[address - REG_ROUTE] = ack_rise + 1;
+    end else if (address == REG_DESC_PUSH && armed && core_fall + 2 > ack_rise) begin
+      // the push was done before a core reset that then cleared it
+      if (push >= 0)
+        cancel_outbound(push);
     end else if (address == REG_DESC_PUSH) begin
       status = model.push(int'(value[4:0]));
       if (push >= 0 && status != 1)

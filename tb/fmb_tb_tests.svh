@@ -404,9 +404,10 @@
     reg_check(REG_ENGINE_USE);
     reg_check(REG_COLOR_MAP + engines);
 
-    // a push for the color while its last stream ends
+    // A push for the color while its last stream ends. The push is done somewhere between the request and the
+    // acknowledge, so a sweep in single cycles over that span meets the last step in every cycle around it.
     set_route(2, TO_RAMP0);
-    for (int offset = 0; offset < 80; offset += 3) begin
+    for (int offset = 0; offset < 90; offset++) begin
       value = model.descriptor(2000 + offset * 4, 1, 1, 1, 3, 1, 1, 4, 0);
       push_descriptor(2, value, 1);
       written.push_back(value);
@@ -428,6 +429,37 @@
     end
     take_tasks(1000);
     reg_check(REG_ENGINE_USE);
+    foreach (written[k])
+      load_descriptor(written[k]);
+    wait_core_idle(4000);
+    check_quiet_counters();
+
+    // An outbound color routed to its own ramp lane, with inbound wavelets of it from a link: both are
+    // discarded and counted, the stream ends, and an inbound stream of another color goes on in that lane.
+    set_task(5, 24'h300005, 5);
+    set_task(6, 24'h300006, 6);
+    set_route(26, TO_E | TO_RAMP0);
+    set_route(27, TO_RAMP0);
+    fill_words(6000, 600);
+    wait_core_idle(4000);
+    hold_sources(1);
+    value = model.descriptor(6800, 1, 1, 1, 40, 1, 1, 6, 0);
+    push_descriptor(27, value, 1);
+    written.delete();
+    written.push_back(value);
+    ramp_beside_outbound = 0;
+    push_descriptor(26, model.descriptor(6000, 1, 1, 1, 600, 1, 1, 5, 1), 1);
+    for (int k = 0; k < 10; k++) begin
+      send_stream(NORTH, 26, 1);
+      send_stream(NORTH, 27, 4);
+    end
+    hold_sources(0);
+    settle(4000);
+    take_tasks(1000);
+    $display("engines: %0d ramp wavelets of color 26 arrived while its outbound stream ran", ramp_beside_outbound);
+    if (ramp_beside_outbound < 10)
+      fail("bench: the inbound wavelets of the outbound color did not meet its stream");
+    reg_check(REG_COLOR_MAP + 26);
     foreach (written[k])
       load_descriptor(written[k]);
     wait_core_idle(4000);
@@ -858,6 +890,9 @@
     int sent_before [LINKS];
     logic [4:0] colors [LINKS];
     logic [127:0] value;
+    int first_before;
+    int requests_before;
+    int offers_before;
 
     // mid-traffic core reset, with an access on every port waiting for the first cycle after it
     set_route(1, TO_RAMP0);
@@ -907,7 +942,8 @@
     stop_continuous();
     settle(4000);
 
-    // core reset at each phase of a register read and of a write
+    // Core reset at each phase of a register read, a write and a push. A push that the reset meets before
+    // its acknowledge is done after the reset with the staged words, and one acknowledged before it is cleared.
     start_traffic();
     for (int phase = 0; phase < 4; phase++) begin
       reset_during_access(0, phase, REG_ID, 32'h464D_0001);
@@ -917,6 +953,25 @@
       reg_check(REG_ROUTE + 24 + phase);
       reset_during_access(0, phase, REG_ROUTE + 20, 32'(TO_E));
       wait_cycles(100);
+      set_route(6 + phase, TO_RAMP1);
+      value = model.descriptor(5200 + phase * 8, 1, 1, 1, 4, 1, 1, 5, 0);
+      for (int k = 0; k < 4; k++)
+        reg_write(REG_DESC_STAGE + k, value[32 * k +: 32]);
+      reset_during_access(1, phase, REG_DESC_PUSH, 32'(6 + phase));
+      wait_cycles(100);
+      for (int k = 0; k < 4; k++)
+        reg_check(REG_DESC_STAGE + k);
+      reg_check(REG_PUSH_STATUS);
+      reg_check(REG_COLOR_MAP + 6 + phase);
+      if (model.owns_engine[6 + phase])
+        $display("reset_core: push met by a core reset in phase %0d queued after the reset", phase);
+      else
+        $display("reset_core: push met by a core reset in phase %0d cleared by it", phase);
+      send_stream(SOUTH, 5'(6 + phase), 4);
+      wait_cycles(300);
+      take_tasks(1000);
+      load_descriptor(value);
+      wait_core_idle(1000);
     end
 
     // the front end answers its own status during a long core reset
@@ -934,6 +989,36 @@
     reg_check(REG_FRONT_STATUS);
     stop_continuous();
     settle(4000);
+
+    // loads, a store and an acceptance presented in the first cycle of a core reset are not taken
+    hold_tasks();
+    push_descriptor(1, model.descriptor(5450, 1, 1, 1, 1, 1, 1, 4, 0), 1);
+    send_stream(SOUTH, 1, 1);
+    wait_offer(4, 400);
+    core.lockstep = 1;
+    for (int k = 0; k < 300; k++)
+      core.bundle(4000 + int'($urandom % 64), 4000 + int'($urandom % 64), 4000 + int'($urandom % 64),
+                  {fresh(4'h3), fresh(4'h3)});
+    wait_cycles(20);
+    first_before = first_cycles;
+    requests_before = first_cycle_requests;
+    offers_before = first_cycle_offers;
+    fork
+      core_reset_pulse(20);
+      begin
+        repeat (3) @(negedge clk_core);
+        core_task_ready = 1;
+      end
+    join
+    wait_cycles(20);
+    if (first_cycles != first_before + 1 || first_cycle_requests != requests_before + 1 ||
+        first_cycle_offers != offers_before + 1)
+      fail("bench: no load, store and acceptance were presented in the first cycle of the core reset");
+    wait_cycles(100);
+    if (core_task_valid === 1'b1)
+      fail("a task is offered after a core reset that cleared its mark");
+    wait_core_idle(4000);
+    core.lockstep = 0;
 
     // a ready task and full receive FIFOs, then a core reset: nothing is offered, the FIFOs drain
     colors[NORTH] = 23;
@@ -974,6 +1059,7 @@
 
   task automatic test_reset_reg();
     logic [31:0] data;
+    int performed;
     logic [4:0] colors [LINKS];
     logic [127:0] value;
 
@@ -1053,6 +1139,74 @@
     join
     wait_reg_cycles(10);
     reg_check(REG_ID);
+
+    stop_continuous();
+    settle(4000);
+
+    // A DESC_PUSH held through a register reset is done once or twice: three wavelets of a one-word stream
+    // then leave two or one to be discarded. A clearing write held the same way clears.
+    set_route(8, TO_RAMP0);
+    set_task(6, 24'h600006, 6);
+    for (int phase = 0; phase < 6; phase++) begin
+      value = model.descriptor(5700 + phase * 4, 1, 1, 1, 1, 1, 1, 6, 0);
+      for (int k = 0; k < 4; k++)
+        reg_write(REG_DESC_STAGE + k, value[32 * k +: 32]);
+      fork
+        reg_write(REG_DESC_PUSH, 8);
+        begin
+          while (reg_req !== 1'b1)
+            @(posedge clk_reg);
+          wait_reg_cycles(phase);
+          register_reset_pulse(4);
+        end
+      join
+      send_stream(SOUTH, 8, 3);
+      wait_cycles(300);
+      reg_read(REG_DISCARDED, data);
+      performed = 1 + model.discarded - int'(data);
+      $display("reset_reg: DESC_PUSH held through a register reset from request edge %0d done %0d times", phase,
+               performed);
+      if (performed < 1 || performed > 2)
+        fail($sformatf("DESC_PUSH held through a register reset done %0d times, expected once or twice",
+                       performed));
+      if (performed == 2)
+        model.memory_known[5700 + phase * 4] = 0;
+      model.discarded = int'(data);
+      fork
+        reg_write(REG_DISCARDED, 0);
+        begin
+          while (reg_req !== 1'b1)
+            @(posedge clk_reg);
+          wait_reg_cycles(phase);
+          register_reset_pulse(4);
+        end
+      join
+      reg_check(REG_DISCARDED);
+      take_tasks(1000);
+    end
+
+    // A register reset in each cycle of the span in which the core side completes a read, the host dropping
+    // its request. The read raised right after the reset gets its own data, not the aborted one's.
+    set_route(10, TO_N | TO_E);
+    set_route(11, TO_S | TO_RAMP1);
+    for (int offset = 0; offset < 96; offset++) begin
+      fork
+        reg_read(REG_ROUTE + 10, data);
+        begin
+          while (reg_req !== 1'b1)
+            @(posedge clk_core);
+          wait_cycles(offset);
+          rst_reg_n = 0;
+          host.abandon = 1;
+          wait_reg_cycles(4);
+          @(negedge clk_reg);
+          rst_reg_n = 1;
+          front_status = 0;
+        end
+      join
+      host.abandon = 0;
+      reg_check(REG_ROUTE + 11);
+    end
     host.checking = 1;
     core_traffic(200);
     stop_continuous();
@@ -1197,6 +1351,80 @@
 
     // credits: exactly eight go out into a neighbour that returns none
     check_credits(colors);
+
+    // a credit that no wavelet owes is ignored by a transmitter that holds eight
+    sink_n.extra_credit = 1;
+    sink_e.extra_credit = 1;
+    sink_s.extra_credit = 1;
+    sink_w.extra_credit = 1;
+    wait_cycles(10);
+    check_credits(colors);
+
+    // Each neighbour sends one wavelet more than its credits into a full receive FIFO. It is dropped and
+    // counted, the stored ones leave in order, and no credit comes back for it.
+    hold_sinks(1);
+    for (int d = 0; d < LINKS; d++)
+      send_through((d + 2) % LINKS, colors[d], 16);
+    wait_cycles(100);
+    for (int d = 0; d < LINKS; d++) begin
+      overrun_next[d] = 1;
+      case (d)
+        NORTH: source_n.send_unpaid(colors[SOUTH], fresh(4'h5));
+        EAST: source_e.send_unpaid(colors[WEST], fresh(4'h5));
+        SOUTH: source_s.send_unpaid(colors[NORTH], fresh(4'h5));
+        default: source_w.send_unpaid(colors[EAST], fresh(4'h5));
+      endcase
+    end
+    wait_cycles(20);
+    hold_sinks(0);
+    settle(2000);
+    if (source_n.credits != 8 || source_e.credits != 8 || source_s.credits != 8 || source_w.credits != 8 ||
+        source_n.credit_errors + source_e.credit_errors + source_s.credit_errors + source_w.credit_errors > 0)
+      fail("a neighbour that overran a receive FIFO does not hold exactly eight credits afterwards");
+    reg_check(REG_DROPPED);
+
+    // A core reset whose first cycle finds a wavelet in the extra stage of the W and S transmitters loses it
+    // and gives its credit back. One cycle later the wavelet is in the pin register and is delivered. Either
+    // way exactly eight go out into neighbours that return none.
+    for (int late = 0; late < 2; late++) begin
+      int sent_w;
+      int sent_s;
+      longint seen;
+      string stage;
+      string outcome;
+      stage = late ? "pin register" : "extra transmit stage";
+      outcome = late ? "lost" : "delivered";
+      hold_sinks(1);
+      sent_w = transmitted[WEST];
+      sent_s = transmitted[SOUTH];
+      seen = rx_sample[EAST];
+      send_through(EAST, colors[WEST], 1);
+      send_through(NORTH, colors[SOUTH], 1);
+      while (rx_sample[EAST] == seen)
+        @(negedge clk_core);
+      if (rx_sample[NORTH] != rx_sample[EAST])
+        fail("bench: the two wavelets for the extra stages did not arrive together");
+      if (late)
+        @(negedge clk_core);
+      rst_core_n = 0;
+      core_resets++;
+      repeat (8) @(negedge clk_core);
+      rst_core_n = 1;
+      front_status = 1;
+      wait_cycles(30);
+      $display("links: core reset with the wavelets in the %s, %0d and %0d of them sent on w and s", stage,
+               transmitted[WEST] - sent_w, transmitted[SOUTH] - sent_s);
+      if (transmitted[WEST] - sent_w != late || transmitted[SOUTH] - sent_s != late)
+        fail($sformatf("a wavelet in the %s at the first core reset edge was %s", stage, outcome));
+      send_through(EAST, colors[WEST], 12);
+      send_through(NORTH, colors[SOUTH], 12);
+      wait_cycles(150);
+      if (transmitted[WEST] - sent_w != 8 || transmitted[SOUTH] - sent_s != 8)
+        fail($sformatf("after a core reset with a wavelet in the %s, w sent %0d and s %0d on eight credits",
+                       stage, transmitted[WEST] - sent_w, transmitted[SOUTH] - sent_s));
+      hold_sinks(0);
+      settle(2000);
+    end
 
     // a stalled neighbour fills the receive FIFOs, and everything arrives when it resumes
     hold_sinks(1);

@@ -11,6 +11,7 @@ module link_source #(
 );
 
   logic [36:0] pending [$];
+  logic [36:0] unpaid [$];
   logic [31:0] data_next;
   logic [4:0] color_next;
   logic valid_next;
@@ -45,12 +46,18 @@ module link_source #(
     pending.push_back({wavelet_color, wavelet_data});
   endfunction
 
+  // a wavelet sent without a credit, as a neighbour that breaks the credit rule would
+  function automatic void send_unpaid(input logic [4:0] wavelet_color, input logic [31:0] wavelet_data);
+    unpaid.push_back({wavelet_color, wavelet_data});
+  endfunction
+
   function automatic int backlog();
-    return pending.size();
+    return pending.size() + unpaid.size();
   endfunction
 
   function automatic void flush();
     pending.delete();
+    unpaid.delete();
   endfunction
 
   always @(posedge clk) begin
@@ -69,7 +76,13 @@ module link_source #(
         $display("error: link source got credit %0d of %0d at %t (%m)", credits, DEPTH, $realtime);
         credits = DEPTH;
       end
-      if (!hold && credits > 0 && (pending.size() > 0 || continuous)) begin
+      if (unpaid.size() > 0) begin
+        head = unpaid.pop_front();
+        data_next = head[31:0];
+        color_next = head[36:32];
+        valid_next = 1;
+        sent++;
+      end else if (!hold && credits > 0 && (pending.size() > 0 || continuous)) begin
         if (pending.size() > 0) begin
           head = pending.pop_front();
         end else begin
