@@ -272,6 +272,19 @@ named by their check.
      - ``+test=reset_reg``: a ROUTE write, an ID read, a DESC_PUSH and a
        DISCARDED clear held through a register reset. The push is done once
        or twice, both outcomes seen, and never more.
+   * - P1
+     - A register reset cuts a TASK write 9 to 18 ``clk_core`` cycles after
+       ``reg_req`` rises, and the host drops the request and presents its
+       next address at once. The front end, whose reset acts two edges after
+       the pin, still launches the access and takes the new address, so the
+       data lands in another task.
+     - medium
+     - No fix in the design: the front end has no safe way to see the pin
+       reset earlier. The interface requires the host to keep its payload
+       for three ``clk_reg`` cycles after asserting ``rst_reg_n``.
+     - ``+test=reset_reg``: the sweep over 16 offsets with a host that keeps
+       its payload for three cycles. A host that breaks the rule is not
+       tested; the case was seen to fail with such a host.
    * - F11
      - A half of a later bundle is granted while a half of the earlier
        bundle still waits.

@@ -647,6 +647,11 @@ reset and a register reset of one tile must not overlap otherwise, because
 the tile reset clears the link credit layer on one side of each link only.
 When a register reset is asserted the host must drop ``reg_req``, and it may
 raise a new request only after the reset has ended and ``reg_ack`` is low.
+The front end's own reset takes effect two ``clk_reg`` edges after the pin
+falls, and until then it may still take the cut transfer from the pins. The
+host therefore keeps ``reg_we``, ``reg_addr`` and ``reg_wdata`` unchanged for
+three ``clk_reg`` cycles after it asserts ``rst_reg_n``; a cut transfer is
+then performed once with its own payload or not at all.
 
 Core reset alone
 ----------------

@@ -6,7 +6,7 @@ module fmb_tb;
   localparam int SOUTH = 2;
   localparam int WEST = 3;
   localparam int SOURCES = 4 + 32;
-  localparam int WATCHDOG_CYCLES = 150000;
+  localparam int WATCHDOG_CYCLES = 200000;
   localparam int MAX_ERRORS = 40;
 
   // completion to offer, in cycles: a task cannot be offered sooner, and is surely ready later

@@ -322,6 +322,58 @@
     send_stream(WEST, 4, 12);
     settle(2000);
     take_tasks(1000);
+
+    // long level counts whose low bits are zero
+    set_route(5, TO_RAMP0);
+    value = model.descriptor(1200, 1, 2, 1, 1, 128, 1, 31, 0);
+    push_descriptor(5, value, 1);
+    written.push_back(value);
+    send_stream(EAST, 5, model.words_of(value));
+    value = model.descriptor(1500, 1, 1, 3, 2, 1, 128, 32, 0);
+    push_descriptor(5, value, 1);
+    written.push_back(value);
+    send_stream(EAST, 5, model.words_of(value));
+    value = model.descriptor(2100, 1, 1, 1, 1, 257, 1, 33, 0);
+    push_descriptor(5, value, 1);
+    written.push_back(value);
+    send_stream(EAST, 5, model.words_of(value));
+    settle(4000);
+    take_tasks(1000);
+    reg_check(REG_COLOR_MAP + 5);
+
+    // Ramp lane 1 stalls on the loader: color 14 holds engine 2 and runs streams shorter than a load, so its
+    // wavelets wait in both entries of the lane. The last push is for another color.
+    set_route(12, TO_RAMP1);
+    set_route(13, TO_RAMP1);
+    set_route(14, TO_RAMP1);
+    hold_sources(1);
+    value = model.descriptor(2800, 1, 1, 1, 1, 1, 1, 36, 0);
+    push_descriptor(12, value, 1);
+    written.push_back(value);
+    value = model.descriptor(2810, 1, 1, 1, 1, 1, 1, 37, 0);
+    push_descriptor(13, value, 1);
+    written.push_back(value);
+    lengths = '{1, 2, 1, 1};
+    for (int k = 0; k < 5; k++) begin
+      value = model.descriptor(2820 + k * 4, 1, 1, 1, k < 4 ? lengths[k] : 2, 1, 1, 38, 0);
+      push_descriptor(14, value, 1);
+      written.push_back(value);
+    end
+    value = model.descriptor(2850, 1, 1, 1, 1, 1, 1, 39, 0);
+    push_descriptor(12, value, 1);
+    written.push_back(value);
+    reg_check(REG_COLOR_MAP + 14);
+    send_stream(NORTH, 12, 2);
+    send_stream(EAST, 13, 1);
+    hold_sources(0);
+    wait_cycles(100);
+    send_stream(SOUTH, 14, 7);
+    settle(2000);
+    take_tasks(1000);
+    for (int c = 12; c < 15; c++)
+      reg_check(REG_COLOR_MAP + c);
+    check_counters();
+
     foreach (written[k])
       load_descriptor(written[k]);
     wait_core_idle(4000);
@@ -348,6 +400,7 @@
     int accepted;
     logic [127:0] value;
     logic [127:0] written [$];
+    logic [127:0] pairs [$];
 
     // push until the queue of an idle color is full
     set_route(1, TO_RAMP0);
@@ -403,6 +456,28 @@
     take_tasks(1000);
     reg_check(REG_ENGINE_USE);
     reg_check(REG_COLOR_MAP + engines);
+
+    // Every engine runs a two-level stream with a one-word stream behind it. The standby copy is loaded
+    // before the first wavelet, so it holds other counts while the inner level of the active stream reloads.
+    hold_sources(1);
+    for (int c = 0; c < engines; c++) begin
+      value = model.descriptor(1400 + c * 16, 1, 2, 1, 3, 3, 1, 2, 0);
+      push_descriptor(c, value, 1);
+      pairs.push_back(value);
+      value = model.descriptor(1412 + c * 16, 1, 1, 1, 1, 1, 1, 3, 0);
+      push_descriptor(c, value, 1);
+      pairs.push_back(value);
+    end
+    reg_check(REG_ENGINE_USE);
+    for (int c = 0; c < engines; c++)
+      send_stream(c % 2 == 0 ? NORTH : EAST, 5'(c), 10);
+    hold_sources(0);
+    settle(4000);
+    take_tasks(1000);
+    check_counters();
+    foreach (pairs[k])
+      load_descriptor(pairs[k]);
+    wait_core_idle(4000);
 
     // A push for the color while its last stream ends. The push is done somewhere between the request and the
     // acknowledge, so a sweep in single cycles over that span meets the last step in every cycle around it.
@@ -890,6 +965,7 @@
     int sent_before [LINKS];
     logic [4:0] colors [LINKS];
     logic [127:0] value;
+    logic [127:0] written [$];
     int first_before;
     int requests_before;
     int offers_before;
@@ -1045,6 +1121,39 @@
     check_tasks_taken();
     check_ready_mask();
 
+    // A core reset while every engine holds an active stream and a loaded standby copy. Afterwards each color
+    // reserves the same engine again and runs only its new descriptor.
+    fill_words(4200, 288);
+    wait_core_idle(2000);
+    for (int c = 0; c < engines; c++)
+      set_route(c, c % 2 == 0 ? TO_RAMP1 : TO_RAMP0);
+    hold_sources(1);
+    for (int c = 0; c < engines; c++) begin
+      push_descriptor(c, model.descriptor(4200 + c * 8, 1, 1, 1, 4, 1, 1, 6, 0), 1);
+      push_descriptor(c, model.descriptor(4204 + c * 8, 1, 1, 1, 4, 1, 1, 6, 0), 1);
+    end
+    wait_cycles(20);
+    core_reset_pulse(20);
+    wait_cycles(20);
+    reg_check(REG_ENGINE_USE);
+    written.delete();
+    for (int c = 0; c < engines; c++) begin
+      value = model.descriptor(4400 + c * 4, 1, 1, 1, 3, 1, 1, 7, 0);
+      push_descriptor(c, value, 1);
+      written.push_back(value);
+      reg_check(REG_COLOR_MAP + c);
+    end
+    for (int c = 0; c < engines; c++)
+      send_stream(c % 2 == 0 ? SOUTH : WEST, 5'(c), 3);
+    hold_sources(0);
+    settle(3000);
+    take_tasks(1000);
+    foreach (written[k])
+      load_descriptor(written[k]);
+    load_range(4200, 288);
+    wait_core_idle(2000);
+    check_counters();
+
     // after all that, a stream still works and the store kept its data
     value = model.descriptor(5500, 1, 1, 1, 50, 1, 1, 3, 0);
     push_descriptor(1, value, 1);
@@ -1059,6 +1168,7 @@
 
   task automatic test_reset_reg();
     logic [31:0] data;
+    logic [31:0] previous;
     int performed;
     logic [4:0] colors [LINKS];
     logic [127:0] value;
@@ -1206,6 +1316,44 @@
       join
       host.abandon = 0;
       reg_check(REG_ROUTE + 11);
+    end
+
+    // A register reset in each of the cycles after the rise of a TASK write request. The host drops the
+    // request and presents its next address, that of another task, three register cycles later. The write
+    // is done once or not at all, and never to the other task.
+    set_task(40, 24'h400040, 4);
+    set_task(41, 24'h410041, 5);
+    for (int offset = 0; offset < 48; offset += 3) begin
+      host.leave_address = REG_TASK + 41;
+      previous = {4'h0, model.task_priority[40], model.task_entry[40]};
+      fork
+        reg_write(REG_TASK + 40, {4'h6, 4'(offset), 24'h4A0040});
+        begin
+          while (reg_req !== 1'b1)
+            @(posedge clk_core);
+          wait_cycles(offset);
+          rst_reg_n = 0;
+          host.abandon = 1;
+          wait_reg_cycles(4);
+          @(negedge clk_reg);
+          rst_reg_n = 1;
+          front_status = 0;
+        end
+      join
+      host.abandon = 0;
+      host.leave_address = -1;
+      wait_reg_cycles(12);
+      reg_read(REG_TASK + 40, data);
+      if (data !== {4'h0, 4'(offset), 24'h4A0040} && data !== previous)
+        fail($sformatf("TASK[40] reads 0x%08x after its write was cut by a register reset %0d cycles in",
+                       data, offset));
+      model.write_task(40, data[27:0]);
+      reg_read(REG_TASK + 41, data);
+      if (data !== {4'h0, model.task_priority[41], model.task_entry[41]}) begin
+        fail($sformatf("TASK[41] reads 0x%08x after a write to TASK[40] cut by a register reset %0d cycles in",
+                       data, offset));
+        set_task(41, 24'h410041, 5);
+      end
     end
     host.checking = 1;
     core_traffic(200);
@@ -1573,6 +1721,48 @@
     end
     hold_sources(0);
     push_descriptor(3, model.descriptor(200 * 32 + 5, 32, 1, 1, 56, 1, 1, 3, 1), 1);
+    settle(8000);
+    take_tasks(1000);
+    foreach (written[k])
+      load_descriptor(written[k]);
+    wait_core_idle(4000);
+
+    // Every lane on bank 18, the core one bundle at a time while the three fabric lanes stream through the
+    // bank. Each half of a bundle loses at most eight arbitrations to the round robin.
+    written.delete();
+    for (int r = 0; r < 100; r++) begin
+      store64(r * 32 + 16, {fresh(4'h3), fresh(4'h3)});
+      store64(r * 32 + 18, {fresh(4'h3), fresh(4'h3)});
+    end
+    wait_core_idle(4000);
+    hold_sources(1);
+    value = model.descriptor(100 * 32 + 18, 32, 1, 1, 100, 1, 1, 1, 0);
+    push_descriptor(1, value, 1);
+    written.push_back(value);
+    value = model.descriptor(200 * 32 + 18, 32, 1, 1, 56, 1, 1, 2, 0);
+    push_descriptor(2, value, 1);
+    written.push_back(value);
+    send_stream(NORTH, 1, 100);
+    send_stream(EAST, 2, 56);
+    push_descriptor(3, model.descriptor(18, 32, 1, 1, 80, 1, 1, 3, 1), 1);
+    hold_sources(0);
+    core.lockstep = 1;
+    worst = 0;
+    for (int k = 0; k < 10; k++) begin
+      measure_latency = 1;
+      latency_worst = 0;
+      core.bundle((80 + 2 * k) * 32 + 18, (81 + 2 * k) * 32 + 17, (81 + 2 * k) * 32 + 18,
+                  {fresh(4'h3), fresh(4'h3)});
+      wait_core_idle(1000);
+      measure_latency = 0;
+      if (latency_worst > worst)
+        worst = latency_worst;
+      wait_cycles(12);
+    end
+    core.lockstep = 0;
+    $display("banks: worst load latency on bank 18 beside three fabric lanes %0d cycles", worst);
+    if (worst > 14)
+      fail($sformatf("a load on bank 18 took %0d cycles beside the fabric lanes, round robin allows 14", worst));
     settle(8000);
     take_tasks(1000);
     foreach (written[k])

@@ -23,6 +23,7 @@ module register_host (
   bit excuse;
   int rise_wait;
   int fall_wait;
+  int leave_address;
   logic acknowledge_before;
   logic request_before;
 
@@ -38,6 +39,7 @@ module register_host (
     excuse = 0;
     rise_wait = 0;
     fall_wait = 0;
+    leave_address = -1;
     acknowledge_before = 0;
     request_before = 0;
   end
@@ -73,6 +75,13 @@ module register_host (
     if (acknowledge !== 1'b1) begin
       @(negedge clk);
       request = 0;
+      // a host that gives up keeps its payload for three cycles after the register reset, as the
+      // interface requires, and only then presents its next address
+      if (abandon && leave_address >= 0) begin
+        repeat (3)
+          @(negedge clk);
+        address = 16'(leave_address);
+      end
       if (!abandon) begin
         errors++;
         $display("error: register %s of 0x%04x got no acknowledge at %t", is_write ? "write" : "read",
