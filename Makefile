@@ -9,6 +9,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 all: place
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 include mk/flow.mk
@@ -32,6 +33,6 @@ layout-checks: $(BUILD)/place/fmb.def
 
 # continuous integration
 ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early layout-checks \
-  check-own check-own-broken
+  check-own check-own-broken equiv-layout equiv-layout-broken
 
 test: ci
