@@ -69,9 +69,10 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set field_width [expr {$banks_per_row / 2 * $pair_width}]
-set field_height [expr {2 * $bank_height}]
+set bank_row_pitch [snap_up [expr {$bank_height + $macro_stack_gap}] $macro_y_step]
+set field_height [expr {$bank_row_pitch + $bank_height}]
 proc place_field {banks x0 y0} {
-  global banks_per_row pair_width bank_width bank_height bank_channel
+  global banks_per_row pair_width bank_width bank_row_pitch bank_channel
   foreach inst $banks {
     set slot [lsearch $banks $inst]
     set row [expr {$slot / $banks_per_row}]
@@ -82,7 +83,7 @@ proc place_field {banks x0 y0} {
       set x [expr {$x + $bank_width + $bank_channel}]
       set orient R0
     }
-    place_at $inst $x [expr {$y0 + $row * $bank_height}] $orient
+    place_at $inst $x [expr {$y0 + $row * $bank_row_pitch}] $orient
   }
 }
 
@@ -129,11 +130,11 @@ proc field_regions {banks} {
 
 # banks 0 to 15 at the west tip of the upper arm, against the west and north edges
 place_field [lrange $banks 0 [expr {$banks_per_field - 1}]] \
-  [snap_up $m $site_width] [snap_down [expr {$side - $m - $field_height}] $row_height]
+  [snap_up $m $site_width] [snap_down [expr {$side - $m - $field_height}] $macro_y_step]
 
 # banks 16 to 31 at the south tip of the right arm, against the east and south edges
 set right_field_x [snap_down [expr {$side - $m - $field_width}] $site_width]
-place_field [lrange $banks $banks_per_field end] $right_field_x [snap_up $m $row_height]
+place_field [lrange $banks $banks_per_field end] $right_field_x [snap_up $m $macro_y_step]
 
 set grouped [field_regions $banks]
 puts "macros: $grouped slice cells held in [expr {[llength $banks] / 2}] channel regions"
@@ -142,12 +143,13 @@ puts "macros: $grouped slice cells held in [expr {[llength $banks] / 2}] channel
 set descriptors [instances_of $block $descriptor_cell]
 set y [expr {$side - $m}]
 foreach inst $descriptors {
-  set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]
-  place_at $inst $right_field_x [snap_down $y $row_height] MY
+  set y [snap_down [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}] $macro_y_step]
+  place_at $inst $right_field_x $y MY
+  set y [expr {$y - $macro_stack_gap}]
 }
 
 # task table beside the hub, northeast of the notch corner
 foreach inst [instances_of $block $task_cell] {
   place_at $inst [snap [expr {$notch + [lindex $task_offset 0]}] $site_width] \
-    [snap [expr {$notch + [lindex $task_offset 1]}] $row_height] R0
+    [snap [expr {$notch + [lindex $task_offset 1]}] $macro_y_step] R0
 }

@@ -33,14 +33,14 @@ set position [expr {$notch - $core_pin_corner_gap}]
 foreach name $notch_north_order {
   set x [expr {$track_offset + floor(($position - $track_offset) / $track_pitch) * $track_pitch}]
   place_pin -pin_name $name -layer [lindex $pin_layers_vertical 0] \
-    -location [list $x [expr {$notch + $core_pin_length / 2}]] -pin_size [list 0.024 $core_pin_length]
+    -location [list $x [expr {$notch + $core_pin_inset + $core_pin_length / 2}]] -pin_size [list 0.024 $core_pin_length]
   set position [expr {$position - $core_pin_pitch}]
 }
 set position [expr {$notch - $core_pin_corner_gap}]
 foreach name $notch_east_order {
   set y [expr {$track_offset + floor(($position - $track_offset) / $track_pitch) * $track_pitch}]
   place_pin -pin_name $name -layer [lindex $pin_layers_horizontal 0] \
-    -location [list [expr {$notch + $core_pin_length / 2}] $y] -pin_size [list $core_pin_length 0.024]
+    -location [list [expr {$notch + $core_pin_inset + $core_pin_length / 2}] $y] -pin_size [list $core_pin_length 0.024]
   set position [expr {$position - $core_pin_pitch}]
 }
 

@@ -67,6 +67,10 @@ set banks_per_row 8
 # pin channel between two banks that face each other
 set bank_channel 8.0
 set task_offset {18.0 24.0}
+# macro origins on rows and on M4 tracks (0.270 um and 0.048 um)
+set macro_y_step 2.16
+# stacked macros keep a gap for the wires from their edge pins
+set macro_stack_gap 0.5
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -79,6 +83,8 @@ set pin_layers_vertical {M5 M7}
 set core_pin_pitch 0.192
 set core_pin_corner_gap 3.0
 set core_pin_length 0.192
+# the router takes the notch for an obstruction, so the core pins stand back from its edges
+set core_pin_inset 0.072
 
 # power grid
 set rail_width 0.018

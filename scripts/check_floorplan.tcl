@@ -196,8 +196,10 @@ if {[llength $crowded]} {
 
 # pin sides
 # Each group of ports has its edge, taken from the die polygon.
+# Core pins stand back from the notch edges by the inset of the settings, since
+# the router takes the notch for an obstruction.
 proc pin_edge {box} {
-  global side notch
+  global side notch notch_inset
   if {[$box xMin] == 0 && [$box yMin] >= $notch} {
     return west
   }
@@ -210,10 +212,11 @@ proc pin_edge {box} {
   if {[$box yMin] == 0 && [$box xMin] >= $notch} {
     return south
   }
-  if {[$box yMin] == $notch && [$box xMax] <= $notch} {
+  set inner_limit [expr {$notch + $notch_inset}]
+  if {[$box yMin] >= $notch && [$box yMin] <= $inner_limit && [$box xMax] <= $notch} {
     return notch_north
   }
-  if {[$box xMin] == $notch && [$box yMax] <= $notch} {
+  if {[$box xMin] >= $notch && [$box xMin] <= $inner_limit && [$box yMax] <= $notch} {
     return notch_east
   }
   return none
@@ -230,6 +233,7 @@ set pin_groups {
   clk_* {west}
   rst_* {west}
 }
+set notch_inset [expr {round($core_pin_inset * $dbu)}]
 set reach [expr {round($core_pin_reach * $dbu)}]
 set misplaced {}
 set counted 0
