@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 include mk/flow.mk
+include mk/route.mk
 include mk/model.mk
 include mk/checks.mk
 

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/fmb.v"
-def = "build/place/fmb.def"
+def = "build/final/fmb.def"
 gds = "build/final/fmb.gds"
 
 [[macro]]

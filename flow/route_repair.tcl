@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir route_settings.tcl]
+set_thread_count $route_threads
+set ::clock_tree_built 1
+read_db [file join $route_dir 8_detail_route.odb]
+source [file join $flow_dir corners.tcl]
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# extracted wires for the repair
+# Repair reads the parasitics of a SPEF file, and estimates only the nets
+# that it changes. On the routed wires a slew that met its limit on the
+# global routes was up to 63 ps over it, and setup up to 83 ps worse.
+set rules [file join $platform_dir rcx_patterns.rules]
+set spef [file join $route_dir 8_detail_route.spef]
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+puts "route repair: before"
+report_scene_timing
+report_check_types -max_slew -max_capacitance -violators
+
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+detailed_route -output_drc [file join $route_dir repair_drc.rpt] -verbose 1
+puts "antennas: [check_antennas] nets break the rules"
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "route repair: after"
+report_scene_timing
+report_check_types -max_slew -max_capacitance -violators
+
+write_db [file join $route_dir 9_route_repair.odb]

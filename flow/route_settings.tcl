@@ -1,0 +1,41 @@
+# stage folders
+set cts_dir [file join $build_dir cts]
+set route_dir [file join $build_dir route]
+set final_dir [file join $build_dir final]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : [file join $flow_dir .. constraints fmb_shift.sdc]}]
+
+# timing corners and modes
+set corner_tags {slow SS typical TT fast FF}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set flow_corners {slow fast}
+set flow_modes {func shift}
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_sink_slew 45
+set sram_clock_pin clk
+set sram_clock_gate ICGx5_ASAP7_75t_L
+set sram_gate_gap 1.5
+
+# repair after the tree
+set tree_setup_margin 10
+set tree_hold_margin 10
+
+# clock report limits in ps
+set port_register_limit 30
+set clock_pin_slew_limit 60
+set clock_slew_corner typical
+set timed_port_patterns {link_* core_* reg_*}
+
+# routing
+set route_threads 8
+set global_route_adjustment 0.0
+set route_setup_margin 0
+set route_hold_margin 5
+set route_slew_margin 20
+set route_cap_margin 20
+set antenna_margin 10
+

@@ -1,0 +1,103 @@
+# layout from placement through the clock tree, routing, fill and GDS
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CLOCK_CORNERS := slow typical fast
+
+ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl
+
+.PHONY: cts global-route detail-route route-repair final gds route clock-report clock-report-broken \
+  final-clock-report
+
+cts: $(CTS_DIR)/6_cts.odb
+global-route: $(ROUTE_DIR)/7_global_route.odb
+detail-route: $(ROUTE_DIR)/8_detail_route.odb
+route-repair: $(ROUTE_DIR)/9_route_repair.odb
+final: $(FINAL_DIR)/fmb.def
+gds: $(FINAL_DIR)/fmb.gds
+route: gds
+clock-report: $(CTS_DIR)/clock.rpt
+final-clock-report: $(FINAL_DIR)/clock.rpt
+
+# stage redo by content, as in mk/flow.mk
+CTS_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/cts.tcl
+GLOBAL_ROUTE_INPUTS := $(CTS_DIR)/6_cts.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/global_route.tcl
+DETAIL_ROUTE_INPUTS := $(ROUTE_DIR)/7_global_route.hash flow/settings.tcl flow/route_settings.tcl \
+  flow/detail_route.tcl
+ROUTE_REPAIR_INPUTS := $(ROUTE_DIR)/8_detail_route.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) \
+  flow/route_repair.tcl
+FINAL_INPUTS := $(ROUTE_DIR)/9_route_repair.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/finish.tcl
+GDS_INPUTS := $(FINAL_DIR)/final.hash flow/gds.py
+
+$(CTS_DIR)/6_cts.hash: $(CTS_INPUTS) FORCE
+	$(call content_hash,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/7_global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call content_hash,$(GLOBAL_ROUTE_INPUTS))
+
+$(ROUTE_DIR)/8_detail_route.hash: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(call content_hash,$(DETAIL_ROUTE_INPUTS))
+
+$(ROUTE_DIR)/9_route_repair.hash: $(ROUTE_REPAIR_INPUTS) FORCE
+	$(call content_hash,$(ROUTE_REPAIR_INPUTS))
+
+$(FINAL_DIR)/final.hash: $(FINAL_INPUTS) FORCE
+	$(call content_hash,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/gds.hash: $(GDS_INPUTS) FORCE
+	$(call content_hash,$(GDS_INPUTS))
+
+# stages
+$(CTS_DIR)/6_cts.odb: $(CTS_DIR)/6_cts.hash $(PLACE_DIR)/5_place.odb
+	$(call run_stage,flow/cts.tcl,$(CTS_DIR)/6_cts.log)
+
+$(ROUTE_DIR)/7_global_route.odb: $(ROUTE_DIR)/7_global_route.hash $(CTS_DIR)/6_cts.odb
+	$(call run_stage,flow/global_route.tcl,$(ROUTE_DIR)/7_global_route.log)
+
+# the stages that route in detail run on more threads
+$(ROUTE_DIR)/8_detail_route.odb: $(ROUTE_DIR)/8_detail_route.hash $(ROUTE_DIR)/7_global_route.odb
+	$(FLOW_ENV) $(ROUTE_PNR) flow/detail_route.tcl > $(ROUTE_DIR)/8_detail_route.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/8_detail_route.log; exit 1; }
+
+$(ROUTE_DIR)/9_route_repair.odb: $(ROUTE_DIR)/9_route_repair.hash $(ROUTE_DIR)/8_detail_route.odb
+	$(FLOW_ENV) $(ROUTE_PNR) flow/route_repair.tcl > $(ROUTE_DIR)/9_route_repair.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/9_route_repair.log; exit 1; }
+
+$(FINAL_DIR)/fmb.odb $(FINAL_DIR)/fmb.def $(FINAL_DIR)/fmb.v &: $(FINAL_DIR)/final.hash $(ROUTE_DIR)/9_route_repair.odb
+	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/final.log)
+
+# The merge names every LEF by its full path, so it does not depend on the
+# folder of the DEF.
+$(FINAL_DIR)/fmb.gds: $(FINAL_DIR)/gds.hash $(FINAL_DIR)/fmb.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DIR)/fmb.def $@ \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# port register skew and clock pin slew, one session a corner
+# $(call clock_report,DATABASE,PARASITICS,REPORT)
+define clock_report
+	@rm -f $(3) $(3).part
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(1) CLOCK_PARASITICS=$(2) $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+	    > $(3).$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(clock report|clk_|clock pin)" $(3).$$corner.log >> $(3).part; \
+	  test $$status -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	mv $(3).part $(3); cat $(3); \
+	test -z "$$failed" || { echo "clock report failed at:$$failed"; exit 1; }
+endef
+
+$(CTS_DIR)/clock.rpt: $(CTS_DIR)/6_cts.odb flow/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
+	$(call clock_report,$<,placement,$@)
+
+$(FINAL_DIR)/clock.rpt: $(FINAL_DIR)/fmb.odb flow/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
+	$(call clock_report,$<,extracted,$@)
+
+# The same report must fail when the port register limit is 0 ps.
+clock-report-broken: $(CTS_DIR)/6_cts.odb
+	@if CLOCK_CORNER=slow CLOCK_DATABASE=$< CLOCK_PORT_LIMIT=0 $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+	    > $(CTS_DIR)/clock_broken.log 2>&1; then \
+	  echo "clock report passed a limit of 0 ps"; exit 1; fi
+	@grep -E "FAIL" $(CTS_DIR)/clock_broken.log
+	@grep -q "FAIL clk_core: port register" $(CTS_DIR)/clock_broken.log \
+	  || { echo "clock report failed for another cause"; exit 1; }

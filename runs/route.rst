@@ -1,0 +1,224 @@
+Clock tree, routing and finish
+==============================
+
+The stages after placement build the clock trees, repair setup and hold in
+both modes at both corners, route on M1 to M7, repair timing once more on the
+extracted wires, fill the rows and write the final database, DEF, netlist and
+GDS. Every run recorded here used the 20-engine netlist (55,432 cells,
+13,767 registers) and the placement stages of ``mk/flow.mk``. Timing is in
+picoseconds, with the functional and the shift constraints loaded as two modes
+and the slow (SS) and fast (FF) libraries as two corners, so four scenes.
+
+==========================  ==========================  ===========================
+target                      stage                       output
+==========================  ==========================  ===========================
+``make cts``                tree, repair, legalization  ``cts/6_cts.odb``
+``make clock-report``       port register skew, slew    ``cts/clock.rpt``
+``make global-route``       global route and repair     ``route/7_global_route.odb``
+``make detail-route``       detailed route, antennas    ``route/8_detail_route.odb``
+``make route-repair``       repair on extracted wires   ``route/9_route_repair.odb``
+``make final``              fill, checks, views         ``final/fmb.{odb,def,v}``
+``make gds``                GDS merge                   ``final/fmb.gds``
+``make final-clock-report`` the report on the final     ``final/clock.rpt``
+==========================  ==========================  ===========================
+
+SRAM clocks
+-----------
+
+Each SRAM has its own clock gate, an ``ICGx1`` that drives only the macro.
+With the macros' clock pins left on their gates, the tree builder balanced
+each macro pin against the registers (360 ps against 362 ps at the slow corner
+for bank 0) by clocking its gate up to 125 ps ahead of the last register, and
+an ``ICGx1`` drives such a 25 fF pin with about 485 ps of slew. The stage
+therefore takes the clock pins off their gates for the build, so that each
+gate is a leaf of the register tree, and puts them back afterwards.
+
+That alone clocked the macros about 240 ps after the registers (bank 23 at
+599 ps against 358 ps), and hold repair then needed 10,907 buffers, starting
+from -168.8 ps at a descriptor macro. The gates of the SRAMs are
+therefore swapped to a stronger cell and moved beside the clock pin.
+
+=============================  ===============  ===============  ==========
+SRAM gate                      macro clock      register clock   pin slew
+=============================  ===============  ===============  ==========
+ICGx1 where placed             599 ps           358 ps           368 ps
+ICGx4_L where placed           410 ps           330 ps           102 ps
+ICGx5_L beside the pin         365 ps           330 ps           52 ps
+=============================  ===============  ===============  ==========
+
+All figures are for bank 23 at the slow corner with placement parasitics. The
+tree is built with a BUFx24 root, BUFx12f buffers, clock wires priced on M5,
+a skew bound of 20 ps and a sink slew aim of 45 ps.
+
+Clock report
+------------
+
+``flow/clock_report.tcl`` times one corner a session and compares each
+register beside a timed port (link, core and register ports, found by
+walking the netlist from the port to the first register) against the mean
+clock arrival of its clock. It also checks the clock pin slew of every
+register, gate and macro at the typical corner. On the final layout with
+extracted wires:
+
+========  =============  ============  ======================  =================
+corner    clk_core mean  insertion     worst port register     worst pin slew
+========  =============  ============  ======================  =================
+slow      297.6 ps       286 to 367    14.6 ps (limit 30)
+typical   225.7 ps       214 to 277    13.9 ps (limit 30)      35.0 ps (limit 60)
+fast      185.7 ps       173 to 227    13.5 ps (limit 30)
+========  =============  ============  ======================  =================
+
+clk_reg has 97 registers, 87 of them at ports, all within 0.8 ps of its mean.
+``make clock-report-broken`` runs the report with a limit of 0 ps and passes
+only if the report fails on a port register::
+
+   clk_core: 1124 port registers, worst 7.7 ps from the mean at ..., limit 0.0 ps: FAIL
+   clock report: FAIL clk_core: port register ... lies 7.7 ps from the mean
+
+Global route
+------------
+
+The platform's capacity adjustment of 25% on every layer left the first
+global route stuck at about 3,800 tracks of overflow after 46 rounds. Without
+an adjustment the route ends with no overflow and 21% of the tracks used. The
+tightest spot, between the store pins on the notch's east edge and the right
+bank field, stands at 117% of what detailed routing can fill, and 2.3% of the
+die is above 100%.
+
+After repair the changed nets are routed incrementally. That route prints
+the overflow it starts from (891 tracks in the last run) but not what it
+leaves, and it accepts overflow only under ``-allow_congestion``, which the
+stage leaves off. An earlier version routed everything once more from
+scratch to see the overflow, and that second route took setup from +10.4 ps
+after repair to -30.9 ps.
+
+Floorplan faults found by the router
+------------------------------------
+
+The first detailed route stopped at once with ``DRT-0073``: 1,265 pins of 17
+macros had no access point. Banks 16 to 31 stood 24 nm and the task table
+42 nm off the M4 tracks, because the macro origins were snapped to rows
+(0.270 um) only. Snapping each macro's y to 2.16 um, which is a multiple of
+both the row and the M4 pitch (0.048 um), puts every pin on a track.
+
+With that change the route ended after 175 s with 564 violations that no wire
+can mend:
+
+==========================================================  =====
+cause                                                       count
+==========================================================  =====
+core pins touching the notch, which the router takes as an  542
+obstruction (271 pins, end of line and short each)
+``rd_out[0]`` of the upper macro of each stacked pair, 48   22
+nm above the macro below
+==========================================================  =====
+
+A third placement set the core pins back 0.072 um from the notch edges and
+left 1.2 um between stacked banks (1.76 um between the descriptor macros).
+Its detailed route closed with no violation. These placements were made from
+a copy of the floorplan scripts with the three changes, and the repository's
+floorplan scripts do not hold them yet. The floorplan check fails on the
+set-back pins (271 ports off their edge).
+
+Timing on routed wires
+----------------------
+
+The first report on the routed layout showed 968 hold misses at the fast
+corner (-42.5 ps), which sign-off did not see. ``extract_parasitics`` had not
+handed its result to the timer, so the report timed the wires as bare. With
+``-for_timing`` the same layout met hold (+5.9 ps), and sign-off gave +7.2 ps.
+A repair on the routed wires needs the extraction as a SPEF file: without it
+the repair estimated every net from the placement and found nothing.
+
+Sign-off's slack and electrical checks on a routed layout without the repair
+on extracted wires (the run with the second global route) failed setup by
+30.7 ps (21 endpoints, 254.5 ps in all, bank 15's address from its arbiter)
+and one slew limit (an ``AO221x1`` at bank 17's write data, 377 ps against
+320 ps), while hold passed by 6.3 ps. The stage ``route-repair`` therefore
+extracts the routed wires, repairs design limits, setup and hold on them,
+legalizes, and routes the changed nets again.
+
+The estimates on the global routes foretell the routed setup slack poorly:
++10.4 ps became -72.7 ps in the last run, and -30.9 ps became -46.0 ps in the
+one before.
+
+Results
+-------
+
+The last run, with the three floorplan changes. The placement row is the
+placement stage's own report (functional mode, slow corner, ideal clocks),
+the others cover all four scenes.
+
+========================  ==============  ==============  ====================
+stage                     setup WNS/TNS   hold WNS/TNS    other
+========================  ==============  ==============  ====================
+placement                 +25.1 / 0       -5.3 / -253
+tree, before repair       -12.3 / -184    -48.1 / -8,947  skew 19.6 ps
+tree, after repair        +12.3 / 0       +10.0 / 0       2,406 hold buffers
+global route, repaired    +10.4 / 0       +9.2 / 0        1,781 hold buffers
+detailed route            -72.7 / -767    +6.3 / 0        0 violations
+after route repair        +0.2 / 0        +9.9 / 0        890 hold buffers
+sign-off                  +2.7 / 0        +9.7 / 0        slack, electrical pass
+========================  ==============  ==============  ====================
+
+The detailed route has 686 mm of wire and 789,577 vias, and
+``drt::check_drc`` on the filled layout finds nothing. ``check_antennas``
+finds no violation (ASAP7 has no antenna rules). 349,196 fillers of the
+three threshold flavours fill the rows. The cell area is 22,931 um2 (52% of
+the core with the macros).
+
+Run times and peak memory on four threads, eight for detailed routing:
+
+==========================  =======  ========
+stage                       time     memory
+==========================  =======  ========
+tree and repair             134 s    5.3 GB
+clock report, 3 corners     13 s     0.6 GB
+global route and repair     135 s    4.8 GB
+detailed route              462 s    1.9 GB
+route repair                48 s     4.8 GB
+fill, checks, views         35 s     3.2 GB
+GDS merge                   24 s     0.7 GB
+final clock report          32 s     1.2 GB
+sign-off slack, electrical  498 s    2.8 GB
+==========================  =======  ========
+
+Sign-off read setup at the slow corner (+2.7 ps, from bank 10's read register
+into the hub's return path) and hold at the fast corner (+9.7 ps) as the
+worst of both modes and all three corners. Its electrical check passed all 13
+items, with a buffer at every switching port.
+
+Detailed routing took 175 s to its 564 violations on the second placement,
+1,003 s and 416 s to none on the third, and 462 s in the last run.
+
+GDS
+---
+
+``flow/gds.py`` reads the final DEF with the platform's layer map and every
+LEF named by its full path, so the folder of the DEF does not matter, and
+draws the cells from the platform's three cell libraries. The platform has no
+layout of the fakeram macros, so they stay empty cells. The merge stops on
+any other cell without layout: with the SLVT library replaced by the RVT one
+it listed the 42 SLVT masters of the design and wrote nothing.
+
+Open items
+----------
+
+- The three floorplan changes (macro y on a 2.16 um grid, a gap between
+  stacked macros, core pins set back from the notch) are not in the
+  repository's floorplan scripts, and the floorplan check fails on the
+  set-back pins.
+- The router warns that 12 pairs of side by side banks have pins or
+  obstructions too near each other, which it does not mark.
+- Reading the guide file back into the routed stage differs from the routes
+  in 1,513 places (``GRT-1282``), so the antenna check on the global routes
+  may miss faults. The check on the detailed routes found none.
+- The fakeram macros have no layout in the platform, so they stay empty cells
+  in the GDS and are black boxes to DRC and LVS.
+- Only the slack and electrical checks of sign-off were run. Routing, DRC,
+  LVS, clocks, power and equivalence of the repaired netlist were not. The
+  repairs rebuild cones of logic, so equivalence is not a formality.
+- The setup margin at sign-off is 2.7 ps, and the SRAM paths rest on the
+  macros' typical timing view.
+- The FF library of the SIMPLE cells gives arcs of XOR2 and XNOR2 that the SS
+  cells lack, and the timer passes them by.
