@@ -98,3 +98,8 @@ $(SYNTH_DIR)/equiv/passed: $(SYNTH_DIR)/fmb.v
 	cd $(realpath $(SYNTH_DIR)) && $(EQCHECK) --config equiv/job.yaml > equiv/eqcheck.out 2>&1 \
 	  || { tail -n 20 equiv/eqcheck.out; exit 1; }
 	touch $@
+
+# routing stage (laypnr) for mk/route.mk
+# Detailed routing alone runs on eight threads, also fixed.
+ROUTE_THREADS := 8
+ROUTE_PNR = $(LAYPNR) -threads $(ROUTE_THREADS) -exit
