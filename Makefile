@@ -4,7 +4,7 @@ THREADS ?= 4
 SIGNOFF := signoff run signoff/fmb.toml -j $(THREADS)
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: all ci test bench mutants early layout-checks
+.PHONY: all ci test bench mutants early layout-checks equiv-final signoff
 
 all: place
 
@@ -28,12 +28,22 @@ mutants:
 early: $(BUILD)/place/fmb.def
 	$(SIGNOFF) --early $(BUILD)/place/fmb.def --out $(SIGNOFF_DIR)/early
 
-# legal placement, macros and supply connections on the placed layout
-layout-checks: $(BUILD)/place/fmb.def
-	$(SIGNOFF) --only placement,macros,grid --out $(SIGNOFF_DIR)/layout
+# legal placement, macros, supply connections, routing, slack and electrical
+# limits on the routed layout
+layout-checks: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+	$(SIGNOFF) --only placement,macros,grid,routing,antenna,slack,electrical --out $(SIGNOFF_DIR)/layout
+
+# the last netlist of the flow against the RTL
+equiv-final: $(BUILD)/final/fmb.odb
+	$(MAKE) equiv-layout EQUIV_LAYOUT=$(BUILD)/final/fmb.odb
 
 # continuous integration
-ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early layout-checks \
-  check-own check-own-broken equiv-layout equiv-layout-broken
+ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early \
+  gds final-clock-report clock-report-broken layout-checks equiv-final equiv-layout-broken \
+  check-own check-own-broken
 
 test: ci
+
+# every result from a clean checkout: the whole sign-off and the project's own checks
+signoff: gds final-clock-report check-own
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/fmb
