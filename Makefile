@@ -19,7 +19,7 @@ include mk/checks.mk
 
 # sign-off groups that need only the sources
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/mutants
