@@ -755,10 +755,30 @@ arm width                                  0.55 S = 116.0 um
 outline area at S = 211 um                 35,505 um2, 57.5% utilized
 =========================================  ===================================
 
-The layout stages derive S again from the synthesized netlist, in steps of
-1.08 um with the core 1.08 um inside the die, until cells and macros fill 58%
-of the core. The layout record in ``runs/`` gives the outline from the trial
-netlist. S is frozen at RTL freeze.
+The layout stages derived S from the synthesized netlist, in steps of
+1.08 um with the core 1.08 um inside the die, until cells and macros filled
+58% of the core. That gave S = 212.76 um for the netlist of the frozen RTL
+(55,503 synthesized cells).
+
+RTL freeze
+----------
+
+The RTL is frozen at the state recorded in ``README.md``, and with it the
+outline. The layout scripts take the side as a fixed setting from then on.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+side S                      212.76 um
+notch                       95.58 um (0.449 S, on the placement grid)
+die, bounding square        45,266.8 um2
+die, L area                 36,131.3 um2
+core (L, 1.08 um inside)    35,217 um2
+start utilization           57.9% (cells and macros of the frozen netlist)
+==========================  ===============================================
+
+Later changes to the design go in as engineering change orders on the routed
+database, with the RTL and scripts of the freeze left as they are.
 
 The fields fit the arms at this S. West of the notch corner line the upper
 arm is 95.0 um long, and the field of 98.9 um runs about 5 um past the line.

@@ -174,6 +174,40 @@ foreach entry $chain_members {
 }
 set chain_members $ordered
 
+# constant drivers of the scan outputs
+# Synthesis drives each tied scan output from a tie cell, directly or through
+# a buffer. Once the port is cut loose, the driving cells and their nets go,
+# or the old net keeps the port's name and a second driver in the netlist.
+proc remove_constant_driver {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+      remove_constant_driver $input
+    }
+  }
+}
+
 # stitch
 # Chain i runs from scan_in[i] to scan_out[i]. The output loses its tie
 # cell and is read straight from the last flop, and every SDFH inverts, so
@@ -199,16 +233,8 @@ foreach entry $chain_members {
   set output [$block findBTerm "$scan_out_port\[$index\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
     $output disconnect
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    remove_constant_driver $tied
   }
   $output connect $previous
   puts [format "scan chain %2d: %-8s %4d flops" $index $domain [llength $members]]

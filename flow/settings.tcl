@@ -53,8 +53,8 @@ set notch_share 0.45
 set core_margin 1.08
 # the outline steps in units of four rows so that both arms end on a row boundary
 set outline_step 1.08
-# A frozen side in um replaces the one derived from the netlist.
-set outline_side [expr {[info exists ::env(OUTLINE_SIDE)] ? $::env(OUTLINE_SIDE) : ""}]
+# side frozen with the RTL, from 58% start utilization of the frozen netlist
+set outline_side 212.76
 set notch_keepout_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set notch_keepout_margin 0.2
 

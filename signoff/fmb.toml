@@ -76,3 +76,13 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_front_end.request", "u_register_core_side.acknowledge", "u_reset_notice.notice", "u_register_front_end.reset_notice_ack"]
+reason = "request, acknowledge and the core-reset notice of the register handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_front_end.write", "u_register_front_end.address", "u_register_front_end.write_data", "u_register_core_side.read_data"]
+reason = "held stable by the four-phase handshake while the request or acknowledge that qualifies them crosses its synchronizer"
