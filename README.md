@@ -25,6 +25,7 @@ so every timing and power figure is an estimate.
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | core clock 1.4 GHz (714 ps) at SS, 0.63 V, 100 C | setup slack +7.5 ps at SS, +113.8 ps at TT, +147.9 ps at FF, both modes | S2 on L1 | b637c74 |
+| placed timing within 5% of the period (trial netlist) | placed setup WNS +34.3 ps, TNS 0, ideal clocks | P3 | 2858e5b |
 | hold also met at FF | hold slack +8.6 ps at FF, +30.6 ps at SS | S2 on L1 | b637c74 |
 | register clock 100 MHz | met in the same run | S2 on L1 | b637c74 |
 | two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload | 2014ec8 |
