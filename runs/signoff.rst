@@ -70,13 +70,28 @@ two failed checks ran on it alone:
 L2 has the same placement, tree and routing scripts as L1; its own flow
 reports gave setup +0.2 ps and hold +10.3 ps after the repair on extracted
 wires, no router violation, and the port registers within 16 ps of the mean
-clock arrival at every corner. The whole sign-off has not run on L2.
+clock arrival at every corner. The checks that continuous integration runs
+on the routed layout then passed on L2 (frozen outline of commit fdf62b3):
+
+::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       15 of 15 items passed
+   figures: ... setup_slack_ns=0.005763 hold_slack_ns=0.006053
+
+The final netlist of L2 was proved equal to the RTL (scan_en and test_mode
+held at 0, scan outputs not compared). The whole sign-off has not run on
+L2.
 
 ==========================  =============  =============
-figure                      S2 on L1       L2 (flow)
+figure                      S2 on L1       L2 (CI checks)
 ==========================  =============  =============
-setup slack, worst scene    +7.5 ps        +0.2 ps
-hold slack, worst scene     +8.6 ps        +10.3 ps
+setup slack, worst scene    +7.5 ps        +5.8 ps
+hold slack, worst scene     +8.6 ps        +6.1 ps
 router violations           0              0
 sign-off DRC markers        2              not run
 power (workload)            23.6 mW        not run

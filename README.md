@@ -61,7 +61,10 @@ Open, each in `signoff/pending` or named here:
 - DRC: two V0.M1.AUX.3 markers on layout L1, cause not yet traced.
 - record: no figures recorded in runs/signoff.csv yet.
 - The structure and crossings misses of S2 are fixed and pass on layout L2,
-  but the whole sign-off has not run on L2.
+  as do placement, grid, macros, routing, slack (setup +5.8 ps, hold
+  +6.1 ps) and electrical, and its final netlist is proved equal to the RTL;
+  the whole sign-off has not run on L2, and `make signoff` has not yet run
+  end to end from a clean checkout.
 - The setup margin at SS is a few picoseconds and rests on the fakeram's
   typical-only timing view.
 
