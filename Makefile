@@ -1,7 +1,8 @@
 # fmb: build and check targets
 BUILD ?= build
 THREADS ?= 4
-SIGNOFF := signoff run signoff/fmb.toml -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run signoff/fmb.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: all ci test bench mutants early layout-checks equiv-final signoff
@@ -45,5 +46,6 @@ ci: bench mutants synth place layout-timing check-floorplan check-floorplan-brok
 test: ci
 
 # every result from a clean checkout: the whole sign-off and the project's own checks
+# RECORD=1 writes the run's figures into runs/signoff.csv
 signoff: gds final-clock-report check-own
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/fmb
+	$(SIGNOFF) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb
