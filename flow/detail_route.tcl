@@ -3,7 +3,7 @@ source [file join $flow_dir route_settings.tcl]
 set_thread_count $route_threads
 read_db [file join $route_dir 7_global_route.odb]
 read_guides [file join $route_dir 7_global_route.guide]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 
 detailed_route -output_drc [file join $route_dir route_drc.rpt] -verbose 1
 

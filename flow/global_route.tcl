@@ -7,9 +7,9 @@ source [file join $flow_dir corners.tcl]
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 
-# global route on M1 to M7
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+# global route on M2 to M7
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $global_route_adjustment
 global_route -verbose -congestion_report_file [file join $route_dir congestion.rpt]
 
 estimate_parasitics -global_routing

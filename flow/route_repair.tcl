@@ -6,7 +6,7 @@ read_db [file join $route_dir 8_detail_route.odb]
 source [file join $flow_dir corners.tcl]
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 
 # extracted wires for the repair
 # Repair reads the parasitics of a SPEF file, and estimates only the nets

@@ -31,6 +31,10 @@ set clock_slew_corner typical
 set timed_port_patterns {link_* core_* reg_*}
 
 # routing
+# Signal wires start on M2 and M1 serves only pin access. Router jogs on M1
+# through a cell pin widened the pin's metal around its V0, which the kit's
+# V0.M1.AUX.3 rule forbids and the router does not check.
+set route_signal_layers M2-M7
 set route_threads 8
 set global_route_adjustment 0.0
 set route_setup_margin 0
