@@ -47,7 +47,13 @@ endef
 
 synth: $(SYNTH_DIR)/fmb.v
 
-$(SYNTH_DIR)/fmb.v: $(SYNTH_INPUTS) scripts/vt_share.tcl
+# redo by content, with the content_hash of mk/flow.mk
+SYNTH_HASH_INPUTS := $(SYNTH_INPUTS) scripts/vt_share.tcl
+
+$(SYNTH_DIR)/synth.hash: $(SYNTH_HASH_INPUTS) FORCE
+	$(call content_hash,$(SYNTH_HASH_INPUTS),threads $(THREADS))
+
+$(SYNTH_DIR)/fmb.v: $(SYNTH_DIR)/synth.hash
 	$(call run_synthesis,$(SYNTH_DIR))
 
 # trial sizes, each in a folder of its own: make synth-trials TRIAL_ENGINES="4 8"
@@ -55,7 +61,10 @@ TRIAL_ENGINES ?= 4 8 12
 
 synth-trials: $(foreach count,$(TRIAL_ENGINES),$(SYNTH_DIR)/engines_$(count)/fmb.v)
 
-$(SYNTH_DIR)/engines_%/fmb.v: $(SYNTH_INPUTS) scripts/vt_share.tcl
+$(SYNTH_DIR)/engines_%/synth.hash: $(SYNTH_HASH_INPUTS) FORCE
+	$(call content_hash,$(SYNTH_HASH_INPUTS),threads $(THREADS) engines $*)
+
+$(SYNTH_DIR)/engines_%/fmb.v: $(SYNTH_DIR)/engines_%/synth.hash
 	$(call run_synthesis,$(SYNTH_DIR)/engines_$*,ENGINES=$*)
 
 # layout stages (laypnr) for mk/flow.mk
