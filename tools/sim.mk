@@ -16,22 +16,23 @@ TB_RUNS := test=workload test=ordering test=streams test=engines test=tasks test
            test=reset_core test=reset_reg test=links test=banks test=random test=random,seed=2
 
 SIM_SOURCES := $(SIM_RTL) $(SIM_MACROS) $(TB_CELLS) $(TB_FILES)
-VERILATOR_BENCH := $(SIM_DIR)/verilator/V$(TB_TOP)
+SIM_BENCH := $(SIM_DIR)/bench/V$(TB_TOP)
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-two-state sim-build
 
-$(VERILATOR_BENCH): $(SIM_SOURCES) $(TB_HEADERS)
+$(SIM_BENCH): $(SIM_SOURCES) $(TB_HEADERS)
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
-	  -I$(TB_INCLUDE) --top $(TB_TOP) -Mdir $(SIM_DIR)/verilator $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
-	  || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
+	  -I$(TB_INCLUDE) --top $(TB_TOP) -Mdir $(SIM_DIR)/bench $(SIM_SOURCES) > $(SIM_DIR)/bench.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/bench.log; exit 1; }
 
-sim-build: $(VERILATOR_BENCH)
+sim-build: $(SIM_BENCH)
 
 # A run passes when its last line before the simulator's own report is BENCH PASS.
-sim: $(VERILATOR_BENCH)
+# The two-state build fails test=tasks (see README.rst, Simulation).
+sim-two-state: $(SIM_BENCH)
 	@echo $(TB_RUNS) | tr ' ' '\n' | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  '$(VERILATOR_BENCH) $$(echo {} | sed "s/^/+/; s/,/ +/g") +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/{}.log 2>&1; true'
+	  '$(SIM_BENCH) $$(echo {} | sed "s/^/+/; s/,/ +/g") +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/{}.log 2>&1; true'
 	@failed=0; for run in $(TB_RUNS); do \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $(SIM_DIR)/$$run.log | tail -1); \
 	  printf '%-24s %s\n' $$run "$$verdict"; \
@@ -42,7 +43,8 @@ $(SIM_DIR)/poppy.f: $(SIM_SOURCES)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' +incdir+$(TB_INCLUDE) $(SIM_SOURCES) > $@
 
-sim-poppy: $(SIM_DIR)/poppy.f $(TB_HEADERS)
+# every run in four states
+sim: $(SIM_DIR)/poppy.f $(TB_HEADERS)
 	@echo $(TB_RUNS) | tr ' ' '\n' | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  'poppy sim -f $(SIM_DIR)/poppy.f --top $(TB_TOP) --timescale 1ns/1ps --cache $(SIM_DIR)/poppy \
 	     --seed $$(echo {} | sed -n "s/.*seed=\([0-9]*\).*/\1/p" | grep . || echo 1) \
@@ -51,4 +53,4 @@ sim-poppy: $(SIM_DIR)/poppy.f $(TB_HEADERS)
 	  verdict=$$(grep -v '^- \|^FIGURE ' $(SIM_DIR)/$$run.poppy.log | tail -1); \
 	  printf '%-24s %s\n' $$run "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; exit $$failed
+	done; grep -h '^FIGURE ' $(SIM_DIR)/test=workload.poppy.log; exit $$failed
