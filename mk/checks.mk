@@ -2,14 +2,13 @@
 BUILD ?= build
 CHECK_DIR := $(BUILD)/checks
 BROKEN_DIR := $(CHECK_DIR)/broken
-CHECK_THREADS ?= $(if $(THREADS),$(THREADS),4)
 CHECK_OPENROAD ?= openroad
 CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_STDCELL_DIR := $(CHECK_PLATFORM_DIR)/verilog/stdcell
 CHECK_MACRO_MODELS := $(sort $(wildcard macros/fakeram7_*.v))
 
 .PHONY: check-own check-own-broken check-scan check-xprop check-latency check-utilization \
-  check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken check-always
+  check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
 
 check-own: check-scan check-xprop check-latency check-utilization
 
@@ -18,63 +17,41 @@ check-own: check-scan check-xprop check-latency check-utilization
 check-own-broken: check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
 
 # cell models for the netlist
-# Functions and flops come from the slow-corner Liberty of every threshold
-# flavour, the clock gates from their state tables, the empty physical
-# cells from the platform. Flops written with nonblocking assignments keep
-# a zero-delay clock tree free of races, which the platform's table-based
-# models are not in this simulator.
+# The platform models the RVT flavour only. The LVT and SLVT models are
+# copies with the suffix changed, because the three flavours share every
+# function. The primitives are left out of the copies, as the RVT file
+# already defines them.
 CHECK_CELL_DIR := $(CHECK_DIR)/cells
-CHECK_CELL_MODELS := $(CHECK_CELL_DIR)/cells.v
-CHECK_CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
-CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(CHECK_CELL_GROUPS),\
-  $(wildcard $(CHECK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+CHECK_PLATFORM_CELLS := $(sort $(wildcard $(CHECK_STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v $(CHECK_STDCELL_DIR)/empty.v))
+CHECK_CELL_MODELS := $(CHECK_PLATFORM_CELLS) $(CHECK_CELL_DIR)/cells_L.v $(CHECK_CELL_DIR)/cells_SL.v
 
-$(CHECK_CELL_MODELS): scripts/clock_gate_models.tcl
+$(CHECK_CELL_DIR)/cells_%.v: $(CHECK_PLATFORM_CELLS)
 	@mkdir -p $(@D)
-	@test $(words $(CHECK_CELL_LIBS)) -eq 15 || { echo "expected 15 Liberty files, found: $(CHECK_CELL_LIBS)"; exit 1; }
-	@echo "cell models from $(words $(CHECK_CELL_LIBS)) Liberty files into $@"
-	@yosys -q -l $(@D)/liberty.log -p "$(foreach lib,$(CHECK_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
-	  write_verilog -noattr $(@D)/functions.v" > /dev/null 2>&1 || { tail -n 20 $(@D)/liberty.log; exit 1; }
-	@tclsh scripts/clock_gate_models.tcl $(foreach lib,$(CHECK_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
-	  > $(@D)/clock_gates.v
-	@cat $(@D)/functions.v $(@D)/clock_gates.v $(CHECK_STDCELL_DIR)/empty.v > $@.part
+	@test $(words $(CHECK_PLATFORM_CELLS)) -eq 6 \
+	  || { echo "expected six cell model files, found: $(CHECK_PLATFORM_CELLS)"; exit 1; }
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/' $(CHECK_PLATFORM_CELLS) > $@.part
 	@mv $@.part $@
 
-# scan shift on the placed netlist
-# The chains are traced in the database on every run, which takes a
-# second, and the netlist and chain table are replaced only when they
-# change, so the simulator build is redone only for a new layout.
-SCAN_ODB ?= $(BUILD)/place/5_place.odb
+# scan shift on the final netlist
+# The chains are traced in the database and shifted on every run.
+SCAN_ODB ?= $(BUILD)/final/fmb.odb
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_SEED ?= 1
 SCAN_OUTPUTS := fmb_scan.v scan_chains.svh chains.txt
-# the shift takes a fraction of a second, so the compiler need not optimize
-SCAN_CFLAGS ?= OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
 # $(call scan_trace,DATABASE,FOLDER)
-scan_trace = mkdir -p $(2)/trace && rm -f $(addprefix $(2)/trace/,$(SCAN_OUTPUTS)) \
-  && SCAN_ODB=$(1) SCAN_DIR=$(2)/trace $(PNR) scripts/scan_chains.tcl > $(2)/chains.log 2>&1 \
-  && for file in $(SCAN_OUTPUTS); do cmp -s $(2)/trace/$$file $(2)/$$file || cp $(2)/trace/$$file $(2)/$$file; done
-
-# $(call scan_build,FOLDER)
-scan_build = rm -f $(1)/obj/scan_shift \
-  && verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique -MAKEFLAGS "$(SCAN_CFLAGS)" -I$(1) --top-module scan_shift_tb -o scan_shift --Mdir $(1)/obj \
-  scripts/scan_shift_tb.sv $(1)/fmb_scan.v $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) > $(1)/build.log 2>&1
+scan_trace = mkdir -p $(2) && rm -f $(addprefix $(2)/,$(SCAN_OUTPUTS)) \
+  && SCAN_ODB=$(1) SCAN_DIR=$(2) $(PNR) scripts/scan_chains.tcl > $(2)/chains.log 2>&1
 
 # $(call scan_run,FOLDER): fails unless every chain shifts its pattern through
-scan_run = $(1)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) > $(1)/shift.log 2>&1 \
+scan_run = printf "%s\n" +incdir+$(1) scripts/scan_shift_tb.sv $(1)/fmb_scan.v $(CHECK_MACRO_MODELS) > $(1)/files.f \
+  && $(call four_state_sim,$(1)/files.f,$(CHECK_CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(1)/shift.log) \
   && grep -q "^SCAN PASS" $(1)/shift.log
 
-$(addprefix $(SCAN_DIR)/,$(SCAN_OUTPUTS)) &: $(SCAN_ODB) scripts/scan_chains.tcl flow/settings.tcl check-always
+check-scan: $(SCAN_ODB) scripts/scan_chains.tcl flow/settings.tcl scripts/scan_shift_tb.sv \
+  $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS)
 	$(call scan_trace,$(SCAN_ODB),$(SCAN_DIR)) \
 	  || { grep "^scan chains:" $(SCAN_DIR)/chains.log || tail -n 20 $(SCAN_DIR)/chains.log; exit 1; }
-
-$(SCAN_DIR)/obj/scan_shift: $(SCAN_DIR)/fmb_scan.v $(SCAN_DIR)/scan_chains.svh scripts/scan_shift_tb.sv \
-  $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS)
-	$(call scan_build,$(SCAN_DIR)) || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
-
-check-scan: $(SCAN_DIR)/obj/scan_shift
 	@cat $(SCAN_DIR)/chains.txt
 	@$(call scan_run,$(SCAN_DIR)) || { grep -E "^(scan shift|SCAN)" $(SCAN_DIR)/shift.log \
 	  || tail -n 20 $(SCAN_DIR)/shift.log; exit 1; }
@@ -97,7 +74,6 @@ check-scan-broken: $(SCAN_ODB) $(CHECK_CELL_MODELS) scripts/scan_shift_tb.sv tes
 	  || { tail -n 20 $(BROKEN_DIR)/scan_enable/case.log; exit 1; }
 	$(call scan_trace,$(BROKEN_DIR)/scan_enable/broken.odb,$(BROKEN_DIR)/scan_enable) \
 	  || { tail -n 20 $(BROKEN_DIR)/scan_enable/chains.log; exit 1; }
-	$(call scan_build,$(BROKEN_DIR)/scan_enable) || { tail -n 20 $(BROKEN_DIR)/scan_enable/build.log; exit 1; }
 	@if $(call scan_run,$(BROKEN_DIR)/scan_enable); then \
 	  echo "scan check passed a flop whose scan enable is tied low"; exit 1; fi
 	grep -E "^SCAN FAIL: 1 of|^scan shift: chain 5," $(BROKEN_DIR)/scan_enable/shift.log
@@ -181,5 +157,3 @@ check-utilization-broken: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST) tests/cases/
 	@grep -q "^floorplan check: FAIL utilization" $(BROKEN_DIR)/utilization/floorplan.log \
 	  && grep -q "^start utilization: FAIL" $(BROKEN_DIR)/utilization/start.log \
 	  || { echo "utilization check passed a grown outline"; exit 1; }
-
-check-always:

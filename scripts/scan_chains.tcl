@@ -210,7 +210,8 @@ puts $include "localparam int CHAIN_LATENCY \[CHAIN_COUNT\] = '{[join $latencies
 puts $include "localparam bit CHAIN_INVERTS \[CHAIN_COUNT\] = '{[join $polarities {, }]};"
 close $include
 
-write_verilog [file join $::env(SCAN_DIR) fmb_scan.v]
+# taps, fill and decaps carry no logic
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $::env(SCAN_DIR) fmb_scan.v]
 
 if {[llength $faults]} {
   foreach fault $faults {

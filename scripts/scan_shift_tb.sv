@@ -101,7 +101,8 @@ module scan_shift_tb;
   // after the rising edge and scan_out is read three quarters after it,
   // which is the timing that the chain latencies assume.
   initial begin
-    int failed = 0;
+    int failed;
+    failed = 0;
     void'($urandom(SEED));
     if (CHAIN_COUNT != CHAINS) begin
       $display("scan shift: %0d chains traced, %0d expected", CHAIN_COUNT, CHAINS);
