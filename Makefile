@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/checks.mk
 include mk/flow.mk
 include mk/route.mk
+include mk/views.mk
 include mk/model.mk
 include mk/checks.mk
 
@@ -40,12 +41,16 @@ equiv-final: $(BUILD)/final/fmb.odb
 
 # continuous integration
 ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early \
-  gds final-clock-report clock-report-broken layout-checks equiv-final equiv-layout-broken \
-  check-own check-own-broken
+  gds check-views check-views-broken final-clock-report clock-report-broken layout-checks equiv-final \
+  equiv-layout-broken check-own check-own-broken
 
 test: ci
 
-# every result from a clean checkout: the whole sign-off and the project's own checks
-# RECORD=1 writes the run's figures into runs/signoff.csv
-signoff: gds final-clock-report check-own
-	$(SIGNOFF) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb
+# every result from a clean checkout: the hand-off views, the whole sign-off and
+# the project's own checks
+# The own checks run whatever the verdict, and take the load latency from the
+# whole run's bench figures. RECORD=1 writes the run's figures into runs/signoff.csv.
+signoff: gds final-clock-report check-views
+	status=0; $(SIGNOFF) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb || status=1; \
+	$(MAKE) check-own LATENCY_SOURCE=$(SIGNOFF_DIR)/fmb/report.json || status=1; \
+	exit $$status

@@ -14,35 +14,92 @@ memory bridge specification*.
 Hand-off views
 ==============
 
-The top Makefile builds every view under ``build/``.
+``make views`` writes the views of the routed block into ``build/views``,
+and ``make check-views`` checks them against the routed layout. Every view
+is taken from the database of the finish stage. A view is written again
+when that database, the constraints or the scripts behind the view change
+in content.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 22 36 30
 
    * - View
-     - Content
+     - File
+     - How it is made
+     - What it rests on
    * - GDS
-     - The merged layout of the block, ``build/final/fmb.gds``.
+     - ``fmb.gds``
+     - Copy of the merged layout of the finish stage.
+     - The platform's cell layouts and the fakeram abstracts, merged by
+       KLayout.
    * - LEF abstract
-     - The L outline with the notch cut out of the boundary, the pins with
-       their layers, obstructions on M1 to M7, and the supply straps on M8
-       and M9 as the power pins. The notch holds no shape of the block.
+     - ``fmb.lef``
+     - Abstract of the routed database. The notch obstructions are taken
+       out and the die is set to its bounding box for this step alone,
+       because the abstract writer would otherwise block every layer of
+       the notch.
+     - Pins and routed shapes of the layout. The size is the full square
+       of 212.76 um, and no pin or obstruction lies in the southwest
+       square of 95.58 um. The supply pins are the M9 straps. The other
+       shapes of every layer in use, implants included, are obstructions.
    * - Liberty
-     - A timing model of the ports at the slow and fast corners, made from
-       the routed layout. It carries the setup and hold of every input and
-       the clock-to-output delay of every output against its clock pin.
-   * - Netlist
-     - The routed Verilog netlist with the scan chains stitched.
+     - ``fmb_SS.lib``, ``fmb_TT.lib``, ``fmb_FF.lib``
+     - Timing model of the ports in function mode, one corner in each
+       session, timed on that corner's SPEF with the constraints less their
+       driving cells.
+     - The standard cells of the corner and the fakeram's typical view at
+       every corner, derated by 10%. Every figure of the model is an
+       estimate.
    * - SPEF
-     - Parasitics of the routed layout, for flat timing of the tile across
-       the block.
+     - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
+     - Extraction of the routed layout with coupling capacitance.
+     - The platform's single set of extraction rules, so the three files
+       hold the same wires.
+   * - Netlist
+     - ``fmb.v``
+     - Verilog of the routed database without filler, tap and decap cells.
+     - The routed database with its scan chains stitched (67,924 standard
+       cells and 35 macros).
    * - SDC
-     - The constraints by mode, ``constraints/fmb_func.sdc`` and
-       ``constraints/fmb_shift.sdc``.
+     - ``fmb_func.sdc``, ``fmb_shift.sdc``
+     - The constraints of each mode as read with the extracted wires of
+       the slow and fast corners, written out flat.
+     - The port budgets refer to the clock pin of the register whose
+       arrival lies nearest the mean of its clock, as in sign-off.
    * - Pin order
-     - Every port with its edge, layer and position. The core pins follow the
-       order in the specification's table of core pins.
+     - ``fmb_pins.csv``
+     - Every signal port with its direction, edge, layer and centre, in
+       order along each edge, counterclockwise from the south edge.
+     - The placed pins of the layout.
+
+The check fails unless the LEF size equals the die, no LEF shape lies in
+the notch, every port has a LEF pin and a pin in each Liberty file, each
+Liberty file times inputs and outputs against ``clk_core``, each file
+carries its own corner's library name, voltage and temperature, and the
+slowest clock-to-output falls from SS to TT to FF. A missing view or a
+line that it cannot read also fails it. ``make check-views-broken`` spoils
+one view at a time and passes only when the check fails on the spoiled
+item.
+
+The arcs of the model start at the clock ports, so each clock-to-output
+time includes the block's own clock insertion delay. The figures below are
+estimates.
+
+=======  ===================  ===========================  ===========================
+Corner   Minimum period of    Clock-to-output of the       Clock-to-output of the
+         ``clk_core``         ``link_*`` outputs at the    ``core_*`` outputs at the
+                              least load                   least load
+=======  ===================  ===========================  ===========================
+SS       713.8 ps             419 to 543 ps                428 to 603 ps
+TT       533.1 ps             316 to 415 ps                321 to 433 ps
+FF       440.4 ps             254 to 341 ps                261 to 337 ps
+=======  ===================  ===========================  ===========================
+
+Note that the model leaves out path exceptions that end at a port, so its
+``scan_out`` arcs in function mode are those of ordinary paths. The model
+is written without the driving cells of the constraints, so the tile adds
+the delay of its own drivers.
 
 
 Clocks and resets
