@@ -575,6 +575,10 @@
     check_offer_timing = 1;
     complete_at(9, 30, pin);
     wait_offer(9, 400);
+    // The pin monitor records the rise on the same edge that ends the wait,
+    // and a simulator may run the two in either order.
+    for (int k = 0; k < 2 && offer_rise <= pin; k++)
+      @(posedge clk_core);
     latency = int'(offer_rise - pin);
     $display("tasks: offer %0d cycles after the last wavelet reached the pin", latency);
     if (latency != 13)
@@ -604,6 +608,8 @@
     wait_offer(9, 400);
     complete_at(4, 17, pin);
     wait_offer(4, 400);
+    for (int k = 0; k < 2 && offer_change <= pin; k++)
+      @(posedge clk_core);
     if (offer_change != pin + 13)
       fail($sformatf("offer replaced %0d cycles after the better task's last wavelet, expected 13",
                      int'(offer_change - pin)));
