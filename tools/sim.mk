@@ -29,7 +29,6 @@ $(SIM_BENCH): $(SIM_SOURCES) $(TB_HEADERS)
 sim-build: $(SIM_BENCH)
 
 # A run passes when its last line before the simulator's own report is BENCH PASS.
-# The two-state build fails test=tasks (see README.rst, Simulation).
 sim-two-state: $(SIM_BENCH)
 	@echo $(TB_RUNS) | tr ' ' '\n' | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  '$(SIM_BENCH) $$(echo {} | sed "s/^/+/; s/,/ +/g") +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/{}.log 2>&1; true'
