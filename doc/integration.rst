@@ -4,9 +4,9 @@ Integration notes
 
 ``fmb`` is one flat ASAP7 block that the tile places beside its compute
 core, with the core in the block's notch and the four mesh links on the
-block's outer edges. These notes are for the tile owner. They follow the
-trial netlist, and the sign-off figures of each run are recorded in
-``runs/``. Port behaviour and registers are specified in *Fabric memory
+block's outer edges. These notes are for the tile owner. They describe the
+frozen RTL and its routed layout L3, and the sign-off figures of each run are
+recorded in ``runs/``. Port behaviour and registers are specified in *Fabric memory
 bridge interface*, and the outline, pins and planning figures in *Fabric
 memory bridge specification*.
 
@@ -59,8 +59,8 @@ in content.
    * - Netlist
      - ``fmb.v``
      - Verilog of the routed database without filler, tap and decap cells.
-     - The routed database with its scan chains stitched (67,924 standard
-       cells and 35 macros).
+     - The routed database with its scan chains stitched (67,962 standard
+       cells and 35 macros on layout L3).
    * - SDC
      - ``fmb_func.sdc``, ``fmb_shift.sdc``
      - The constraints of each mode as read with the extracted wires of
@@ -84,16 +84,16 @@ item.
 
 The arcs of the model start at the clock ports, so each clock-to-output
 time includes the block's own clock insertion delay. The figures below are
-estimates.
+those of the views of layout L3 and are estimates.
 
 =======  ===================  ===========================  ===========================
 Corner   Minimum period of    Clock-to-output of the       Clock-to-output of the
          ``clk_core``         ``link_*`` outputs at the    ``core_*`` outputs at the
                               least load                   least load
 =======  ===================  ===========================  ===========================
-SS       713.8 ps             419 to 543 ps                428 to 603 ps
-TT       533.1 ps             316 to 415 ps                321 to 433 ps
-FF       440.4 ps             254 to 341 ps                261 to 337 ps
+SS       713.8 ps             405 to 540 ps                415 to 594 ps
+TT       536.9 ps             306 to 399 ps                308 to 423 ps
+FF       443.1 ps             247 to 321 ps                246 to 326 ps
 =======  ===================  ===========================  ===========================
 
 Note that the model leaves out path exceptions that end at a port, so its
@@ -173,10 +173,12 @@ passed its synchronizer and must stay stable for the whole handshake.
 Power
 =====
 
-The supply enters through the straps on M8 and M9. The static drop limit of
-3% per rail is the block's own, measured from its straps. The drop of the
-tile grid down to the straps adds to it, so the tile owner must keep that
-drop within the tile's own share. The macros draw the most while a reset
+The supply enters through the straps on M9, which are the supply pins of
+the abstract. The static drop limit of 3% per rail covers the tile grid and
+the block together, because their drops add. The sign-off measures the
+block's own part from its M9 straps to every cell and macro pin (see
+``runs/signoff.rst``), and the tile grid down to the straps must keep within
+the rest. The macros draw the most while a reset
 lasts, when every macro clock gate is forced on. Their figures come from
 the fakeram Liberty and are estimates, as stated under *Power grid* in the
 specification.
@@ -215,9 +217,8 @@ than 14 cycles of ``clk_reg`` after the core reset has ended.
 Not yet closed
 ==============
 
-* The cell count and S come from the trial synthesis and the layout record
-  of a netlist taken before RTL freeze. ``ENGINES`` is 20. The outline is
-  frozen at RTL freeze.
+* ``ENGINES`` is 20, and the outline (S = 212.76 um, notch 95.58 um) is
+  frozen with the RTL. The block is not yet signed off.
 * SRAM timing and power rest on the fakeram Liberty, which has one typical
   view only, and are estimates.
 * The Liberty model, SPEF, netlist and GDS come from the routed layout. Until
@@ -225,5 +226,6 @@ Not yet closed
   ``runs/``.
 * The scan chains are stitched in layout. In the RTL ``scan_out`` is tied
   low.
-* The pin order is planned in the specification. Once the LEF is built, the
-  LEF is the reference.
+* The pin order of ``fmb_pins.csv`` and the LEF are taken from the routed
+  layout. Where they differ from the order planned in the specification,
+  they are the reference. The two have not been compared pin by pin.

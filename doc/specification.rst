@@ -554,7 +554,18 @@ sustained workload at most nine banks and the three other macros are clocked
 in a cycle. While a reset lasts every gate is forced on, so the grid is sized
 for all 35 macros clocked, about 136 mW or 216 mA at 0.63 V. The sign-off
 power run takes its activity from the workload run of the testbench. The drop
-limit of 3% per rail is 18.9 mV at 0.63 V.
+limit of 3% per rail is 18.9 mV at 0.63 V. It covers the tile grid and the
+block together, whose drops add, and the sign-off measures the block's own
+part from its M9 straps against the whole limit.
+
+Signal routing
+--------------
+
+Signal wires run on M2 to M7, and M1 carries only the cells' own pins and the
+router's pin access. Router wires on M1 that joined a cell pin next to one of
+its V0 cuts widened the metal around the cut, which breaks the kit's
+V0.M1.AUX.3 rule and is not among the router's own checks. Clock nets run on
+M4 to M7. M8 and M9 carry only supply straps.
 
 
 Clocks and resets
@@ -881,9 +892,11 @@ that a core reset loses, at most the one in each W and S extra stage.
        bundle and in consecutive bundles, 64-bit overlaps, random bundles on
        a window of eight words, and the wraps at bank 31 and word 8191.
    * - ``streams``
-     - Three-level patterns with negative and zero strides, one-word and
-       two-word streams back to back on one color on both lanes, outbound
-       streams.
+     - Three-level patterns with negative and zero strides, long level
+       counts whose low bits are zero, one-word and two-word streams back to
+       back on one color on both lanes, ramp lane 1 stalled on the loader by
+       streams shorter than a load, ``COLOR_MAP`` after each release, and
+       outbound streams.
    * - ``engines``
      - More colors than engines, refused pushes, full queues (six pushes
        accepted), discarded wavelets, pushes swept cycle by cycle across the
@@ -891,7 +904,9 @@ that a core reset loses, at most the one in each W and S extra stage.
        color is routed to its own ramp lane, with inbound wavelets of that
        color arriving while it runs. Both are discarded and counted, the
        stream ends, and an inbound stream of another color on the same lane
-       completes meanwhile.
+       completes meanwhile. Every engine runs a two-level stream with a
+       one-word stream behind it, so that each standby copy holds other
+       counts while the active stream reloads its inner level.
    * - ``tasks``
      - Completion to offer timing, priority and ties, a better task arriving
        while the core holds ``core_task_ready`` low, acceptance and
@@ -910,7 +925,9 @@ that a core reset loses, at most the one in each W and S extra stage.
        was acknowledged before). A core reset with a task ready and the
        receive FIFOs full, loads, a store and an acceptance presented in the
        first reset cycle, and an access on every port in the first cycle
-       after a reset ends.
+       after a reset ends. A core reset while every engine holds an active
+       stream and a loaded standby copy, after which each color reserves the
+       same engine again and runs only its new descriptor.
    * - ``reset_reg``
      - Register reset alone and the tile reset, in mid-traffic, with a read
        open, with the request held through it, with the acknowledge high,
@@ -918,7 +935,10 @@ that a core reset loses, at most the one in each W and S extra stage.
        clearing write held through a register reset at six phases, each done
        once or twice. A register reset in each of 96 ``clk_core`` cycles
        from the rise of a read request, the host dropping it, and a read right
-       after the reset that must return its own data.
+       after the reset that must return its own data. A register reset in
+       each cycle after the rise of a ``TASK`` write request, the host
+       presenting another task's address three register cycles later, with
+       the write done once or not at all and never to the other task.
    * - ``links``
      - Full rate W to E and S to N and the reverse, stage counts, multicast,
        empty routes, exactly eight credits, a ninth credit ignored, a
@@ -928,7 +948,9 @@ that a core reset loses, at most the one in each W and S extra stage.
        a credit count and full rate.
    * - ``banks``
      - Every bank from every lane, conflicts between all nine lanes, and the
-       latency to every bank.
+       latency to every bank. All nine lanes on bank 18, the core one bundle
+       at a time while the three fabric lanes stream through the bank, with
+       each half of a bundle losing at most eight arbitrations.
    * - ``random``
      - Random traffic on every port, checked against the model.
 

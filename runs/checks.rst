@@ -11,7 +11,7 @@ reason.
 ===================== ====================================== ==========================================
 Target                Input                                  Bad input
 ===================== ====================================== ==========================================
-``check-scan``        placed database (``SCAN_ODB``)         ``scan_chain_broken.tcl``: first flop of
+``check-scan``        final database (``SCAN_ODB``)          ``scan_chain_broken.tcl``: first flop of
                                                              chain 5 with SI, then SE, tied low
 ``check-xprop``       RTL of ``design.json``                 ``xprop_reset_x_tb.sv``: register reset
                                                              pin unknown through the reset
@@ -21,20 +21,23 @@ Target                Input                                  Bad input
                                                              on each side
 ===================== ====================================== ==========================================
 
-The results below were taken on two placed layouts: the first 20-engine
-placement (side 209.52 um, recorded under Floorplan and placement) and the later one at
-side 212.76 um.
+The scan results below were taken on two placed layouts, the first
+20-engine placement (side 209.52 um, recorded under Floorplan and placement)
+and the later one at side 212.76 um, and then on the final database of the
+routed layout L3. The other checks ran on the placed layouts.
 
 Scan shift
 ----------
 
-``scripts/scan_chains.tcl`` runs in the layout tool on the placed database.
+``scripts/scan_chains.tcl`` runs in the layout tool on the final database,
+which holds the clock tree, the repair buffers and the fill.
 It follows each chain from ``scan_in[k]`` through buffers and inverters to
 the SI pin of each scan flop and on from its QN, until ``scan_out[k]``, and
 fails on a break, a fork, a flop met twice, a flop in no chain or a chain
 across two clocks. It counts the inverters on the way, finds each flop's
 clock edge (cell type and inverters on its clock path), and writes the
-netlist of the same database, a table of the chains, and the length, latency
+netlist of the same database without taps, fill and decaps, a table of the
+chains, and the length, latency
 and polarity of every chain for the testbench. The latency counts whole
 cycles, or half cycles for falling-edge flops, with ``scan_in`` driven a
 quarter cycle after the rising edge and ``scan_out`` read three quarters
@@ -44,16 +47,16 @@ after it.
 both clocks together at 100 MHz, and drives a random pattern into every chain
 for twice the longest latency plus 64 cycles. From the latency on, each
 output bit must equal the input bit of one latency before, inverted where the
-chain inverts. The simulator starts every register from a random value.
+chain inverts. The shift runs in four states, so every register starts
+unknown and a flop that the shift never loads shows as a wrong bit.
 
-The cell models come from the slow-corner Liberty functions of all three
-threshold flavours, with flops written as nonblocking assignments, and the
-clock gates from a model written by ``scripts/clock_gate_models.tcl`` for
-each gate that Liberty gives as a state table. With the platform's own
-table-based models the same netlist showed about half the bits wrong on every
-chain in this simulator, while the four-state simulator passed it with those
-models, so that failure was a race of the zero-delay clock gates and not a
-fault of the chains.
+The cell models are the platform's own Verilog models of the RVT cells.
+The LVT and SLVT models are copies of them with the flavour suffix changed,
+because the three flavours share every function. An earlier version of the
+check ran in a two-state simulator with models written from the Liberty
+functions, since the platform's table-based models showed about half the
+bits wrong on every chain there, a race of the zero-delay clock gates. In
+four states the platform's models pass.
 
 ============ ========== ============== ========== ========= ========================
 Layout       Chains     Length         Inverting  Scan      Result
@@ -63,6 +66,8 @@ side 209.52  15 + 1     834 and 835,   9          12,611    all 16 shift, 0 bits
              (clk_reg)  clk_reg 93                          wrong
 side 212.76  15 + 1     910 and 911,   11         13,753    all 16 shift, 0 bits
              (clk_reg)  clk_reg 93                          wrong
+L3, final    15 + 1     910 and 911,   11         13,753    all 16 shift, 0 bits
+             (clk_reg)  clk_reg 93                          wrong
 ============ ========== ============== ========== ========= ========================
 
 Every chain has an even number of inverters between its flops (up to 22 on
@@ -71,10 +76,16 @@ chain holds a falling-edge flop. On the bad inputs of the first layout the
 trace stops at chain 5 (``FAIL chain 5 breaks after 0 flops``, 834 flops in
 no chain) when the scan input is tied low. With the scan enable tied low the
 trace passes, and the simulation fails on chain 5 alone (489 of 975 bits
-wrong on the later layout)::
+wrong on the later placed layout in the two-state simulator). On the final
+database of L3 in four states every bit of chain 5 is wrong, because the
+flop whose scan enable is tied low captures an unknown value::
 
-   scan shift: chain 5, 834 flops, latency 834,      true, 900 bits compared, 445 wrong (first in cycle 834)
+   scan shift: chain 5, 911 flops, latency 911, inverting, 975 bits compared, 975 wrong (first in cycle 911)
    SCAN FAIL: 1 of 16 chains
+
+On the final database the chains pass through up to 40 inverters (chain 5),
+the clock tree's buffers and the hold buffers that the repair put on scan
+paths, and the trace and the shift still pass.
 
 Reset and unknown outputs
 -------------------------
@@ -107,6 +118,7 @@ Source                                          Result
 sign-off bench report of the 11-run bench       FAIL, no ``bench_load_latency_cycles``
                                                 (the workload run did not converge)
 workload run of the testbench in Verilator      ok, 6 cycles, limit 6
+whole sign-off report of run S3 (make signoff)  ok, 6 cycles, limit 6
 =============================================== =========================================
 
 Utilization
@@ -138,14 +150,14 @@ Run times
 Step                             Time
 ================================ ===========================================
 chain trace and netlist          about 1 s
-cell models from Liberty         about 3 s
-shift testbench build            165 to 250 s, most of it conversion
-shift simulation                 0.2 s
+shift simulation, four states    about 2 s
 reset simulation                 under 1 s
 floorplan and start utilization  30 s
-``check-own``, build made         33 s
-``check-own-broken``             2.8 to 4.5 min, most of it a second build
+``check-scan-broken``            about 3 s
 ================================ ===========================================
+
+Before the move to four states the shift bench took 165 to 250 s to build,
+and ``check-own-broken`` 2.8 to 4.5 minutes.
 
 Limits of the checks
 --------------------
@@ -155,8 +167,8 @@ Limits of the checks
   on the shift paths rests on the sign-off's shift mode.
 - Both clocks come from one testbench source in phase. Each chain stays in
   one clock, so this does not hide a crossing.
-- The placed database has no clock tree yet. A clock path through any cell
-  other than a buffer, an inverter or a clock gate is reported as a fault.
+- A clock path through any cell other than a buffer, an inverter or a clock
+  gate is reported as a fault.
 - A tied scan input is found by the trace, before the simulation runs.
 - The reset check covers the tile reset of an idle design with one seed.
   The core reset and the register reset alone, and any traffic, are not

@@ -191,6 +191,45 @@ items, with a buffer at every switching port.
 Detailed routing took 175 s to its 564 violations on the second placement,
 1,003 s and 416 s to none on the third, and 462 s in the last run.
 
+L3: signals from M2
+-------------------
+
+The whole sign-off run S2 found two markers of the kit's rule V0.M1.AUX.3,
+which asks that an M1 shape be exactly as wide as the V0 cut it holds,
+across its length. At (105.49, 81.14) the cut belongs to the A2 input of an
+``OAI21x1`` (flipped), which the cell draws on a short horizontal M1 stub of
+the cut's own height. The router had run the net ``net11355`` from one M2
+track down through that pin to the next (V1 at y 81.117 and 81.153, with
+an M1 wire between them and two M1 patches), so the merged M1 grew taller
+than the cut and the rule broke. The second marker, at an ``AO21x1`` input,
+had the same shape. The router's own rules do not include this one, so it
+reported no violation.
+
+Layout L2 had 14,701 router wires on M1 and 946 M1 patches, and L1 about
+as many. The deck ran on 97 of the die's 484 windows of L1 and met two such
+faults among them, so the whole die held more. The routing
+stages now give signals M2 to M7 (``route_signal_layers``), so M1 holds only
+the cells' pins and the vias down to them. Placement and the clock tree are
+unchanged.
+
+=============================  ===============  ===============
+figure                         L2 (M1 to M7)    L3 (M2 to M7)
+=============================  ===============  ===============
+global route overflow          0                0
+global route, repaired         +5.6 / +8.5 ps   +10.6 / +8.8 ps
+detailed route, before repair  -100.0 ps        -38.4 ps
+router violations              0                0
+M1 router wires and patches    15,647           0
+wire length                    699,543 um       704,551 um
+vias                           788,299          811,374
+after route repair             +0.2 / +10.3 ps  +0.2 / +10.4 ps
+cell area                      22,849 um2       22,861 um2
+detailed route time            197 s            78 s
+=============================  ===============  ===============
+
+Slack pairs are setup and hold over all four scenes. The run times are
+from different machine loads and are only a guide.
+
 GDS
 ---
 
@@ -204,21 +243,14 @@ it listed the 42 SLVT masters of the design and wrote nothing.
 Open items
 ----------
 
-- The three floorplan changes (macro y on a 2.16 um grid, a gap between
-  stacked macros, core pins set back from the notch) are not in the
-  repository's floorplan scripts, and the floorplan check fails on the
-  set-back pins.
-- The router warns that 12 pairs of side by side banks have pins or
-  obstructions too near each other, which it does not mark.
-- Reading the guide file back into the routed stage differs from the routes
-  in 1,513 places (``GRT-1282``), so the antenna check on the global routes
-  may miss faults. The check on the detailed routes found none.
+- Reading the guide file back into the detailed route differs from the
+  routes in 13,745 places on L3 (``GRT-1282``), so the antenna check on the
+  global routes may miss faults. The check on the detailed routes found
+  none.
 - The fakeram macros have no layout in the platform, so they stay empty cells
   in the GDS and are black boxes to DRC and LVS.
-- Only the slack and electrical checks of sign-off were run. Routing, DRC,
-  LVS, clocks, power and equivalence of the repaired netlist were not. The
-  repairs rebuild cones of logic, so equivalence is not a formality.
-- The setup margin at sign-off is 2.7 ps, and the SRAM paths rest on the
-  macros' typical timing view.
+- The setup margin after the repair on extracted wires is 0.2 ps in the
+  flow's own report, and the SRAM paths rest on the macros' typical timing
+  view.
 - The FF library of the SIMPLE cells gives arcs of XOR2 and XNOR2 that the SS
   cells lack, and the timer passes them by.

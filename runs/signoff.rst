@@ -97,3 +97,65 @@ sign-off DRC markers        2              not run
 power (workload)            23.6 mW        not run
 static IR drop              1.0% (7.0 mV)  not run
 ==========================  =============  =============
+
+S3: first clean run of ``make signoff``, layout L3
+-------------------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=6 RECORD=1`` ran in a fresh clone of
+commit 51bc069 with an empty build folder. It synthesized the frozen RTL,
+built the layout L3 (signals on M2 to M7, see the route record), merged the
+GDS, wrote and checked the hand-off views, ran the whole sign-off in both
+modes, and then the project's own checks. It took 70 minutes, 58 of them
+in the sign-off. The clone held no copy of the locked limits beside it, so
+the lock check had nothing to compare there. ``signoff run --only lock`` in
+the project's own checkout passed on the same limits.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row fmb:drc:rule/V0.M1.AUX.3: remove the row
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row fmb:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=23.372 period_ns=0.714 setup_slack_ns=0.001319 hold_slack_ns=0.006372
+   SIGNOFF FAIL fmb (not signed off): 26 passed; failed: drc, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check passed on its own terms. The two failures were the open rows of
+``signoff/pending``, under which nothing failed any longer: the deck found no
+V0.M1.AUX.3 marker on L3, and the run wrote its figures into
+``runs/signoff.csv`` (written by ``make signoff RECORD=1``). Both rows were
+removed. The own checks passed: all 16 scan chains shift on the final
+database, the 31 control outputs are known after reset, the load latency
+read from the run's bench figures is 6 cycles, and the utilization is 57.9%
+at the start and 62.9% placed.
+
+==========================  =============  =============
+figure                      S2 on L1       S3 on L3
+==========================  =============  =============
+setup slack, worst scene    +7.5 ps        +1.3 ps
+hold slack, worst scene     +8.6 ps        +6.4 ps
+port register skew          16.8 ps        16.4 ps
+clock pin slew (TT)         32.8 ps        28.1 ps
+sign-off DRC markers        2              0
+wire length                 not kept       705.0 mm, none on M1
+power (workload)            23.6 mW        23.4 mW
+static IR drop              1.0% (7.0 mV)  0.77% (5.4 mV)
+cell area                   10,634 um2     10,576 um2
+==========================  =============  =============
+
+The worst setup path is at the slow corner in the functional mode, and the
+worst hold at the fast corner. The static drop is computed with the supply
+fed at each of the 49 M9 pin shapes of each rail, since no bump map is
+given, and the power of the fakeram macros rests on their Liberty view, so
+power and drop are estimates. The DRC deck ran on 97 of the die's 484
+windows, as the sign-off draws them. The setup margin of 1.3 ps at SS rests
+on the fakeram's typical-only timing view.

@@ -12,36 +12,38 @@ with 35 SRAM macros, inside an L-shaped outline.
 
 <img src="runs/fmb_placed.png" width="320" alt="placed layout: bank fields at the arm tips, notch at the southwest">
 
-The layout picture is the placement of layout L1 (flow of commit b637c74).
+The layout picture is the placement of layout L3 (commit 51bc069).
 
 ## Targets and measured results
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the
 sign-off record [runs/signoff.rst](runs/signoff.rst). The whole sign-off run
-S2 judged layout L1 (frozen RTL of commit 2858e5b, flow of commit b637c74).
-The SRAM timing rests on the fakeram abstract and its single-corner model,
-so every timing and power figure is an estimate.
+S3 was the first `make signoff` from a clean checkout, at commit 51bc069
+(frozen RTL of commit 2858e5b), and judged layout L3. The SRAM timing and
+power rest on the fakeram abstract and its single-corner model, so every
+timing, power and drop figure is an estimate.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| core clock 1.4 GHz (714 ps) at SS, 0.63 V, 100 C | setup slack +7.5 ps at SS, +113.8 ps at TT, +147.9 ps at FF, both modes | S2 on L1 | b637c74 |
-| placed timing within 5% of the period (trial netlist) | placed setup WNS +34.3 ps, TNS 0, ideal clocks | P3 | 2858e5b |
-| hold also met at FF | hold slack +8.6 ps at FF, +30.6 ps at SS | S2 on L1 | b637c74 |
-| register clock 100 MHz | met in the same run | S2 on L1 | b637c74 |
-| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload | 2014ec8 |
-| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload | 2014ec8 |
-| core load latency at most 6 cycles to any bank | `FIGURE load_latency_cycles 6` to the farthest banks (8/9 and 22/23); `make check-latency` passes | bench +test=workload | 2014ec8 |
-| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks | 2014ec8 |
-| SLVT at most 25% of cells | 7.38% of the synthesized netlist | synthesis | 2858e5b |
-| starting utilization 58% over the L | 57.9% at the start, 62.9% placed | P3, frozen outline | fdf62b3 |
+| core clock 1.4 GHz (714 ps) at SS, 0.63 V, 100 C | setup slack +1.3 ps at SS, +110.1 ps at TT, +150.2 ps at FF, both modes | S3 on L3 | 51bc069 |
+| hold also met at FF | hold slack +6.4 ps at FF, +19.8 ps at SS | S3 on L3 | 51bc069 |
+| register clock 100 MHz, scan shift 100 MHz | met in the same run (shift mode setup +542 ps at SS) | S3 on L3 | 51bc069 |
+| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload, S3 | 51bc069 |
+| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload, S3 | 51bc069 |
+| core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S3 | 51bc069 |
+| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S3 | 51bc069 |
+| SLVT at most 25% of cells | 7.38% of the synthesized netlist, 0.82% of the 67,962 placed cells of L3 (`scripts/vt_share.tcl`) | S3 | 51bc069 |
+| starting utilization 58% over the L | 57.9% at the start, 62.9% placed (`make check-utilization`) | S3 | 51bc069 |
 | outline fixed at RTL freeze | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2) | freeze | fdf62b3 |
-| planned 78,000 cells, `ENGINES` 2 to 20 | 55,468 synthesized cells at `ENGINES` = 20, the count nearest 78,000 | S1 | 2858e5b |
-| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,753 flops; `make check-scan` shifts every chain | P3 | fdf62b3 |
-| registers on port paths within 30 ps of the mean arrival | port skew 16.8 ps (sign-off); own report 16.0 ps worst at any corner | S2, L2 | fdf62b3 |
-| clock-pin slew at most 60 ps at TT | 32.8 ps | S2 on L1 | b637c74 |
-| static IR drop at most 3% per rail | 1.0% (7.0 mV), fed at every top strap for want of a bump map | S2 on L1 | b637c74 |
-| routing on M1 to M7, M8 and M9 for power | routed clean by the router; sign-off routing check passes | S2 on L1 | b637c74 |
-| DRC clean | 2 markers of V0.M1.AUX.3, listed in signoff/pending | S2 on L1 | b637c74 |
+| planned 78,000 cells, `ENGINES` 2 to 20 | 55,468 synthesized cells at `ENGINES` = 20, the count nearest 78,000 | S3 | 51bc069 |
+| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,753 flops; `make check-scan` shifts every chain of the final netlist | S3 | 51bc069 |
+| registers on port paths within 30 ps of the mean arrival | 16.4 ps (sign-off, worst corner) | S3 on L3 | 51bc069 |
+| clock-pin slew at most 60 ps at TT | 28.1 ps | S3 on L3 | 51bc069 |
+| static IR drop at most 3% per rail | 0.77% (5.4 mV), fed at the 49 M9 pin shapes of each rail for want of a bump map | S3 on L3 | 51bc069 |
+| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 705 mm of wire, no router violation; routing check passes | S3 on L3 | 51bc069 |
+| DRC clean | no marker beyond the classes that stock blocks show (97 of 484 windows, as the sign-off samples) | S3 on L3 | 51bc069 |
+| no control output unknown after reset | 31 control outputs known in all 623 samples (`make check-xprop`) | S3 | 51bc069 |
+| hand-off views | GDS, LEF with the notch free, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; `make check-views` passes | S3 | 51bc069 |
 
 ## What is closed and what is open
 
@@ -52,31 +54,32 @@ specification, section RTL freeze), the reference model and the
 self-checking testbench (twelve runs, 99.8% of lines and 99.1% of branches
 covered, 28 of 30 and 20 of 20 mutants caught), constraints for the func and
 shift modes, synthesis, scan, floorplan, grid, placement, clock tree,
-routing and GDS. The whole sign-off in both modes passed slack, clocks,
-electrical, equivalence, power, IR drop, LVS, gate-level simulation and
-every other check but four.
+routing, GDS and the hand-off views. In run S3, the first `make signoff`
+from a clean checkout, every check of the whole sign-off passed on its own
+terms in both modes. Its two failures were the open rows of
+`signoff/pending` (the DRC rule V0.M1.AUX.3, cured by routing signals from
+M2, and the empty run record, which the run wrote), under which nothing
+failed any longer. Both rows are removed, and no open item is listed.
+A new miss would stand in `signoff/pending` with its figure.
 
-Open, each in `signoff/pending` or named here:
+Open:
 
-- DRC: two V0.M1.AUX.3 markers on layout L1, cause not yet traced.
-- record: no figures recorded in runs/signoff.csv yet.
-- The structure and crossings misses of S2 are fixed and pass on layout L2,
-  as do placement, grid, macros, routing, slack (setup +5.8 ps, hold
-  +6.1 ps) and electrical, and its final netlist is proved equal to the RTL;
-  the whole sign-off has not run on L2, and `make signoff` has not yet run
-  end to end from a clean checkout.
-- The setup margin at SS is a few picoseconds and rests on the fakeram's
-  typical-only timing view.
-
-The design is **not signed off**: no run has given `SIGNOFF PASS`.
+- The design is **not signed off**: no run has yet given `SIGNOFF PASS`.
+  S3 ended in `SIGNOFF FAIL` only on the two pending rows that it cleared.
+- The setup margin at SS is 1.3 ps and rests on the fakeram's typical-only
+  timing view.
+- The sign-off's DRC runs the deck on a sample of windows (97 of 484), and
+  the fakeram macros have no layout, so they are black boxes to DRC and LVS.
+- The static drop was fed at every M9 pin shape, with no bump map.
 
 ## Required tools
 
 `signoff` is the sign-off and is required: only its `SIGNOFF PASS` signs the
 design off. Synthesis, place and route, simulation and the equivalence proof
 use the tools named in [tools/README.rst](tools/README.rst), which lists their
-versions and which tool runs each step. Verilator, OpenROAD (for pictures),
-KLayout and Tcl are also used.
+versions and which tool runs each step. The sign-off runs the testbench in
+Verilator, so it must be installed. OpenROAD (pictures and the floorplan
+check), KLayout (GDS merge) and Tcl are also used.
 
 ## Building and testing
 
@@ -87,13 +90,18 @@ The test command, which continuous integration runs, is
 It runs the sign-off's source checks (lock, design, bench, coverage,
 mutants), synthesis, placement with its timing report, the floorplan check
 and its broken case, `signoff run --early` on the placed DEF, the clock tree,
-routing and GDS, the clock report and its broken case, the sign-off's
-placement, macro, grid, routing, antenna, slack and electrical checks on the
-routed layout, the proof of the final netlist against the RTL and its broken
-case, and the project's own checks with their broken cases (about an hour).
-`make signoff` rebuilds everything to GDS and runs the own checks and the
-whole sign-off. Other targets: `make sim` (all testbench
-runs), `make model` (Murphi, outside CI), `make synth`, `make place`,
+routing and GDS, the hand-off views and their check with its broken cases,
+the clock report and its broken case, the sign-off's placement, macro, grid,
+routing, antenna, slack and electrical checks on the routed layout, the
+proof of the final netlist against the RTL and its broken case, and the
+project's own checks with their broken cases (about 45 minutes).
+
+`make signoff` rebuilds everything to GDS and the hand-off views, runs the
+whole sign-off (`SIGNOFF_JOBS` parallel jobs, about an hour) and then the
+project's own checks, whatever the verdict. `RECORD=1` writes the run's
+figures into `runs/signoff.csv`. Other targets: `make views` (hand-off views
+in `build/views`), `make sim` (all testbench runs in four states),
+`make model` (Murphi, outside CI), `make synth`, `make place`,
 `make layout-timing`, `make check-floorplan`, `make gds`, `make check-own`,
 `make picture`.
 `build/` holds every product; every stage reruns when the content of its
@@ -106,11 +114,11 @@ inputs changes.
 | rtl/ | RTL, one module per file |
 | macros/ | behavioural models of the three SRAM macros |
 | model/ | SystemVerilog reference model; Murphi models in model/murphi |
-| tb/ | self-checking testbench and its open items |
+| tb/ | self-checking testbench |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pins, grid, scan, placement, clock tree, routing, GDS |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configuration, locked limits, open items when there are any |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | table of runs, run records, layout picture |
 | tools/ | everything that names a specific EDA tool |
