@@ -159,3 +159,33 @@ given, and the power of the fakeram macros rests on their Liberty view, so
 power and drop are estimates. The DRC deck ran on 97 of the die's 484
 windows, as the sign-off draws them. The setup margin of 1.3 ps at SS rests
 on the fakeram's typical-only timing view.
+
+S4: SIGNOFF PASS
+----------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=6`` ran again in a fresh clone of
+commit e7c233c, which holds S3's run record and no pending row, this time
+in a checkout beside the locked limits, with an empty build folder. The flow
+rebuilt layout L3 exactly, and the whole sign-off passed in both modes. The
+project's own checks passed after it (scan shift through all 16 chains of
+the final netlist, reset check, load latency from the run's figures,
+utilization, and the hand-off views). It took 80 minutes, while a
+continuous integration run of the same commit shared the machine.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+           note: 83702 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... power_mw=23.372 period_ns=0.714 setup_slack_ns=0.001319 hold_slack_ns=0.006372
+   SIGNOFF PASS fmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of S3. Frozen, rebuilt, levels and faults had
+nothing to judge (no ECO, no committed view, no hardened block, no planted
+fault), and the kit has no antenna rules. The estimates named under S3 hold
+here too.

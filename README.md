@@ -16,10 +16,13 @@ The layout picture is the placement of layout L3 (commit 51bc069).
 
 ## Targets and measured results
 
-Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the
-sign-off record [runs/signoff.rst](runs/signoff.rst). The whole sign-off run
-S3 was the first `make signoff` from a clean checkout, at commit 51bc069
-(frozen RTL of commit 2858e5b), and judged layout L3. The SRAM timing and
+The design is **signed off**: `make signoff` from a clean checkout of
+commit e7c233c (run S4) rebuilt layout L3 and gave `SIGNOFF PASS` in both
+modes, and the project's own checks passed after it. Figures come from the
+runs in [runs/runs.rst](runs/runs.rst) and the sign-off record
+[runs/signoff.rst](runs/signoff.rst). The table names run S3 at commit
+51bc069, the first clean `make signoff`, whose figures S4 repeated exactly
+(frozen RTL of commit 2858e5b). The SRAM timing and
 power rest on the fakeram abstract and its single-corner model, so every
 timing, power and drop figure is an estimate.
 
@@ -54,23 +57,21 @@ specification, section RTL freeze), the reference model and the
 self-checking testbench (twelve runs, 99.8% of lines and 99.1% of branches
 covered, 28 of 30 and 20 of 20 mutants caught), constraints for the func and
 shift modes, synthesis, scan, floorplan, grid, placement, clock tree,
-routing, GDS and the hand-off views. In run S3, the first `make signoff`
-from a clean checkout, every check of the whole sign-off passed on its own
-terms in both modes. Its two failures were the open rows of
-`signoff/pending` (the DRC rule V0.M1.AUX.3, cured by routing signals from
-M2, and the empty run record, which the run wrote), under which nothing
-failed any longer. Both rows are removed, and no open item is listed.
-A new miss would stand in `signoff/pending` with its figure.
+routing, GDS, the hand-off views, and sign-off: run S4 gave `SIGNOFF PASS`
+with the project's own checks passing. Run S3 before it had cleared the
+last two open items (the DRC rule V0.M1.AUX.3, cured by routing signals from
+M2, and the empty run record), so no open item is listed. A new miss would
+stand in `signoff/pending` with its figure.
 
-Open:
+Open, and weaknesses that the sign-off does not judge:
 
-- The design is **not signed off**: no run has yet given `SIGNOFF PASS`.
-  S3 ended in `SIGNOFF FAIL` only on the two pending rows that it cleared.
 - The setup margin at SS is 1.3 ps and rests on the fakeram's typical-only
-  timing view.
+  timing view, so it is an estimate.
 - The sign-off's DRC runs the deck on a sample of windows (97 of 484), and
   the fakeram macros have no layout, so they are black boxes to DRC and LVS.
 - The static drop was fed at every M9 pin shape, with no bump map.
+- The outline is frozen in the specification but is not yet among the
+  locked limits.
 
 ## Required tools
 
