@@ -788,8 +788,10 @@ core (L, 1.08 um inside)    35,217 um2
 start utilization           57.9% (cells and macros of the frozen netlist)
 ==========================  ===============================================
 
-Later changes to the design go in as engineering change orders on the routed
-database, with the RTL and scripts of the freeze left as they are.
+Until the first sign-off the layout scripts can still change inside the
+frozen outline (the routing layers did, for layout L3). Changes after
+sign-off go in as engineering change orders on the routed database, with the
+RTL and scripts of the signed-off design left as they are.
 
 The fields fit the arms at this S. West of the notch corner line the upper
 arm is 95.0 um long, and the field of 98.9 um runs about 5 um past the line.
