@@ -189,3 +189,10 @@ Every figure equals that of S3. Frozen, rebuilt, levels and faults had
 nothing to judge (no ECO, no committed view, no hardened block, no planted
 fault), and the kit has no antenna rules. The estimates named under S3 hold
 here too.
+
+The DRC deck samples 97 of the die's 484 windows, drawn by the seed. Four
+more draws on the same GDS (``signoff run --only drc --seed N`` for N = 2 to
+5, each with its own output folder) passed as well, with no marker outside
+the classes that stock blocks show (79,537 to 84,885 such markers a draw).
+The windows of the five draws overlap, and the part of the die that none of
+them covered was not counted.

@@ -67,8 +67,10 @@ Open, and weaknesses that the sign-off does not judge:
 
 - The setup margin at SS is 1.3 ps and rests on the fakeram's typical-only
   timing view, so it is an estimate.
-- The sign-off's DRC runs the deck on a sample of windows (97 of 484), and
-  the fakeram macros have no layout, so they are black boxes to DRC and LVS.
+- The sign-off's DRC runs the deck on a sample of windows (97 of 484). Five
+  draws passed (S4 and seeds 2 to 5), but the part of the die that none of
+  them covered was not counted. The fakeram macros have no layout, so they
+  are black boxes to DRC and LVS.
 - The static drop was fed at every M9 pin shape, with no bump map.
 - The outline is frozen in the specification but is not yet among the
   locked limits.
