@@ -7,6 +7,11 @@ cells = 156000                 # twice the planned 78,000 synthesized cells
 [limits]
 ir_drop_pct = 3                # static drop per rail
 
+[power]
+macro_mw.fakeram7_256x32 = 1.2 # each bank accessed every cycle
+macro_mw.fakeram7_128x64 = 0.9 # descriptor macros
+macro_mw.fakeram7_64x28 = 0.9  # task macro
+
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
@@ -64,3 +69,7 @@ min = 1000
 [[goal]]
 figure = "bench_load_latency_cycles"    # core load to the farthest bank, no conflict
 max = 6
+
+[[goal]]
+figure = "die_area_um2"                 # outline frozen with the RTL: S = 212.76 um from 58% utilization over the L
+max = 45267
