@@ -157,3 +157,52 @@ check-utilization-broken: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST) tests/cases/
 	@grep -q "^floorplan check: FAIL utilization" $(BROKEN_DIR)/utilization/floorplan.log \
 	  && grep -q "^start utilization: FAIL" $(BROKEN_DIR)/utilization/start.log \
 	  || { echo "utilization check passed a grown outline"; exit 1; }
+
+# own checks for the sign-off's faults check
+# These take the built files as they are and never remake a flow stage. The
+# plant targets spoil one built input in place, as the broken cases do. Each
+# writes a new file and renames it over the old one, so a linked copy of the
+# build is never written through.
+.PHONY: check-latency-run check-views-built plant-scan-enable plant-outline-grown plant-floorplan-broken \
+  plant-views-missing-port
+
+# load latency from a testbench run of its own, for use without a sign-off report
+LATENCY_RUN_LOG := $(CHECK_DIR)/latency/workload.log
+
+check-latency-run: $(SIM_BENCH)
+	@mkdir -p $(dir $(LATENCY_RUN_LOG))
+	-$(SIM_BENCH) +test=workload +period_ns=$(SIM_PERIOD_NS) > $(LATENCY_RUN_LOG) 2>&1
+	tclsh scripts/check_latency.tcl $(LATENCY_LIMITS) $(LATENCY_RUN_LOG)
+
+check-views-built:
+	$(call VIEWS_CHECK,$(VIEWS_DIR))
+
+# scan enable of the first flop of chain 5 tied low in the final database
+plant-scan-enable: tests/cases/scan_chain_broken.tcl
+	@mkdir -p $(BROKEN_DIR)/planted
+	SCAN_ODB=$(SCAN_ODB) BROKEN_ODB=$(BROKEN_DIR)/planted/fmb.odb SCAN_CASE_PIN=SE \
+	  $(PNR) tests/cases/scan_chain_broken.tcl > $(BROKEN_DIR)/planted/scan_case.log 2>&1 \
+	  || { tail -n 20 $(BROKEN_DIR)/planted/scan_case.log; exit 1; }
+	mv -f $(BROKEN_DIR)/planted/fmb.odb $(SCAN_ODB)
+
+# placed die a tenth larger on each side
+plant-outline-grown: tests/cases/outline_grown.tcl
+	@mkdir -p $(BROKEN_DIR)/planted
+	tclsh tests/cases/outline_grown.tcl $(UTILIZATION_DEF) $(BROKEN_DIR)/planted/grown.def
+	mv -f $(BROKEN_DIR)/planted/grown.def $(UTILIZATION_DEF)
+
+# one bank turned and one link pin on the wrong edge of the placed layout
+plant-floorplan-broken: tests/cases/floorplan_broken.tcl
+	@mkdir -p $(BROKEN_DIR)/planted
+	BUILD=$(BUILD) FLOORPLAN_DEF=$(PLACE_DIR)/fmb.def BROKEN_DEF=$(BROKEN_DIR)/planted/floorplan.def \
+	  $(VIEWER) -exit tests/cases/floorplan_broken.tcl > $(BROKEN_DIR)/planted/floorplan_case.log 2>&1 \
+	  || { tail -n 20 $(BROKEN_DIR)/planted/floorplan_case.log; exit 1; }
+	mv -f $(BROKEN_DIR)/planted/floorplan.def $(PLACE_DIR)/fmb.def
+
+# typical timing model without the north link's transmit valid
+plant-views-missing-port: tests/cases/views_broken.tcl
+	@rm -rf $(BROKEN_DIR)/planted/views
+	@mkdir -p $(BROKEN_DIR)/planted/views
+	tclsh tests/cases/views_broken.tcl missing_port $(VIEWS_DIR) $(BROKEN_DIR)/planted/views
+	mv -f $(BROKEN_DIR)/planted/views/fmb_TT.lib $(VIEWS_DIR)/fmb_TT.lib
+	rm -rf $(BROKEN_DIR)/planted/views

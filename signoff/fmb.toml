@@ -86,3 +86,62 @@ reason = "request, acknowledge and the core-reset notice of the register handsha
 scheme = "qualified"
 from = ["u_register_front_end.write", "u_register_front_end.address", "u_register_front_end.write_data", "u_register_core_side.read_data"]
 reason = "held stable by the four-phase handshake while the request or acknowledge that qualifies them crosses its synchronizer"
+
+# planted faults
+[[fault]]
+name = "credit_give_back_lost"
+patch = "tests/faults/credit_give_back_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_release_on_push"
+patch = "tests/faults/engine_release_on_push.patch"
+fails = "bench"
+
+[[fault]]
+name = "task_offer_held"
+patch = "tests/faults/task_offer_held.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "make plant-scan-enable"
+command = "make check-scan -o build/final/fmb.odb"
+says = "SCAN FAIL: 1 of 16 chains"
+needs = ["build/final/fmb.odb"]
+
+[[fault]]
+name = "register_reset_unknown"
+patch = "tests/faults/register_reset_unknown.patch"
+command = "make check-xprop"
+says = "XPROP FAIL"
+
+# a whole sign-off run empties its report first, so the command runs the workload for the latency figure
+[[fault]]
+name = "load_latency_seven"
+patch = "tests/faults/load_latency_seven.patch"
+command = "make check-latency-run"
+says = "load latency: FAIL 7 cycles"
+
+[[fault]]
+name = "outline_grown"
+build = "make plant-outline-grown"
+command = "make check-utilization -o build/place/fmb.def -o build/synth/fmb.v"
+says = "start utilization: FAIL"
+needs = ["build/place/fmb.def", "build/synth/fmb.v"]
+
+[[fault]]
+name = "floorplan_broken"
+build = "make plant-floorplan-broken"
+command = "make check-floorplan -o build/place/fmb.def"
+says = "floorplan check: FAIL macros"
+needs = ["build/place/fmb.def"]
+
+[[fault]]
+name = "views_missing_port"
+build = "make plant-views-missing-port"
+command = "make check-views-built"
+says = "views check: FAIL ports"
+needs = ["build/final/fmb.def", "build/views/fmb.gds", "build/views/fmb.lef", "build/views/fmb.v",
+  "build/views/fmb_SS.lib", "build/views/fmb_TT.lib", "build/views/fmb_FF.lib", "build/views/fmb_SS.spef",
+  "build/views/fmb_TT.spef", "build/views/fmb_FF.spef"]
