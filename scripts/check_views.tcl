@@ -434,8 +434,15 @@ foreach pin [dict keys $lef_pins] {
 }
 set listed {}
 set channel [open [file join $views_dir ${design}_pins.csv]]
-gets $channel
+set header 0
 while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  if {!$header} {
+    set header 1
+    continue
+  }
   lappend listed [lindex [split $line ,] 0]
 }
 close $channel
