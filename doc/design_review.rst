@@ -145,11 +145,12 @@ named by their check.
        too weak.
      - medium
      - Every macro has its own clock gate, enabled by the grant a cycle
-       ahead. The grid and the sign-off use the Liberty figure, with all
-       macros clocked as during a reset.
+       ahead. The grid was planned for the Liberty figure with all macros
+       clocked, as during a reset.
      - sign-off power and static drop runs on the routed layout, with the
-       activity of ``+test=workload``. Not yet run, since the layout is not
-       yet routed.
+       activity of ``+test=workload``: 23.4 mW and a drop of 0.77% on
+       layout L3 in runs S3 and S4, both estimates. The drop with every
+       macro clocked was not computed.
    * - B3
      - West of the notch corner the upper arm is 100.8 um long. Eight upright
        banks take 66.9 um, and four pin channels of about 8 um leave no room
@@ -180,8 +181,8 @@ named by their check.
      - Three chains, each of two asynchronously cleared flops with a
        ``test_mode`` bypass followed by two plain flops, and only the plain
        flops' output is used. The synthesized bypass mux also passes the raw
-       pin to the first plain flop, which the crossing check has yet to
-       judge.
+       pin to the first plain flop, which the sign-off crossing check of
+       runs S3 and S4 passed as a listed reset crossing.
      - sign-off timing and clock-domain crossing checks for the chains.
        ``+test=reset_core`` and ``+test=reset_reg`` assert each reset in
        mid-traffic and then check routes, tasks, counters and store contents

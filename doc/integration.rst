@@ -1,152 +1,154 @@
-=================
-Integration notes
-=================
+======================================
+Fabric memory bridge integration notes
+======================================
 
 ``fmb`` is one flat ASAP7 block that the tile places beside its compute
-core, with the core in the block's notch and the four mesh links on the
-block's outer edges. These notes are for the tile owner. They describe the
-frozen RTL and its routed layout L3, and the sign-off figures of each run are
-recorded in ``runs/``. Port behaviour and registers are specified in *Fabric memory
-bridge interface*, and the outline, pins and planning figures in *Fabric
-memory bridge specification*.
+core. The block is an L inside a square of 212.76 um, the core sits in the
+square notch of 95.58 um at its southwest corner, and the four mesh links
+leave from the outer edges. Port behaviour and registers are specified in
+*Fabric memory bridge interface*, and the outline, floorplan and planning
+figures in *Fabric memory bridge specification*.
+
+The figures in these notes are those of layout L3 as signed off in run S4
+(commit e7c233c), and each table names its run. The outline is frozen with
+the RTL (specification, section RTL freeze) and does not change between
+runs.
 
 
-Hand-off views
-==============
-
-``make views`` writes the views of the routed block into ``build/views``,
-and ``make check-views`` checks them against the routed layout. Every view
-is taken from the database of the finish stage. A view is written again
-when that database, the constraints or the scripts behind the view change
-in content.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 36 30
-
-   * - View
-     - File
-     - How it is made
-     - What it rests on
-   * - GDS
-     - ``fmb.gds``
-     - Copy of the merged layout of the finish stage.
-     - The platform's cell layouts and the fakeram abstracts, merged by
-       KLayout.
-   * - LEF abstract
-     - ``fmb.lef``
-     - Abstract of the routed database. The notch obstructions are taken
-       out and the die is set to its bounding box for this step alone,
-       because the abstract writer would otherwise block every layer of
-       the notch.
-     - Pins and routed shapes of the layout. The size is the full square
-       of 212.76 um, and no pin or obstruction lies in the southwest
-       square of 95.58 um. The supply pins are the M9 straps. The other
-       shapes of every layer in use, implants included, are obstructions.
-   * - Liberty
-     - ``fmb_SS.lib``, ``fmb_TT.lib``, ``fmb_FF.lib``
-     - Timing model of the ports in function mode, one corner in each
-       session, timed on that corner's SPEF with the constraints less their
-       driving cells.
-     - The standard cells of the corner and the fakeram's typical view at
-       every corner, derated by 10%. Every figure of the model is an
-       estimate.
-   * - SPEF
-     - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
-     - Extraction of the routed layout with coupling capacitance.
-     - The platform's single set of extraction rules, so the three files
-       hold the same wires.
-   * - Netlist
-     - ``fmb.v``
-     - Verilog of the routed database without filler, tap and decap cells.
-     - The routed database with its scan chains stitched (67,962 standard
-       cells and 35 macros on layout L3).
-   * - SDC
-     - ``fmb_func.sdc``, ``fmb_shift.sdc``
-     - The constraints of each mode as read with the extracted wires of
-       the slow and fast corners, written out flat.
-     - The port budgets refer to the clock pin of the register whose
-       arrival lies nearest the mean of its clock, as in sign-off.
-   * - Pin order
-     - ``fmb_pins.csv``
-     - Every signal port with its direction, edge, layer and centre, in
-       order along each edge, counterclockwise from the south edge.
-     - The placed pins of the layout.
-
-The check fails unless the LEF size equals the die, no LEF shape lies in
-the notch, every port has a LEF pin and a pin in each Liberty file, each
-Liberty file times inputs and outputs against ``clk_core``, each file
-carries its own corner's library name, voltage and temperature, and the
-slowest clock-to-output falls from SS to TT to FF. A missing view or a
-line that it cannot read also fails it. ``make check-views-broken`` spoils
-one view at a time and passes only when the check fails on the spoiled
-item.
-
-The arcs of the model start at the clock ports, so each clock-to-output
-time includes the block's own clock insertion delay. The figures below are
-those of the views of layout L3 and are estimates.
-
-=======  ===================  ===========================  ===========================
-Corner   Minimum period of    Clock-to-output of the       Clock-to-output of the
-         ``clk_core``         ``link_*`` outputs at the    ``core_*`` outputs at the
-                              least load                   least load
-=======  ===================  ===========================  ===========================
-SS       713.8 ps             405 to 540 ps                415 to 594 ps
-TT       536.9 ps             306 to 399 ps                308 to 423 ps
-FF       443.1 ps             247 to 321 ps                246 to 326 ps
-=======  ===================  ===========================  ===========================
-
-Note that the model leaves out path exceptions that end at a port, so its
-``scan_out`` arcs in function mode are those of ordinary paths. The model
-is written without the driving cells of the constraints, so the tile adds
-the delay of its own drivers.
-
-
-Clocks and resets
+Outline and notch
 =================
 
-============== ===============================================================
-Input          To provide
-============== ===============================================================
-``clk_core``   1.4 GHz in function and 100 MHz in scan shift, running while
-               a reset lasts
-``clk_reg``    100 MHz, asynchronous to ``clk_core``, running while a reset
-               lasts
-``rst_core_n`` asynchronous, active low, low for at least 4 cycles of
+The block's coordinates have their origin at the southwest corner of the
+bounding square, which is also the origin of the LEF abstract. The outline
+is this polygon, counterclockwise from the southwest corner of the right
+arm.
+
+======  ==========  ==========
+Vertex  x (um)      y (um)
+======  ==========  ==========
+1       95.58       0
+2       212.76      0
+3       212.76      212.76
+4       0           212.76
+5       0           95.58
+6       95.58       95.58
+======  ==========  ==========
+
+The notch is the square from (0, 0) to (95.58, 95.58). The technology LEF
+of the kit has no OVERLAP layer (its definition is commented out), so the
+abstract can't carry the L as an overlap shape. ``fmb.lef`` therefore has
+a SIZE of 212.76 by 212.76 um and shows the notch only by leaving it
+empty, with no pin and no obstruction inside the notch square. On layout L3
+none of the 63,745 shapes of the abstract reaches into it, and
+``make check-views`` fails on any that does.
+
+When the core is placed in the notch, the tile's placer sees the core's box
+overlap the block's SIZE box, and a placer or legalizer that checks
+instance boxes reports the overlap or moves one of the two. The tile flow
+must place both instances as fixed and set whatever overlap exception or
+blockage it needs from the polygon above. Inside the notch the tile can
+place and route freely.
+
+The obstructions of the abstract are the block's own shapes on M1 to M9
+and on the threshold implant layers, not a cover over whole layers. A tile
+router therefore finds free tracks inside the L. Unless the tile means to
+route across the block, it should put routing blockages on M1 to M8 over
+the polygon, because the block's timing model holds no coupling to tile
+wires. On M9 the block holds only its supply straps (see `Power`_).
+
+
+Clocks
+======
+
+=============  ==================  ==================  ==============================
+Clock          Function mode       Scan shift          Drives
+=============  ==================  ==================  ==============================
+``clk_core``   714 ps (1.4 GHz)    10 ns (100 MHz)     every other flop and every
+                                                       macro
+``clk_reg``    10 ns (100 MHz),    10 ns, same edges   the register front end and
+               asynchronous to     as ``clk_core``     its reset chain (97 flops)
                ``clk_core``
-``rst_reg_n``  asynchronous, active low, low for at least 4 cycles of
-               ``clk_reg``
-``scan_en``    0 in function, 1 in scan shift
-``test_mode``  0 in function, 1 in scan shift
-============== ===============================================================
+=============  ==================  ==================  ==============================
+
+In function mode ``clk_core`` must run at least twice as fast as
+``clk_reg`` (the design ratio is 14), for the register reset described in
+the specification. In scan shift both clocks must come from one source
+with the same edges, since the shift constraints time chains of either
+clock against ``clk_core``. Both clocks must run while a reset lasts. No
+port of the block runs on a divided clock.
+
+The block has its own clock trees. The insertion delay from each clock port
+to the clock pins of its registers and macros is given below, from the
+clock report of the final layout (extracted wires, each pin taken midway
+between its early and late arrival) and from the clock tree arcs of the
+Liberty views at the least input slew.
+
+======  ======  ==========================  ========================  ====================  ==================
+Corner  Run     ``clk_core``, clock report  ``clk_core``, Liberty     ``clk_reg``, clock    ``clk_reg``,
+                (mean)                      (min to max)              report (mean)         Liberty
+======  ======  ==========================  ========================  ====================  ==================
+SS      L3, S4  294.1 to 375.5 ps (306.3)   264.7 to 361.2 ps         122.3 to 124.5 ps     105.3 to 112.7 ps
+                                                                      (123.4)
+TT      L3, S4  220.5 to 282.8 ps (233.0)   200.7 to 274.0 ps         94.9 to 97.6 ps       83.4 to 89.9 ps
+                                                                      (96.2)
+FF      L3, S4  178.5 to 231.0 ps (191.8)   164.9 to 225.8 ps         79.4 to 82.5 ps       71.1 to 77.4 ps
+                                                                      (81.0)
+======  ======  ==========================  ========================  ====================  ==================
+
+Every arc of the Liberty model starts at a clock port, so each
+clock-to-output time, setup and hold includes the insertion delay. The
+model also carries the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
+balance each clock port as a sink with that delay. The registers at the
+ports lie within 16.4 ps of the mean arrival of their clock at SS (limit
+30 ps), and the worst clock pin slew is 28.1 ps at TT (limit 60 ps), both
+from run S4.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asserted
+asynchronously. Each reaches every clock domain that uses it through its
+own chain of a two-flop synchronizer and two plain flops, so both edges of
+every internal reset are timed. Counted in edges of the domain's clock, the
+internal reset asserts at the second edge after the pin falls and releases
+at the fourth or fifth edge after it rises. The core port readies and
+``core_task_valid`` are low from the first reset cycle. What each reset
+clears and the value of every port during it are given in the
+specification and the interface.
 
 The tile must keep these rules:
 
-* In function mode ``clk_core`` runs at least twice as fast as ``clk_reg``
-  (the design ratio is 14). After a register reset the front end relies on
-  this ratio and on the reset pulse width to let the acknowledge of an
-  aborted access pass its synchronizer before it raises a new request.
+* Both clocks run while any reset lasts.
+* A reset pin is held low for at least 4 cycles of its own clock.
 * The tile reset is both pins low together for at least 4 cycles of
-  ``clk_reg``. It clears the link credit layer on this side of every link
-  only, so every tile of the mesh must take the tile reset together.
-* A core reset and a register reset of one tile must not overlap outside a
-  mesh-wide tile reset, since any overlap is a tile reset of that tile alone.
-* A core reset alone or a register reset alone can be applied to one tile
-  while its neighbours run.
+  ``clk_reg``. It clears the link credit layer on this side of each link
+  only, so every tile of the mesh takes the tile reset together.
+* A core reset and a register reset of one tile never overlap outside a
+  mesh-wide tile reset, since any overlap is a tile reset of that tile
+  alone. A core reset alone or a register reset alone may be applied to one
+  tile while its neighbours run.
 * The register host drops ``reg_req`` when ``rst_reg_n`` is asserted and
   raises a new request only after the reset has ended and ``reg_ack`` is
   low. A host that holds ``reg_req`` across the reset can have its access
   performed twice. A host reset by the same pin meets this rule.
+* The host keeps ``reg_we``, ``reg_addr`` and ``reg_wdata`` unchanged for 3
+  cycles of ``clk_reg`` after it asserts ``rst_reg_n``, because the front
+  end can still take the cut transfer until its own reset acts.
+* In scan shift ``test_mode`` is 1, which passes each reset pin straight to
+  its internal reset. Both reset pins are held still while the chains
+  shift.
 
-No port of the block runs on a divided clock.
 
+Port timing
+===========
 
-Port timing budgets
-===================
-
-The budgets are the delays outside the block, measured from the clock edge at
-the block's clock pin. The block keeps the rest of the 714 ps period, less
-20 ps of uncertainty.
+The port budgets below are the delays outside the block that the
+constraints assume. They are counted from the mean arrival of the clock at
+the block's registers, not from the clock port, so they leave the insertion
+delay out. The block keeps the rest of the period, less 20 ps of
+uncertainty.
 
 ================  ========  ===========  ==================  =================
 Ports             Clock     Outside      Inside the block    Assumed driver
@@ -155,16 +157,42 @@ Ports             Clock     Outside      Inside the block    Assumed driver
 ``link_*``        clk_core  390 ps       304 ps              BUFx2, 10 fF
 ``core_*``        clk_core  250 ps       444 ps              BUFx2, 5 fF
 ``reg_*``         clk_reg   4 ns         about 6 ns          BUFx2, 10 fF
+``scan_*``        clk_core  4 ns         about 6 ns          BUFx2, 10 fF
 ================  ========  ===========  ==================  =================
+
+The scan ports are timed in the shift mode only, at 100 MHz.
 
 Between two tiles, a link path runs from one block's port register through
 its output (at most 304 ps), the wire between the pins, and the other
-block's input (at most 304 ps including setup). That leaves about 86 ps for
-the wire between the tiles and the clock skew between them, which the tile
-owner must meet. The Liberty model gives the block's own figures, which are
-below these limits. Port registers lie within 30 ps of the mean arrival of
-the block's clock, so the skew between the tiles is that of the tile's
-clock tree.
+block's input (at most 304 ps with setup). That leaves about 86 ps for the
+wire between the tiles and the skew between their clocks, which the tile
+must meet. Since the port registers lie close to the mean arrival, that
+skew is the skew of the tile's clock tree between the two blocks.
+
+The Liberty views give the block's own figures in function mode, measured
+from the clock port. The ranges below cover every port of a group at the
+least input slew and the least load, from the earliest to the latest arc.
+
+======  ======  ============  ==============  ==============  ==============  ==============
+Corner  Run     Minimum       Clock to        Clock to        ``link_*``      ``core_*``
+                period of     ``link_*``      ``core_*``      input setup,    input setup,
+                ``clk_core``  outputs         outputs         hold            hold
+======  ======  ============  ==============  ==============  ==============  ==============
+SS      L3, S4  713.8 ps      405 to 540 ps   415 to 594 ps   -183 to -71,    -87 to 101,
+                                                              165 to 257 ps   146 to 215 ps
+TT      L3, S4  536.9 ps      306 to 399 ps   308 to 423 ps   -140 to -84,    -85 to 46,
+                                                              139 to 195 ps   132 to 172 ps
+FF      L3, S4  443.1 ps      247 to 321 ps   246 to 326 ps   -116 to -82,    -80 to 16,
+                                                              124 to 163 ps   121 to 155 ps
+======  ======  ============  ==============  ==============  ==============  ==============
+
+The input holds are large because the registers see the clock one
+insertion delay after the port. A neighbour's earliest clock-to-output
+(247 ps at FF) covers the latest link hold (163 ps at FF) when both blocks
+are clocked at the same time. The model is written without the driving
+cells of the constraints, so the tile adds the delay of its own drivers. It
+also leaves out the path exceptions that end at a port, so its
+``scan_out`` arcs in function mode are those of ordinary paths.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are read after ``reg_req`` has
 passed its synchronizer and must stay stable for the whole handshake.
@@ -173,15 +201,135 @@ passed its synchronizer and must stay stable for the whole handshake.
 Power
 =====
 
-The supply enters through the straps on M9, which are the supply pins of
-the abstract. The static drop limit of 3% per rail covers the tile grid and
-the block together, because their drops add. The sign-off measures the
-block's own part from its M9 straps to every cell and macro pin (see
-``runs/signoff.rst``), and the tile grid down to the straps must keep within
-the rest. The macros draw the most while a reset
-lasts, when every macro clock gate is forced on. Their figures come from
-the fakeram Liberty and are estimates, as stated under *Power grid* in the
-specification.
+The supply enters through vertical straps on M9, which are the supply pins
+of the abstract. Each net has 49 straps of 0.40 um at a pitch of 4.32 um,
+and the VDD strap of each pair lies 0.20 um east of its VSS strap. Strap k
+(k = 0 to 48) of each net lies at these positions in block coordinates.
+
+=====  ==================================  ==========================================
+Net    x of strap k (um)                   y span (um)
+=====  ==================================  ==========================================
+VSS    1.96 + 4.32 k to 2.36 + 4.32 k      95.62 to 211.69 for k = 0 to 21 (upper arm
+                                           only), 1.07 to 211.69 for k = 22 to 48
+VDD    2.56 + 4.32 k to 2.96 + 4.32 k      the same as VSS
+=====  ==================================  ==========================================
+
+The tile grid must reach every one of these straps, either with straps of
+its own on the same x positions or with Pad straps that cross them through
+V9. The straps are set in ``flow/pdn.tcl`` (width 0.40 um, spacing 0.20 um,
+pitch 4.32 um, offset 1.08 um), and the positions above were read from the
+DEF and the abstract of L3.
+
+The static drop limit of 3% per rail covers the tile grid and the block
+together, because their drops add. No split of the limit is fixed. The
+sign-off measures the block's own drop from its M9 straps to every cell and
+macro pin and holds it to the whole 3%, so the tile grid must keep within
+what the block leaves.
+
+======  ======  ===========  ==================  ========================
+Rail    Run     Block drop   Share of 0.70 V     Left for the tile grid
+                                                 within 3%
+======  ======  ===========  ==================  ========================
+VDD     L3, S4  5.37 mV      0.77%               2.23% (15.6 mV)
+VSS     L3, S4  4.30 mV      0.61%               2.39% (16.7 mV)
+======  ======  ===========  ==================  ========================
+
+The drop was computed at the typical corner (0.70 V) with the power of the
+workload run of the testbench, 23.4 mW in all and 7.6 mW in the macros,
+and with every M9 strap held at the ideal supply, since there is no bump
+map. Against 3% of the 0.63 V of the slow corner (18.9 mV), the block's
+5.37 mV leaves 13.5 mV for the tile grid. While a reset lasts every macro
+clock gate is forced on, and the fakeram Liberty gives about 136 mW for the
+35 macros clocked together. The drop of that case was not computed.
+
+
+Pin order
+=========
+
+``fmb_pins.csv`` lists every signal port, one pin a line. Lines that start
+with ``#`` are comments, and the first other line names the columns.
+
+==============  ==============================================================
+Column          Content
+==============  ==============================================================
+``port``        port name with its bit, for example ``core_ld0_addr[3]``
+``direction``   ``input`` or ``output``
+``edge``        ``south``, ``east``, ``north``, ``west``, ``notch_north`` or
+                ``notch_east``
+``layer``       metal layer of the pin
+``x_um``        x of the pin's centre in block coordinates
+``y_um``        y of the pin's centre in block coordinates
+==============  ==============================================================
+
+The edges follow the outline counterclockwise from the south edge of the
+right arm, and the pins of each edge are listed in the same direction.
+
+===============  ====  =======  ===============================  ====================================
+Edge             Pins  Layers   Span (um)                        Listed
+===============  ====  =======  ===============================  ====================================
+``south``        78    M5, M7   x 101.26 to 110.74               west to east (S link)
+``east``         78    M4, M6   y 94.67 to 122.80                south to north (E link)
+``north``        78    M5, M7   x 138.83 to 178.28               east to west (N link)
+``west``         199   M4, M6   y 97.64 to 123.28                north to south (W link, register
+                                                                 port, clocks, resets, scan, test)
+``notch_north``  160   M5       x 62.03 to 92.56 at y 95.75      west to east, ending at the notch
+                                                                 corner (load ports)
+``notch_east``   111   M4       y 71.44 to 92.56 at x 95.75      north to south, starting at the
+                                                                 notch corner (store and task ports)
+===============  ====  =======  ===============================  ====================================
+
+The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
+back from the notch edges inside the L. Counted from the notch corner, the
+first pin's centre lies 3.024 um away on each edge. Read from the notch
+corner, the order on L3 equals the order given under *Pins* in the
+specification, pin by pin. Along the north edge ``core_ld0`` comes first
+and then ``core_ld1``, and along the east edge ``core_st`` and then
+``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
+within the spans above.
+
+
+Scan
+====
+
+The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
+to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 100 MHz with the same edges. In function mode both are 0.
+The chains below were traced on the final database of L3 and shifted by
+``make check-scan`` in run S4 with no wrong bit.
+
+=====  ============  =====  =========
+Chain  Clock         Flops  Inverts
+=====  ============  =====  =========
+0      ``clk_core``  911    yes
+1      ``clk_core``  910    no
+2      ``clk_core``  911    yes
+3      ``clk_core``  911    yes
+4      ``clk_core``  910    no
+5      ``clk_core``  911    yes
+6      ``clk_core``  911    yes
+7      ``clk_core``  910    no
+8      ``clk_core``  911    yes
+9      ``clk_core``  911    yes
+10     ``clk_core``  910    no
+11     ``clk_core``  911    yes
+12     ``clk_core``  911    yes
+13     ``clk_core``  910    no
+14     ``clk_core``  911    yes
+15     ``clk_reg``   93     yes
+=====  ============  =====  =========
+
+The 13,753 scan flops are ``SDFH`` cells, whose output is inverted, and
+every chain holds an even number of inverters between its flops. A chain
+therefore inverts when it holds an odd number of flops. No chain holds a
+falling-edge flop, so the latency of a chain is its flop count in cycles.
+The 14 flops of the reset chains are not on any chain.
+
+In the shift mode the setup slack was +542 ps at SS and the hold slack
++6.4 ps at FF in run S4, with 4 ns of the period outside the block at
+``scan_in`` and ``scan_out``. In function mode ``scan_out`` shows the
+inverted state of the last flop of each chain and changes with it, so the
+tile leaves it unobserved. Only the shift is timed and simulated. Capture
+is not a mode of the sign-off.
 
 
 Bring-up
@@ -194,10 +342,11 @@ Bring-up
    clear it, since it can read 1 after the tile reset.
 3. Write TASK[t] for every task that a stream will mark. The task table is
    not reset and is unknown after power-up.
-4. Write ROUTE[c] for every color in use: the link outputs for wavelets that
-   pass through, and the ramp bit and the ramp lane for colors that end in
-   this tile. Set the ramp lane before the first push of a color, because a
-   lane change is refused while the color owns an engine.
+4. Write ROUTE[c] for every color in use, with the link outputs for
+   wavelets that pass through, and the ramp bit and the ramp lane for
+   colors that end in this tile. Set the ramp lane before the first push of
+   a color, because a lane change is refused while the color owns an
+   engine.
 5. For each stream, write DESC_STAGE0 to DESC_STAGE3, write the color to
    DESC_PUSH, and read PUSH_STATUS, where 1 means accepted. Push an inbound
    descriptor before its wavelets arrive, or they are discarded. An outbound
@@ -209,23 +358,126 @@ Bring-up
 DISCARDED, DROPPED, REFUSED_PUSH and REFUSED_LANE count what software got
 wrong, and DROPPED also counts wavelets that a neighbour sent into a full
 receive FIFO. ENGINE_USE shows how many engines are reserved. After a core
-reset alone, FRONT_STATUS is set, routes, the staging words and the task table
-are kept, and descriptors must be pushed again. Software clears FRONT_STATUS no earlier
-than 14 cycles of ``clk_reg`` after the core reset has ended.
+reset alone, FRONT_STATUS is set, routes, the staging words and the task
+table are kept, and descriptors must be pushed again. Software clears
+FRONT_STATUS no earlier than 14 cycles of ``clk_reg`` after the core reset
+has ended.
 
 
-Not yet closed
-==============
+Views delivered
+===============
 
-* ``ENGINES`` is 20, and the outline (S = 212.76 um, notch 95.58 um) is
-  frozen with the RTL. The block is not yet signed off.
-* SRAM timing and power rest on the fakeram Liberty, which has one typical
-  view only, and are estimates.
-* The Liberty model, SPEF, netlist and GDS come from the routed layout. Until
-  the block signs off, their figures are those of the latest run in
-  ``runs/``.
-* The scan chains are stitched in layout. In the RTL ``scan_out`` is tied
-  low.
-* The pin order of ``fmb_pins.csv`` and the LEF are taken from the routed
-  layout. Where they differ from the order planned in the specification,
-  they are the reference. The two have not been compared pin by pin.
+``make views`` writes every view of the routed block into ``build/views``
+from the database of the finish stage, and writes a view again when that
+database, the constraints or the scripts behind it change in content. The
+LEF abstract, the three Liberty files and the pin order are also committed
+under ``views/``, copied there from ``build/views`` by
+``make release-views``. The GDS, netlist, SPEF and SDC are built by
+``make views`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - View
+     - File
+     - Under ``views/``
+     - How it is made and what it rests on
+   * - LEF abstract
+     - ``fmb.lef``
+     - yes
+     - Abstract of the routed database, written with the notch
+       obstructions taken out and the die set to its bounding square for
+       this step alone. Supply pins are the M9 straps, and every other
+       shape of the layout is an obstruction.
+   * - Liberty
+     - ``fmb_SS.lib``, ``fmb_TT.lib``, ``fmb_FF.lib``
+     - yes
+     - Timing model of the ports in function mode, one corner a session,
+       timed on that corner's SPEF with the constraints less their driving
+       cells. The SRAM paths use the fakeram's typical view at every
+       corner, derated by 10%.
+   * - Pin order
+     - ``fmb_pins.csv``
+     - yes
+     - The placed pins of the layout, as described under `Pin order`_.
+   * - GDS
+     - ``fmb.gds``
+     - no
+     - The merged layout of the finish stage. The fakeram macros are empty
+       cells, since the kit has no layout of them.
+   * - Netlist
+     - ``fmb.v``
+     - no
+     - Verilog of the routed database without filler, tap and decap cells
+       (67,962 standard cells and 35 macros on L3), scan chains stitched.
+   * - SPEF
+     - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
+     - no
+     - Extraction of the routed layout with coupling capacitance. The kit
+       has one set of extraction rules, so the three files hold the same
+       wires.
+   * - SDC
+     - ``fmb_func.sdc``, ``fmb_shift.sdc``
+     - no
+     - The constraints of each mode, read with the extracted wires of the
+       slow and fast corners and written out flat.
+
+``make check-views`` fails unless the LEF size equals the die, no LEF
+shape lies in the notch, every port has a LEF pin and a pin in each
+Liberty file, each Liberty file times inputs and outputs against
+``clk_core``, each file carries its own corner's library name, voltage and
+temperature, and the slowest clock-to-output falls from SS to TT to FF. A
+missing view or a line that it can't read also fails it.
+``make check-views-broken`` spoils one view at a time and passes only when
+the check fails on the spoiled item.
+
+
+Known limits of release 1.0
+===========================
+
+The fakeram macros come with an abstract, a Liberty view at one typical
+corner and no layout. Every figure below that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Limit
+     - Figure (L3, S4)
+     - What it means for the tile
+   * - Setup margin at SS
+     - +1.3 ps
+     - The worst path runs from a bank arbiter into the address pins of
+       bank 9. The SRAM timing is the typical view derated by 10% at every
+       corner, so the margin and the Liberty model's figures are estimates.
+   * - Power
+     - 23.4 mW, of which 7.6 mW in the macros
+     - Workload run at TT, with the macro energy of the fakeram Liberty and
+       no glitch power. By the same Liberty the macros alone draw about
+       136 mW while a reset lasts.
+   * - Static drop
+     - 0.77% (5.37 mV) on VDD
+     - Rests on the macro power above, on the workload's activity and on an
+       ideal supply at all 49 straps of each rail. The reset case was not
+       computed.
+   * - Bump map
+     - none
+     - The drop assumes an equal voltage at every M9 strap, which is the
+       tile grid's part to deliver.
+   * - DRC sample
+     - 97 of 484 windows a draw
+     - The sign-off runs the deck on a sample of windows. Five draws passed
+       (S4 and seeds 2 to 5), and the part of the die that none of them
+       covered was not checked. The 83,702 markers of S4 lie in 16 rule
+       classes that stock blocks also break and are not judged.
+   * - Fakeram macros in DRC and LVS
+     - 35 black boxes
+     - The macros are taken as their LEF pins. The kit has no LVS deck, so
+       the check traces metal and vias to the cell pins and extracts no
+       device.
+   * - Extraction
+     - one rule set
+     - The SPEF files of the three corners hold the same wires (125.0 pF
+       in all), so only the cells differ between corners.

@@ -37,8 +37,9 @@ Name           Dir Width Clock    Reset  Meaning
 ``test_mode``  in  1     static   \-     test mode, 0 in function
 ``scan_in``    in  16    chain    \-     chain inputs, bit 15 on ``clk_reg``
                                          and the others on ``clk_core``
-``scan_out``   out 16    chain    0      chain outputs, tied low until the
-                                         chains are stitched
+``scan_out``   out 16    chain    \-     chain outputs, tied low in the RTL
+                                         and driven by the last flop of each
+                                         chain in the layout
 ============== === ===== ======== =====  ==========================================
 
 Link ports

@@ -451,7 +451,9 @@ The block is an L: a square of side S whose southwest corner, 0.45 S by
 high. The right arm is 0.55 S wide and runs down to the south edge. S is
 derived under `Sizes and margins`_. The outline is frozen at RTL freeze and
 never grows. The notch is outside the block. It holds no cells, wires or
-supply shapes, and the LEF abstract shows it as part of the outline.
+supply shapes. The kit has no overlap layer, so the LEF abstract has the full
+square as its size and shows the notch only by leaving it free of pins and
+obstructions (see *Fabric memory bridge integration notes*).
 
 Regions
 -------
@@ -492,7 +494,8 @@ a shared vertical channel of 8 um that runs through both rows. The channel
 holds only the request mux and read register of its slices and the hold
 buffers on their macro inputs. The return tree and the lane repeaters sit
 outside the field. A field is 8 x 8.36 um of macros plus four channels,
-98.9 um wide, and two macros high, 84 um.
+98.9 um wide. It is two macros high with 1.2 um between the rows for the
+wires from the macros' edge pins, 85.2 um in all.
 
 In the upper field the south row holds banks 0 to 7 and the north row banks 8
 to 15, each numbered from the west edge. In the right field the south row
@@ -794,11 +797,12 @@ sign-off go in as engineering change orders on the routed database, with the
 RTL and scripts of the signed-off design left as they are.
 
 The fields fit the arms at this S. West of the notch corner line the upper
-arm is 95.0 um long, and the field of 98.9 um runs about 5 um past the line.
-The upper arm's 116.0 um of height takes the field (84 um) and the upper strip
-(about 31 um). The right arm's 116.0 um of width takes the field (98.9 um) and
-the notch strip (about 16 um), and its 95.0 um below the notch corner line
-take the field (84 um) and about 10 um above it.
+arm is 95.58 um long, and the field of 98.9 um, which starts 1.08 um from the
+west edge, runs 4.4 um past the line. The upper arm's 117.18 um of height
+takes the field (85.2 um) and the upper strip (29.7 um). The right arm's
+117.18 um of width takes the field (98.9 um) and the notch strip (17.2 um),
+and its 95.58 um below the notch corner line take the field (85.2 um, from
+2.16 um above the south edge) and 8.2 um above it.
 
 Receive FIFO depth
 ------------------

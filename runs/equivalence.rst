@@ -66,8 +66,10 @@ before the five RTL fixes of ``2858e5b``. Against the current RTL both differ fi
 frame, and ``core_ld0_ready`` is one of the core readies that those fixes move to an earlier reset stage. Against
 the RTL of ``a537ce8`` both are equivalent, so routing and the repair after it kept the function of that placement.
 For the proof of A against ``a537ce8`` the rule read the netlist written from A with the platform LEFs, and every
-other run in the table read a database, so both kinds of ``EQUIV_LAYOUT`` have been run. A routed P3 is still
-needed for a proof of the final layout against the current RTL.
+other run in the table read a database, so both kinds of ``EQUIV_LAYOUT`` have been run. A routed P3 was then
+still needed for a proof of the final layout against the current RTL. The final netlist of L2 was later proved
+equal to the RTL by this rule (see the sign-off record), and in runs S3 and S4 the sign-off proved the final
+netlist of L3 equal to the synthesized netlist and to the RTL (checks equiv and rtl).
 
 Side runs
 ---------
@@ -85,4 +87,5 @@ Not checked
 - Glitches on clocks and resets, and clock crossings, because the glitch rule is off for the two clocks.
 - The inside of the macros, and the power and ground connections, which the written netlist does not hold.
 - Cells whose name matches a tap, filler or decap pattern are removed unseen.
-- A detailed-routed layout of the current RTL, which did not exist yet.
+- A detailed-routed layout of the current RTL, which did not exist yet. The later proofs of L2 and L3 are
+  named under Routed layouts.

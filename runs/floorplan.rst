@@ -190,11 +190,21 @@ Open items
 ----------
 
 - The netlist predates RTL freeze, so S, utilization and timing will move.
+  At RTL freeze S became 212.76 um, with 57.9% utilization at the start and
+  62.9% placed.
 - Routing, the clock tree and hold repair are not part of these stages. The
   grid's via spacing (V6 and V8 cut pitch) and the pins on the notch edges next
   to the notch obstructions have not been through detailed routing or DRC.
+  The pins on the notch edges later failed detailed routing and now stand
+  0.072 um back from the notch (see the route record). Layout L3 routes with
+  no router violation, and the sampled DRC of run S4 found no marker beyond
+  the classes that stock blocks show.
 - IR drop was not analysed. With no M8 across the core, the M9 straps alone
-  spread current across the rows.
+  spread current across the rows. Runs S3 and S4 later gave a static drop of
+  0.77% (5.4 mV) on L3 with this grid, an estimate that rests on the fakeram
+  power view.
 - The abstract written from this database marks the whole notch as obstructed
   on every layer, which a top level must allow for when it places the core
-  there.
+  there. Since commit 51bc069 ``make views`` takes the notch obstructions out
+  before it writes the abstract, so the notch is free of pins and
+  obstructions (see the integration notes).

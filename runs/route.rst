@@ -2,25 +2,28 @@ Clock tree, routing and finish
 ==============================
 
 The stages after placement build the clock trees, repair setup and hold in
-both modes at both corners, route on M1 to M7, repair timing once more on the
+both modes at both corners, route the signals, repair timing once more on the
 extracted wires, fill the rows and write the final database, DEF, netlist and
-GDS. Every run recorded here used the 20-engine netlist (55,432 cells,
-13,767 registers) and the placement stages of ``mk/flow.mk``. Timing is in
-picoseconds, with the functional and the shift constraints loaded as two modes
-and the slow (SS) and fast (FF) libraries as two corners, so four scenes.
+GDS. The runs recorded here before the section on L3 routed signals on M1 to
+M7 and used the 20-engine netlist of P2 (55,432 cells, 13,767 registers). L2
+and L3 in that section used the netlist of the frozen RTL, and L3 routes
+signals on M2 to M7. Every run used the placement stages of ``mk/flow.mk``.
+Timing is in picoseconds, with the functional and the shift constraints
+loaded as two modes and the slow (SS) and fast (FF) libraries as two
+corners, so four scenes.
 
-==========================  ==========================  ===========================
-target                      stage                       output
-==========================  ==========================  ===========================
-``make cts``                tree, repair, legalization  ``cts/6_cts.odb``
-``make clock-report``       port register skew, slew    ``cts/clock.rpt``
-``make global-route``       global route and repair     ``route/7_global_route.odb``
-``make detail-route``       detailed route, antennas    ``route/8_detail_route.odb``
-``make route-repair``       repair on extracted wires   ``route/9_route_repair.odb``
-``make final``              fill, checks, views         ``final/fmb.{odb,def,v}``
-``make gds``                GDS merge                   ``final/fmb.gds``
-``make final-clock-report`` the report on the final     ``final/clock.rpt``
-==========================  ==========================  ===========================
+===========================  ==========================  ===========================
+target                       stage                       output
+===========================  ==========================  ===========================
+``make cts``                 tree, repair, legalization  ``cts/6_cts.odb``
+``make clock-report``        port register skew, slew    ``cts/clock.rpt``
+``make global-route``        global route and repair     ``route/7_global_route.odb``
+``make detail-route``        detailed route, antennas    ``route/8_detail_route.odb``
+``make route-repair``        repair on extracted wires   ``route/9_route_repair.odb``
+``make final``               fill, checks, views         ``final/fmb.{odb,def,v}``
+``make gds``                 GDS merge                   ``final/fmb.gds``
+``make final-clock-report``  the report on the final     ``final/clock.rpt``
+===========================  ==========================  ===========================
 
 SRAM clocks
 -----------
@@ -86,8 +89,8 @@ bank field, stands at 117% of what detailed routing can fill, and 2.3% of the
 die is above 100%.
 
 After repair the changed nets are routed incrementally. That route prints
-the overflow it starts from (891 tracks in the last run) but not what it
-leaves, and it accepts overflow only under ``-allow_congestion``, which the
+the overflow it starts from (891 tracks in the run under `Results`_) but
+not what it leaves, and it accepts overflow only under ``-allow_congestion``, which the
 stage leaves off. An earlier version routed everything once more from
 scratch to see the overflow, and that second route took setup from +10.4 ps
 after repair to -30.9 ps.
@@ -116,9 +119,12 @@ nm above the macro below
 A third placement set the core pins back 0.072 um from the notch edges and
 left 1.2 um between stacked banks (1.76 um between the descriptor macros).
 Its detailed route closed with no violation. These placements were made from
-a copy of the floorplan scripts with the three changes, and the repository's
-floorplan scripts do not hold them yet. The floorplan check fails on the
-set-back pins (271 ports off their edge).
+a copy of the floorplan scripts with the three changes, and in this run the
+floorplan check failed on the set-back pins (271 ports off their edge).
+Commit 16957d5 then put the three changes into the floorplan scripts and let
+the check accept the set-back on the notch edges. The check passes on L3,
+where the committed scripts leave 1.2 um between stacked banks and 2.16 um
+between the descriptor macros.
 
 Timing on routed wires
 ----------------------
@@ -139,15 +145,15 @@ extracts the routed wires, repairs design limits, setup and hold on them,
 legalizes, and routes the changed nets again.
 
 The estimates on the global routes foretell the routed setup slack poorly:
-+10.4 ps became -72.7 ps in the last run, and -30.9 ps became -46.0 ps in the
-one before.
++10.4 ps became -72.7 ps in the run under `Results`_, and -30.9 ps became
+-46.0 ps in the run before it.
 
 Results
 -------
 
-The last run, with the three floorplan changes. The placement row is the
-placement stage's own report (functional mode, slow corner, ideal clocks),
-the others cover all four scenes.
+The run with the three floorplan changes, on the netlist of P2. The
+placement row is the placement stage's own report (functional mode, slow
+corner, ideal clocks), the others cover all four scenes.
 
 ========================  ==============  ==============  ====================
 stage                     setup WNS/TNS   hold WNS/TNS    other
@@ -189,7 +195,7 @@ worst of both modes and all three corners. Its electrical check passed all 13
 items, with a buffer at every switching port.
 
 Detailed routing took 175 s to its 564 violations on the second placement,
-1,003 s and 416 s to none on the third, and 462 s in the last run.
+1,003 s and 416 s to none on the third, and 462 s in the run above.
 
 L3: signals from M2
 -------------------

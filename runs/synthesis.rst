@@ -117,6 +117,10 @@ Open points
 - In the reset bypass, synthesis builds ``test_mode ? reset_n : second_stage`` with the redundant term
   ``reset_n | second_stage`` (an ``OA222``), so the raw reset reaches the data pin of the plain reset stage in
   functional mode. The path is bounded by the reset's maximum delay, but the sign-off crossing check has not been
-  run on it.
-- Slew exceeds the library limit on 277 nets and capacitance on 25 before layout buffering.
-- Timing is unchecked after placement, and the counts at RTL freeze are still to be taken.
+  run on it. The crossing check later passed in runs S3 and S4, with the crossings from the reset pins listed
+  under the reset scheme (9 in S4).
+- Slew exceeds the library limit on 277 nets and capacitance on 25 before layout buffering. Layout repairs them,
+  and in run S4 the electrical check found no pin over its limit on layout L3.
+- Timing is unchecked after placement, and the counts at RTL freeze are still to be taken. Placed and routed
+  timing were later checked from P1 and L1 on (see the table of runs). The frozen RTL at 20 engines gave
+  55,503 cells for P3 and 55,468 in runs S3 and S4.
