@@ -82,7 +82,7 @@ report_tns -min -digits 1
 
 # setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $tree_setup_margin
 detailed_placement
 check_placement -verbose
 

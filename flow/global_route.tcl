@@ -22,8 +22,8 @@ report_tns -min -digits 1
 # repair on global route wires
 # Slew and load keep a margin for the detours that detailed routing adds.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $global_route_setup_margin
 
 # legalize the repairs and route them
 # The incremental route accepts overflow only under -allow_congestion, which

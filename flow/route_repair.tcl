@@ -24,12 +24,25 @@ report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-detailed_route -output_drc [file join $route_dir repair_drc.rpt] -verbose 1
+set drc_report [file join $route_dir repair_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+# second pass over what the repair routing left
+# After the hold buffers of layout L4 the router ended with one short at
+# the notch corner, where the inner edges crowd the tracks. A further pass
+# on the routed wires cleared it.
+set channel [open $drc_report]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers > 0} {
+  puts "route repair: $markers router markers left, routing again"
+  detailed_route -output_drc $drc_report -verbose 1
+}
 puts "antennas: [check_antennas] nets break the rules"
 
 extract_parasitics -for_timing -ext_model_file $rules

@@ -37,7 +37,12 @@ set timed_port_patterns {link_* core_* reg_*}
 set route_signal_layers M2-M7
 set route_threads 8
 set global_route_adjustment 0.0
-set route_setup_margin 0
+# Setup read up to 49 ps worse on the routed wires than on the global
+# routes, so repair on the global routes keeps 40 ps in hand. Hold repair
+# keeps the same setup margin, because its buffers on shared paths had
+# spent the setup slack that routing then took.
+set global_route_setup_margin 40
+set route_setup_margin 10
 set route_hold_margin 5
 set route_slew_margin 20
 set route_cap_margin 20

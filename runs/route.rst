@@ -236,6 +236,54 @@ detailed route time            197 s            78 s
 Slack pairs are setup and hold over all four scenes. The run times are
 from different machine loads and are only a guide.
 
+L4: hold repair keeps the setup margin
+--------------------------------------
+
+On L3 the worst setup path at sign-off (run S4, +1.3 ps at SS) ran from the
+grant of bank 9's arbiter to the bank's address pin and carried six hold
+buffers, 243 ps of its 657 ps of data delay: three straight after the
+launching flop, where they delay the long branch too, and two before the
+macro pin. Hold repair after the tree and on the global routes had spent
+setup slack down to 0 ps as those stages estimated it, and detailed routing
+then took up to 49 ps more (+10.6 ps on the repaired global routes, -38.4 ps
+on the first extraction). The repair on extracted wires met again at +0.2 ps
+in the flow's report.
+
+Layout L4 keeps L3's netlist, floorplan and placement and changes only the
+repair settings (``flow/route_settings.tcl``):
+
+- every hold repair keeps the setup margin of its stage, so that it pads
+  elsewhere or sizes cells instead of spending that slack;
+- setup repair on the global routes aims at +40 ps, about what detailed
+  routing took on L3, and the repair on extracted wires at +10 ps;
+- the repair routing runs a second pass when it leaves markers. Its first
+  pass on L4 left one short on M5 at (95.92, 95.54), at the notch corner,
+  where the inner edges crowd the tracks, and the second pass cleared it.
+
+=====================================  ================  ================
+figure                                 L3                L4
+=====================================  ================  ================
+tree, repaired                         +2.9 / +10.0 ps   +11.7 / +10.0 ps
+global route, before repair            -54.8 / -14.3 ps  -44.2 / -5.4 ps
+global route, repaired                 +10.6 / +8.8 ps   +45.5 / +7.4 ps
+detailed route, before repair          -38.4 / +6.7 ps   +18.5 / -9.1 ps
+after route repair                     +0.2 / +10.4 ps   +17.7 / +6.5 ps
+hold buffers (tree, global, repair)    2,570 / 1,654 /   2,601 / 1,783 /
+                                       650               1,048
+router markers after repair            0                 1, then 0
+wire length                            704,988 um        709,175 um
+vias                                   814,059           830,709
+sign-off setup at SS, hold at FF       +1.3 / +6.4 ps    +16.9 / +9.7 ps
+sign-off cell area                     10,576 um2        10,802 um2
+=====================================  ================  ================
+
+Flow slack pairs are setup and hold over all four scenes. Sign-off figures
+are from run S4 for L3 and from a run of the sign-off's routing,
+slack, electrical and clocks checks alone for L4. L4 gains about 15 ps of setup for
+2.1% more cell area and 1,232 more hold buffers, and is kept. The paths
+that bound each class after the change are recorded in
+*timing_paths.rst*.
+
 GDS
 ---
 
