@@ -101,3 +101,38 @@ clock-report-broken: $(CTS_DIR)/6_cts.odb
 	@grep -E "FAIL" $(CTS_DIR)/clock_broken.log
 	@grep -q "FAIL clk_core: port register" $(CTS_DIR)/clock_broken.log \
 	  || { echo "clock report failed for another cause"; exit 1; }
+
+# routed layout picture and the router's global route congestion map
+PICTURE_DIR := $(BUILD)/pictures
+ROUTED_DEF ?= $(FINAL_DIR)/fmb.def
+GLOBAL_ROUTE_DB ?= $(ROUTE_DIR)/7_global_route.odb
+ROUTED_PICTURE ?= runs/fmb_routed.png
+CONGESTION_PICTURE ?= runs/fmb_congestion.png
+
+.PHONY: picture-routed picture-congestion
+
+picture-routed: $(ROUTED_PICTURE)
+picture-congestion: $(CONGESTION_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture_routed.tcl
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_DIR)/routed_full.png \
+	  $(VIEWER) -gui -exit flow/picture_routed.tcl > $(PICTURE_DIR)/routed.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_DIR)/routed.log; exit 1; }
+	convert $(PICTURE_DIR)/routed_full.png -resize 800x800 -colors 64 -strip $@
+
+# The picture tool can't read the router's database, so a router session
+# writes the layout as DEF and the capacity and usage of every gcell.
+$(PICTURE_DIR)/global_route.def $(PICTURE_DIR)/gcells.txt &: $(GLOBAL_ROUTE_DB) flow/congestion_data.tcl \
+  flow/route_settings.tcl
+	@mkdir -p $(PICTURE_DIR)
+	CONGESTION_DB=$< CONGESTION_DEF=$(PICTURE_DIR)/global_route.def CONGESTION_DATA=$(PICTURE_DIR)/gcells.txt \
+	  $(PNR) flow/congestion_data.tcl > $(PICTURE_DIR)/congestion_data.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_DIR)/congestion_data.log; exit 1; }
+	@grep "over capacity" $(PICTURE_DIR)/congestion_data.log
+
+$(CONGESTION_PICTURE): $(PICTURE_DIR)/global_route.def $(PICTURE_DIR)/gcells.txt flow/picture_congestion.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(PICTURE_DIR)/global_route.def CONGESTION_DATA=$(PICTURE_DIR)/gcells.txt \
+	  PICTURE_PNG=$(PICTURE_DIR)/congestion_full.png $(VIEWER) -gui -exit flow/picture_congestion.tcl \
+	  > $(PICTURE_DIR)/congestion.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/congestion.log; exit 1; }
+	convert $(PICTURE_DIR)/congestion_full.png +dither -colors 64 -strip $@

@@ -280,7 +280,7 @@ sign-off cell area                     10,576 um2        10,802 um2
 Flow slack pairs are setup and hold over all four scenes. Sign-off figures
 are from run S4 for L3 and from a run of the sign-off's routing,
 slack, electrical and clocks checks alone for L4. L4 gains about 15 ps of setup for
-2.1% more cell area and 1,232 more hold buffers, and is kept. The paths
+2.1% more cell area and 558 more hold buffers, and is kept. The paths
 that bound each class after the change are recorded in
 *timing_paths.rst*.
 

@@ -145,3 +145,16 @@ says = "views check: FAIL ports"
 needs = ["build/final/fmb.def", "build/views/fmb.gds", "build/views/fmb.lef", "build/views/fmb.v",
   "build/views/fmb_SS.lib", "build/views/fmb_TT.lib", "build/views/fmb_FF.lib", "build/views/fmb_SS.spef",
   "build/views/fmb_TT.spef", "build/views/fmb_FF.spef"]
+
+# released views, equal to those that make views builds from the signed-off layout
+[[rebuilt]]
+committed = "views/fmb.lef"
+built = "build/views/fmb.lef"
+
+[[rebuilt]]
+committed = "views/fmb_*.lib"
+built = "build/views/fmb_*.lib"
+
+[[rebuilt]]
+committed = "views/fmb_pins.csv"
+built = "build/views/fmb_pins.csv"

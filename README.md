@@ -10,9 +10,12 @@ task is offered to the core. A 100 MHz register port configures routes,
 descriptors and tasks. The block is one flat ASAP7 level clocked at 1.4 GHz,
 with 35 SRAM macros, inside an L-shaped outline.
 
-<img src="runs/fmb_placed.png" width="320" alt="placed layout: bank fields at the arm tips, notch at the southwest">
+<img src="runs/fmb_routed.png" width="320" alt="routed layout: bank fields at the arm tips, hub cells in green, empty notch at the southwest">
 
-The layout picture is the placement of layout L3 (commit 51bc069).
+The picture is the routed layout L4, with the signal
+wires in grey, the macros in yellow and the cells of the hub in green. The
+router's global-route congestion map of the same layout is
+[runs/fmb_congestion.png](runs/fmb_congestion.png).
 
 ## Targets and measured results
 
@@ -106,7 +109,7 @@ figures into `runs/signoff.csv`. Other targets: `make views` (hand-off views
 in `build/views`), `make sim` (all testbench runs in four states),
 `make model` (Murphi, outside CI), `make synth`, `make place`,
 `make layout-timing`, `make check-floorplan`, `make gds`, `make check-own`,
-`make picture`.
+`make picture` (placement), `make picture-routed` and `make picture-congestion`.
 `build/` holds every product; every stage reruns when the content of its
 inputs changes.
 
