@@ -18,9 +18,14 @@ include mk/route.mk
 include mk/views.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/ci.mk
 
 # sign-off groups that need only the sources
-bench:
+# The bench report is redone on every call, because the checks read sources
+# that no rule lists. The latency check reads it.
+bench: $(SIGNOFF_DIR)/bench/report.json
+
+$(SIGNOFF_DIR)/bench/report.json: FORCE
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/bench
 
 mutants:
@@ -39,10 +44,9 @@ layout-checks: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
 equiv-final: $(BUILD)/final/fmb.odb
 	$(MAKE) equiv-layout EQUIV_LAYOUT=$(BUILD)/final/fmb.odb
 
-# continuous integration
-ci: bench mutants synth place layout-timing check-floorplan check-floorplan-broken early \
-  gds check-views check-views-broken final-clock-report clock-report-broken layout-checks equiv-final \
-  equiv-layout-broken check-own check-own-broken
+# continuous integration, side by side (mk/ci.mk)
+ci:
+	$(MAKE) $(CI_FLAGS) $(CI_TARGETS)
 
 test: ci
 

@@ -116,7 +116,7 @@ LATENCY_LIMITS ?= signoff/fmb.limits.toml
 LATENCY_SOURCE ?= $(BUILD)/signoff/bench/report.json
 LATENCY_CASES := tests/cases/latency_report_slow.json tests/cases/latency_report_missing.json
 
-check-latency:
+check-latency: $(LATENCY_SOURCE)
 	tclsh scripts/check_latency.tcl $(LATENCY_LIMITS) $(LATENCY_SOURCE)
 
 check-latency-broken: $(LATENCY_CASES)

@@ -1,0 +1,160 @@
+Continuous integration
+======================
+
+``make ci`` starts a second make on the entries listed in ``mk/ci.mk``, with
+five jobs (``CI_JOBS``) and the output of each target kept together
+(``--output-sync=target``). Every recipe line except the content hashes is
+followed in the log by its target and wall time, such as
+``time: build/cts/6_cts.odb 186.23 s``. The longest entries are listed first,
+so that they take a free job slot before the short checks. The flow stages
+keep their fixed thread counts (four, and eight for detailed routing), so the
+layout of a CI run is the signed-off one.
+
+Runs
+----
+
+Both runs started from a clean clone with an empty environment and home
+folder (``env -i HOME=... PATH=... TERM=dumb bash .ci/run``). C1 ran the
+entries one after the other, as ``make ci`` did before. C2 ran the clone of
+commit ff98b54 with the new CI files on top (``mk/ci.mk``, the ``ci`` and
+``bench`` rules of the Makefile, the latency prerequisite in
+``mk/checks.mk`` and ``.ci/run``), before they were committed.
+
+=====  =========  ==============  ===========  =========  ==========================
+run    commit     entries         wall time    CPU time   result
+=====  =========  ==============  ===========  =========  ==========================
+C1     c7e737a    one at a time   38 min 17 s  122 min    every entry passed
+C2     ff98b54    five jobs       23 min 26 s  129 min    every entry passed
+=====  =========  ==============  ===========  =========  ==========================
+
+The old ``.ci/run`` had no value for ``FLOW_HOME`` and ``PYTHON_EXE`` in an
+empty environment, so C1 was given the machine's values. A dry run
+(``make -n``) without them showed the library copy of synthesis looking in
+``/platforms/asap7``, so that CI would have failed at synthesis. ``.ci/run``
+now takes the machine's locations when they are unset and stops with a
+message when the platform or the Python is missing (seen with
+``FLOW_HOME=/nonexistent`` and with ``PYTHON_EXE=/nonexistent/python``). C2
+was started without them.
+
+The commits between c7e737a and ff98b54 change documents, the header lines
+of the hand-off views, the views check and the sign-off's fault entries,
+and none of the flow stages. The synthesized netlist, the placed DEF, the
+final DEF and the final netlist of C1 and C2 are byte-identical to each other
+and to those of sign-off run S4, and the layout checks report the same
+setup slack (+1.3 ps) and hold slack (+6.4 ps) in both.
+
+Entries side by side
+--------------------
+
+Times are wall seconds of each entry, from the line stamps of C1 and the
+``time:`` lines of C2, with the minutes from the start of C2 at which the
+entry ran.
+
+===============================  ======  ======  ===============
+entry                            C1 (s)  C2 (s)  C2 (min)
+===============================  ======  ======  ===============
+lock, design, bench, coverage    78      103     0.0 to 1.7
+mutants                          324     497     0.0 to 8.3
+synthesis                        15      19      0.0 to 0.3
+placement, five stages           43      84      0.3 to 1.7
+placed timing, floorplan check   48      95      1.7 to 2.6
+and its broken case
+``signoff run --early``          319     453     1.7 to 9.3
+clock tree                       96      186     1.7 to 4.8
+global route                     76      133     4.8 to 7.1
+detailed route                   84      100     7.1 to 8.7
+route repair                     40      42      8.7 to 9.4
+finish                           30      24      9.4 to 9.8
+GDS                              18      21      9.8 to 10.2
+abstract view                    39      53      9.8 to 10.7
+timing views SS, TT, FF          58      28      9.8 to 10.3
+views check, broken cases        47      47      10.7 to 11.4
+clock report, broken case        31      43      4.8, 10.2 to 10.8
+layout checks                    819     788     10.3 to 23.4
+proof of the final netlist       41      44      10.3 to 11.1
+proof's broken case              16      18      10.4 to 10.7
+own checks, broken cases         75      119     0.0 to 10.5
+===============================  ======  ======  ===============
+
+In C1 the three timing views ran one after the other (19 s each), and in
+C2 side by side with the abstract. The own checks that need only the RTL or
+the placed layout (reset check, latency cases, utilization) ran in the first
+four minutes of C2, and the scan checks after the finish stage.
+
+Critical path
+-------------
+
+The run waits on one chain: synthesis, the five placement stages, clock
+tree, global and detailed routing, route repair, finish and GDS (10.2
+minutes in C2, 6.7 minutes of stage time in C1), and then the sign-off's
+layout checks (13.1 minutes). Within the layout checks the routing check,
+which goes over the die tile by tile, and the macro check end last (782 s
+and 783 s in C2), after slack and electrical (698 s). Every other entry
+ended before the layout checks were half done: mutants at 8.3 minutes, the
+early run at 9.3 and the checks after routing by 11.4. The chain therefore
+bounds the run at about 20 minutes on C1's stage times, and more jobs would
+not shorten it.
+
+make gives the job slots in the order of its list as far as it can, but not
+strictly. When the GDS was written, its slot went to the clock report, and
+the layout checks started 7 s later, when a timing view ended.
+
+Load
+----
+
+The machine was shared with other work during both runs. The busy threads
+are the CPU time of the run's processes, sampled every 5 s.
+
+=====  ==================  ==================  ==========================  ==================
+run    load average        other work          CI busy threads             cores all busy
+       (1 min, start/end)  (mean busy cores)   (mean, peak, 99th pct.)
+=====  ==================  ==================  ==========================  ==================
+C1     8.3 / 8.9           6.0                 2.8, 7.3                    0.5 of 38 min
+C2     4.2 / 5.3           6.1                 4.8, 9.8, 8.1               7.3 of 23 min
+=====  ==================  ==================  ==========================  ==================
+
+During C2 all 15 cores were busy for 7.3 minutes, 6.9 of them in the first
+ten minutes, while the other work kept 8.5 cores busy on average. The clock
+tree and global route then took 186 s and 133 s against 96 s and 76 s in C1.
+During the layout checks the other work kept about four cores busy in both
+runs, and the checks took about as long (788 s against 819 s).
+
+Order fixes
+-----------
+
+Two targets depended on the order of the old list. The latency check read
+the bench group's report with no prerequisite, so it relied on ``bench``
+running before it. The report (``build/signoff/bench/report.json``) is now
+the target of the bench rule, redone on every call, and ``check-latency``
+names it. As a result ``make check-own`` alone now runs the bench group
+first.
+
+The proof of the final netlist ran in a second make (``equiv-final``), which
+rehashes every stage and writes the proof's netlist
+(``build/equiv_layout/job/fmb.v``). The broken case then ran in the first
+make, where the layout database defaulted to the placed one, so it rewrote
+that netlist from placement and spoiled a gate of the placed netlist. Run
+side by side, both makes would have written the netlist and the stage hashes
+at the same time. CI now runs ``equiv-layout`` and ``equiv-layout-broken`` in
+its one make with the final database, and the broken case spoils a gate of
+the final netlist (``AND2x6`` to ``OR2x6``, NOT-EQUIVALENT, exit 1).
+``make equiv-final`` is unchanged.
+
+The other entries name the files that they read and write folders of their
+own (the sign-off runs by ``--out``, the broken cases under
+``build/checks/broken``, each timing view its own constraints and log). The
+checks after routing were also run with five jobs on the build of C1, and
+passed. The bench and mutant groups run while synthesis writes its netlist,
+which the sign-off reads when present only to choose the threshold flavours
+of its cell models. Both groups gave the same results in C2 as in C1.
+
+Not checked
+-----------
+
+- Each run was made once, so the time of C2 rests on the other work of the
+  machine at the time. On C1's stage times the chain alone takes about 20
+  minutes.
+- C1 and C2 are of different commits, which change no flow stage.
+- The busy threads are 5 s averages, so a shorter burst, such as detailed
+  routing on eight threads, is not seen at its height.
+- CI sets no time limit of its own.
