@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/fmb.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: all ci test bench mutants early layout-checks equiv-final signoff
+.PHONY: all ci test bench mutants early layout-checks equiv-final signoff reset-power release release-views
 
 all: place
 
@@ -55,6 +55,21 @@ test: ci
 # The own checks run whatever the verdict, and take the load latency from the
 # whole run's bench figures. RECORD=1 writes the run's figures into runs/signoff.csv.
 signoff: gds final-clock-report check-views
-	status=0; $(SIGNOFF) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb || status=1; \
+	status=0; $(SIGNOFF) $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb || status=1; \
 	$(MAKE) check-own LATENCY_SOURCE=$(SIGNOFF_DIR)/fmb/report.json || status=1; \
 	exit $$status
+
+# static drop while a core reset clocks all 35 macros, on the routed layout
+reset-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+	signoff run signoff/fmb_reset_power.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(SIGNOFF_DIR)/fmb-reset
+
+# the release run: the same, under the release bars, with nothing open
+release:
+	$(MAKE) signoff RELEASE=1
+
+# the views that a release delivers, copied from a build of the signed-off layout
+RELEASED_VIEWS := fmb.lef fmb_SS.lib fmb_TT.lib fmb_FF.lib fmb_pins.csv
+
+release-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) views/

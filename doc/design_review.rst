@@ -221,7 +221,8 @@ named by their check.
        together. The replaced task stays ready. An acceptance in the cycle of
        a replacement takes the task on the port.
      - ``+test=tasks``: replacement while ready is low, acceptance and
-       replacement in one cycle
+       replacement in one cycle, no replacement by a task of equal priority
+       and higher ID after a priority write to the offered task
    * - F1
      - Read literally, R1 also gives back the credit of a wavelet in the pin
        register at the reset edge. That wavelet is delivered and its credit

@@ -549,17 +549,28 @@ above it.
 
 The fakeram Liberty charges 1.345 pJ on each rising and each falling clock
 edge, whether or not the macro is selected. At 1.4 GHz that is about 3.8 mW
-for each clocked macro, plus 0.13 mW of leakage. The requirements assume
-1.2 mW per bank accessed every cycle and 0.9 mW per descriptor and task
-macro. The grid, the sign-off power run and the static drop run all use the
-larger Liberty figure. Every macro clock has its own clock gate, so in the
-sustained workload at most nine banks and the three other macros are clocked
-in a cycle. While a reset lasts every gate is forced on, so the grid is sized
-for all 35 macros clocked, about 136 mW or 216 mA at 0.63 V. The sign-off
-power run takes its activity from the workload run of the testbench. The drop
-limit of 3% per rail is 18.9 mV at 0.63 V. It covers the tile grid and the
-block together, whose drops add, and the sign-off measures the block's own
-part from its M9 straps against the whole limit.
+for each clocked macro, plus 0.13 mW of leakage. Every macro clock has its
+own clock gate, so in the sustained workload at most nine banks and the three
+other macros are clocked in a cycle.
+
+The sign-off power figure has two parts. The first is the Liberty power of
+every cell and macro, with the activity of the workload run of the testbench
+and the extracted wires, at the typical corner. The second is the access power
+that the requirements assume for every macro, whether or not the workload
+clocks it: 1.2 mW for each bank and 0.9 mW for each descriptor and task
+macro, 41.1 mW in all. The sum is the power of every bank accessed every
+cycle, and the static drop is computed at it. The drop limit of 3% per rail
+is 21 mV at the typical corner's 0.70 V, where the drop is computed, and
+18.9 mV at the slow corner's 0.63 V. It covers the tile grid and the block
+together, whose drops add, and the sign-off measures the block's own part
+from its M9 straps against the whole limit.
+
+While a core reset lasts every clock gate of the core domain is forced on, so
+all 35 macros are clocked. A second drop run (``signoff/fmb_reset_power.toml``,
+run with ``--only power,ir``) takes its activity from the 100-cycle core reset
+of the run ``test=reset_core``, with the same assumed access power on top.
+The figures of both runs, which rest on the fakeram abstract and its
+typical-only view and are therefore estimates, are in the README.
 
 Signal routing
 --------------
@@ -917,7 +928,9 @@ that a core reset loses, at most the one in each W and S extra stage.
      - Completion to offer timing, priority and ties, a better task arriving
        while the core holds ``core_task_ready`` low, acceptance and
        replacement in one cycle, marks around the cycle of acceptance, two
-       streams ending for one task in one cycle.
+       streams ending for one task in one cycle, a priority write to the
+       offered task with a ready task of the new priority and a higher ID
+       (no replacement).
    * - ``registers``
      - Access, latency and reset value of every register, refused ramp-lane
        changes during a stream, route, task and descriptor writes while in

@@ -556,6 +556,7 @@
     int actual;
     bit reoffer;
     longint pin;
+    longint last_change;
     logic [127:0] value;
 
     set_route(1, TO_RAMP0);
@@ -633,6 +634,31 @@
       accept_one();
       wait_cycles(10);
     end
+    check_tasks_taken();
+
+    // A priority write lowers the offered task below a ready task of its old priority and a higher ID. The
+    // offer is compared with the priority it was selected with, so it stays on the port with its old entry.
+    // The bench's priority check uses the current priorities, so it is off until that offer is accepted.
+    set_task(28, 24'h280028, 10);
+    set_task(45, 24'h450045, 10);
+    complete_task(1, NORTH, 28, 22);
+    wait_offer(28, 400);
+    complete_task(1, NORTH, 45, 23);
+    wait_cycles(60);
+    check_priority = 0;
+    last_change = offer_change;
+    set_task(28, 24'h28A028, 6);
+    wait_cycles(60);
+    if (core_task_valid !== 1'b1 || core_task_id !== 6'd28 || core_task_entry !== 24'h280028 ||
+        offer_change != last_change)
+      fail($sformatf("task %0d with entry 0x%06x offered after the priority write, task 28 with 0x280028 expected",
+                     core_task_id, core_task_entry));
+    check_ready_mask();
+    accept_one();
+    check_priority = 1;
+    wait_offer(45, 20);
+    accept_one();
+    wait_cycles(10);
     check_tasks_taken();
 
     // two streams of one task ending in one cycle, near links then far links: one offer
@@ -1008,6 +1034,8 @@
     rst_core_n = 0;
     core_resets++;
     wait_cycles(5);
+    // window of the reset power run, once every clock gate is forced on
+    $display("FIGURE core_reset_from_ns %0d", $rtoi($realtime));
     sent_before[NORTH] = source_n.sent;
     sent_before[EAST] = source_e.sent;
     sent_before[SOUTH] = source_s.sent;
@@ -1016,6 +1044,7 @@
     if (source_n.sent - sent_before[NORTH] > 8 || source_e.sent - sent_before[EAST] > 8 ||
         source_s.sent - sent_before[SOUTH] > 8 || source_w.sent - sent_before[WEST] > 8)
       fail("a neighbour sent more than eight wavelets into a core reset");
+    $display("FIGURE core_reset_to_ns %0d", $rtoi($realtime));
     @(negedge clk_core);
     rst_core_n = 1;
     front_status = 1;
