@@ -17,6 +17,7 @@ file mkdir $::env(SCAN_DIR)
 # loads of a net behind buffers and inverters
 # Each load comes with the number of inverters passed on the way, so that
 # the polarity of a chain counts repair inverters as well as the flops.
+# Repair also puts the clock inverter cells (CKINV) on data paths.
 proc chain_loads {net inversions} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -25,10 +26,10 @@ proc chain_loads {net inversions} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend loads {*}[chain_loads $output [expr {$inversions + ($kind eq "INV")}]]
+        lappend loads {*}[chain_loads $output [expr {$inversions + ($kind in {INV CKINV})}]]
       }
     } else {
       lappend loads [list $iterm $inversions]
