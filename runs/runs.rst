@@ -20,6 +20,7 @@ P3     2858e5b    20       placement    +34.3     0         -5.3      n/a   n/a 
 L1     2858e5b    20       sign-off S2  +7.5      0         +8.6      0     2    10,634*    signoff.rst
 L2     2858e5b    20       sign-off     +5.8      0         +6.1      0     n/r  10,564*    signoff.rst
 L3     2858e5b    20       S3, S4 PASS  +1.3      0         +6.4      0     0    10,576*    route.rst, signoff.rst
+L4     2858e5b    20       S5 release   +16.9     0         +9.7      0     0    10,802*    route.rst, signoff.rst
 =====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -31,8 +32,11 @@ judged by the sign-off's placement, grid, macro, routing, slack and
 electrical checks alone (n/r: not run). L3 routes signals on M2 to M7
 (flow of commit d70e9fd) and was judged by the whole sign-off runs S3 of
 commit 51bc069 and S4 of commit e7c233c, each from a clean checkout. S4
-gave SIGNOFF PASS. All three start from the frozen RTL,
-whose source is unchanged since 2858e5b.
+gave SIGNOFF PASS. L4 keeps L3's placement and changes the repair
+settings after it (flow of commit 37ce414); it was judged by the
+sign-off's routing, slack, electrical and clocks checks, and then by the
+release run S5 of commit 8fa673b from a clean checkout. All four start from
+the frozen RTL, whose source is unchanged since 2858e5b.
 
 P2 and P3: 20 engines
 ---------------------
