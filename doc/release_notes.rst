@@ -14,19 +14,24 @@ Release 1.0
 Item                         Value
 ===========================  =================================================
 Version                      1.0
-Commit                       RELEASE_COMMIT
+Commit                       8fa673b
 RTL                          frozen with its outline, source unchanged since
                              commit 2858e5b, ``ENGINES`` = 20
-Layout                       L3 (signals on M2 to M7)
-Verdict                      ``SIGNOFF PASS`` in both modes, own checks
-                             passing (run S4)
-Figures                      run S4, a clean ``make signoff`` of commit
-                             e7c233c
+Layout                       L4: the placement of L3 with new repair
+                             settings after it, signals on M2 to M7
+Release run                  S5, ``make release`` from a clean checkout of
+                             commit 8fa673b, 71 minutes
+Verdict                      ``SIGNOFF PASS`` under the release bars in both
+                             modes: 31 checks passed, frozen, antenna and
+                             levels not applicable, nothing open. The
+                             project's own checks passed after it.
 ===========================  =================================================
 
-The release states the figures of commit RELEASE_COMMIT. Until its release
-run they are those of run S4, which rebuilt layout L3 from a clean
-checkout. Every figure that rests on the fakeram views is an estimate.
+Run S5 rebuilt everything from the RTL: synthesis, layout L4, GDS and the
+hand-off views, then the whole sign-off and the project's own checks. The
+figures below are those of S5 unless a row names another run. The reset
+power run and the extra DRC draws ran on the same layout L4. Every figure
+that rests on the fakeram views is an estimate.
 
 Contents
 ========
@@ -52,17 +57,23 @@ Contents
      - synthesis, scan, floorplan, power grid, placement, clock tree,
        routing, GDS merge and hand-off views
    * - ``signoff/``
-     - the sign-off configuration and the locked limits, with no open item
-   * - ``scripts/``, ``tests/``
+     - the sign-off configuration, the reset power configuration and the
+       locked limits, with no open item
+   * - ``scripts/``, ``tests/cases/``
      - the project's own checks (scan shift, reset to known outputs, load
        latency, utilization, floorplan, views) and their bad inputs
+   * - ``tests/faults/``
+     - patches for five of the planted faults: the review fixes R1, R3 and
+       R5 undone, core loads a cycle late, and the register reset left
+       unknown in the reset check
    * - ``doc/``
      - specification, interface, design review, integration notes and these
        notes
    * - ``runs/``
-     - the table of runs and the run records
+     - the table of runs, the run records and the layout pictures
    * - ``views/``
-     - LEF abstract, Liberty at SS, TT and FF, and the pin order
+     - the released LEF abstract, Liberty at SS, TT and FF, and pin order
+       of layout L4, equal to those that ``make views`` builds
 
 
 Targets and measured figures
@@ -76,92 +87,128 @@ Targets and measured figures
      - Measured
      - Run
    * - ``clk_core`` 1.4 GHz (714 ps) at SS, 0.63 V, 100 C
-     - setup slack +1.3 ps at SS, +110.1 ps at TT, +150.2 ps at FF
-       (estimate, SRAM timing typical only)
-     - S4
+     - setup slack +16.9 ps at SS, +118.2 ps at TT, +162.0 ps at FF, both
+       modes
+     - S5
    * - hold also met at FF
-     - hold slack +6.4 ps at FF, +11.6 ps at TT, +19.8 ps at SS
-     - S4
+     - hold slack +9.7 ps at FF, +16.3 ps at TT, +26.3 ps at SS
+     - S5
    * - ``clk_reg`` 100 MHz, scan shift at 100 MHz
-     - met in both modes, shift setup slack +542.2 ps at SS
-     - S4
+     - met in both modes, shift setup slack +543.2 ps at SS
+     - S5
    * - two inbound wavelets a cycle, sustained
      - 2,000 a thousand cycles (``+test=workload``)
-     - S4
+     - S5
    * - one outbound wavelet a cycle, sustained
      - 1,000 a thousand cycles (``+test=workload``)
-     - S4
+     - S5
    * - core load latency at most 6 cycles to any bank
-     - 6 cycles to the farthest banks
-     - S4
+     - 6 cycles to the farthest banks (8/9 and 22/23), and
+       ``make check-latency`` passes on the run's figures
+     - S5
    * - one-cycle nine-request round-robin bank arbitration
-     - built so, and ``+test=banks`` passes
-     - S4
+     - built so, and ``+test=banks`` passes with every lane on one bank
+       and loads within 14 cycles
+     - S5
    * - SLVT at most 25% of cells
-     - 7.38% of the 55,468 synthesized cells, 0.82% of the 67,962 placed
-       cells
-     - S4
+     - 7.38% of the 55,468 synthesized cells, 0.61% of the 78,250 cells of
+       the final netlist (taps included)
+     - S5
    * - starting utilization 58% over the L
      - 57.9% at the start, 62.9% placed
-     - S4
-   * - outline fixed at RTL freeze
-     - side 212.76 um, notch 95.58 um, die 45,266.8 um2 (locked goal at
-       most 45,267 um2, added after S4)
-     - S4
-   * - full scan, no chain across clock domains
+     - S5
+   * - outline fixed at RTL freeze, die at most 45,267 um2 (locked goal)
+     - side 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2)
+     - S5
+   * - planned 78,000 cells, ``ENGINES`` 2 to 20
+     - 55,468 synthesized cells at ``ENGINES`` = 20, the count nearest
+       78,000
+     - S5
+   * - full scan, 16 chains per clock domain
      - 16 chains (15 on ``clk_core``, 1 on ``clk_reg``), 13,753 flops,
        every chain shifts on the final netlist
-     - S4
+     - S5
    * - port registers within 30 ps of the mean clock arrival
-     - 16.4 ps at SS
-     - S4
+     - 17.0 ps at SS
+     - S5
    * - clock pin slew at most 60 ps at TT
-     - 28.1 ps
-     - S4
-   * - static IR drop at most 3% per rail
-     - 0.77% (5.37 mV) on VDD, 0.61% (4.30 mV) on VSS (estimate)
-     - S4
+     - 28.3 ps
+     - S5
+   * - static IR drop at most 3% per rail, every bank accessed every cycle
+     - 0.77% (5.40 mV) on VDD, 0.62% (4.33 mV) on VSS, at 64.7 mW
+     - S5
+   * - the same during a core reset, all 35 macros clocked
+     - 1.17% (8.17 mV) on VDD, 1.08% (7.54 mV) on VSS, at 215.1 mW
+     - reset power run on L4
    * - signals on M1 to M7, M8 and M9 for power
-     - signals on M2 to M7, 705.0 mm of wire, no router violation
-     - S4
+     - signals on M2 to M7, 709.2 mm of wire, no router violation
+     - S5
    * - DRC with no class of error beyond a stock block's
-     - no judged marker in 97 of 484 windows, and in four more draws
-     - S4
+     - no judged marker in 97 of 484 windows, and none in four more draws
+       (seeds 2 to 5)
+     - S5, DRC draws on L4
    * - no control output unknown after reset
      - 31 control outputs known in all 623 samples
-     - S4
+     - S5
    * - final netlist equal to the RTL
      - proved, with ``scan_en`` and ``test_mode`` at 0
-     - S4
+     - S5
    * - testbench coverage and mutants (sign-off bars)
      - 99.8% of lines, 99.1% of branches, 28 of 30 mutants and 20 of 20
        control mutants caught
-     - S4
+     - S5
+   * - hand-off views
+     - the committed LEF, Liberty and pin order equal the rebuilt ones,
+       and ``make check-views`` passes
+     - S5
+   * - planted faults
+     - all nine caught
+     - S5
 
-Power in the workload run was 23.4 mW at TT, of which 7.6 mW in the macros
-(estimate). The specification sets no power target.
+
+Power
+=====
+
+The power at TT has two parts: the Liberty power of every cell and macro
+with the activity of a testbench run, and the 41.1 mW of macro access power
+that the specification assumes for the 35 macros. In the workload run a
+macro is clocked only in the cycles that access it. During a core reset
+every macro clock gate is forced on, and the reset power run
+(``make reset-power``) takes its activity from the core reset of the run
+``test=reset_core``. The specification sets no power target.
+
+============  ==============  ================  =========  ===============  ===============  =====================
+Case          Liberty power   of it in macros   Total      Drop on VDD      Drop on VSS      Run
+============  ==============  ================  =========  ===============  ===============  =====================
+workload      23.6 mW         7.6 mW            64.7 mW    0.77% (5.40 mV)  0.62% (4.33 mV)  S5
+core reset    174.0 mW        136.7 mW          215.1 mW   1.17% (8.17 mV)  1.08% (7.54 mV)  reset power run on L4
+============  ==============  ================  =========  ===============  ===============  =====================
+
+The activity comes from runs without cell delays, so glitch power is left
+out. The drop is static, at 0.70 V, with an ideal supply at each of the 49
+M9 straps of each rail.
 
 
 Open and estimated
 ==================
 
-No item is open in the sign-off. These figures and checks stand as
-estimates or samples, and *Fabric memory bridge integration notes* gives
-what each means for the tile.
+No item is open in the sign-off, so ``signoff/pending`` does not exist.
+These figures and checks stand as estimates or samples, and *Fabric memory
+bridge integration notes* gives what each means for the tile.
 
 * The SRAM timing rests on the fakeram's typical-only Liberty view, derated
-  by 10% at every corner. The setup margin of +1.3 ps at SS and every
-  figure of the Liberty model are therefore estimates.
-* The macro power and with it the static drop rest on the fakeram Liberty
-  and on the activity of the workload run. The drop with every macro
-  clocked, as during a reset, was not computed.
+  by 10% at every corner, so the margins of the SRAM paths and every figure
+  of the Liberty model are estimates. The worst setup path at SS (+16.9 ps)
+  is a link input path that touches no macro.
+* The macro power, and with it the static drop, rests on the fakeram
+  Liberty and on the access power that the specification assumes.
 * No bump map is given, so the drop was computed with each rail fed at all
   49 of its M9 straps.
-* The sign-off runs DRC on a sample of windows (97 of 484). Five draws
-  passed, and the part of the die that none of them covered was not
-  checked.
+* The sign-off runs DRC on a sample of windows (97 of 484). On L4 five
+  draws passed (S5 and seeds 2 to 5), and the part of the die that none of
+  them covered was not checked.
 * The fakeram macros have no layout. They are empty cells in the GDS and
-  black boxes to DRC and LVS.
+  black boxes to DRC and LVS, and the kit has no LVS deck.
 * The kit has one set of extraction rules, so the three corners share the
   same wires.
 * Only the scan shift is timed and simulated. Capture is not covered.
@@ -170,9 +217,11 @@ what each means for the tile.
 Views delivered
 ===============
 
-The LEF abstract, the three Liberty files and the pin order are committed
-under ``views/``. ``make views`` builds every view from the routed layout
-into ``build/views``, and ``make check-views`` checks them against it.
+The LEF abstract, the three Liberty files and the pin order of layout L4
+are committed under ``views/``, and the sign-off of S5 found them equal to
+those rebuilt from the layout. ``make views`` builds every view from the
+routed layout into ``build/views``, and ``make check-views`` checks them
+against it.
 
 =================  =====================================  =================
 View               File                                   Where
@@ -187,3 +236,49 @@ SPEF               ``fmb_SS.spef``, ``fmb_TT.spef``,      ``build/views``
                    ``fmb_FF.spef``
 SDC                ``fmb_func.sdc``, ``fmb_shift.sdc``    ``build/views``
 =================  =====================================  =================
+
+
+Planted faults
+==============
+
+The sign-off plants nine faults and passes only if the named check fails
+on each of them. Run S5 caught all nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - What is planted
+     - Caught by
+   * - ``credit_give_back_lost``
+     - review fix R1 undone: the W and S transmitters keep no credit for a
+       wavelet that a core reset clears
+     - ``+test=reset_core``
+   * - ``engine_release_on_push``
+     - review fix R3 undone: an engine releases at its last step while a
+       push for its color is in the push stage
+     - ``+test=engines``
+   * - ``task_offer_held``
+     - review fix R5 undone: the offered task is never replaced by a
+       better one
+     - ``+test=tasks``
+   * - ``load_latency_seven``
+     - every core load returns a cycle later
+     - load latency check (7 cycles)
+   * - ``register_reset_unknown``
+     - the reset check leaves ``rst_reg_n`` unknown
+     - reset check
+   * - ``scan_enable_tied_low``
+     - scan enable of the first flop of chain 5 tied low in the final
+       database
+     - scan shift check (1 of 16 chains)
+   * - ``outline_grown``
+     - the placed die a tenth larger on each side
+     - start utilization check
+   * - ``floorplan_broken``
+     - one bank turned and one link pin on the wrong edge
+     - floorplan check
+   * - ``views_missing_port``
+     - the TT Liberty without the north link's transmit valid
+     - views check

@@ -303,8 +303,8 @@ Open items
   none.
 - The fakeram macros have no layout in the platform, so they stay empty cells
   in the GDS and are black boxes to DRC and LVS.
-- The setup margin after the repair on extracted wires is 0.2 ps in the
-  flow's own report, and the SRAM paths rest on the macros' typical timing
-  view.
+- The setup margin after the repair on extracted wires was 0.2 ps in the
+  flow's own report on L3 and is 17.7 ps on L4 (+16.9 ps at sign-off). The
+  SRAM paths rest on the macros' typical timing view.
 - The FF library of the SIMPLE cells gives arcs of XOR2 and XNOR2 that the SS
   cells lack, and the timer passes them by.

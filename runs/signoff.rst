@@ -293,5 +293,9 @@ power on the fakeram's typical view, the drop fed at every M9 strap, and
 DRC on a sample of windows.
 
 DRC draws with seeds 2 to 5 (``signoff run --only drc --seed N``) on the
-same layout: seeds 2 and 3 passed, with 85,745 and 85,461 markers in the
-classes that stock blocks show and none outside them.
+same layout: all four passed, with 85,745, 85,461, 85,973 and 79,903
+markers in the classes that stock blocks show and none outside them. They
+read the GDS of the working build of L4, whose DEF equals S5's and whose
+GDS differs from S5's only in date stamps. The windows of the five draws
+overlap, and the part of the die that none of them covered was not
+counted.

@@ -38,7 +38,7 @@ power and drop figure is an estimate.
 | one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload, S5 |
 | core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S5 |
 | one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S5 |
-| SLVT at most 25% of cells | 7.38% of the synthesized netlist, 0.61% of the 78,250 cells of the final netlist (`scripts/vt_share.tcl`) | S5 |
+| SLVT at most 25% of cells | 7.38% of the synthesized netlist, 0.61% of the 78,250 cells of the final netlist, taps included (`scripts/vt_share.tcl`) | S5 |
 | starting utilization 58% over the L | 57.9% at the start, 62.9% placed (`make check-utilization`) | S5 |
 | outline fixed at RTL freeze (locked goal: die at most 45,267 um2) | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2) | S5 |
 | planned 78,000 cells, `ENGINES` 2 to 20 | 55,468 synthesized cells at `ENGINES` = 20, the count nearest 78,000 | S5 |
@@ -48,7 +48,7 @@ power and drop figure is an estimate.
 | static IR drop at most 3% per rail, every bank accessed every cycle | 0.77% (5.4 mV) at 64.7 mW: the workload's 23.6 mW and the specification's 41.1 mW of macro access power; fed at the 49 M9 pin shapes of each rail for want of a bump map | S5 |
 | the same during a core reset, all 35 macros clocked | 1.17% (8.2 mV) at 215.1 mW (`make reset-power`) | reset-power on L4 |
 | routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 709 mm of wire, no router violation; routing check passes | S5 |
-| DRC clean | no marker beyond the classes that stock blocks show (97 of 484 windows, as the sign-off samples) | S5 |
+| DRC clean | no marker beyond the classes that stock blocks show (97 of 484 windows, as the sign-off samples); four more draws (seeds 2 to 5) passed too | S5, DRC draws on L4 |
 | no control output unknown after reset | 31 control outputs known in all 623 samples (`make check-xprop`) | S5 |
 | hand-off views | LEF with the notch free, Liberty at SS, TT and FF, and the pin order committed under views/ and proved equal to the rebuilt ones; GDS, netlist, SPEF and SDC of both modes built by `make views`; `make check-views` passes | S5 |
 | planted faults | the three review fixes R1, R3 and R5 undone, and a bad input for each own check: all nine caught | S5 |
