@@ -9,10 +9,10 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L3 as signed off in run S4
-(commit e7c233c), and each table names its run. The outline is frozen with
-the RTL (specification, section RTL freeze) and does not change between
-runs.
+The figures in these notes are those of layout L4 from the release run S5
+of commit 8fa673b, unless a table names another run of the same layout. The
+outline is frozen with the RTL (specification, section RTL freeze) and does
+not change between runs.
 
 
 Outline and notch
@@ -38,8 +38,8 @@ The notch is the square from (0, 0) to (95.58, 95.58). The technology LEF
 of the kit has no OVERLAP layer (its definition is commented out), so the
 abstract can't carry the L as an overlap shape. ``fmb.lef`` therefore has
 a SIZE of 212.76 by 212.76 um and shows the notch only by leaving it
-empty, with no pin and no obstruction inside the notch square. On layout L3
-none of the 63,745 shapes of the abstract reaches into it, and
+empty, with no pin and no obstruction inside the notch square. On layout L4
+none of the 67,340 shapes of the abstract reaches into it, and
 ``make check-views`` fails on any that does.
 
 When the core is placed in the notch, the tile's placer sees the core's box
@@ -87,22 +87,24 @@ Liberty views at the least input slew.
 Corner  Run     ``clk_core``, clock report  ``clk_core``, Liberty     ``clk_reg``, clock    ``clk_reg``,
                 (mean)                      (min to max)              report (mean)         Liberty
 ======  ======  ==========================  ========================  ====================  ==================
-SS      L3, S4  294.1 to 375.5 ps (306.3)   264.7 to 361.2 ps         122.3 to 124.5 ps     105.3 to 112.7 ps
-                                                                      (123.4)
-TT      L3, S4  220.5 to 282.8 ps (233.0)   200.7 to 274.0 ps         94.9 to 97.6 ps       83.4 to 89.9 ps
-                                                                      (96.2)
-FF      L3, S4  178.5 to 231.0 ps (191.8)   164.9 to 225.8 ps         79.4 to 82.5 ps       71.1 to 77.4 ps
-                                                                      (81.0)
+SS      L4, S5  296.7 to 381.5 ps (308.7)   265.1 to 365.8 ps         121.6 to 123.8 ps     104.5 to 111.8 ps
+                                                                      (122.7)
+TT      L4, S5  221.8 to 288.1 ps (234.8)   201.2 to 278.8 ps         94.5 to 97.1 ps       82.8 to 89.5 ps
+                                                                      (95.8)
+FF      L4, S5  179.5 to 236.0 ps (193.3)   165.4 to 230.3 ps         79.0 to 82.1 ps       70.6 to 76.9 ps
+                                                                      (80.6)
 ======  ======  ==========================  ========================  ====================  ==================
 
 Every arc of the Liberty model starts at a clock port, so each
 clock-to-output time, setup and hold includes the insertion delay. The
 model also carries the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
-balance each clock port as a sink with that delay. The registers at the
-ports lie within 16.4 ps of the mean arrival of their clock at SS (limit
-30 ps), and the worst clock pin slew is 28.1 ps at TT (limit 60 ps), both
-from run S4.
+balance each clock port as a sink with that delay. In run S5 the sign-off
+found the registers at the ports within 17.0 ps of the mean arrival of
+their clock at SS (limit 30 ps) and the worst register clock pin slew at
+28.3 ps at TT (limit 60 ps). The clock report, which takes each pin midway
+between its early and late arrival and also covers the macro clock pins,
+gives 18.5 ps at SS and 35.1 ps at TT (the clock pin of bank 28).
 
 
 Resets
@@ -178,17 +180,17 @@ Corner  Run     Minimum       Clock to        Clock to        ``link_*``      ``
                 period of     ``link_*``      ``core_*``      input setup,    input setup,
                 ``clk_core``  outputs         outputs         hold            hold
 ======  ======  ============  ==============  ==============  ==============  ==============
-SS      L3, S4  713.8 ps      405 to 540 ps   415 to 594 ps   -183 to -71,    -87 to 101,
-                                                              165 to 257 ps   146 to 215 ps
-TT      L3, S4  536.9 ps      306 to 399 ps   308 to 423 ps   -140 to -84,    -85 to 46,
-                                                              139 to 195 ps   132 to 172 ps
-FF      L3, S4  443.1 ps      247 to 321 ps   246 to 326 ps   -116 to -82,    -80 to 16,
-                                                              124 to 163 ps   121 to 155 ps
+SS      L4, S5  696.3 ps      402 to 509 ps   418 to 590 ps   -150 to -31,    -56 to 107,
+                                                              128 to 229 ps   98 to 171 ps
+TT      L4, S5  524.1 ps      301 to 387 ps   311 to 417 ps   -121 to -59,    -64 to 57,
+                                                              117 to 178 ps   98 to 141 ps
+FF      L4, S5  430.5 ps      244 to 317 ps   250 to 328 ps   -105 to -66,    -65 to 34,
+                                                              112 to 152 ps   101 to 129 ps
 ======  ======  ============  ==============  ==============  ==============  ==============
 
 The input holds are large because the registers see the clock one
 insertion delay after the port. A neighbour's earliest clock-to-output
-(247 ps at FF) covers the latest link hold (163 ps at FF) when both blocks
+(244 ps at FF) covers the latest link hold (152 ps at FF) when both blocks
 are clocked at the same time. The model is written without the driving
 cells of the constraints, so the tile adds the delay of its own drivers. It
 also leaves out the path exceptions that end at a port, so its
@@ -214,11 +216,13 @@ VSS    1.96 + 4.32 k to 2.36 + 4.32 k      95.62 to 211.69 for k = 0 to 21 (uppe
 VDD    2.56 + 4.32 k to 2.96 + 4.32 k      the same as VSS
 =====  ==================================  ==========================================
 
-The tile grid must reach every one of these straps, either with straps of
-its own on the same x positions or with Pad straps that cross them through
-V9. The straps are set in ``flow/pdn.tcl`` (width 0.40 um, spacing 0.20 um,
-pitch 4.32 um, offset 1.08 um), and the positions above were read from the
-DEF and the abstract of L3.
+Of the 49 VSS straps, 31 reach 0.03 um further at one end or both (down to
+1.04 um or up to 211.72 um). The tile grid must reach every one of these
+straps, either with straps of its own on the same x positions or with Pad
+straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
+(width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
+positions above were read from the final DEF and the abstract of L4, and
+the DEF of L3 holds the same straps.
 
 The static drop limit of 3% per rail covers the tile grid and the block
 together, because their drops add. No split of the limit is fixed. The
@@ -226,21 +230,36 @@ sign-off measures the block's own drop from its M9 straps to every cell and
 macro pin and holds it to the whole 3%, so the tile grid must keep within
 what the block leaves.
 
-======  ======  ===========  ==================  ========================
-Rail    Run     Block drop   Share of 0.70 V     Left for the tile grid
-                                                 within 3%
-======  ======  ===========  ==================  ========================
-VDD     L3, S4  5.37 mV      0.77%               2.23% (15.6 mV)
-VSS     L3, S4  4.30 mV      0.61%               2.39% (16.7 mV)
-======  ======  ===========  ==================  ========================
+======  ===========  ====================  ===========  ===============  ====================
+Rail    Run          Case                  Block drop   Share of 0.70 V  Left for the tile
+                                                                         grid within 3%
+======  ===========  ====================  ===========  ===============  ====================
+VDD     L4, S5       workload, 64.7 mW     5.40 mV      0.77%            2.23% (15.6 mV)
+VSS     L4, S5       workload, 64.7 mW     4.33 mV      0.62%            2.38% (16.7 mV)
+VDD     L4, reset    core reset, 215.1 mW  8.17 mV      1.17%            1.83% (12.8 mV)
+        power
+VSS     L4, reset    core reset, 215.1 mW  7.54 mV      1.08%            1.92% (13.5 mV)
+        power
+======  ===========  ====================  ===========  ===============  ====================
 
-The drop was computed at the typical corner (0.70 V) with the power of the
-workload run of the testbench, 23.4 mW in all and 7.6 mW in the macros,
-and with every M9 strap held at the ideal supply, since there is no bump
-map. Against 3% of the 0.63 V of the slow corner (18.9 mV), the block's
-5.37 mV leaves 13.5 mV for the tile grid. While a reset lasts every macro
-clock gate is forced on, and the fakeram Liberty gives about 136 mW for the
-35 macros clocked together. The drop of that case was not computed.
+Both drops were computed at the typical corner (0.70 V) with every M9 strap
+held at the ideal supply, since there is no bump map. The power of each
+case is the Liberty power of its activity plus the 41.1 mW of macro access
+power that the specification assumes (*Fabric memory bridge
+specification*, section Power grid). In the workload run of the testbench
+the Liberty power is 23.6 mW, of which 7.6 mW is in the macros, and with the
+access power the drop stands for every bank accessed every cycle. Its worst
+point is a clock buffer of the right arm at (172.26, 81.81). Against 3% of
+the 0.63 V of the slow corner (18.9 mV), the block's 5.40 mV leaves 13.5 mV
+for the tile grid.
+
+While a core reset lasts every macro clock gate is forced on, so all 35
+macros are clocked. The reset power run (``make reset-power``, configuration
+``signoff/fmb_reset_power.toml``) takes its activity from the core reset of
+the run ``test=reset_core``, where the Liberty power is 174.0 mW, of which
+136.7 mW is in the macros. Its worst point is the task table macro at
+(120.88, 121.92). Its 8.17 mV on VDD leaves 10.7 mV of the slow corner's
+18.9 mV, which is the share of the tile grid while a core reset lasts.
 
 
 Pin order
@@ -281,7 +300,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on L3 equals the order given under *Pins* in the
+corner, the order on L4 equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -294,8 +313,8 @@ Scan
 The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
-The chains below were traced on the final database of L3 and shifted by
-``make check-scan`` in run S4 with no wrong bit.
+The chains below were traced on the final database of L4 and shifted by
+``make check-scan`` in run S5 with no wrong bit.
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
@@ -324,8 +343,8 @@ therefore inverts when it holds an odd number of flops. No chain holds a
 falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
-In the shift mode the setup slack was +542 ps at SS and the hold slack
-+6.4 ps at FF in run S4, with 4 ns of the period outside the block at
+In the shift mode the setup slack was +543.2 ps at SS and the hold slack
++9.7 ps at FF in run S5, with 4 ns of the period outside the block at
 ``scan_in`` and ``scan_out``. In function mode ``scan_out`` shows the
 inverted state of the last flop of each chain and changes with it, so the
 tile leaves it unobserved. Only the shift is timed and simulated. Capture
@@ -410,7 +429,7 @@ under ``views/``, copied there from ``build/views`` by
      - ``fmb.v``
      - no
      - Verilog of the routed database without filler, tap and decap cells
-       (67,962 standard cells and 35 macros on L3), scan chains stitched.
+       (70,067 standard cells and 35 macros on L4), scan chains stitched.
    * - SPEF
      - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
      - no
@@ -445,33 +464,40 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (L3, S4)
+     - Figure (L4)
      - What it means for the tile
    * - Setup margin at SS
-     - +1.3 ps
-     - The worst path runs from a bank arbiter into the address pins of
-       bank 9. The SRAM timing is the typical view derated by 10% at every
-       corner, so the margin and the Liberty model's figures are estimates.
+     - +16.9 ps (S5)
+     - The five worst paths run from link inputs (first
+       ``link_w_rx_data[11]``) through the input buffer and five or seven
+       buffers of the hold repair to the receive registers, with the 390 ps
+       of the link budget outside the block. They touch no macro. The SRAM
+       paths rest on the typical view derated by 10% at every corner, so
+       their margins and the Liberty model's figures are estimates.
    * - Power
-     - 23.4 mW, of which 7.6 mW in the macros
-     - Workload run at TT, with the macro energy of the fakeram Liberty and
-       no glitch power. By the same Liberty the macros alone draw about
-       136 mW while a reset lasts.
+     - 64.7 mW (S5), 215.1 mW during a core reset (reset power run)
+     - Liberty power at TT of the workload run (23.6 mW, 7.6 mW of it in
+       the macros) or of the core reset (174.0 mW, 136.7 mW in the macros),
+       with no glitch power, plus the specification's 41.1 mW of macro
+       access power in both cases.
    * - Static drop
-     - 0.77% (5.37 mV) on VDD
-     - Rests on the macro power above, on the workload's activity and on an
-       ideal supply at all 49 straps of each rail. The reset case was not
-       computed.
+     - 0.77% (5.40 mV) on VDD (S5), 1.17% (8.17 mV) during a core reset
+       (reset power run)
+     - Rests on the macro power above and on an ideal supply at all 49
+       straps of each rail. The tile grid keeps within what is left of the
+       3% (see `Power`_).
    * - Bump map
      - none
      - The drop assumes an equal voltage at every M9 strap, which is the
        tile grid's part to deliver.
    * - DRC sample
      - 97 of 484 windows a draw
-     - The sign-off runs the deck on a sample of windows. Five draws passed
-       (S4 and seeds 2 to 5), and the part of the die that none of them
-       covered was not checked. The 83,702 markers of S4 lie in 16 rule
-       classes that stock blocks also break and are not judged.
+     - The sign-off runs the deck on a sample of windows. On L4 five draws
+       passed (S5 and seeds 2 to 5, on the same layout), and the part of
+       the die that none of them covered was not checked. The 84,698
+       markers of S5 lie in 17 rule classes that stock blocks also break
+       and are not judged (79,903 to 85,973 markers in 17 to 19 such
+       classes in the other draws).
    * - Fakeram macros in DRC and LVS
      - 35 black boxes
      - The macros are taken as their LEF pins. The kit has no LVS deck, so
@@ -479,5 +505,15 @@ estimate.
        device.
    * - Extraction
      - one rule set
-     - The SPEF files of the three corners hold the same wires (125.0 pF
+     - The SPEF files of the three corners hold the same wires (126.2 pF
        in all), so only the cells differ between corners.
+
+The SRAM timing view can be slower than the fakeram's typical view by
+these amounts before L4 fails a check, read from the worst path of each
+class in run S5 (*timing_paths.rst* in runs/): the clock-to-output by
+116.9 ps at SS (the SRAM-launched paths keep +128.6 ps, which the 10%
+derate of the view divides by 1.10), the setup time by 24.5 ps at SS (the
+hub's request paths into the address and write data pins), and the hold
+time by 18.6 ps at FF (the descriptor store's write data). A real SRAM view
+that stays within these margins at every corner keeps the block's timing
+as signed off.

@@ -136,3 +136,20 @@ $(CONGESTION_PICTURE): $(PICTURE_DIR)/global_route.def $(PICTURE_DIR)/gcells.txt
 	  PICTURE_PNG=$(PICTURE_DIR)/congestion_full.png $(VIEWER) -gui -exit flow/picture_congestion.tcl \
 	  > $(PICTURE_DIR)/congestion.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/congestion.log; exit 1; }
 	convert $(PICTURE_DIR)/congestion_full.png +dither -colors 64 -strip $@
+
+# worst paths of each path class at SS and FF, on the sign-off's own
+# extraction, so a whole sign-off run comes first; the report remakes no
+# stage of the flow
+# The router's shell lacks the json package that the report reads.
+PATHS_DIR := $(BUILD)/paths
+PATHS_TIMER ?= openroad
+
+.PHONY: report-paths
+
+report-paths: scripts/path_classes.tcl
+	@mkdir -p $(PATHS_DIR)
+	@for corner in SS FF; do \
+	  BUILD=$(BUILD) PATHS_CORNER=$$corner $(PATHS_TIMER) -exit scripts/path_classes.tcl \
+	    > $(PATHS_DIR)/classes_$$corner.log 2>&1 || { tail -n 20 $(PATHS_DIR)/classes_$$corner.log; exit 1; }; \
+	  grep "^path classes" $(PATHS_DIR)/classes_$$corner.log; \
+	done

@@ -70,10 +70,13 @@ figure.
 
 Open, and weaknesses that the sign-off does not judge:
 
-- The setup margin at SS (16.9 ps) and every figure of the Liberty views
-  rest on the fakeram's typical-only timing view, derated by 10%, so they
-  are estimates. [runs/timing_paths.rst](runs/timing_paths.rst) gives the
-  margin of each path class.
+- The worst setup path at SS (+16.9 ps) is a link input through the hold
+  buffers that its input budget needs, and touches no macro. The paths into
+  and out of the macros (+24.5 ps and +128.6 ps at SS, +18.6 ps of hold at
+  FF) and every figure of the Liberty views rest on the fakeram's
+  typical-only timing view, derated by 10%, so they are estimates.
+  [runs/timing_paths.rst](runs/timing_paths.rst) gives the ten worst paths
+  of each class and how much slower the SRAM may be.
 - The macro power, and with it the static drop, rests on the fakeram
   Liberty and on the specification's assumed access power.
 - The sign-off's DRC runs the deck on a sample of windows (97 of 484), and
@@ -118,7 +121,9 @@ views/), `make reset-power` (the static drop with every macro clocked),
 `make sim` (all testbench runs in four states), `make model` (Murphi,
 outside CI), `make synth`, `make place`, `make layout-timing`,
 `make check-floorplan`, `make gds`, `make check-own`, `make picture`
-(placement), `make picture-routed` and `make picture-congestion`.
+(placement), `make picture-routed`, `make picture-congestion` and
+`make report-paths` (the worst paths of each class, after a whole sign-off
+run).
 `build/` holds every product; every stage reruns when the content of its
 inputs changes.
 
