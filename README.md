@@ -85,6 +85,18 @@ Open, and weaknesses that the sign-off does not judge:
 - The static drop was fed at every M9 pin shape, with no bump map.
 - The kit has one set of extraction rules, so the three corners share the
   same wires.
+- Testbench: in the two-state build that the sign-off uses, the run
+  `+test=random +seed=2` repeats `+test=random`, because the seed reaches
+  only the process that reads it; the four-state simulator does draw a
+  second sequence. The two simulators differ by a few cycles in some runs'
+  totals (the verdicts agree). Of the runs, only `+test=banks` fails on a
+  seventh load cycle; the workload run prints the latency and still
+  passes, so the bound on it there comes from the sign-off's goal and
+  `make check-latency`.
+- The reset check's planted fault leaves the register reset pin unknown in
+  its testbench; no fault removes a reset from the RTL.
+- Only the scan shift is timed and simulated; capture is not a mode of the
+  sign-off.
 
 ## Required tools
 
