@@ -163,6 +163,13 @@ rank  slack     data     wire  cell  stages  buf   start and end
 10    22.4      57.0     2%    98%   4       4     link_e_rx_data[20] to fab.u_router.rx_data[52]/D
 ====  ========  =======  ====  ====  ======  ====  ==========================================================================================
 
+The wire share above counts only the steps into input pins, so the delay
+that a long wire adds to its driving cell stands in the cell share. Timed
+again with the wires of a path set to zero, the first SRAM-captured path at
+SS loses 40% of its data delay rather than 16%, so for the paths that cross
+the die the wire shares here are lower bounds. That second measure was
+made with a working script that is not committed.
+
 The worst hold path of the whole layout (+9.7 ps at FF in S5) lies outside
 these classes: a load lane's head register in the hub to the return path's
 ``owner_sram`` register.
@@ -206,6 +213,16 @@ derate as the sign-off applies them:
 L3 against L4
 -------------
 
+The ten worst routed setup endpoints of L3 were also timed on the same
+start and end points at placement (estimated wires, ideal clocks), where
+they had +51 to +179 ps. Of the 948 ps that the ten lost in all, about
+900 ps went to hold buffers (23 on these paths, 7 from the repair after the
+tree and 16 from the repair on the global routes), partly won back by
+sizing; wires added about 200 ps, mostly on the two read return paths of
+bank 11 (routed length 1.00 to 1.20 times the Manhattan distance), and the
+propagated clocks gave back about 90 ps. Detour and layer choice were
+minor causes.
+
 On L3 (run S4) the worst setup path was a hub-to-bank path, the grant of
 bank 9's arbiter to the bank's address pin, at +1.3 ps, with six hold
 buffers (243 ps of its 657 ps) of which three sat straight after the
@@ -213,3 +230,11 @@ launching flop. L4 keeps L3's placement and lets no hold repair spend the
 setup margin of its stage (*route.rst*, section L4). The same class now
 ends at +24.5 ps, and the port paths, whose hold buffers the input budget
 requires, bound setup at +16.9 ps.
+
+On L4 the link input paths still carry 5 to 7 hold buffers, 181 to 198 ps,
+that repair added after placement, where their setup slack was about
++257 ps. Hold padding on setup-critical paths therefore still bounds setup;
+the next candidates are hold buffers placed at the short branch's sink
+rather than on a shared segment, and the clock spread at the port
+registers. Not reported here: the TT corner, the shift mode, setup at FF and
+hold at SS.
