@@ -25,6 +25,8 @@ run    commit     entries         wall time    CPU time   result
 =====  =========  ==============  ===========  =========  ==========================
 C1     c7e737a    one at a time   38 min 17 s  122 min    every entry passed
 C2     ff98b54    five jobs       23 min 26 s  129 min    every entry passed
+C3     fa981e9    five jobs       32 min 15 s  156 min    every entry passed
+C4     a27ac33    five jobs       34 min 14 s  158 min    every entry passed
 =====  =========  ==============  ===========  =========  ==========================
 
 The old ``.ci/run`` had no value for ``FLOW_HOME`` and ``PYTHON_EXE`` in an
@@ -42,6 +44,11 @@ and none of the flow stages. The synthesized netlist, the placed DEF, the
 final DEF and the final netlist of C1 and C2 are byte-identical to each other
 and to those of sign-off run S4, and the layout checks report the same
 setup slack (+1.3 ps) and hold slack (+6.4 ps) in both.
+
+C3 and C4 built layout L4, whose repair adds about 560 hold buffers to
+L3's, from clean clones with an empty environment, while the machine also
+ran four sign-off DRC draws (C3) or a timing report (C4), so their times
+are upper figures for an otherwise idle machine.
 
 Entries side by side
 --------------------
