@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/fmb.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: all ci test bench mutants early layout-checks equiv-final signoff reset-power release release-views
+.PHONY: all ci test bench mutants early layout-checks equiv-final signoff reset-power whole-power power-record release release-views
 
 all: place
 
@@ -62,6 +62,16 @@ signoff: gds final-clock-report check-views
 # static drop while a core reset clocks all 35 macros, on the routed layout
 reset-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
 	signoff run signoff/fmb_reset_power.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(SIGNOFF_DIR)/fmb-reset
+
+# power of the whole workload run, as release 1.0 stated it
+whole-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+	signoff run signoff/fmb_whole_power.toml -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_DIR)/fmb-whole
+
+# power by group and the flip-flops by unit, from the instance table of a power run
+POWER_RUN ?= $(SIGNOFF_DIR)/fmb
+
+power-record:
+	tclsh scripts/power_record.tcl $(POWER_RUN)/power $(POWER_RUN)/activity/activity.tcl
 
 # the release run: the same, under the release bars, with nothing open
 release:

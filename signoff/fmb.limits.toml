@@ -8,6 +8,11 @@ cells = 156000                 # twice the planned 78,000 synthesized cells
 ir_drop_pct = 3                # static drop per rail
 
 [power]
+mode = "func"                  # power is judged in the function mode
+corner = "TT"                  # at the typical corner, 0.70 V
+workload = "test=workload"     # the sustained workload run, in its steady window:
+from_ns = 20202                # cycles 28,294 to 29,294 at 714 ps, two inbound and one outbound wavelet a
+to_ns = 20916                  # cycle with two core loads and a store, as the run prints them
 macro_mw.fakeram7_256x32 = 1.2 # each bank accessed every cycle
 macro_mw.fakeram7_128x64 = 0.9 # descriptor macros
 macro_mw.fakeram7_64x28 = 0.9  # task macro
@@ -73,3 +78,11 @@ max = 6
 [[goal]]
 figure = "die_area_um2"                 # outline frozen with the RTL: S = 212.76 um from 58% utilization over the L
 max = 45267
+
+[[goal]]
+figure = "power_mw"                     # release 1.1, power recovery: the steady window's power at TT with the macro access
+max = 101.0                             # power, 106.32 mW at release 1.0, of which 26.25 mW in the cells; a fifth of that recovered
+
+[[goal]]
+figure = "cell_power_mw"                # recorded: the power outside the macros
+value = "power_mw - macro_power_mw"

@@ -1,10 +1,48 @@
 # The drop while a core reset forces every clock gate on, so that all 35
 # macros are clocked: the window covers the long core reset of the run
-# test=reset_core. Run with --only power,ir.
-include = "signoff/fmb.toml"
+# test=reset_core. Run with --only power,ir. It stands alone, because the
+# block's configuration fixes its own power run and window.
 name = "fmb-reset"
+kind = "block"
+kit = "asap7"
+cells = 156000
+design = "design.json"
+patience = 3
+
+[limits]
+ir_drop_pct = 3
 
 [power]
+mode = "func"
+corner = "TT"
 workload = "test=reset_core"
 from_ns = "core_reset_from_ns"
 to_ns = "core_reset_to_ns"
+macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram7_128x64 = 0.9
+macro_mw.fakeram7_64x28 = 0.9
+
+[files]
+synth = "build/synth/fmb.v"
+def = "build/final/fmb.def"
+gds = "build/final/fmb.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fmb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmb_shift.sdc"]
