@@ -1,6 +1,7 @@
 module bank_arbiter (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
   input  logic [8:0] request,
   output logic [8:0] grant,
   output logic [3:0] grant_index
@@ -12,6 +13,8 @@ module bank_arbiter (
   logic [8:0] upper_next;
   logic [8:0] blocked;
   logic [3:0] index;
+  logic       active;
+  logic       gated_clk;
 
   // round robin: lanes in the upper set (at or after the pointer) go first, each set in lane order
   always_comb begin
@@ -48,7 +51,17 @@ module bank_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // an idle arbiter with an idle index would load the same values
+  assign active = (|request) | (grant_index != IDLE) | reset;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       upper <= '1;
       grant_index <= IDLE;

@@ -38,6 +38,8 @@ module descriptor_store #(
   logic [127:0]            read_data;
   logic [2:0][15:0]        stored_count;
   logic [2:0]              stored_zero;
+  logic                    queue_enable;
+  logic                    queue_clk;
 
   // value minus one with the borrow from a prefix tree, since a plain decrement maps to a ripple chain
   function automatic logic [15:0] minus_one(input logic [15:0] value);
@@ -51,13 +53,22 @@ module descriptor_store #(
 
   // the head and count of an issued load move one edge later, so the wide select of the loader drives only
   // the command register. the outputs correct for the move and read as if the count had dropped at the issue.
+  assign queue_enable = push_accept | (|issue) | (|issued) | core_reset;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   for (genvar e = 0; e < ENGINES; e++) begin : queue
     assign push_select[e] = push_accept & push_target[e];
     assign queue_full[e] = count[e][2] & ~issued[e];
     assign queue_pending[e] = issued[e] ? (count[e] > 3'd1) : (count[e] != 3'd0);
     assign need[e] = engine_reserved[e] & ~engine_standby_valid[e] & (count[e] != 3'd0) & ~loading[e];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (core_reset) begin
         head[e] <= 2'd0;
         tail[e] <= 2'd0;

@@ -4,6 +4,7 @@ module egress #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     scan_en,
   input  logic                     arbiter_reset,
   input  logic [ENGINES-1:0]       engine_active,
   input  logic [ENGINES-1:0]       engine_outbound,
@@ -55,6 +56,8 @@ module egress #(
   logic                        grant_last;
   logic                        grant_release;
   logic [SLOTS-1:0][31:0]      slot_data;
+  logic [SLOTS-1:0]            slot_data_enable;
+  logic [SLOTS-1:0]            slot_data_clk;
   logic [SLOTS-1:0][4:0]       slot_color;
   logic [SLOTS-1:0][5:0]       slot_task;
   logic [SLOTS-1:0]            slot_last;
@@ -145,8 +148,23 @@ module egress #(
       slot_task[tag_pointer] <= grant_task;
       slot_last[tag_pointer] <= grant_last;
     end
-    if (arrive) begin
-      slot_data[data_pointer] <= fr_rdata;
+  end
+
+  // read data, one clock gate a slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_data_enable[slot] = (arrive & (data_pointer == POINTER_BITS'(slot))) | core_reset;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (slot_data_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_data_clk[slot])
+    );
+
+    always_ff @(posedge slot_data_clk[slot]) begin
+      if (arrive && data_pointer == POINTER_BITS'(slot)) begin
+        slot_data[slot] <= fr_rdata;
+      end
     end
   end
 

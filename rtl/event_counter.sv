@@ -3,6 +3,7 @@ module event_counter #(
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic              clear,
   input  logic [EVENTS-1:0] events,
   output logic [15:0]       count
@@ -16,6 +17,8 @@ module event_counter #(
   logic [15:StepWidth]  upper_carry;
   logic [15:0]          sum;
   logic                 overflow;
+  logic                 count_enable;
+  logic                 count_clk;
 
   // events are registered first, as they arrive from deep logic in other units
   always_ff @(posedge clk) begin
@@ -52,7 +55,16 @@ module event_counter #(
   end
 
   // saturating count, a clear drops the events of its own cycle
-  always_ff @(posedge clk) begin
+  assign count_enable = (|events_seen) | clear | reset;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset || clear) begin
       count <= '0;
     end else if (overflow) begin

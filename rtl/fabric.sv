@@ -174,6 +174,7 @@ module fabric #(
   ) u_ingress (
     .clk                  (clk),
     .core_reset           (core_reset),
+    .scan_en              (scan_en),
     .arbiter_reset        (arbiter_reset),
     .ramp_valid           (ramp_valid),
     .ramp_ready           (ramp_ready),
@@ -269,6 +270,7 @@ module fabric #(
   ) u_egress (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .arbiter_reset   (arbiter_reset),
     .engine_active   (engine_active),
     .engine_outbound (engine_outbound),

@@ -2,6 +2,7 @@ module hub (
   input  logic              clk,
   input  logic              core_reset,
   input  logic              core_reset_early,
+  input  logic              scan_en,
 
   input  logic              core_ld0_valid,
   output logic              core_ld0_ready,
@@ -131,6 +132,7 @@ module hub (
     ) u_queue (
       .clk          (clk),
       .reset        (core_reset),
+      .scan_en      (scan_en),
       .push         (push[lane]),
       .push_data    ({entry_location[lane], next_tag}),
       .pop          (granted[lane]),
@@ -154,6 +156,7 @@ module hub (
     ) u_queue (
       .clk          (clk),
       .reset        (core_reset),
+      .scan_en      (scan_en),
       .push         (push[4 + half]),
       .push_data    ({core_st_data[32 * half +: 32], entry_location[4 + half], next_tag}),
       .pop          (granted[4 + half]),
@@ -178,6 +181,7 @@ module hub (
     ) u_queue (
       .clk          (clk),
       .reset        (core_reset),
+      .scan_en      (scan_en),
       .push         (push[6 + port]),
       .push_data    ({fw_task[port], fw_last[port], fw_data[port], entry_location[6 + port]}),
       .pop          (granted[6 + port]),
@@ -200,6 +204,7 @@ module hub (
   ) u_read_queue (
     .clk          (clk),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .push         (push[8]),
     .push_data    (entry_location[8]),
     .pop          (granted[8]),
@@ -294,6 +299,7 @@ module hub (
     bank_arbiter u_arbiter (
       .clk         (clk),
       .reset       (core_reset),
+      .scan_en     (scan_en),
       .request     (bank_request[bank]),
       .grant       (bank_grant[bank]),
       .grant_index (grant_index[bank])

@@ -3,6 +3,7 @@ module ingress #(
 ) (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     scan_en,
   input  logic                     arbiter_reset,
   input  logic [1:0]               ramp_valid,
   output logic [1:0]               ramp_ready,
@@ -83,6 +84,8 @@ module ingress #(
   logic [4*GROUPS-1:0]           group_reserved;
   logic [GROUPS-1:0][2:0]        group_count;
   logic [4:0]                    reserved_count;
+  logic                          push_stage_enable;
+  logic                          push_stage_clk;
 
   // push stage
   always_ff @(posedge clk) begin
@@ -94,7 +97,16 @@ module ingress #(
   end
 
   // engines of the pushed color, a free engine compared against the color an allocation gives it at this edge
-  always_ff @(posedge clk) begin
+  assign push_stage_enable = push_valid | core_reset;
+
+  clock_gate u_push_stage_gate (
+    .clk         (clk),
+    .enable      (push_stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (push_stage_clk)
+  );
+
+  always_ff @(posedge push_stage_clk) begin
     if (push_valid) begin
       stage_push_color <= push_color;
       store_data <= push_data;
@@ -163,6 +175,7 @@ module ingress #(
     ) u_queue (
       .clk             (clk),
       .reset           (core_reset),
+      .scan_en         (scan_en),
       .write_valid     (ramp_valid[l]),
       .write_data      (ramp_data[l]),
       .write_color     (ramp_color[l]),

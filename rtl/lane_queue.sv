@@ -4,6 +4,7 @@ module lane_queue #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic                 push,
   input  logic [WIDTH-1:0]     push_data,
   input  logic                 pop,
@@ -18,6 +19,8 @@ module lane_queue #(
   logic             second_load;
   logic             second_valid_next;
   logic [WIDTH-1:0] second_data;
+  logic             second_enable;
+  logic             second_clk;
 
   // the ready register outside is cleared when the queue fills, so a push never meets two entries
   assign head_load = pop | ~head_valid;
@@ -42,6 +45,18 @@ module lane_queue #(
     if (head_load) begin
       head_data <= second_valid ? second_data : push_data;
     end
+  end
+
+  assign second_enable = second_load | reset;
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
     if (second_load) begin
       second_data <= push_data;
     end

@@ -34,29 +34,31 @@ module link_receiver #(
   logic [5:0]              head_next_mask;
   logic                    write_accept;
   logic                    overflow;
-  logic                    storage_enable;
-  logic                    storage_clk;
+  logic [DEPTH-1:0]        entry_enable;
+  logic [DEPTH-1:0]        entry_clk;
 
   // a wavelet that finds the fifo full comes from a neighbour that broke the credit rule. it is dropped and
   // counted, and the stored entries stay as they are.
   assign write_accept = write_valid & space;
   assign overflow = write_valid & ~space;
 
-  // storage
-  assign storage_enable = write_accept | reset;
+  // storage, one clock gate an entry
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    assign entry_enable[slot] = (write_accept & (write_pointer == POINTER_BITS'(slot))) | reset;
 
-  clock_gate u_storage_gate (
-    .clk         (clk),
-    .enable      (storage_enable),
-    .test_enable (scan_en),
-    .gated_clk   (storage_clk)
-  );
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
 
-  always_ff @(posedge storage_clk) begin
-    if (write_accept) begin
-      entry_data[write_pointer] <= write_data;
-      entry_color[write_pointer] <= write_color;
-      entry_mask[write_pointer] <= write_mask;
+    always_ff @(posedge entry_clk[slot]) begin
+      if (write_accept && write_pointer == POINTER_BITS'(slot)) begin
+        entry_data[slot] <= write_data;
+        entry_color[slot] <= write_color;
+        entry_mask[slot] <= write_mask;
+      end
     end
   end
 

@@ -50,6 +50,7 @@ module local_store (
     .clk              (clk),
     .core_reset       (core_reset),
     .core_reset_early (core_reset_early),
+    .scan_en          (scan_en),
     .core_ld0_valid   (core_ld0_valid),
     .core_ld0_ready   (core_ld0_ready),
     .core_ld0_addr    (core_ld0_addr),
@@ -97,6 +98,7 @@ module local_store (
   return_path u_return_path (
     .clk         (clk),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .grant_index (grant_index),
     .bank_data   (bank_data),
     .lane_data   (return_data)

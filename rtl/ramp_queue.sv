@@ -3,6 +3,7 @@ module ramp_queue #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     write_valid,
   input  logic [31:0]              write_data,
   input  logic [4:0]               write_color,
@@ -29,6 +30,8 @@ module ramp_queue #(
   logic                     head_load;
   logic                     second_load;
   logic                     second_valid_next;
+  logic                     second_enable;
+  logic                     second_clk;
 
   // each entry keeps the engines whose color equals its own, so the lookup starts from flops. a free engine
   // is compared with the color that an allocation would give it at this edge. its bit is read only once the
@@ -67,11 +70,25 @@ module ramp_queue #(
       head_match <= head_match_kept;
     end
     if (second_load) begin
-      second_data <= write_data;
-      second_color <= write_color;
       second_match <= write_match;
     end else begin
       second_match <= second_match_kept;
+    end
+  end
+
+  assign second_enable = second_load | reset;
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    if (second_load) begin
+      second_data <= write_data;
+      second_color <= write_color;
     end
   end
 

@@ -2,6 +2,7 @@ module register_core_side (
   input  logic        clk,
   input  logic        tile_reset,
   input  logic        core_reset,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        write,
   input  logic [15:0] address,
@@ -25,6 +26,10 @@ module register_core_side (
   state_t state;
   logic request_seen;
   logic start;
+  logic payload_enable;
+  logic payload_clk;
+  logic read_enable;
+  logic read_clk;
 
   synchronizer u_request_synchronizer (
     .clk      (clk),
@@ -68,7 +73,16 @@ module register_core_side (
   end
 
   // access payload from the front end, held stable by the handshake
-  always_ff @(posedge clk) begin
+  assign payload_enable = start | tile_reset;
+
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (payload_enable),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (start) begin
       access_write <= write;
       access_address <= address;
@@ -76,7 +90,16 @@ module register_core_side (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign read_enable = (state == Busy && access_done) | tile_reset;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (state == Busy && access_done) begin
       read_data <= access_read_data;
     end

@@ -6,6 +6,7 @@ module register_decode #(
   input  logic                      clk,
   input  logic                      core_reset,
   input  logic                      tile_reset,
+  input  logic                      scan_en,
   input  logic                      access_start,
   input  logic                      access_write,
   input  logic [15:0]               access_address,
@@ -70,7 +71,20 @@ module register_decode #(
 
   assign route_offset = access_address - 16'h0010;
 
-  always_ff @(posedge clk) begin
+  // access registers, clocked while an access is open
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = access_start | (state != Idle) | core_reset;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (access_start) begin
       select_id <= access_address == 16'h0000;
       select_config <= access_address == 16'h0002;
@@ -118,6 +132,7 @@ module register_decode #(
   ) u_discarded_counter (
     .clk    (clk),
     .reset  (core_reset),
+    .scan_en (scan_en),
     .clear  (clear_discarded),
     .events (discarded),
     .count  (discarded_count)
@@ -128,6 +143,7 @@ module register_decode #(
   ) u_refused_push_counter (
     .clk    (clk),
     .reset  (core_reset),
+    .scan_en (scan_en),
     .clear  (clear_refused_push),
     .events (push_refused),
     .count  (refused_push_count)
@@ -138,6 +154,7 @@ module register_decode #(
   ) u_refused_lane_counter (
     .clk    (clk),
     .reset  (core_reset),
+    .scan_en (scan_en),
     .clear  (clear_refused_lane),
     .events (route_refused),
     .count  (refused_lane_count)
@@ -148,6 +165,7 @@ module register_decode #(
   ) u_dropped_counter (
     .clk    (clk),
     .reset  (core_reset),
+    .scan_en (scan_en),
     .clear  (clear_dropped),
     .events (dropped),
     .count  (dropped_count)
@@ -161,7 +179,19 @@ module register_decode #(
 
   // the staging words outlive a core reset, because a push that the reset cuts short runs again after it and
   // must queue the descriptor that was staged
-  always_ff @(posedge clk) begin
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = (state == Execute && access_write && select_stage) | tile_reset;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (tile_reset) begin
       stage <= '0;
     end else if (!core_reset && state == Execute && access_write && select_stage) begin
@@ -244,7 +274,7 @@ module register_decode #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == Execute) begin
       access_read_data <= read_value;
     end else if (state == WaitTask && task_read_valid) begin

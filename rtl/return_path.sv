@@ -1,6 +1,7 @@
 module return_path (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              scan_en,
   input  logic [31:0][3:0]  grant_index,
   input  logic [31:0][31:0] bank_data,
   output logic [4:0][31:0]  lane_data
@@ -9,6 +10,8 @@ module return_path (
   logic [31:0][4:0] owner_sram;
   logic [31:0][4:0] owner_bank;
   logic [31:0][4:0] owner_grant;
+  logic [31:0]      owner_active;
+  logic [31:0]      owner_clk;
 
   // read lanes 0 to 3 and lane 8 map to return lanes 0 to 4
   always_comb begin
@@ -21,13 +24,25 @@ module return_path (
   end
 
   // owner of the sram access, then of the read register
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      owner_sram <= '0;
-      owner_bank <= '0;
-    end else begin
-      owner_sram <= owner_grant;
-      owner_bank <= owner_sram;
+  // A bank with no owner in either stage and none granted would load zeros over zeros.
+  for (genvar bank = 0; bank < 32; bank++) begin : g_owner
+    assign owner_active[bank] = (|owner_grant[bank]) | (|owner_sram[bank]) | (|owner_bank[bank]) | core_reset;
+
+    clock_gate u_owner_gate (
+      .clk         (clk),
+      .enable      (owner_active[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (owner_clk[bank])
+    );
+
+    always_ff @(posedge owner_clk[bank]) begin
+      if (core_reset) begin
+        owner_sram[bank] <= '0;
+        owner_bank[bank] <= '0;
+      end else begin
+        owner_sram[bank] <= owner_grant[bank];
+        owner_bank[bank] <= owner_sram[bank];
+      end
     end
   end
 

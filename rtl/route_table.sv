@@ -3,6 +3,7 @@ module route_table #(
 ) (
   input  logic                    clk,
   input  logic                    tile_reset,
+  input  logic                    scan_en,
   input  logic                    write_enable,
   input  logic [4:0]              write_color,
   input  logic [5:0]              write_data,
@@ -15,6 +16,8 @@ module route_table #(
 
   logic lane_change;
   logic blocked;
+  logic entry_enable;
+  logic entry_clk;
 
   // a color that owns an engine keeps its ramp lane
   assign lane_change = entries[write_color][5] != write_data[5];
@@ -22,13 +25,27 @@ module route_table #(
 
   always_ff @(posedge clk) begin
     if (tile_reset) begin
-      entries <= '0;
       refused <= 1'b0;
     end else begin
       refused <= write_enable & blocked;
-      if (write_enable && !blocked) begin
-        entries[write_color] <= write_data;
-      end
+    end
+  end
+
+  // entries change only on a register write
+  assign entry_enable = write_enable | tile_reset;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (tile_reset) begin
+      entries <= '0;
+    end else if (write_enable && !blocked) begin
+      entries[write_color] <= write_data;
     end
   end
 

@@ -81,6 +81,7 @@ module router (
   ) u_route_table (
     .clk          (clk),
     .tile_reset   (tile_reset),
+    .scan_en      (scan_en),
     .write_enable (route_we),
     .write_color  (route_color),
     .write_data   (route_wdata),

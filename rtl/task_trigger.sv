@@ -67,7 +67,19 @@ module task_trigger (
   end
 
   // a mark in the cycle of the clear wins
-  always_ff @(posedge clk) begin
+  logic mask_enable;
+  logic mask_clk;
+
+  assign mask_enable = (|mark_valid) | accepted | core_reset;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (core_reset) begin
       ready_mask <= '0;
     end else begin
@@ -308,7 +320,19 @@ module task_trigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = lookup_valid | register_read | core_reset;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (lookup_valid || register_read) begin
       table_read_data <= table_read_word;
     end
@@ -335,7 +359,19 @@ module task_trigger (
 
   // on an acceptance the replacement still loads, but with valid low it is
   // never seen, and its task stays ready for the next selection
-  always_ff @(posedge clk) begin
+  logic offer_enable;
+  logic offer_clk;
+
+  assign offer_enable = candidate_load | core_reset;
+
+  clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
     if (core_reset) begin
       core_task_id <= '0;
       core_task_entry <= '0;
