@@ -277,7 +277,9 @@ proc term_location {iterm} {
 }
 
 # Buffers that placement put on the enable before the chains existed are
-# taken out first, so the tree is built once over all loads.
+# taken out first, so the tree is built once over all loads. Both modes hold
+# the enable constant, so repair sees none of its slews, and upper buffers
+# were found sized down to BUFx2 after routing. They are kept as built.
 proc enable_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -323,6 +325,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     [$buffer findITerm A] connect $enable_net
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     lappend inputs [$buffer findITerm A]
     incr buffer_count
   }
