@@ -304,6 +304,7 @@ foreach iterm $loads {
   $iterm connect $enable_net
 }
 set buffer_master [$db findMaster $scan_enable_buffer]
+set enable_buffers {}
 set level 0
 set buffer_count 0
 while {[llength $loads] > $scan_enable_fanout} {
@@ -325,12 +326,15 @@ while {[llength $loads] > $scan_enable_fanout} {
     [$buffer findITerm A] connect $enable_net
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend enable_buffers $buffer
     lappend inputs [$buffer findITerm A]
     incr buffer_count
   }
   set loads $inputs
   incr level
+}
+foreach buffer $enable_buffers {
+  $buffer setDoNotTouch 1
 }
 global_connect
 puts "scan enable: $buffer_count buffers in $level levels"
