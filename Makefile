@@ -54,7 +54,7 @@ test: ci
 # the project's own checks
 # The own checks run whatever the verdict, and take the load latency from the
 # whole run's bench figures. RECORD=1 writes the run's figures into runs/signoff.csv.
-signoff: gds final-clock-report check-views
+signoff: gds final-clock-report check-views check-abstract
 	status=0; $(SIGNOFF) $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb || status=1; \
 	$(MAKE) check-own LATENCY_SOURCE=$(SIGNOFF_DIR)/fmb/report.json || status=1; \
 	exit $$status

@@ -58,3 +58,17 @@ check-views-broken: views tests/cases/views_broken.tcl scripts/check_views.tcl
 	  grep -q "^views check: FAIL $$fault:" $$folder/check.log \
 	    || { echo "views check failed the case $$case_name, but not on $$fault"; exit 1; }; \
 	done
+
+# outline and pins against release 1.0: the abstract's size and every pin
+# equal the released LEF's, and the pin order file is unchanged
+RELEASE_BASE ?= 8fa673b
+RELEASE_BASE_DIR := $(VIEWS_LOG_DIR)/release_base
+
+.PHONY: check-abstract
+
+check-abstract: views scripts/compare_abstract.tcl
+	@mkdir -p $(RELEASE_BASE_DIR)
+	git show $(RELEASE_BASE):views/fmb.lef > $(RELEASE_BASE_DIR)/fmb.lef
+	git show $(RELEASE_BASE):views/fmb_pins.csv > $(RELEASE_BASE_DIR)/fmb_pins.csv
+	tclsh scripts/compare_abstract.tcl $(RELEASE_BASE_DIR)/fmb.lef $(VIEWS_DIR)/fmb.lef
+	cmp $(RELEASE_BASE_DIR)/fmb_pins.csv $(VIEWS_DIR)/fmb_pins.csv && echo "pin order: PASS, equal to release $(RELEASE_BASE)"
