@@ -64,7 +64,7 @@ detailed_placement
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+  -max_skew $clock_max_skew -max_slew $clock_slew -max_sink_slew $clock_sink_slew
 
 foreach {pin net} $sram_clocks {
   $pin connect $net

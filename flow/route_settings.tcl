@@ -12,10 +12,14 @@ set flow_modes {func shift}
 
 # clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 20
-set clock_sink_slew 45
+# The leaves aim at 44 ps of slew, so that BUFx4f and BUFx6f can drive
+# clusters of registers. The tree builder's own aim is tighter, and it binds
+# whatever the sink limit.
+set clock_slew 44
+set clock_sink_slew 55
 set sram_clock_pin clk
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set sram_gate_gap 1.5
