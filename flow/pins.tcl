@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 lassign [outline $block] side notch
 
 proc bus {name width} {
@@ -45,51 +44,20 @@ foreach name $notch_east_order {
 }
 
 # edge groups
-# The west edge of the upper arm below the bank field takes clocks, resets,
-# test, register port and the west link. North and east links run along
-# their edges outside the macros, the south link between the notch and the
-# right bank field.
-set upper_field_bottom $side
-set right_field_left $side
-set right_field_top 0
-set descriptor_right 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set name [[$inst getMaster] getName]
-  if {$name eq $bank_cell && [$box yMin] > $notch * $dbu} {
-    set upper_field_bottom [expr {min($upper_field_bottom, double([$box yMin]) / $dbu)}]
+# The links, clocks, resets, test and register ports keep the shapes of
+# release 1.0. The pin placer chose them there within the edge regions
+# (the west edge of the upper arm below the bank field, and the north, east
+# and south links along their edges outside the macros). Run on a later
+# netlist it moves them, so they are placed from pins_release_1_0.tcl.
+source [file join $flow_dir pins_release_1_0.tcl]
+set tech [ord::get_db_tech]
+foreach pin $release_pins {
+  lassign $pin name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
-  if {$name eq $bank_cell && [$box yMax] < $notch * $dbu} {
-    set right_field_left [expr {min($right_field_left, double([$box xMin]) / $dbu)}]
-    set right_field_top [expr {max($right_field_top, double([$box yMax]) / $dbu)}]
-  }
-  if {$name eq $descriptor_cell} {
-    set descriptor_right [expr {max($descriptor_right, double([$box xMax]) / $dbu)}]
-  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
 }
-set edge_gap 2.0
-
-set west_ports {clk_core clk_reg rst_core_n rst_reg_n scan_en test_mode}
-lappend west_ports {*}[bus scan_in 16] {*}[bus scan_out 16]
-lappend west_ports reg_req reg_we reg_ack {*}[bus reg_addr 16] {*}[bus reg_wdata 32] {*}[bus reg_rdata 32]
-foreach direction {rx tx} {
-  lappend west_ports {*}[bus link_w_${direction}_data 32] {*}[bus link_w_${direction}_color 5] \
-    link_w_${direction}_valid link_w_${direction}_credit
-}
-set_io_pin_constraint -pin_names $west_ports \
-  -region left:[expr {$notch + $edge_gap}]-[expr {$upper_field_bottom - $edge_gap}]
-
-foreach {link edge from to} [list \
-    n top [expr {$descriptor_right + $edge_gap}] [expr {$side - $edge_gap}] \
-    e right [expr {$right_field_top + $edge_gap}] [expr {$side - $edge_gap}] \
-    s bottom [expr {$notch + $edge_gap}] [expr {$right_field_left - $edge_gap}]] {
-  set ports {}
-  foreach direction {rx tx} {
-    lappend ports {*}[bus link_${link}_${direction}_data 32] {*}[bus link_${link}_${direction}_color 5] \
-      link_${link}_${direction}_valid link_${link}_${direction}_credit
-  }
-  set_io_pin_constraint -pin_names $ports -region $edge:$from-$to
-}
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -write_pin_placement [file join $place_dir pin_placement.tcl]

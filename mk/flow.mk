@@ -34,7 +34,7 @@ define run_stage
 endef
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl
-GRID_INPUTS := $(PLACE_DIR)/1_floorplan.hash $(FLOW_COMMON) flow/macros_pins_grid.tcl \
+GRID_INPUTS := $(PLACE_DIR)/1_floorplan.hash $(FLOW_COMMON) flow/macros_pins_grid.tcl flow/pins_release_1_0.tcl \
   flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl
 SCAN_INPUTS := $(PLACE_DIR)/2_macros_pins_grid.hash $(FLOW_COMMON) flow/scan_swap.tcl
 GLOBAL_INPUTS := $(PLACE_DIR)/3_scan.hash $(FLOW_COMMON) $(SDC_FILES) flow/global_place.tcl \
