@@ -555,7 +555,11 @@ other macros are clocked in a cycle.
 
 The sign-off power figure has two parts. The first is the Liberty power of
 every cell and macro, with the activity of the workload run of the testbench
-and the extracted wires, at the typical corner. The second is the access power
+in its steady window and the extracted wires, at the typical corner. The
+steady window is cycles 28,294 to 29,294 of ``test=workload`` (20,202 to
+20,916 ns), in which two inbound and one outbound wavelet pass each cycle
+with two core loads and a store. The whole run, mostly preload and read-back,
+is reported by ``make whole-power`` and is not the sign-off figure. The second is the access power
 that the requirements assume for every macro, whether or not the workload
 clocks it: 1.2 mW for each bank and 0.9 mW for each descriptor and task
 macro, 41.1 mW in all. The sum is the power of every bank accessed every
@@ -600,10 +604,40 @@ of the mean arrival of their clock at every corner, which is why they are
 placed at their pins.
 
 Clock gates are instantiated through the ``clock_gate`` wrapper around
-``ICGx1_ASAP7_75t_R``: per SRAM, three per engine, per receive FIFO, per bank
-read register, and in the descriptor and task logic. The enable is ORed with
-the reset of its domain, so that synchronous resets reach the flops behind
-every gate, and the test enable is ``scan_en``.
+``ICGx1_ASAP7_75t_R``. The enable is ORed with the reset of its domain, so
+that synchronous resets reach the flops behind every gate, and the test
+enable is ``scan_en``. Synthesis infers no clock gates.
+
+==============================  ==============================================
+Gated registers                 Enable, besides the reset
+==============================  ==============================================
+each SRAM clock                 grant valid a cycle ahead
+each engine (three gates)       stream and standby loads of that engine
+each receive FIFO entry         write to that entry
+each bank read register         read of that bank
+second entry of a lane queue    write to the second entry
+(hub lanes, ramp lanes)
+bank arbiter                    a request, or a grant index not idle
+return owners of a bank         an owner in either stage, or a grant
+route table entries             table write
+register decode                 an open access; a staging write
+event counters                  an event or a clear
+ingress push stage              descriptor push
+egress read slot                read data for that slot
+descriptor queue pointers       push or load issue
+task ready mask                 completion mark or acceptance
+task table read, task offer     table read; offer load
+task priority copy              priority write
+register core side              access start; completed read
+descriptor loader capture       loader read
+==============================  ==============================================
+
+Every gate added at release 1.1 (from the second entry of a lane queue
+down to the register core side, and the entry gates of the receive FIFOs)
+has as its enable the registers' own load condition, or a condition outside
+which they would load the value that they hold, so it changes what a
+register holds in no cycle. The registers keep their load-enable
+multiplexers.
 
 Reset chain
 -----------
@@ -788,8 +822,29 @@ The layout stages derived S from the synthesized netlist, in steps of
 RTL freeze
 ----------
 
-The RTL is frozen at the state recorded in ``README.md``, and with it the
-outline. The layout scripts take the side as a fixed setting from then on.
+The RTL was first frozen for release 1.0 (commit ``8fa673b``), and with it
+the outline. The layout scripts take the side as a fixed setting from then
+on. Release 1.1 is a second freeze of the RTL for power at the same outline,
+pins and pin order, and the same behaviour in every cycle at every port. Its
+RTL changes are clock gates only, each motivated by a line of the power
+record (``runs/power.rst``): flip-flops clocked every cycle in the steady
+window while their value held.
+
+==================================  ============================  ==================================
+RTL change at 1.1                   Clocked every cycle at 1.0    Reason
+==================================  ============================  ==================================
+one gate per receive FIFO entry     772 in the receivers          only one entry is written a cycle
+second entry of each lane queue     976 (hub), 232 (ramp queues)  written only behind a stalled head
+bank arbiter                        416                           a bank is idle in most cycles
+return owners of a bank             320                           same
+route table                         193                           written only by registers
+register decode and counters        261                           same, and rare events
+ingress push stage                  153 of 478 in the ingress     descriptor pushes only
+egress read slots                   256 of 432 in the egress      one slot written a cycle
+descriptor queue pointers           140 of 297                    pushes and loads only
+task ready mask, table read, offer  126 of 352                    task events only
+register core side                  81 of 85                      register accesses only
+==================================  ============================  ==================================
 
 ==========================  ===============================================
 Item                        Value
@@ -802,10 +857,11 @@ core (L, 1.08 um inside)    35,217 um2
 start utilization           57.9% (cells and macros of the frozen netlist)
 ==========================  ===============================================
 
-Until the first sign-off the layout scripts can still change inside the
-frozen outline (the routing layers did, for layout L3). Changes after
-sign-off go in as engineering change orders on the routed database, with the
-RTL and scripts of the signed-off design left as they are.
+Until the first sign-off of a release the layout scripts can still change
+inside the frozen outline (the routing layers did, for layout L3, and the
+clock tree settings for release 1.1). Changes after a release's sign-off go
+in as engineering change orders on its routed database, with the RTL and
+scripts of the signed-off design left as they are.
 
 The fields fit the arms at this S. West of the notch corner line the upper
 arm is 95.58 um long, and the field of 98.9 um, which starts 1.08 um from the

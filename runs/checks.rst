@@ -179,3 +179,33 @@ Limits of the checks
 - The one-point band of the start utilization is the project's own choice.
   Once the outline is frozen the start figure moves with the netlist and can
   leave the band.
+
+Release 1.1
+-----------
+
+Three scripts were added for release 1.1. ``make check-abstract``
+(``scripts/compare_abstract.tcl``), which ``make signoff`` runs, compares
+the rebuilt abstract with the LEF of release 1.0 taken from commit
+``8fa673b``: the macro's header and size and every pin's direction, use,
+layers and shapes, obstructions left out. It also compares the pin order
+file byte for byte. On the abstract of layout A3 it failed on 422 pins,
+which the pin placer had moved, and on L5 it passes with 706 pins. It
+failed too on a copy with one pin moved by 72 nm (exit code 1), a copy with
+the size changed, and a missing file (exit code 2).
+
+``make power-record`` (``scripts/power_record.tcl``) stops with exit code 2
+on a missing file, on an instance table whose header is not the power
+check's, and on a flip-flop without clock activity. It was run on an empty
+table and on a truncated activity file, and failed on both.
+
+``scripts/freeze_pins.tcl`` wrote ``flow/pins_release_1_0.tcl`` from the
+final DEF of release 1.0. It stops on a pin with more than one shape or a
+turned orientation, and on a DEF without signal pins; it was run on an
+empty file and failed.
+
+The start utilization check allows half a point above the 58% target since
+release 1.1 (see the specification, section RTL freeze). The synthesized
+netlist of release 1.1 fills 58.1% of the frozen outline (8,403 um2 of
+cells against 8,346 um2 at release 1.0). An outline 1% smaller gave 59.3%
+and failed, and the planted fault of an outline a tenth larger still fails
+below the target.

@@ -27,6 +27,7 @@ C1     c7e737a    one at a time   38 min 17 s  122 min    every entry passed
 C2     ff98b54    five jobs       23 min 26 s  129 min    every entry passed
 C3     fa981e9    five jobs       32 min 15 s  156 min    every entry passed
 C4     a27ac33    five jobs       34 min 14 s  158 min    every entry passed
+C5     b0e6b65    five jobs       15 min 56 s  91 min     every entry passed
 =====  =========  ==============  ===========  =========  ==========================
 
 The old ``.ci/run`` had no value for ``FLOW_HOME`` and ``PYTHON_EXE`` in an
@@ -154,6 +155,14 @@ checks after routing were also run with five jobs on the build of C1, and
 passed. The bench and mutant groups run while synthesis writes its netlist,
 which the sign-off reads when present only to choose the threshold flavours
 of its cell models. Both groups gave the same results in C2 as in C1.
+
+C5 is the commit of release 1.1 (layout L5), run as C3 and C4 on a machine
+whose tools ran the layout stages several times faster. It shared the
+machine with the release run S6 throughout. Its synthesis ran on four
+threads against S6's eight, and its routed layout gave the same cell area,
+wire length and slacks as S6 (setup +23.8 ps, hold +9.8 ps). Its longest
+entries were the layout checks (540 s), mutants (310 s) and the early check
+(293 s).
 
 Not checked
 -----------

@@ -50,8 +50,10 @@ ICGx5_L beside the pin         365 ps           330 ps           52 ps
 =============================  ===============  ===============  ==========
 
 All figures are for bank 23 at the slow corner with placement parasitics. The
-tree is built with a BUFx24 root, BUFx12f buffers, clock wires priced on M5,
-a skew bound of 20 ps and a sink slew aim of 45 ps.
+tree was built with a BUFx24 root, BUFx12f buffers, clock wires priced on M5,
+a skew bound of 20 ps and a sink slew limit of 45 ps. From release 1.1 on
+(layout L5) the buffers are BUFx4f, BUFx6f and BUFx12f, with a slew aim of
+44 ps and a sink limit of 55 ps, for power (``runs/power.rst``).
 
 Clock report
 ------------

@@ -1,0 +1,217 @@
+Power
+=====
+
+The sign-off power figure is the Liberty power of the final netlist with its
+extracted wires at the typical corner (TT, 0.70 V), in the steady window of
+``test=workload``, plus the specification's 41.1 mW of macro access power.
+The window is cycles 28,294 to 29,294 (20,202 to 20,916 ns), in which two
+inbound and one outbound wavelet pass each cycle with two core loads and a
+store. Release 1.0 stated the power of the whole run, which is mostly
+preload and read-back. ``make whole-power`` still gives that figure.
+
+``make power-record POWER_RUN=build/signoff/RUN`` reads the instance table
+and the pin activity of a sign-off power run and writes the power by group
+and the flip-flops by unit. A flip-flop is clocked every cycle when its clock
+pin toggles at the clock's rate, still when it never toggles, and partly
+clocked otherwise. The clock tree is the tree builder's buffers with the
+switching of the nets they drive, which includes the clock pins of the
+flip-flops. The script stops with exit code 2 on a missing file, a changed
+column header or a flip-flop without clock activity (tried on a truncated
+activity file and on an empty table). All macro figures rest on the fakeram
+abstract and its typical-only view, and are estimates.
+
+Release 1.0
+-----------
+
+Layout L4, rebuilt from commit ``bf9d75e`` (the RTL and flow of ``8fa673b``),
+gave the same figures as the release run S5: 64.68 mW over the whole run and
+106.32 mW in the steady window. Power by group, in mW:
+
+=====================================  ===========  ============
+group                                  whole run    steady window
+=====================================  ===========  ============
+flip-flops clocked every cycle         9.49         12.17
+flip-flops clocked part of the time    0.22         0.71
+flip-flops still                       0.00         0.01
+clock tree (800 buffers)               5.60         7.05
+clock gates (134)                      0.09         0.30
+logic                                  0.42         4.06
+buffers                                0.16         1.51
+hold buffers (5,397)                   0.03         0.44
+cells                                  16.02        26.25
+macros, Liberty                        7.56         38.97
+macros, access power                   41.10        41.10
+total                                  64.68        106.32
+=====================================  ===========  ============
+
+In the window 6,537 flip-flops were clocked every cycle. The units with the
+most, from the record:
+
+::
+
+  unit                                            flops  clocked  partly  still     mW
+  u_fabric.u_router.link[].u_receiver              1460      772       0    688  1.359
+  u_local_store.u_hub                               398      398       0      0  0.914
+  u_fabric.engine[].u_engine                       5340      157    3738   1445  0.913
+  u_fabric.u_ingress                                478      478       0      0  0.852
+  u_local_store.u_hub.g_bank[].u_arbiter            416      416       0      0  0.821
+  u_fabric.u_egress                                 432      432       0      0  0.775
+  u_local_store.u_hub.g_load_lane[].u_queue         352      352       0      0  0.741
+  u_local_store.u_hub.g_write_lane[].u_queue        320      320       0      0  0.601
+  u_task_trigger                                    608      352       0    256  0.601
+  u_local_store.u_hub.g_store_lane[].u_queue        304      304       0      0  0.574
+  u_local_store.u_return_path                       320      320       0      0  0.565
+  u_fabric.u_descriptor_store                       297      297       0      0  0.501
+  u_fabric.u_router.u_route_table                   193      193       0      0  0.327
+  u_register_decode                                 188      188       0      0  0.321
+
+Most of these registers held their value in most cycles. Each receive FIFO
+had one gate for its eight entries, so a FIFO written every cycle clocked
+all eight. The second entry of a lane queue is written only behind a stalled
+head. The arbiters and return owners of idle banks reload the same idle
+values, and the route table, register decode and staging words change only
+on register writes.
+
+Leakage is 0.05 mW in the cells at TT and 4.51 mW in the macros, whose views
+have one threshold. A threshold swap of cells therefore buys nothing at the
+power corner, and none was tried.
+
+Clock gating
+------------
+
+Layouts A1 and A2 add clock gates through the ``clock_gate`` wrapper, listed
+under RTL freeze in the specification. A1 had all but the gates of the ramp
+queues and the register core side (the RTL of commit ``0385300`` without
+them), A2 all of them (commit ``155f563``). The clock tree settings were
+those of L4.
+
+=====================================  ========  ========
+group (mW)                             A1        A2
+=====================================  ========  ========
+flip-flops clocked every cycle         6.77      6.58
+flip-flops clocked part of the time    1.41      1.41
+clock tree                             6.15      6.01
+clock gates                            0.44      0.44
+logic                                  3.78      3.75
+buffers                                1.54      1.77
+hold buffers                           0.64      0.47
+cells                                  20.75     20.46
+total                                  100.81    100.53
+=====================================  ========  ========
+
+The flip-flops clocked every cycle fell from 6,537 to 3,468 (A1) and 3,313
+(A2). The tree grew from 800 to 974 and 1,069 buffers, because each new
+gate's branch is built and balanced on its own, and hold buffers rose from
+5,397 to 7,916 in A1. Both layouts met setup and hold, but with the gated
+branches the port registers' spread rose from 17.0 ps to 26.9 ps (A1) and
+27.5 ps (A2) against the 30 ps limit, and the clock-pin slew from 28.3 ps to
+43.2 ps and 52.4 ps. A1 also failed the electrical check: 28 inputs of the
+scan enable tree reached 374 ps of slew against 320 ps at SS. Both modes
+hold the enable constant, so the flow's repair never saw those nets and had
+sized their upper buffers down to BUFx2. The scan stitch now keeps the tree
+as built, and A2 passed. A2 ended detailed routing with one short on M7.
+
+Clock tree
+----------
+
+The tree of L4 drove 13,753 sinks with 697 BUFx12f and 103 BUFx24. Of its
+7.05 mW, the 175 ungated BUFx12f leaves (about 31 registers each) took 4.0 mW
+and the gated branches 1.6 mW. About 1.8 mW of the leaf switching charges the
+registers' own clock pins (about 0.48 fF each), which no tree setting
+changes. What a tree setting can save is the leaves' internal power and the
+small buffers that pad ungated branches to the delay of a clock gate. In the
+Liberty tables BUFx4f to BUFx12f cost about the same internal energy per fF
+driven at a given slew, so only a looser slew aim with smaller cells allowed
+cuts it. The registers' clock-pin power is flat from 20 to 80 ps of slew.
+
+The tree builder's default slew aim bound the leaves whatever the sink slew
+limit, so the aim is set with ``-max_slew``. Trial trees at the clock tree
+stage, with power estimated at TT from the activity of the L4 run, were not
+monotonic in the aim (6.26 mW at 48 ps, 6.38 at 44, 6.54 at 52, against 7.23
+estimated for L4), so two were routed on the RTL of release 1.0:
+
+=========================================  ==================  ===================  ===================
+figure                                     L4                  L5a                  L5b
+=========================================  ==================  ===================  ===================
+buffers                                    BUFx12f             BUFx4f, x6f, x12f    BUFx4f, x6f, x12f
+slew aim / sink slew limit (ps)            none / 45           48 / 60              44 / 55
+tree buffers                               800                 1,083                1,122
+clock tree (mW)                            7.05                6.04                 6.17
+total (mW)                                 106.32              105.06               105.45
+insertion SS / TT / FF, mean (ps)          309 / 235 / 193     286 / 216 / 176      288 / 215 / 175
+port registers, mean at FF (ps)            197.7               179.7                180.5
+port register skew SS / TT / FF (ps)       17.0 / 15.3 / 14.8  15.5 / 14.1 / 15.0   14.3 / 13.8 / 13.7
+clock-pin slew at TT (ps)                  28.3                35.8                 32.9
+setup SS / hold FF, func (ps)              +16.9 / +9.7        +6.7 / +9.8          +15.7 / +8.7
+hold buffers                               5,397               5,055                5,299
+=========================================  ==================  ===================  ===================
+
+L5a's port registers are clocked 18 ps earlier at FF than L4's and its hold
+buffers fell by 342. Its worst setup path is of L4's class, a
+``link_w_rx_data`` input to its ``rx_data`` register with seven hold buffers
+instead of five. L5b failed the electrical check (two ``core_ld1_addr``
+inputs reached logic without a port buffer after the repairs). Only the
+power, slack, clocks and electrical checks were run on these two.
+
+Gates and tree together
+-----------------------
+
+Layouts A3, A4 and A5 take the RTL of A2 with a lighter tree. A3 uses
+BUFx4f, BUFx6f and BUFx12f with a slew aim of 44 ps and a sink limit of 55
+ps (commit ``fc52505``), A4 L5a's aim of 48 ps and limit of 60 ps. A4 failed
+the electrical check: ``core_st_addr[0]`` met a NAND2 ahead of its port
+buffer after the repairs that follow the tree, the same fault that L5b
+showed on two other inputs. A5 kept the nets between ports and their
+buffers as built, but that also kept the ``scan_en`` net, which no flow
+step sees switching, and 23 inputs of the scan enable tree then reached
+1.7 ns of slew. A3 passed the power, slack, clocks, electrical and routing
+checks.
+
+The abstract of A3 then showed that the pin placer had moved 422 of the
+433 link, clock, test and register pins, since it places them from the
+netlist, which the gates had changed. Layout L5 is A3 with those pins
+placed from the shapes of release 1.0 (commit ``4c913fb``), and its
+abstract's size and 706 pins equal release 1.0's (``make check-abstract``).
+L5 is the layout of release 1.1.
+
+=========================================  =============  =============  =============  =============
+figure                                     L4             A3             A4             L5
+=========================================  =============  =============  =============  =============
+flip-flops clocked every cycle (mW)        12.17          6.52           6.56           6.56
+flip-flops clocked part of the time (mW)   0.71           1.40           1.40           1.39
+clock tree (mW)                            7.05           5.50           5.49           5.48
+clock gates (mW)                           0.30           0.44           0.45           0.44
+logic (mW)                                 4.06           3.85           3.77           3.71
+buffers (mW)                               1.51           1.62           1.65           1.60
+hold buffers (mW)                          0.44           0.48           0.46           0.37
+cells (mW)                                 26.25          19.82          19.79          19.57
+macros, Liberty (mW)                       38.97          38.97          38.97          38.97
+total with access power (mW)               106.32         99.89          99.86          99.64
+tree buffers                               800            1,226          1,443          1,386
+clock gates                                134            260            260            260
+hold buffers                               5,397          6,467          6,644          5,733
+setup SS / hold FF, func (ps)              +16.9 / +9.7   +10.7 / +10.2  +17.4 / +7.5   +23.8 / +9.8
+port registers at FF, mean (ps)            197.7          198.6          203.8          192.8
+port register skew (ps)                    17.0           24.6           n/r            17.1
+clock-pin slew at TT (ps)                  28.3           44.9           n/r            36.4
+=========================================  =============  =============  =============  =============
+
+On L5 the cells' power fell by 6.68 mW, a quarter, and the block's by
+6.3%. The flip-flops clocked every cycle gave 5.61 mW of it and the tree
+1.57 mW, while the partly clocked flip-flops rose by 0.68 mW and the new
+gates by 0.14 mW. The macros are unchanged, since no gate touches their
+clocks.
+
+With the gates, the tree builder balances every register against the
+slowest gated branch, so the tree no longer shortens the insertion delay as
+it did on the RTL of release 1.0 (L5a). On A3 the port registers' mean
+arrival at FF was 198.6 ps, 0.9 ps later than on L4, against the rule that
+they arrive no later there. On L5, with the pins of release 1.0, it is
+192.8 ps, 4.9 ps earlier than on L4, the port register skew is 17.1 ps and
+the clock-pin slew 36.4 ps at TT. Hold at FF (+9.8 ps) and setup at SS
+(+23.8 ps) are met, and L5 has 336 more hold buffers than L4.
+
+Not tried: sizing flip-flops and repair buffers back down where slack
+allows (repair upsized 1,504 flip-flops on L4), and gating the selection
+stages of the task trigger and the color-to-engine map, whose enables
+arrive late in the cycle.
