@@ -5,6 +5,7 @@ fmb,bench_egress_per_kcycle,1000
 fmb,bench_ingress_per_kcycle,2000
 fmb,bench_load_latency_cycles,6
 fmb,cell_area_um2,10789
+fmb,cell_power_mw,19.5741
 fmb,core_area_um2,44352.4
 fmb,die_area_um2,45266.8
 fmb,excepted_endpoints,446
