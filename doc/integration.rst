@@ -9,10 +9,17 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L4 from the release run S5
-of commit 8fa673b, unless a table names another run of the same layout. The
-outline is frozen with the RTL (specification, section RTL freeze) and does
-not change between runs.
+The figures in these notes are those of layout L5 of release 1.1 and are
+named after its release run S7 of commit cbd5254, unless a table names
+another run of the same layout.
+
+Release 1.1 adds clock gates to the RTL for power and builds the clock trees
+from smaller buffers. The outline is frozen with the RTL (specification,
+section RTL freeze) and does not change between runs. The pins, the pin
+order and the outline of the abstract equal those of release 1.0 (layout
+L4, commit 8fa673b). ``make check-abstract`` fails unless the size of the
+rebuilt abstract and all 706 of its pins, the supply straps among them,
+equal the LEF of release 1.0 and the pin order file is unchanged.
 
 
 Outline and notch
@@ -38,8 +45,8 @@ The notch is the square from (0, 0) to (95.58, 95.58). The technology LEF
 of the kit has no OVERLAP layer (its definition is commented out), so the
 abstract can't carry the L as an overlap shape. ``fmb.lef`` therefore has
 a SIZE of 212.76 by 212.76 um and shows the notch only by leaving it
-empty, with no pin and no obstruction inside the notch square. On layout L4
-none of the 67,340 shapes of the abstract reaches into it, and
+empty, with no pin and no obstruction inside the notch square. On layout L5
+none of the 66,980 shapes of the abstract reaches into it, and
 ``make check-views`` fails on any that does.
 
 When the core is placed in the notch, the tile's placer sees the core's box
@@ -87,24 +94,25 @@ Liberty views at the least input slew.
 Corner  Run     ``clk_core``, clock report  ``clk_core``, Liberty     ``clk_reg``, clock    ``clk_reg``,
                 (mean)                      (min to max)              report (mean)         Liberty
 ======  ======  ==========================  ========================  ====================  ==================
-SS      L4, S5  296.7 to 381.5 ps (308.7)   265.1 to 365.8 ps         121.6 to 123.8 ps     104.5 to 111.8 ps
-                                                                      (122.7)
-TT      L4, S5  221.8 to 288.1 ps (234.8)   201.2 to 278.8 ps         94.5 to 97.1 ps       82.8 to 89.5 ps
-                                                                      (95.8)
-FF      L4, S5  179.5 to 236.0 ps (193.3)   165.4 to 230.3 ps         79.0 to 82.1 ps       70.6 to 76.9 ps
-                                                                      (80.6)
+SS      L5, S7  299.7 to 380.4 ps (310.3)   259.6 to 358.1 ps         153.8 to 157.6 ps     131.0 to 140.3 ps
+                                                                      (154.6)
+TT      L5, S7  222.3 to 287.1 ps (233.5)   197.3 to 273.6 ps         115.2 to 119.3 ps     100.2 to 108.2 ps
+                                                                      (116.0)
+FF      L5, S7  178.9 to 235.4 ps (190.4)   162.0 to 227.3 ps         92.9 to 97.4 ps       82.6 to 90.0 ps
+                                                                      (93.8)
 ======  ======  ==========================  ========================  ====================  ==================
 
 Every arc of the Liberty model starts at a clock port, so each
 clock-to-output time, setup and hold includes the insertion delay. The
 model also carries the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
-balance each clock port as a sink with that delay. In run S5 the sign-off
-found the registers at the ports within 17.0 ps of the mean arrival of
+balance each clock port as a sink with that delay. In run S7 the sign-off
+found the registers at the ports within 17.1 ps of the mean arrival of
 their clock at SS (limit 30 ps) and the worst register clock pin slew at
-28.3 ps at TT (limit 60 ps). The clock report, which takes each pin midway
+36.4 ps at TT (limit 60 ps). The clock report, which takes each pin midway
 between its early and late arrival and also covers the macro clock pins,
-gives 18.5 ps at SS and 35.1 ps at TT (the clock pin of bank 28).
+gives 14.2 ps at SS and 38.1 ps at TT. Both slews are worst at the same
+receive FIFO register (``u_fabric.u_router.link[1].u_receiver.entry_mask[23]``).
 
 
 Resets
@@ -180,17 +188,17 @@ Corner  Run     Minimum       Clock to        Clock to        ``link_*``      ``
                 period of     ``link_*``      ``core_*``      input setup,    input setup,
                 ``clk_core``  outputs         outputs         hold            hold
 ======  ======  ============  ==============  ==============  ==============  ==============
-SS      L4, S5  696.3 ps      402 to 509 ps   418 to 590 ps   -150 to -31,    -56 to 107,
-                                                              128 to 229 ps   98 to 171 ps
-TT      L4, S5  524.1 ps      301 to 387 ps   311 to 417 ps   -121 to -59,    -64 to 57,
-                                                              117 to 178 ps   98 to 141 ps
-FF      L4, S5  430.5 ps      244 to 317 ps   250 to 328 ps   -105 to -66,    -65 to 34,
-                                                              112 to 152 ps   101 to 129 ps
+SS      L5, S7  697.7 ps      384 to 505 ps   425 to 594 ps   -149 to -32,    -46 to 108,
+                                                              127 to 230 ps   97 to 199 ps
+TT      L5, S7  515.1 ps      285 to 391 ps   314 to 422 ps   -122 to -58,    -58 to 73,
+                                                              114 to 178 ps   101 to 164 ps
+FF      L5, S7  422.7 ps      228 to 330 ps   250 to 326 ps   -107 to -52,    -64 to 55,
+                                                              105 to 152 ps   100 to 142 ps
 ======  ======  ============  ==============  ==============  ==============  ==============
 
 The input holds are large because the registers see the clock one
 insertion delay after the port. A neighbour's earliest clock-to-output
-(244 ps at FF) covers the latest link hold (152 ps at FF) when both blocks
+(228 ps at FF) covers the latest link hold (152 ps at FF) when both blocks
 are clocked at the same time. The model is written without the driving
 cells of the constraints, so the tile adds the delay of its own drivers. It
 also leaves out the path exceptions that end at a port, so its
@@ -222,7 +230,7 @@ straps, either with straps of its own on the same x positions or with Pad
 straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
 (width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
 positions above were read from the final DEF and the abstract of L4, and
-the DEF of L3 holds the same straps.
+the final DEF and the abstract of L5 hold the same straps.
 
 The static drop limit of 3% per rail covers the tile grid and the block
 together, because their drops add. No split of the limit is fixed. The
@@ -230,36 +238,43 @@ sign-off measures the block's own drop from its M9 straps to every cell and
 macro pin and holds it to the whole 3%, so the tile grid must keep within
 what the block leaves.
 
-======  ===========  ====================  ===========  ===============  ====================
-Rail    Run          Case                  Block drop   Share of 0.70 V  Left for the tile
-                                                                         grid within 3%
-======  ===========  ====================  ===========  ===============  ====================
-VDD     L4, S5       workload, 64.7 mW     5.40 mV      0.77%            2.23% (15.6 mV)
-VSS     L4, S5       workload, 64.7 mW     4.33 mV      0.62%            2.38% (16.7 mV)
-VDD     L4, reset    core reset, 215.1 mW  8.17 mV      1.17%            1.83% (12.8 mV)
-        power
-VSS     L4, reset    core reset, 215.1 mW  7.54 mV      1.08%            1.92% (13.5 mV)
-        power
-======  ===========  ====================  ===========  ===============  ====================
+=====  ===============  ======================  ===========  ===============  ====================
+Rail   Run              Case                    Block drop   Share of 0.70 V  Left for the tile
+                                                                              grid within 3%
+=====  ===============  ======================  ===========  ===============  ====================
+VDD    L5, S7           steady window, 99.6 mW  4.05 mV      0.58%            2.42% (16.9 mV)
+VSS    L5, S7           steady window, 99.6 mW  4.43 mV      0.63%            2.37% (16.6 mV)
+VDD    L5, reset power  core reset, 214.2 mW    8.17 mV      1.17%            1.83% (12.8 mV)
+VSS    L5, reset power  core reset, 214.2 mW    7.54 mV      1.08%            1.92% (13.5 mV)
+=====  ===============  ======================  ===========  ===============  ====================
 
-Both drops were computed at the typical corner (0.70 V) with every M9 strap
+Both drops are computed at the typical corner (0.70 V) with every M9 strap
 held at the ideal supply, since there is no bump map. The power of each
 case is the Liberty power of its activity plus the 41.1 mW of macro access
 power that the specification assumes (*Fabric memory bridge
-specification*, section Power grid). In the workload run of the testbench
-the Liberty power is 23.6 mW, of which 7.6 mW is in the macros, and with the
-access power the drop stands for every bank accessed every cycle. Its worst
-point is a clock buffer of the right arm at (172.26, 81.81). Against 3% of
-the 0.63 V of the slow corner (18.9 mV), the block's 5.40 mV leaves 13.5 mV
-for the tile grid.
+specification*, section Power grid). The workload case takes the steady
+window of the run ``test=workload``, cycles 28,294 to 29,294 (20,202 to
+20,916 ns), in which two inbound and one outbound wavelet pass each cycle
+with two core loads and a store. There the Liberty power is 58.5 mW, of
+which 39.0 mW is in the macros, and with the access power the drop stands
+for every bank accessed every cycle. The worst points are clock buffers,
+at (40.45, 176.31) on VDD and at (152.12, 41.04) on VSS. Against 3% of the
+0.63 V of the slow corner (18.9 mV), the block's 4.43 mV leaves 14.5 mV for
+the tile grid.
+
+Release 1.0 stated the power of the whole workload run instead, 64.7 mW on
+L4, with a drop of 5.40 mV on VDD and 4.33 mV on VSS. The steady window
+draws more, so these drops of release 1.0 are no bound for L5. The power of
+the whole run is given by ``make whole-power`` and is 59.1 mW on L5.
 
 While a core reset lasts every macro clock gate is forced on, so all 35
 macros are clocked. The reset power run (``make reset-power``, configuration
 ``signoff/fmb_reset_power.toml``) takes its activity from the core reset of
-the run ``test=reset_core``, where the Liberty power is 174.0 mW, of which
-136.7 mW is in the macros. Its worst point is the task table macro at
-(120.88, 121.92). Its 8.17 mV on VDD leaves 10.7 mV of the slow corner's
-18.9 mV, which is the share of the tile grid while a core reset lasts.
+the run ``test=reset_core``, where the Liberty power is 173.1 mW, of which
+136.7 mW is in the macros. Its worst point is the task macro at (120.88,
+121.92). Its 8.17 mV on VDD leaves 10.7 mV of the slow corner's 18.9 mV, which is the share of the tile grid
+while a core reset lasts. On release 1.0 the core reset drew 215.1 mW, with
+8.17 mV on VDD and 7.54 mV on VSS.
 
 
 Pin order
@@ -300,7 +315,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on L4 equals the order given under *Pins* in the
+corner, the order on L5 equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -313,8 +328,9 @@ Scan
 The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
-The chains below were traced on the final database of L4 and shifted by
-``make check-scan`` in run S5 with no wrong bit.
+The chains below were traced on the final netlist of L5 and hold the same
+flop counts as on L4. In run S7 ``make check-scan`` shifted all 16 chains
+with no wrong bit.
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
@@ -343,8 +359,8 @@ therefore inverts when it holds an odd number of flops. No chain holds a
 falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
-In the shift mode the setup slack was +543.2 ps at SS and the hold slack
-+9.7 ps at FF in run S5, with 4 ns of the period outside the block at
+In the shift mode the setup slack was +472.6 ps at SS and the hold slack
++9.8 ps at FF in run S7, with 4 ns of the period outside the block at
 ``scan_in`` and ``scan_out``. In function mode ``scan_out`` shows the
 inverted state of the last flop of each chain and changes with it, so the
 tile leaves it unobserved. Only the shift is timed and simulated. Capture
@@ -429,7 +445,7 @@ under ``views/``, copied there from ``build/views`` by
      - ``fmb.v``
      - no
      - Verilog of the routed database without filler, tap and decap cells
-       (70,067 standard cells and 35 macros on L4), scan chains stitched.
+       (69,695 standard cells and 35 macros on L5), scan chains stitched.
    * - SPEF
      - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
      - no
@@ -452,7 +468,7 @@ missing view or a line that it can't read also fails it.
 the check fails on the spoiled item.
 
 
-Known limits of release 1.0
+Known limits of release 1.1
 ===========================
 
 The fakeram macros come with an abstract, a Liberty view at one typical
@@ -464,25 +480,28 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (L4)
+     - Figure (L5)
      - What it means for the tile
    * - Setup margin at SS
-     - +16.9 ps (S5)
-     - The five worst paths run from link inputs (first
-       ``link_w_rx_data[11]``) through the input buffer and five or seven
-       buffers of the hold repair to the receive registers, with the 390 ps
-       of the link budget outside the block. They touch no macro. The SRAM
-       paths rest on the typical view derated by 10% at every corner, so
-       their margins and the Liberty model's figures are estimates.
+     - +23.8 ps (S7)
+     - Four of the five worst paths run from link inputs (first
+       ``link_s_rx_data[5]``) through the input buffer and five buffers of
+       the hold repair to the receive registers, with the 390 ps of the
+       link budget outside the block. The other runs from the hub's
+       ``current`` register to the second entry of a write lane queue,
+       which is clocked through that entry's gate. They touch no macro.
+       The SRAM paths rest on the typical view derated by 10% at every
+       corner, so their margins and the Liberty model's figures are
+       estimates.
    * - Power
-     - 64.7 mW (S5), 215.1 mW during a core reset (reset power run)
-     - Liberty power at TT of the workload run (23.6 mW, 7.6 mW of it in
-       the macros) or of the core reset (174.0 mW, 136.7 mW in the macros),
-       with no glitch power, plus the specification's 41.1 mW of macro
-       access power in both cases.
+     - 99.6 mW (S7), 214.2 mW during a core reset (reset power run)
+     - Liberty power at TT in the steady window of the workload run
+       (58.5 mW, 39.0 mW of it in the macros) or of the core reset (173.1 mW,
+       136.7 mW in the macros), with no glitch power, plus the
+       specification's 41.1 mW of macro access power in both cases.
    * - Static drop
-     - 0.77% (5.40 mV) on VDD (S5), 1.17% (8.17 mV) during a core reset
-       (reset power run)
+     - 0.63% (4.43 mV) on VSS (S7), 1.17% (8.17 mV) on VDD during a core
+       reset (reset power run)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -492,12 +511,11 @@ estimate.
        tile grid's part to deliver.
    * - DRC sample
      - 97 of 484 windows a draw
-     - The sign-off runs the deck on a sample of windows. On L4 five draws
-       passed (S5 and seeds 2 to 5, on the same layout), and the part of
-       the die that none of them covered was not checked. The 84,698
-       markers of S5 lie in 17 rule classes that stock blocks also break
-       and are not judged (79,903 to 85,973 markers in 17 to 19 such
-       classes in the other draws).
+     - The sign-off runs the deck on a sample of windows, and the part of
+       the die that no draw covers is not checked. On L5 the draws of S6
+       and S7 passed, and the 86,957 markers of S7 lie in 19 rule classes
+       that stock blocks also break and are not judged. On L4 of release 1.0 five draws
+       passed with 79,903 to 85,973 such markers in 17 to 19 classes.
    * - Fakeram macros in DRC and LVS
      - 35 black boxes
      - The macros are taken as their LEF pins. The kit has no LVS deck, so
@@ -505,15 +523,16 @@ estimate.
        device.
    * - Extraction
      - one rule set
-     - The SPEF files of the three corners hold the same wires (126.2 pF
-       in all), so only the cells differ between corners.
+     - The SPEF files of the three corners hold the same wires (132.9 pF
+       in all, and 123.6 pF in the sign-off's own extraction), so only the
+       cells differ between corners.
 
 The SRAM timing view can be slower than the fakeram's typical view by
-these amounts before L4 fails a check, read from the worst path of each
-class in run S5 (*timing_paths.rst* in runs/): the clock-to-output by
-116.9 ps at SS (the SRAM-launched paths keep +128.6 ps, which the 10%
-derate of the view divides by 1.10), the setup time by 24.5 ps at SS (the
-hub's request paths into the address and write data pins), and the hold
-time by 18.6 ps at FF (the descriptor store's write data). A real SRAM view
-that stays within these margins at every corner keeps the block's timing
-as signed off.
+these amounts before L5 fails a check, read from the worst path of each
+class in the sign-off timing of run S7: the clock-to-output by 127.2 ps at
+SS (the SRAM-launched paths keep +139.9 ps, which the 10% derate of the
+view divides by 1.10), the setup time by 29.6 ps at SS (the hub's request
+paths into the write data and address pins), and the hold time by 19.9 ps
+at FF (the descriptor store's write data). A real SRAM view that stays
+within these margins at every corner keeps the block's timing as signed
+off.

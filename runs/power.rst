@@ -211,6 +211,18 @@ they arrive no later there. On L5, with the pins of release 1.0, it is
 the clock-pin slew 36.4 ps at TT. Hold at FF (+9.8 ps) and setup at SS
 (+23.8 ps) are met, and L5 has 336 more hold buffers than L4.
 
+Over the whole workload run L5 draws 59.06 mW, of which 10.40 mW in the
+cells (5.15 mW in 2,936 flip-flops clocked every cycle, 4.21 mW in the
+tree), against 64.68 mW and 16.02 mW on L4 (``make whole-power`` on the
+L5 build).
+
+The gates leave two hold branches that the testbench can no longer reach:
+the staging words of the register decode and the task offer registers are
+clocked only when they load (or, for the staging words, in a core reset
+during a staging write), so their own hold arms (``register_decode.sv``
+line 197, ``task_trigger.sv`` line 379) never run. The sign-off's branch
+coverage fell from 99.1% to 98.6% with them (350 of 355, S6 and S7).
+
 Not tried: sizing flip-flops and repair buffers back down where slack
 allows (repair upsized 1,504 flip-flops on L4), and gating the selection
 stages of the task trigger and the color-to-engine map, whose enables

@@ -21,6 +21,12 @@ L1     2858e5b    20       sign-off S2  +7.5      0         +8.6      0     2   
 L2     2858e5b    20       sign-off     +5.8      0         +6.1      0     n/r  10,564*    signoff.rst
 L3     2858e5b    20       S3, S4 PASS  +1.3      0         +6.4      0     0    10,576*    route.rst, signoff.rst
 L4     2858e5b    20       S5 release   +16.9     0         +9.7      0     0    10,802*    route.rst, signoff.rst
+A1     0385300~   20       power check  +5.9      0         +10.0     n/r   0    n/r        power.rst
+A2     155f563    20       power check  +17.3     0         +9.3      n/r   1    n/r        power.rst
+A3     fc52505    20       power check  +10.7     0         +10.2     n/r   0    n/r        power.rst
+A4     fc52505~   20       power check  +17.4     0         +7.5      n/r   0    n/r        power.rst
+A5     fc52505~   20       power check  +13.5     0         +9.7      n/r   0    n/r        power.rst
+L5     4c913fb    20       S6, S7       +23.8     0         +9.8      n/r   0    10,789*    power.rst, signoff.rst
 =====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -37,6 +43,23 @@ settings after it (flow of commit 37ce414); it was judged by the
 sign-off's routing, slack, electrical and clocks checks, and then by the
 release run S5 of commit 8fa673b from a clean checkout. All four start from
 the frozen RTL, whose source is unchanged since 2858e5b.
+
+The A layouts are release 1.1's power work (``runs/power.rst``), each judged
+by the sign-off's power, slack, clocks and electrical checks, and A3 to A5
+also by routing. A1 took the clock gates of commit 0385300 without those of
+the ramp queues and the register core side (~ marks a working tree next to
+the named commit) and the clock tree of L4; it failed the electrical check on
+the scan enable tree. A2 added those gates and kept the scan enable tree as
+built; its detailed routing ended with one short. A3 adds the lighter tree,
+but its pin placer moved the edge pins; A4 took a slew aim of 48 ps and
+failed the port buffer item; A5 kept the port nets of A4 as built and failed
+on the slew of the scan enable port. Slack is from the sign-off here, and
+DRC is the router's own count on the final database; the global route's
+overflow was not recorded for these runs. L5, the layout of release 1.1,
+is A3 with the edge pins of release 1.0 (flow of commit 4c913fb). It was
+judged by the record run and by the release runs S6 of commit b0e6b65,
+which failed only on a figure missing from the record, and S7 of commit
+cbd5254.
 
 P2 and P3: 20 engines
 ---------------------

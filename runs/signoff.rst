@@ -299,3 +299,86 @@ read the GDS of the working build of L4, whose DEF equals S5's and whose
 GDS differs from S5's only in date stamps. The windows of the five draws
 overlap, and the part of the die that none of them covered was not
 counted.
+
+Release 1.1: record renewed on L5
+---------------------------------
+
+The limits of release 1.1 judge power in the steady window of the workload
+run and add the goal ``power_mw`` of at most 101.0 mW and the recorded
+figure ``cell_power_mw``. Layout L5 (``runs/power.rst``) moved power, setup,
+hold, cell area, wire length and the synthesized cell count beyond the
+record's 2%. The record was renewed on the L5 build by
+``signoff run --only bench,size,placement,routing,slack,power --record``
+(commit b0e6b65).
+
+``make reset-power`` on L5 gave 214.2 mW with all 35 macros clocked, and a
+drop of 1.17% (8.17 mV) on VDD and 1.08% (7.54 mV) on VSS, both at the task
+macro, as on L4.
+
+S6 and S7: release runs, layout L5
+----------------------------------
+
+S6, ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit
+b0e6b65 with an empty build and home folder, rebuilt L5 and passed 30
+checks, but failed the record:
+
+::
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): cell_power_mw
+   SIGNOFF FAIL fmb (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+The renewal had not run the goals, which compute ``cell_power_mw``. A
+second renewal, ``--only bench,size,power,goals --record``, wrote it
+(19.57 mW) and left every other figure as it was (commit cbd5254). S7
+repeated the release run on that commit.
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 235 s
+   PASS  power        4 of 4 items passed, 812 s
+   PASS  ir           2 of 2 items passed, 1061 s
+   PASS  clocks       16 of 16 items passed, 1008 s
+   PASS  drc          3 of 3 items passed, 1300 s
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1398 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 130 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=99.644 ... setup_slack_ns=0.023799 hold_slack_ns=0.009786 ... cell_power_mw=19.574
+   SIGNOFF PASS fmb: 31 passed; not applicable: frozen, antenna, levels
+
+S7 gave ``SIGNOFF PASS`` under the release bars in both modes, with nothing
+open, and its final DEF equals S6's. It took 31 minutes, with a peak of
+8.0 GB.
+
+==========================  ====================  ====================
+figure                      S5 (L4)               S7 (L5)
+==========================  ====================  ====================
+power, steady window        106.32 mW             99.64 mW
+power in the cells          26.25 mW              19.57 mW
+setup slack, SS             +16.9 ps              +23.8 ps
+setup slack, TT / FF        +118.2 / +162.0 ps    +114.4 / +147.0 ps
+hold slack, FF              +9.7 ps               +9.8 ps
+port register skew          17.0 ps               17.1 ps
+clock pin slew, TT          28.3 ps               36.4 ps
+static drop                 0.77% (VDD, whole     0.63% (VSS, steady
+                            run)                  window)
+cell area                   10,802 um2            10,789 um2
+wire length                 709.2 mm              701.9 mm
+mutants caught              28 of 30, 20 of 20    29 of 30, 20 of 20
+branch coverage             99.1%                 98.6%
+rebuilt views               5 equal               5 equal
+planted faults              9 caught              9 caught
+==========================  ====================  ====================
+
+S5's power figure covered the whole run; in the steady window L4 draws
+106.32 mW. The own checks passed after S7: the rebuilt abstract's size and
+706 pins equal release 1.0's and the pin order file is unchanged, all 16
+scan chains shift on the final netlist, the 31 control outputs are known
+after reset, the load latency is 6 cycles, and the utilization is 58.1% at
+the start and 63.0% placed. The three review fixes' patches still undo
+their fixes on the gated RTL, and the bench still catches each. The
+estimates named under S3 hold here too.
