@@ -1,6 +1,6 @@
 SIM_DIR ?= $(BUILD)/tb
 SIM_JOBS ?= 4
-SIM_PERIOD_NS ?= 0.714
+SIM_PERIOD_NS ?= 0.666
 
 TB_TOP := fmb_tb
 TB_INCLUDE := tb
