@@ -7,7 +7,7 @@ set core_side u_register_core_side
 set launch [get_cells [list $front_end.request* $front_end.reset_notice_ack*]]
 set capture [get_cells [list $core_side.u_request_synchronizer.first_stage* u_reset_notice.u_ack_synchronizer.first_stage*]]
 # synchronizer inputs get one core period, which keeps the flight time short against the resolution time
-set_max_delay 714 -ignore_clock_latency -from $launch -to $capture
+set_max_delay $core_period -ignore_clock_latency -from $launch -to $capture
 # no hold check between asynchronous clocks
 set_false_path -hold -from $launch -to $capture
 
@@ -15,7 +15,7 @@ set_false_path -hold -from $launch -to $capture
 set launch [get_cells [list $core_side.acknowledge* u_reset_notice.notice*]]
 set capture [get_cells [list $front_end.u_acknowledge_synchronizer.first_stage* $front_end.u_notice_synchronizer.first_stage*]]
 # synchronizer inputs get one core period, as for the request
-set_max_delay 714 -ignore_clock_latency -from $launch -to $capture
+set_max_delay $core_period -ignore_clock_latency -from $launch -to $capture
 # no hold check between asynchronous clocks
 set_false_path -hold -from $launch -to $capture
 
@@ -24,7 +24,7 @@ set launch [get_cells [list $front_end.write* $front_end.address*]]
 set capture [get_cells [list $core_side.access_write* $core_side.access_address*]]
 # the front end stops loading these a register clock before the request rises, and the core side loads
 # them two core clocks after the request reaches its synchronizer, so three core periods settle them in time
-set_max_delay 2142 -ignore_clock_latency -from $launch -to $capture
+set_max_delay [expr {3 * $core_period}] -ignore_clock_latency -from $launch -to $capture
 # the word is stable while it is loaded, so it has no hold check
 set_false_path -hold -from $launch -to $capture
 
@@ -33,6 +33,6 @@ set launch [get_cells $core_side.read_data*]
 set capture [get_cells $front_end.reg_rdata*]
 # loaded with the acknowledge and taken by the front end only after the acknowledge has passed its
 # synchronizer, at least a register clock later, so the bound of the write data leaves even more margin
-set_max_delay 2142 -ignore_clock_latency -from $launch -to $capture
+set_max_delay [expr {3 * $core_period}] -ignore_clock_latency -from $launch -to $capture
 # the word is stable while it is loaded, so it has no hold check
 set_false_path -hold -from $launch -to $capture

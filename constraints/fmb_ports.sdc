@@ -33,6 +33,6 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # rst_core_n and rst_reg_n are asserted asynchronously and released through a synchronizer in each domain
 set resets [get_ports {rst_core_n rst_reg_n}]
 # asynchronous inputs without input delay, bounded by one core period to keep the wire to the clear pins short
-set_max_delay 714 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # the synchronizers take the release at any time and the tester holds the resets still in shift, so no hold check
 set_false_path -hold -from $resets

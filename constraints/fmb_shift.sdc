@@ -1,4 +1,5 @@
 set constraints_dir [file dirname [info script]]
+source $constraints_dir/fmb_period.sdc
 
 # clocks
 # both clocks come from the tester at 100 MHz while the chains shift

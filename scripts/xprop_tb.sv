@@ -5,7 +5,7 @@ module xprop_tb #(
   parameter logic REG_RESET_LEVEL = 1'b0
 );
 
-  localparam real CORE_PERIOD_NS = 0.714;
+  localparam real CORE_PERIOD_NS = 0.666;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int RESET_REG_CYCLES = 20;
   localparam int RESET_ACT_REG_CYCLES = 4;

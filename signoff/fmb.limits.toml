@@ -11,16 +11,16 @@ ir_drop_pct = 3                # static drop per rail
 mode = "func"                  # power is judged in the function mode
 corner = "TT"                  # at the typical corner, 0.70 V
 workload = "test=workload"     # the sustained workload run, in its steady window:
-from_ns = 20202                # cycles 28,294 to 29,294 at 714 ps, two inbound and one outbound wavelet a
-to_ns = 20916                  # cycle with two core loads and a store, as the run prints them
-macro_mw.fakeram7_256x32 = 1.2 # each bank accessed every cycle
-macro_mw.fakeram7_128x64 = 0.9 # descriptor macros
-macro_mw.fakeram7_64x28 = 0.9  # task macro
+from_ns = 20184                # cycles 30,307 to 31,307 at 666 ps, two inbound and one outbound wavelet a
+to_ns = 20850                  # cycle with two core loads and a store, as the run prints them
+macro_mw.fakeram7_256x32 = 1.287 # each bank accessed every cycle: 1.2 mW at 1.4 GHz, scaled to 1.5 GHz and rounded up
+macro_mw.fakeram7_128x64 = 0.965 # descriptor macros: 0.9 mW at 1.4 GHz, scaled and rounded up
+macro_mw.fakeram7_64x28 = 0.965  # task macro: 0.9 mW at 1.4 GHz, scaled and rounded up
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.714              # 1.4 GHz at SS, 0.63 V, 100 C
+period_ns = 0.666              # release 1.2: 1.5 GHz at SS, 0.63 V, 100 C (release 1.1: 0.714 ns, 1.4 GHz)
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -80,8 +80,8 @@ figure = "die_area_um2"                 # outline frozen with the RTL: S = 212.7
 max = 45267
 
 [[goal]]
-figure = "power_mw"                     # release 1.1, power recovery: the steady window's power at TT with the macro access
-max = 101.0                             # power, 106.32 mW at release 1.0, of which 26.25 mW in the cells; a fifth of that recovered
+figure = "power_mw"                     # the steady window's power at TT with the macro access power: release 1.1's goal of
+max = 108.27                            # 101.0 mW at 714 ps, at the same energy a cycle at 666 ps (101.0 x 714 / 666, rounded down)
 
 [[goal]]
 figure = "cell_power_mw"                # recorded: the power outside the macros

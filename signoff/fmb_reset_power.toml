@@ -18,9 +18,9 @@ corner = "TT"
 workload = "test=reset_core"
 from_ns = "core_reset_from_ns"
 to_ns = "core_reset_to_ns"
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram7_128x64 = 0.9
-macro_mw.fakeram7_64x28 = 0.9
+macro_mw.fakeram7_256x32 = 1.287
+macro_mw.fakeram7_128x64 = 0.965
+macro_mw.fakeram7_64x28 = 0.965
 
 [files]
 synth = "build/synth/fmb.v"

@@ -15,9 +15,9 @@ ir_drop_pct = 3
 mode = "func"
 corner = "TT"
 workload = "test=workload"
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram7_128x64 = 0.9
-macro_mw.fakeram7_64x28 = 0.9
+macro_mw.fakeram7_256x32 = 1.287
+macro_mw.fakeram7_128x64 = 0.965
+macro_mw.fakeram7_64x28 = 0.965
 
 [files]
 synth = "build/synth/fmb.v"
