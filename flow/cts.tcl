@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir route_settings.tcl]
+source [file join $flow_dir port_buffers.tcl]
 file mkdir $cts_dir
 read_db [file join $place_dir 5_place.odb]
 source [file join $flow_dir corners.tcl]
@@ -60,6 +61,7 @@ foreach {pin net} $sram_clocks {
 # Every switching port gets a buffer of its own, so that no port meets the
 # logic inside directly.
 buffer_ports
+keep_port_nets $block
 detailed_placement
 
 estimate_parasitics -placement
@@ -83,6 +85,7 @@ report_tns -min -digits 1
 # setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $tree_setup_margin
+check_port_buffers $block "the tree's repair"
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir route_settings.tcl]
+source [file join $flow_dir port_buffers.tcl]
 file mkdir $route_dir
 set ::clock_tree_built 1
 read_db [file join $cts_dir 6_cts.odb]
@@ -24,6 +25,7 @@ report_tns -min -digits 1
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $global_route_setup_margin
+check_port_buffers [ord::get_db_block] "the global route repair"
 
 # legalize the repairs and route them
 # The incremental route accepts overflow only under -allow_congestion, which

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir route_settings.tcl]
+source [file join $flow_dir port_buffers.tcl]
 set_thread_count $route_threads
 set ::clock_tree_built 1
 read_db [file join $route_dir 8_detail_route.odb]
@@ -25,6 +26,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+check_port_buffers [ord::get_db_block] "the routed repair"
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

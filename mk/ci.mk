@@ -11,7 +11,7 @@ CI_JOBS ?= 5
 # proof's netlist and the stage hashes while this one reads them.
 CI_TARGETS := bench mutants layout-checks early check-views final-clock-report equiv-layout \
   synth place layout-timing check-floorplan check-floorplan-broken gds check-views-broken \
-  clock-report-broken equiv-layout-broken check-own check-own-broken
+  clock-report-broken check-port-buffers-broken equiv-layout-broken check-own check-own-broken
 CI_FLAGS := -j $(CI_JOBS) --output-sync=target --no-print-directory EQUIV_LAYOUT=$(BUILD)/final/fmb.odb CI_TIMES=1
 
 # wall time of every recipe line but the content hashes, printed with its output

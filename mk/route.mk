@@ -5,9 +5,9 @@ FINAL_DIR := $(BUILD)/final
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CLOCK_CORNERS := slow typical fast
 
-ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl
+ROUTE_COMMON := flow/route_settings.tcl flow/corners.tcl flow/port_buffers.tcl
 
-.PHONY: cts global-route detail-route route-repair final gds route clock-report clock-report-broken \
+.PHONY: cts global-route detail-route route-repair final gds route clock-report clock-report-broken check-port-buffers-broken \
   final-clock-report
 
 cts: $(CTS_DIR)/6_cts.odb
@@ -153,3 +153,13 @@ report-paths: scripts/path_classes.tcl
 	    > $(PATHS_DIR)/classes_$$corner.log 2>&1 || { tail -n 20 $(PATHS_DIR)/classes_$$corner.log; exit 1; }; \
 	  grep "^path classes" $(PATHS_DIR)/classes_$$corner.log; \
 	done
+
+# The port buffer check that ends each repair stage must stop on a load
+# moved ahead of a port buffer.
+check-port-buffers-broken: $(CTS_DIR)/6_cts.odb tests/cases/port_buffer_broken.tcl flow/port_buffers.tcl
+	@if PORT_BUFFER_DB=$< $(FLOW_ENV) $(PNR) tests/cases/port_buffer_broken.tcl \
+	    > $(CTS_DIR)/port_buffer_broken.log 2>&1; then \
+	  echo "port buffer check passed a load ahead of a port buffer"; exit 1; fi
+	@grep -E "^moved|FAIL" $(CTS_DIR)/port_buffer_broken.log
+	@grep -q "port buffers: FAIL after a planted fault" $(CTS_DIR)/port_buffer_broken.log \
+	  || { echo "port buffer check failed for another cause"; exit 1; }
