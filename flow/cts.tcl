@@ -57,6 +57,17 @@ foreach {pin net} $sram_clocks {
   }
 }
 
+# register clock gates
+set register_gate_master [[ord::get_db] findMaster $register_clock_gate]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $register_gate_master
+    incr swapped
+  }
+}
+puts "tree: $swapped register clock gates now $register_clock_gate"
+
 # port buffers
 # Every switching port gets a buffer of its own, so that no port meets the
 # logic inside directly.
@@ -65,6 +76,7 @@ keep_port_nets $block
 detailed_placement
 
 estimate_parasitics -placement
+allow_slvt
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_slew -max_sink_slew $clock_sink_slew
 

@@ -23,6 +23,7 @@ report_tns -min -digits 1
 # repair on global route wires
 # Slew and load keep a margin for the detours that detailed routing adds.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+allow_slvt
 repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $global_route_setup_margin
 check_port_buffers [ord::get_db_block] "the global route repair"

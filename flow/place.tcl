@@ -28,6 +28,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
 # setup before the clock tree
+allow_slvt
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement

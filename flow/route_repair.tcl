@@ -24,6 +24,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+allow_slvt
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 check_port_buffers [ord::get_db_block] "the routed repair"

@@ -11,8 +11,13 @@ set flow_corners {slow fast}
 set flow_modes {func shift}
 
 # clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree and its gates are SLVT. The SLVT buffer slows by 1.6 from FF to
+# SS and the RVT gate by 1.9, so with RVT gates the gated registers moved
+# against the free ones between the corners, and the port registers' hold
+# at FF needed about 35 ps more than their setup at SS allowed for.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set register_clock_gate ICGx1_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 20
 # The leaves aim at 44 ps of slew, so that BUFx4f and BUFx6f can drive
@@ -21,12 +26,15 @@ set clock_max_skew 20
 set clock_slew 44
 set clock_sink_slew 55
 set sram_clock_pin clk
-set sram_clock_gate ICGx5_ASAP7_75t_L
+set sram_clock_gate ICGx5_ASAP7_75t_SL
 set sram_gate_gap 1.5
 
 # repair after the tree
+# Hold buffers from the tree's estimate stay for good, while the repairs on
+# routed wires add what is still short, so the tree keeps only 2 ps of hold
+# in hand.
 set tree_setup_margin 10
-set tree_hold_margin 10
+set tree_hold_margin 2
 
 # clock report limits in ps
 set port_register_limit 30

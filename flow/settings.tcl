@@ -131,8 +131,15 @@ set macro_count 35
 # placement
 set place_density 0.62
 set place_seed 7
-# repairs add no SLVT cells, which the specification caps at a quarter of the cells
+# Electrical repair adds no SLVT cells. Timing repair may use them, within
+# the quarter of the cells that the specification allows.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL}
+set timing_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+proc allow_slvt {} {
+  global timing_dont_use_cells
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $timing_dont_use_cells
+}
 set max_wire_length 180
 set setup_margin 0
 
