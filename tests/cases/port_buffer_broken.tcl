@@ -11,6 +11,8 @@ foreach iterm [$buffer getITerms] {
     set load [lindex [lsearch -all -inline -not [lmap it [[$iterm getNet] getITerms] {expr {[$it isInputSignal] ? $it : ""}}] ""] 0]
   }
 }
+# the net is kept as built, which odb enforces too, so the mark comes off first
+$port_net setDoNotTouch 0
 $load disconnect
 $load connect $port_net
 puts "moved [[$load getInst] getName] ahead of [$buffer getName]"
