@@ -39,6 +39,7 @@ $(EQUIV_LAYOUT_NETLISTS) &: $(EQUIV_LAYOUT) equiv-layout-always
 	  echo 'write_verilog -remove_cells {$(EQUIV_PHYSICAL_CELLS)} $(EQUIV_LAYOUT_WRITE)/layout.v'; \
 	  echo 'foreach bterm [[ord::get_db_block] getBTerms] {'; \
 	  echo '  if {[string match {scan_out*} [$$bterm getName]]} {'; \
+	  echo '    [$$bterm getNet] setDoNotTouch 0'; \
 	  echo '    odb::dbBTerm_destroy $$bterm'; \
 	  echo '  }'; \
 	  echo '}'; \
