@@ -11,10 +11,10 @@ set flow_corners {slow fast}
 set flow_modes {func shift}
 
 # clock tree
-# The tree and its gates are SLVT. The SLVT buffer slows by 1.6 from FF to
-# SS and the RVT gate by 1.9, so with RVT gates the gated registers moved
-# against the free ones between the corners, and the port registers' hold
-# at FF needed about 35 ps more than their setup at SS allowed for.
+# The tree and its gates are SLVT, which takes about 70 ps off the insertion
+# delay at SS and 25 ps at FF. Port paths get no credit for the common part
+# of the tree, so their setup and hold checks each pay a tenth of it in
+# derates.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set register_clock_gate ICGx1_ASAP7_75t_SL

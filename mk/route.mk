@@ -143,13 +143,15 @@ $(CONGESTION_PICTURE): $(PICTURE_DIR)/global_route.def $(PICTURE_DIR)/gcells.txt
 # The router's shell lacks the json package that the report reads.
 PATHS_DIR := $(BUILD)/paths
 PATHS_TIMER ?= openroad
+PATHS_SPEF_DIR ?= $(BUILD)/signoff/fmb/parasitics
 
-.PHONY: report-paths
+.PHONY: report-paths report-hold-buffers
 
 report-paths: scripts/path_classes.tcl
 	@mkdir -p $(PATHS_DIR)
 	@for corner in SS FF; do \
-	  BUILD=$(BUILD) PATHS_CORNER=$$corner $(PATHS_TIMER) -exit scripts/path_classes.tcl \
+	  BUILD=$(BUILD) PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef \
+	    $(PATHS_TIMER) -exit scripts/path_classes.tcl \
 	    > $(PATHS_DIR)/classes_$$corner.log 2>&1 || { tail -n 20 $(PATHS_DIR)/classes_$$corner.log; exit 1; }; \
 	  grep "^path classes" $(PATHS_DIR)/classes_$$corner.log; \
 	done
@@ -163,3 +165,11 @@ check-port-buffers-broken: $(CTS_DIR)/6_cts.odb tests/cases/port_buffer_broken.t
 	@grep -E "^moved|FAIL" $(CTS_DIR)/port_buffer_broken.log
 	@grep -q "port buffers: FAIL after a planted fault" $(CTS_DIR)/port_buffer_broken.log \
 	  || { echo "port buffer check failed for another cause"; exit 1; }
+
+# hold buffers of the final layout by endpoint class and by the stage that
+# added them, from the stage databases
+report-hold-buffers: scripts/hold_buffers.tcl
+	@mkdir -p $(PATHS_DIR)
+	BUILD=$(BUILD) HOLD_BUFFERS_REPORT=$(PATHS_DIR)/hold_buffers.txt $(PNR) scripts/hold_buffers.tcl \
+	  > $(PATHS_DIR)/hold_buffers.log 2>&1 || { tail -n 20 $(PATHS_DIR)/hold_buffers.log; exit 1; }
+	@head -n 2 $(PATHS_DIR)/hold_buffers.txt
