@@ -310,3 +310,72 @@ one-cycle arbitration with the bank decoded at lane entry, bundle ordering
 without deadlock, the task-ready timing after the last write, the pin counts
 per edge, a routing demand of about 424 wires an arm, and hold into the
 nearest SRAMs.
+
+
+Release 1.2 plan
+================
+
+The plan of release 1.2, the same block at 666 ps, was reviewed in the same
+way, with the path and power records of release 1.1 at hand. It gave the
+cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - S1
+     - The plan copies the hub's launch registers for the banks. Synthesis
+       merges registers with equal inputs, so the copies vanish. Kept as
+       four copies of ``launch_row`` and ``launch_data`` (about 600 flops,
+       175 um2), they take the start utilization of the frozen outline from
+       58.1% past the 58.5% that its check allows.
+     - high
+     - No copies. The path record of L6b shows no fan-out buffer on the
+       worst hub-to-bank paths, which run from the arbiters'
+       ``grant_index`` through 13 to 15 stages, six or seven of them hold
+       buffers for the macro's 50 ps hold time, and the ``launch_row``
+       buffer trees average 1.8 levels. The start utilization is 58.3%.
+     - ``make check-utilization`` on the 1.2 netlist
+   * - S2
+     - The 714 ps period is written by hand in eight more places: the
+       crossing bounds of 714 and 2142 ps, the reset and scan port bounds,
+       ``SIM_PERIOD_NS`` and the four-state reset testbench. At 666 ps
+       their written reasons (one and three core periods) would be false,
+       while the sign-off still passes them and the hand-off SDC ships them.
+     - high
+     - The period is set once, as ``core_period`` in
+       ``constraints/fmb_period.sdc``, and the bounds derive from it. Both
+       simulation periods are 0.666 ns.
+     - the sdc and exceptions checks of the release run, the hand-off SDC
+       of ``make views``
+   * - S3
+     - The plan names the three failing classes of L4's path record. At
+       666 ps L5's worst paths also include the hub's ``current`` register
+       into the second entry of a lane queue, captured through a gate added
+       at release 1.1, and every path with less than +48 ps at 714 ps fails.
+     - medium
+     - Gated captures are a class of the path record, ranked on L5 at
+       666 ps. On L6b they keep +25.5 ps, and their capture clock arrives
+       13 ps after the ungated mean, which helps setup, so no gate was
+       moved.
+     - ``runs/timing_paths.rst`` (``make report-paths``)
+   * - S4
+     - The power goal of 108.3 mW and the bank access power of 1.286 mW
+       are rounded the easy way, which allows more than release 1.1's
+       energy a cycle and counts less access power than the scaling gives.
+     - low
+     - The goal is 108.27 mW (101.0 x 714 / 666 rounded down) and the bank
+       access power 1.287 mW (rounded up).
+     - the power goal of the release run
+
+The reviewers also recomputed these items of the 1.2 plan and found them
+consistent: the block's shares of 256 ps of a link path and 396 ps of a core
+path, the power window, the macro access power (41.1 mW scaled to 44.06 mW),
+the 134 ps left between tiles, the use of the same block at 1.4 GHz, the
+static drop, the scan shift at 10 ns, the half period and watchdog of the
+locked testbench, and the outline and pins.

@@ -9,17 +9,19 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L5 of release 1.1 and are
-named after its release run S7 of commit cbd5254, unless a table names
-another run of the same layout.
+The figures in these notes are those of layout L6b of release 1.2 (commit
+64ff3e3). Timing, clock and power figures come from the sign-off run
+of L6b and the others from its release run S8, as each table names them.
 
-Release 1.1 adds clock gates to the RTL for power and builds the clock trees
-from smaller buffers. The outline is frozen with the RTL (specification,
-section RTL freeze) and does not change between runs. The pins, the pin
-order and the outline of the abstract equal those of release 1.0 (layout
-L4, commit 8fa673b). ``make check-abstract`` fails unless the size of the
-rebuilt abstract and all 706 of its pins, the supply straps among them,
-equal the LEF of release 1.0 and the pin order file is unchanged.
+Release 1.2 runs the block of release 1.1 at 1.5 GHz. The RTL is that of
+release 1.1, and the clock trees and the register clock gates are built
+from SLVT cells. The outline is frozen with the RTL (specification, section
+RTL freeze) and does not change between runs. The pins, the pin order and
+the outline of the abstract equal those of release 1.0 (layout L4, commit
+8fa673b) and release 1.1 (layout L5, commit cbd5254). ``make
+check-abstract`` fails unless the size of the rebuilt abstract and all 706
+of its pins, the supply straps among them, equal the LEF of release 1.0 and
+the pin order file is unchanged.
 
 
 Outline and notch
@@ -45,8 +47,8 @@ The notch is the square from (0, 0) to (95.58, 95.58). The technology LEF
 of the kit has no OVERLAP layer (its definition is commented out), so the
 abstract can't carry the L as an overlap shape. ``fmb.lef`` therefore has
 a SIZE of 212.76 by 212.76 um and shows the notch only by leaving it
-empty, with no pin and no obstruction inside the notch square. On layout L5
-none of the 66,980 shapes of the abstract reaches into it, and
+empty, with no pin and no obstruction inside the notch square. No shape of
+the abstract reaches into it (66,980 shapes on layout L5), and
 ``make check-views`` fails on any that does.
 
 When the core is placed in the notch, the tile's placer sees the core's box
@@ -70,7 +72,7 @@ Clocks
 =============  ==================  ==================  ==============================
 Clock          Function mode       Scan shift          Drives
 =============  ==================  ==================  ==============================
-``clk_core``   714 ps (1.4 GHz)    10 ns (100 MHz)     every other flop and every
+``clk_core``   666 ps (1.5 GHz)    10 ns (100 MHz)     every other flop and every
                                                        macro
 ``clk_reg``    10 ns (100 MHz),    10 ns, same edges   the register front end and
                asynchronous to     as ``clk_core``     its reset chain (97 flops)
@@ -78,41 +80,37 @@ Clock          Function mode       Scan shift          Drives
 =============  ==================  ==================  ==============================
 
 In function mode ``clk_core`` must run at least twice as fast as
-``clk_reg`` (the design ratio is 14), for the register reset described in
+``clk_reg`` (the design ratio is 15), for the register reset described in
 the specification. In scan shift both clocks must come from one source
 with the same edges, since the shift constraints time chains of either
 clock against ``clk_core``. Both clocks must run while a reset lasts. No
 port of the block runs on a divided clock.
 
-The block has its own clock trees. The insertion delay from each clock port
-to the clock pins of its registers and macros is given below, from the
-clock report of the final layout (extracted wires, each pin taken midway
-between its early and late arrival) and from the clock tree arcs of the
-Liberty views at the least input slew.
+The block has its own clock trees, built from SLVT buffers with SLVT clock
+gates. The insertion delay from each clock port to the clock pins of its
+registers is given below as the sign-off's mean arrival (extracted wires,
+every register taken midway between its early and late arrival, sign-off
+run of L6b), and from the clock tree arcs of the Liberty views at the least
+input slew.
 
-======  ======  ==========================  ========================  ====================  ==================
-Corner  Run     ``clk_core``, clock report  ``clk_core``, Liberty     ``clk_reg``, clock    ``clk_reg``,
-                (mean)                      (min to max)              report (mean)         Liberty
-======  ======  ==========================  ========================  ====================  ==================
-SS      L5, S7  299.7 to 380.4 ps (310.3)   259.6 to 358.1 ps         153.8 to 157.6 ps     131.0 to 140.3 ps
-                                                                      (154.6)
-TT      L5, S7  222.3 to 287.1 ps (233.5)   197.3 to 273.6 ps         115.2 to 119.3 ps     100.2 to 108.2 ps
-                                                                      (116.0)
-FF      L5, S7  178.9 to 235.4 ps (190.4)   162.0 to 227.3 ps         92.9 to 97.4 ps       82.6 to 90.0 ps
-                                                                      (93.8)
-======  ======  ==========================  ========================  ====================  ==================
+======  ===========  ===============  ===============  ===============  ===============
+Corner  Run          ``clk_core``,    ``clk_core``,    ``clk_reg``,     ``clk_reg``,
+                     mean arrival     Liberty (min     mean arrival     Liberty
+                                      to max)
+======  ===========  ===============  ===============  ===============  ===============
+SS      L6b          235.9 ps         202.4 to 302.9   113.0 ps         90.7 to 103.5
+TT      L6b          185.2 ps         158.4 to 246.2   86.9 ps          71.8 to 80.4
+FF      L6b          159.0 ps         135.8 to 216.3   73.0 ps          61.6 to 68.8
+======  ===========  ===============  ===============  ===============  ===============
 
 Every arc of the Liberty model starts at a clock port, so each
 clock-to-output time, setup and hold includes the insertion delay. The
 model also carries the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
-balance each clock port as a sink with that delay. In run S7 the sign-off
-found the registers at the ports within 17.1 ps of the mean arrival of
-their clock at SS (limit 30 ps) and the worst register clock pin slew at
-36.4 ps at TT (limit 60 ps). The clock report, which takes each pin midway
-between its early and late arrival and also covers the macro clock pins,
-gives 14.2 ps at SS and 38.1 ps at TT. Both slews are worst at the same
-receive FIFO register (``u_fabric.u_router.link[1].u_receiver.entry_mask[23]``).
+balance each clock port as a sink with that delay. The sign-off found the
+registers at the ports within 19.3 ps of the mean arrival of their clock
+(limit 30 ps), the worst register clock pin slew at 35.0 ps at TT (limit
+60 ps) and a clock skew of 32.2 ps.
 
 
 Resets
@@ -164,8 +162,8 @@ uncertainty.
 Ports             Clock     Outside      Inside the block    Assumed driver
                                                              and load
 ================  ========  ===========  ==================  =================
-``link_*``        clk_core  390 ps       304 ps              BUFx2, 10 fF
-``core_*``        clk_core  250 ps       444 ps              BUFx2, 5 fF
+``link_*``        clk_core  390 ps       256 ps              BUFx2, 10 fF
+``core_*``        clk_core  250 ps       396 ps              BUFx2, 5 fF
 ``reg_*``         clk_reg   4 ns         about 6 ns          BUFx2, 10 fF
 ``scan_*``        clk_core  4 ns         about 6 ns          BUFx2, 10 fF
 ================  ========  ===========  ==================  =================
@@ -173,32 +171,51 @@ Ports             Clock     Outside      Inside the block    Assumed driver
 The scan ports are timed in the shift mode only, at 100 MHz.
 
 Between two tiles, a link path runs from one block's port register through
-its output (at most 304 ps), the wire between the pins, and the other
-block's input (at most 304 ps with setup). That leaves about 86 ps for the
+its output (at most 256 ps), the wire between the pins, and the other
+block's input (at most 256 ps with setup). That leaves about 134 ps for the
 wire between the tiles and the skew between their clocks, which the tile
 must meet. Since the port registers lie close to the mean arrival, that
 skew is the skew of the tile's clock tree between the two blocks.
+
+The minimum period of ``clk_core`` at each corner is the period less the
+worst setup slack of the function mode at that corner, from the sign-off
+run of L6b. The budgets outside the block are fixed delays, so a shorter
+period takes the same amount from every path, ports included, and at the
+minimum period the worst path has no slack left with the same uncertainty
+and derates. The layout is not repaired again for it.
+
+======  ======  ======================  ========================
+Corner  Run     Worst setup slack at    Minimum period of
+                666 ps                  ``clk_core``
+======  ======  ======================  ========================
+SS      L6b     +19.4 ps                646.6 ps
+TT      L6b     +101.2 ps               564.8 ps
+FF      L6b     +125.7 ps               540.3 ps
+======  ======  ======================  ========================
 
 The Liberty views give the block's own figures in function mode, measured
 from the clock port. The ranges below cover every port of a group at the
 least input slew and the least load, from the earliest to the latest arc.
 
-======  ======  ============  ==============  ==============  ==============  ==============
-Corner  Run     Minimum       Clock to        Clock to        ``link_*``      ``core_*``
-                period of     ``link_*``      ``core_*``      input setup,    input setup,
-                ``clk_core``  outputs         outputs         hold            hold
-======  ======  ============  ==============  ==============  ==============  ==============
-SS      L5, S7  697.7 ps      384 to 505 ps   425 to 594 ps   -149 to -32,    -46 to 108,
-                                                              127 to 230 ps   97 to 199 ps
-TT      L5, S7  515.1 ps      285 to 391 ps   314 to 422 ps   -122 to -58,    -58 to 73,
-                                                              114 to 178 ps   101 to 164 ps
-FF      L5, S7  422.7 ps      228 to 330 ps   250 to 326 ps   -107 to -52,    -64 to 55,
-                                                              105 to 152 ps   100 to 142 ps
-======  ======  ============  ==============  ==============  ==============  ==============
+======  ======  ==============  ==============  ==============  ==============
+Corner  Run     Clock to        Clock to        ``link_*``      ``core_*``
+                ``link_*``      ``core_*``      input setup,    input setup,
+                outputs         outputs         hold            hold
+======  ======  ==============  ==============  ==============  ==============
+SS      L6b     311.6 to 394.0  340.7 to 489.1  -136.7 to       -37.0 to 87.2,
+                                                -18.0, 99.6     55.4 to 154.6
+                                                to 202.1
+TT      L6b     237.7 to 310.6  254.6 to 355.4  -107.5 to       -47.4 to 53.9,
+                                                -45.0, 96.3     67.0 to 128.0
+                                                to 155.6
+FF      L6b     197.7 to 268.6  208.2 to 283.2  -92.2 to        -54.8 to 35.9,
+                                                -44.6, 89.8     75.0 to 116.6
+                                                to 135.4
+======  ======  ==============  ==============  ==============  ==============
 
 The input holds are large because the registers see the clock one
 insertion delay after the port. A neighbour's earliest clock-to-output
-(228 ps at FF) covers the latest link hold (152 ps at FF) when both blocks
+(197.7 ps at FF) must cover the latest link hold (135.4 ps at FF) when both blocks
 are clocked at the same time. The model is written without the driving
 cells of the constraints, so the tile adds the delay of its own drivers. It
 also leaves out the path exceptions that end at a port, so its
@@ -230,7 +247,8 @@ straps, either with straps of its own on the same x positions or with Pad
 straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
 (width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
 positions above were read from the final DEF and the abstract of L4, and
-the final DEF and the abstract of L5 hold the same straps.
+the abstracts of L5 and L6b hold the same straps (``make check-abstract``
+compares the supply pins with the others).
 
 The static drop limit of 3% per rail covers the tile grid and the block
 together, because their drops add. No split of the limit is fixed. The
@@ -238,44 +256,42 @@ sign-off measures the block's own drop from its M9 straps to every cell and
 macro pin and holds it to the whole 3%, so the tile grid must keep within
 what the block leaves.
 
-=====  ===============  ======================  ===========  ===============  ====================
-Rail   Run              Case                    Block drop   Share of 0.70 V  Left for the tile
-                                                                              grid within 3%
-=====  ===============  ======================  ===========  ===============  ====================
-VDD    L5, S7           steady window, 99.6 mW  4.05 mV      0.58%            2.42% (16.9 mV)
-VSS    L5, S7           steady window, 99.6 mW  4.43 mV      0.63%            2.37% (16.6 mV)
-VDD    L5, reset power  core reset, 214.2 mW    8.17 mV      1.17%            1.83% (12.8 mV)
-VSS    L5, reset power  core reset, 214.2 mW    7.54 mV      1.08%            1.92% (13.5 mV)
-=====  ===============  ======================  ===========  ===============  ====================
+=====  ================  =======================  ===========  ===============  ====================
+Rail   Run               Case                     Block drop   Share of 0.70 V  Left for the tile
+                                                                                grid within 3%
+=====  ================  =======================  ===========  ===============  ====================
+VDD    L6b, S8           steady window, 106.8 mW  7.23 mV      1.03%            11.7 mV
+VSS    L6b, S8           steady window, 106.8 mW  6.43 mV      0.92%            12.5 mV
+VDD    L6b, reset power  core reset, 231.3 mW     8.75 mV      1.25%            10.2 mV
+VSS    L6b, reset power  core reset, 231.3 mW     8.08 mV      1.15%            10.8 mV
+=====  ================  =======================  ===========  ===============  ====================
 
 Both drops are computed at the typical corner (0.70 V) with every M9 strap
 held at the ideal supply, since there is no bump map. The power of each
-case is the Liberty power of its activity plus the 41.1 mW of macro access
-power that the specification assumes (*Fabric memory bridge
+case is the Liberty power of its activity plus the 44.08 mW of macro access
+power that the specification assumes at 1.5 GHz (*Fabric memory bridge
 specification*, section Power grid). The workload case takes the steady
-window of the run ``test=workload``, cycles 28,294 to 29,294 (20,202 to
-20,916 ns), in which two inbound and one outbound wavelet pass each cycle
-with two core loads and a store. There the Liberty power is 58.5 mW, of
-which 39.0 mW is in the macros, and with the access power the drop stands
-for every bank accessed every cycle. The worst points are clock buffers,
-at (40.45, 176.31) on VDD and at (152.12, 41.04) on VSS. Against 3% of the
-0.63 V of the slow corner (18.9 mV), the block's 4.43 mV leaves 14.5 mV for
-the tile grid.
+window of the run ``test=workload``, cycles 30,307 to 31,307 (20,184 to
+20,850 ns), in which two inbound and one outbound wavelet pass each cycle
+with two core loads and a store. There the Liberty power is 62.7 mW, of
+which 41.4 mW is in the macros, and with the access power the drop stands
+for every bank accessed every cycle. Against 3% of the 0.63 V of the slow
+corner (18.9 mV) the tile grid keeps what the block's drop leaves.
 
-Release 1.0 stated the power of the whole workload run instead, 64.7 mW on
-L4, with a drop of 5.40 mV on VDD and 4.33 mV on VSS. The steady window
-draws more, so these drops of release 1.0 are no bound for L5. The power of
-the whole run is given by ``make whole-power`` and is 59.1 mW on L5.
+Releases 1.0 and 1.1 stated lower power at 1.4 GHz: 64.7 mW over the whole
+workload run on L4, and 99.6 mW in the steady window on L5 with a drop of
+4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound for L6b, which
+draws 106.8 mW at 1.5 GHz for the same energy a cycle. The power of the
+whole run is given by ``make whole-power`` and is 62.79 mW on L6b.
 
 While a core reset lasts every macro clock gate is forced on, so all 35
 macros are clocked. The reset power run (``make reset-power``, configuration
 ``signoff/fmb_reset_power.toml``) takes its activity from the core reset of
-the run ``test=reset_core``, where the Liberty power is 173.1 mW, of which
-136.7 mW is in the macros. Its worst point is the task macro at (120.88,
-121.92). Its 8.17 mV on VDD leaves 10.7 mV of the slow corner's 18.9 mV, which is the share of the tile grid
-while a core reset lasts. On release 1.0 the core reset drew 215.1 mW, with
-8.17 mV on VDD and 7.54 mV on VSS.
-
+the run ``test=reset_core``, where the Liberty power is 187.2 mW, of which
+146.5 mW is in the macros. The share of
+the tile grid while a core reset lasts is what the block's drop on that
+run leaves of the slow corner's 18.9 mV. On release 1.1 the core reset drew
+214.2 mW with 8.17 mV on VDD and 7.54 mV on VSS.
 
 Pin order
 =========
@@ -315,7 +331,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on L5 equals the order given under *Pins* in the
+corner, the order on L6b equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -329,8 +345,9 @@ The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
 The chains below were traced on the final netlist of L5 and hold the same
-flop counts as on L4. In run S7 ``make check-scan`` shifted all 16 chains
-with no wrong bit.
+flop counts as on L4. The stitch balances the flops of each domain over its
+chains, and the RTL of release 1.2 is that of release 1.1. In run S8
+``make check-scan`` shifted all 16 chains with no wrong bit.
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
@@ -359,12 +376,12 @@ therefore inverts when it holds an odd number of flops. No chain holds a
 falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
-In the shift mode the setup slack was +472.6 ps at SS and the hold slack
-+9.8 ps at FF in run S7, with 4 ns of the period outside the block at
-``scan_in`` and ``scan_out``. In function mode ``scan_out`` shows the
-inverted state of the last flop of each chain and changes with it, so the
-tile leaves it unobserved. Only the shift is timed and simulated. Capture
-is not a mode of the sign-off.
+In the shift mode the setup slack was +518.8 ps at SS and the hold slack
++7.0 ps at FF in the sign-off run of L6b, with 4 ns of the period outside
+the block at ``scan_in`` and ``scan_out``. In function mode ``scan_out``
+shows the inverted state of the last flop of each chain and changes with it,
+so the tile leaves it unobserved. Only the shift is timed and simulated.
+Capture is not a mode of the sign-off.
 
 
 Bring-up
@@ -444,8 +461,8 @@ under ``views/``, copied there from ``build/views`` by
    * - Netlist
      - ``fmb.v``
      - no
-     - Verilog of the routed database without filler, tap and decap cells
-       (69,695 standard cells and 35 macros on L5), scan chains stitched.
+     - Verilog of the routed database without filler, tap and decap cells,
+       scan chains stitched.
    * - SPEF
      - ``fmb_SS.spef``, ``fmb_TT.spef``, ``fmb_FF.spef``
      - no
@@ -468,7 +485,7 @@ missing view or a line that it can't read also fails it.
 the check fails on the spoiled item.
 
 
-Known limits of release 1.1
+Known limits of release 1.2
 ===========================
 
 The fakeram macros come with an abstract, a Liberty view at one typical
@@ -480,28 +497,26 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (L5)
+     - Figure (L6b)
      - What it means for the tile
    * - Setup margin at SS
-     - +23.8 ps (S7)
-     - Four of the five worst paths run from link inputs (first
-       ``link_s_rx_data[5]``) through the input buffer and five buffers of
-       the hold repair to the receive registers, with the 390 ps of the
-       link budget outside the block. The other runs from the hub's
-       ``current`` register to the second entry of a write lane queue,
-       which is clocked through that entry's gate. They touch no macro.
-       The SRAM paths rest on the typical view derated by 10% at every
-       corner, so their margins and the Liberty model's figures are
-       estimates.
+     - +19.4 ps
+     - The worst paths run from the grant index of bank 17's arbiter in the
+       hub to the address pins of bank 17, through 13 to 15 stages of which
+       six or seven are hold buffers for the macro's hold time. They end at
+       a macro, so their margin rests on the typical view derated by 10% at
+       every corner, as do the Liberty model's figures. The worst link
+       input follows at +22.7 ps (``link_s_rx_data[21]``, one port buffer
+       and its wire to the receive register), with the 390 ps of the link
+       budget outside the block.
    * - Power
-     - 99.6 mW (S7), 214.2 mW during a core reset (reset power run)
+     - 106.79 mW, 231.3 mW during a core reset (reset power run)
      - Liberty power at TT in the steady window of the workload run
-       (58.5 mW, 39.0 mW of it in the macros) or of the core reset (173.1 mW,
-       136.7 mW in the macros), with no glitch power, plus the
-       specification's 41.1 mW of macro access power in both cases.
+       (62.7 mW, 41.4 mW of it in the macros) or of the core reset (187.2 mW),
+       with no glitch power, plus the specification's 44.08 mW of macro
+       access power in both cases.
    * - Static drop
-     - 0.63% (4.43 mV) on VSS (S7), 1.17% (8.17 mV) on VDD during a core
-       reset (reset power run)
+     - 1.03% (S8), 1.25% during a core reset (reset power run)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -512,10 +527,11 @@ estimate.
    * - DRC sample
      - 97 of 484 windows a draw
      - The sign-off runs the deck on a sample of windows, and the part of
-       the die that no draw covers is not checked. On L5 the draws of S6
-       and S7 passed, and the 86,957 markers of S7 lie in 19 rule classes
-       that stock blocks also break and are not judged. On L4 of release 1.0 five draws
-       passed with 79,903 to 85,973 such markers in 17 to 19 classes.
+       the die that no draw covers is not checked. On L6b the draw of S8
+       passed. On L5 the draws of S6 and S7 passed, and the 86,957 markers
+       of S7 lie in 19 rule classes that stock blocks also break and are not
+       judged. On L4 of release 1.0 five draws passed with 79,903 to 85,973
+       such markers in 17 to 19 classes.
    * - Fakeram macros in DRC and LVS
      - 35 black boxes
      - The macros are taken as their LEF pins. The kit has no LVS deck, so
@@ -523,16 +539,15 @@ estimate.
        device.
    * - Extraction
      - one rule set
-     - The SPEF files of the three corners hold the same wires (132.9 pF
-       in all, and 123.6 pF in the sign-off's own extraction), so only the
+     - The SPEF files of the three corners hold the same wires, so only the
        cells differ between corners.
 
 The SRAM timing view can be slower than the fakeram's typical view by
-these amounts before L5 fails a check, read from the worst path of each
-class in the sign-off timing of run S7: the clock-to-output by 127.2 ps at
-SS (the SRAM-launched paths keep +139.9 ps, which the 10% derate of the
-view divides by 1.10), the setup time by 29.6 ps at SS (the hub's request
-paths into the write data and address pins), and the hold time by 19.9 ps
-at FF (the descriptor store's write data). A real SRAM view that stays
-within these margins at every corner keeps the block's timing as signed
-off.
+these amounts before L6b fails a check, read from the worst path of each
+class in the path record of L6b (``runs/timing_paths.rst``): the
+clock-to-output by 124.0 ps at SS (the SRAM-launched paths keep +136.4 ps,
+which the 10% derate of the view divides by 1.10), the setup time by
+19.4 ps at SS (the arbiters' grant paths into the address pins), and the
+hold time by 18.0 ps at FF at the bank macros (a grant index into the
+write data of bank 25). A real SRAM view that stays within these margins
+at every corner keeps the block's timing as signed off.

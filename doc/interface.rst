@@ -29,7 +29,7 @@ Clocks, resets and test
 ============== === ===== ======== =====  ==========================================
 Name           Dir Width Clock    Reset  Meaning
 ============== === ===== ======== =====  ==========================================
-``clk_core``   in  1     \-       \-     core clock, 714 ps
+``clk_core``   in  1     \-       \-     core clock, 666 ps
 ``clk_reg``    in  1     \-       \-     register clock, 10 ns, asynchronous
 ``rst_core_n`` in  1     async    \-     core reset, active low
 ``rst_reg_n``  in  1     async    \-     register reset, active low

@@ -4,8 +4,208 @@ Fabric memory bridge release notes
 
 ``fmb`` joins the mesh router of one tile of a wafer-scale dataflow array
 to the tile's 32 KB local store and to the compute core in its notch. It is
-one flat ASAP7 block at 1.4 GHz with 20 stream engines and 35 SRAM macros,
-inside an L-shaped outline of 212.76 um with a notch of 95.58 um.
+one flat ASAP7 block at 1.5 GHz (1.4 GHz up to release 1.1) with 20 stream
+engines and 35 SRAM macros, inside an L-shaped outline of 212.76 um with a
+notch of 95.58 um.
+
+Release 1.2
+===========
+
+Release 1.2 is a 1.5 GHz speed grade of release 1.1. ``clk_core`` runs at
+666 ps at SS, 0.63 V, 100 C, with hold met at FF, and the function, RTL,
+outline, pins and pin order are those of release 1.1. The port budgets stay
+the same absolute delays outside the block (390 ps on the links, 250 ps on
+the core ports, 4 ns on the register port, minimum 0), so the block keeps
+256 ps of a link path and 396 ps of a core path. The steady power window
+moves to cycles 30,307 to 31,307 of the run's 38,041 (20,184 to 20,850 ns),
+because the register configuration before it takes the same time in ns.
+The macro access power is scaled to the clock (1.287 mW a bank, 0.965 mW a
+descriptor or task macro, 44.08 mW in all), and the goal is release 1.1's
+energy a cycle, at most 108.27 mW (101.0 x 714 / 666, rounded down).
+
+===========================  =================================================
+Item                         Value
+===========================  =================================================
+Version                      1.2
+Commit                       64ff3e3
+RTL                          the second freeze of release 1.1, unchanged
+Layout                       L6b: the flow of L5 with the clock tree and the
+                             register clock gates in SLVT, 2 ps of hold
+                             margin at the tree stage, SLVT open to timing
+                             repair, and the port nets kept as built
+Release run                  S8, ``make release THREADS=8 SIGNOFF_JOBS=8``
+                             from a clean checkout, 33 minutes,
+                             9.7 GB at most
+Verdict                      ``SIGNOFF PASS`` under the release bars in both
+                             modes, nothing open. The project's own checks
+                             passed after it.
+===========================  =================================================
+
+What changed:
+
+* Constraints. The core period is set once, as ``core_period`` in
+  ``constraints/fmb_period.sdc``. The bounds of the register crossings (one
+  and three core periods), of the reset pins and of the scan ports in the
+  function mode derive from it, where release 1.1 had 714 and 2142 ps
+  written out. The simulation period, ``design.json``, the four-state reset
+  testbench and its planted fault run at 0.666 ns, and the reset power and
+  whole-run configurations carry the scaled access power.
+* Flow. The clock tree is built from SLVT buffers (BUFx4f, BUFx6f and
+  BUFx12f, BUFx24 at the root), the tree stage swaps the 225 register clock
+  gates from ``ICGx1`` RVT to SLVT, and the 35 SRAM clock gates are
+  ``ICGx5`` SLVT. The tree stage keeps 2 ps of hold margin instead of
+  10 ps. Timing repair may use SLVT cells, while electrical repair still
+  may not.
+* Port buffer guard. The nets between the ports and their port buffers are
+  kept as built from the tree stage on, and each repair stage after it
+  (tree, global route, routed) stops when a port no longer meets its own
+  buffer alone. ``make check-port-buffers-broken`` moves a load of
+  ``core_st_addr[0]`` ahead of its buffer and passes only when the stage
+  stops, and CI runs it. Trial layouts A4 and L5b of release 1.1 had
+  failed the electrical check this way.
+* No RTL change. Copies of the hub's launch registers for the banks were
+  not made, because the path record of L6b shows no fan-out buffer on the
+  worst hub-to-bank paths. Synthesis at 666 ps gives 8,476 um2 of cells,
+  and the start utilization is 58.3% (58.1% at release 1.1).
+
+Release 1.1's layout L5 timed at 666 ps (on the SPEFs of run S7, no
+rebuild) failed setup by 24.2 ps at SS on 262 endpoints. Its worst link
+input ran through its port buffer and five hold buffers, which took 179 of
+the path's 213 ps, while its hold at FF had about 34 ps to spare. A port
+path gets no credit for the common part of the clock tree between the
+reference register of its budget and its capture register, so each check
+pays the derate on the whole insertion delay. The SLVT tree takes about
+70 ps off the insertion delay at SS and 25 ps at FF, and the difference
+between the reference's late arrival and the register's early arrival on
+the link setup paths shrinks from 49.1 ps on L5 to 38.4 ps on L6b (34.9 to
+27.3 ps at hold). Layout L6a, release 1.1's flow and RTL run again at
+666 ps from synthesis on, failed setup by 1.3 ps on one link input, whose
+port buffer drives 79 ps of wire.
+
+Worst slack by path class in ps, setup at SS with the failing endpoints and
+hold at FF, from ``runs/timing_paths.rst`` (``make report-paths``). L5 is
+timed on the SPEFs of S7, L6a and L6b on those of their own sign-off runs.
+
+==============================  =============  =============  =============  =====  =====  =====
+class                           setup SS, L5   setup SS,      setup SS,      hold   hold   hold
+                                at 666 ps      L6a            L6b            FF,    FF,    FF,
+                                                                             L5     L6a    L6b
+==============================  =============  =============  =============  =====  =====  =====
+link inputs                     -24.2 (89)     -1.3 (1)       +22.7          20.1   11.7   7.0
+core inputs                     -20.6 (55)     +5.5           +64.3          25.6   22.6   13.6
+register-port and other inputs  +279.4         +289.1         +325.4         13.5   12.0   8.3
+outputs                         +15.6          +39.0          +71.5          57.3   57.0   53.9
+hub to bank                     -18.4 (19)     +13.8          +19.4          20.1   18.8   16.5
+gated captures                  -24.1 (72)     +7.3           +25.5          11.7   11.3   9.4
+SRAM-launched                   +91.9          +95.6          +136.4         161.5  172.4  180.9
+other register to register      -13.8 (35)     +1.4           +27.5          9.8    10.3   8.2
+==============================  =============  =============  =============  =====  =====  =====
+
+Hold buffers of the final layout by endpoint class and by the stage that
+added them (``make report-hold-buffers``):
+
+==============================  =====  =====  =====
+hold buffers                    L5     L6a    L6b
+==============================  =====  =====  =====
+link inputs                     428    400    299
+core inputs                     262    219    62
+register-port and other inputs  11     5      3
+hub to bank                     859    1,247  899
+gated captures                  2,484  2,771  1,924
+other register to register      1,689  1,770  1,348
+added by the tree stage         2,467  2,812  1,587
+added by the global route       1,773  2,128  1,786
+added by the routed repair      1,493  1,474  1,162
+all                             5,733  6,414  4,535
+==============================  =====  =====  =====
+
+L6a's total includes two buffers that reach the scan outputs. The tree
+stage's lower margin and the SLVT hold buffers leave 1,225 fewer buffers
+from that stage than on L6a. L6b's setup is bounded by the hub's grant
+registers into bank 17 (+19.4 ps, an estimate on the fakeram view), whose
+paths run through 13 to 15 stages, six or seven of them hold buffers for
+the macro's 50 ps hold time, and its hold by the link inputs (+7.0 ps).
+
+Power by group at TT in the steady window, in mW (``make power-record``).
+L5 is release 1.1 at 714 ps in its own window (``runs/power.rst``).
+
+=====================================  ============  ============  ============
+group                                  L5, 714 ps    L6a, 666 ps   L6b, 666 ps
+=====================================  ============  ============  ============
+flip-flops clocked every cycle         6.56          7.21          7.08
+flip-flops clocked part of the time    1.39          1.52          1.50
+flip-flops still                       0.01          0.01          0.02
+clock tree                             5.48          6.04          5.81
+clock gates                            0.44          0.48          0.63
+logic                                  3.71          4.04          4.07
+buffers                                1.60          1.81          1.89
+hold buffers                           0.37          0.47          0.29
+cells                                  19.57         21.58         21.29
+macros, Liberty                        38.97         41.43         41.43
+macros, access power                   41.10         44.08         44.08
+total                                  99.64         107.09        106.79
+energy a cycle (pJ)                    71.14         71.32         71.12
+run                                    S7            L6a sign-off  L6b sign-off
+=====================================  ============  ============  ============
+
+The goal of at most 108.27 mW is met with 1.48 mW to spare. Over the whole
+run L6b draws 62.79 mW (``make whole-power``). The final netlist of L6b holds
+10,048 SLVT cells, 13.1% of 76,961 with the taps (9.55% of the synthesized
+netlist), against 742 (0.93%) on L6a. The cells' leakage at TT rises from
+0.056 mW to 0.199 mW with them. The SLVT register gates draw 0.15 mW more
+than the RVT ones, while the tree draws 0.23 mW and the hold buffers 0.18
+mW less.
+
+==========================================  ==================  ==================
+Target                                      Release 1.1 (S7)    Release 1.2 (L6b)
+==========================================  ==================  ==================
+clock period                                714 ps              666 ps
+setup at SS, func                           +23.8 ps            +19.4 ps
+hold at FF, func                            +9.8 ps             +7.0 ps
+setup at SS, shift                          +472.6 ps           +518.8 ps
+port register skew (at most 30 ps)          17.1 ps             19.3 ps
+clock-pin slew at TT (at most 60 ps)        36.4 ps             35.0 ps
+static drop, workload                       0.63% (window)      1.03% (window)
+static drop, core reset                     1.17%               1.25%
+SLVT share of the final netlist             0.59%               13.1%
+synthesized cells (size check)              55,584              55,997
+clock tree buffers                          1,386               1,243
+hold buffers                                5,733               4,535
+cell area                                   10,789 um2          10,654 um2
+wire                                        701.9 mm            718.1 mm
+==========================================  ==================  ==================
+
+Ingress 2,000 and egress 1,000 wavelets a thousand cycles, the 6-cycle load
+latency, one-cycle bank arbitration, 16 scan chains, known control outputs
+after reset, routing on M2 to M7, DRC and LVS, the views and all nine
+planted faults hold as in release 1.1, with the figures of S8. The Liberty
+views' figures at 666 ps are in *Fabric memory bridge integration notes*.
+
+Open and estimated at release 1.2, besides the items of release 1.0 below:
+
+* The start utilization in the frozen outline is 58.3%, within the half
+  point above the 58% target that the utilization check allows.
+* In S8, mutant 30 of the sign-off's draw over all logic survives (29 of
+  30 caught) and mutant 103 of the control draw (19 of 20 caught). Mutant
+  30 ties the ``write`` input of the descriptor store's
+  high macro (``u_fabric.u_descriptor_store.u_high``,
+  ``rtl/sram_128x64.sv`` line 17) to 1 in ``access & write``, so every
+  access of that macro also writes. The macro reads before it writes, so a
+  read still returns the right descriptor and overwrites only the high half
+  of the entry it read, with the push data that the command register still
+  holds. Each descriptor is taken once by its engine, and no entry is read
+  twice without a push in between, so the corruption never reaches a port.
+  The testbench has no test that reads a descriptor entry again after a
+  load, and the queue as built never does.
+  Mutant 103 ties ``hold_last`` of engine 3 (``rtl/stream_engine.sv``
+  line 159) to 0, so the engine's ``last`` flag drops in every cycle in
+  which it does not step, which only a stream waiting before its last word
+  sees. The workload run caught it at 714 ps in S7. At 666 ps the register
+  port's configuration takes more core cycles, the traffic meets the
+  engines at other times, and no run leaves engine 3 waiting there. The
+  testbench is locked, so no test was added.
+* Two hold branches of gated registers stay unreachable (branch coverage
+  98.6%), as at release 1.1.
 
 Release 1.1
 ===========

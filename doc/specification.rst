@@ -10,10 +10,11 @@ complete. The core sits in the block's notch and reaches the local store
 through two load ports and one store port. A register port on a slow clock
 configures routes, descriptors and tasks.
 
-The block is one flat level in ASAP7, clocked at 1.4 GHz (714 ps) at the slow
-corner, with 35 SRAM macros and 20 stream engines. Ports, registers, formats
-and the outcome of every collision are specified in the document *Fabric
-memory bridge interface*.
+The block is one flat level in ASAP7, clocked at 1.5 GHz (666 ps) at the slow
+corner, with 35 SRAM macros and 20 stream engines. Releases 1.0 and 1.1 ran
+the same design at 1.4 GHz (714 ps). Ports, registers, formats and the outcome
+of every collision are specified in the document *Fabric memory bridge
+interface*.
 
 
 Function
@@ -130,7 +131,7 @@ Targets
 =================================  ==============================================
 Target                             Value
 =================================  ==============================================
-``clk_core``                       1.4 GHz (714 ps) at SS, 0.63 V and 100 C,
+``clk_core``                       1.5 GHz (666 ps) at SS, 0.63 V and 100 C,
                                    with hold also met at FF
 ``clk_reg``                        100 MHz, asynchronous to ``clk_core``
 Scan shift                         both clocks at 100 MHz
@@ -351,7 +352,7 @@ macro waits for a cycle in which the offer lookup does not use it.
 Cycle budget
 ------------
 
-Each stage has 714 ps, less 20 ps of setup uncertainty. A flop adds about
+Each stage has 666 ps, less 20 ps of setup uncertainty. A flop adds about
 50 ps of clock to output and 20 ps of setup. The fakeram figures come from
 its Liberty, which has one typical view only, so they are estimates at the
 slow corner and are marked *est.* below. Sign-off applies 5% OCV to the
@@ -369,67 +370,67 @@ timing replaces.
      - Must fit
    * - link input
      - external 390 ps to the input register
-     - 284
+     - 236
      - input buffer and the wire to the pin register
    * - FIFO write
      - input register to FIFO entry
-     - 624
+     - 576
      - route read (32:1 by color), up to 190 um of wire on W and S
    * - router arbitration
      - FIFO head to output or extra stage register
-     - 624
+     - 576
      - served bits, credit check, five-input round robin, FIFO pop
    * - extra transmit stage
      - extra register to pin register
-     - 624
+     - 576
      - about 190 um of wire (W and S only)
    * - link output
      - pin register to external 390 ps
-     - 254
+     - 206
      - wire and buffer from the register to the pin
    * - lookup and step
      - ramp-lane queue to fabric-write register
-     - 624
+     - 576
      - one-hot owner from the kept match bits, the step select of the
        precomputed next address, about 80 um to the hub
    * - core input
      - external 250 ps to lane queue
-     - 424
+     - 376
      - 5 to 32 bank decode, rotation for the high half, queue entry mux
    * - bank arbitration
      - lane heads to launch registers
-     - 624
+     - 576
      - 32 nine-request round robins, bundle tag compare, store hold-back,
        queue pop
    * - lane broadcast
      - launch register to macro pins
-     - 594
+     - 546
      - up to about 200 um of wire, the 9:1 bank mux and the clock-gate
        enable, against a macro setup of 50 ps (est.)
    * - macro read
      - macro clock to read register
-     - 456
+     - 408
      - macro clock to output of 218 ps (est.) is already taken off, wire to
        the read register in the channel
    * - return
      - read register to hub
-     - 624
+     - 576
      - AND-OR over the 16 banks of an arm and up to about 200 um of wire
    * - load assembly
      - hub register to port register
-     - 624
+     - 576
      - half select, wire to the port register at the pins
    * - core output
      - port register to external 250 ps
-     - 394
+     - 346
      - wire from the register to the pin
    * - task select
      - ready mask to stage register, three times
-     - 624
+     - 576
      - two levels of the priority tree per stage
    * - task entry
      - task macro clock to read register
-     - 456
+     - 408
      - macro clock to output of 218 ps (est.) is already taken off
    * - register port
      - external 4 ns to ``clk_reg`` flops
@@ -548,7 +549,7 @@ over the macros, so that every bank channel has a VDD and a VSS strap on M9
 above it.
 
 The fakeram Liberty charges 1.345 pJ on each rising and each falling clock
-edge, whether or not the macro is selected. At 1.4 GHz that is about 3.8 mW
+edge, whether or not the macro is selected. At 1.5 GHz that is about 4.0 mW
 for each clocked macro, plus 0.13 mW of leakage. Every macro clock has its
 own clock gate, so in the sustained workload at most nine banks and the three
 other macros are clocked in a cycle.
@@ -556,18 +557,19 @@ other macros are clocked in a cycle.
 The sign-off power figure has two parts. The first is the Liberty power of
 every cell and macro, with the activity of the workload run of the testbench
 in its steady window and the extracted wires, at the typical corner. The
-steady window is cycles 28,294 to 29,294 of ``test=workload`` (20,202 to
-20,916 ns), in which two inbound and one outbound wavelet pass each cycle
-with two core loads and a store. The whole run, mostly preload and read-back,
-is reported by ``make whole-power`` and is not the sign-off figure. The second is the access power
-that the requirements assume for every macro, whether or not the workload
-clocks it: 1.2 mW for each bank and 0.9 mW for each descriptor and task
-macro, 41.1 mW in all. The sum is the power of every bank accessed every
-cycle, and the static drop is computed at it. The drop limit of 3% per rail
-is 21 mV at the typical corner's 0.70 V, where the drop is computed, and
-18.9 mV at the slow corner's 0.63 V. It covers the tile grid and the block
-together, whose drops add, and the sign-off measures the block's own part
-from its M9 straps against the whole limit.
+steady window is cycles 30,307 to 31,307 of ``test=workload`` (20,184 to
+20,850 ns), in which two inbound and one outbound wavelet pass each cycle with
+two core loads and a store. The whole run, mostly preload and read-back, is
+reported by ``make whole-power`` and is not the sign-off figure. The second is
+the access power that the requirements assume for every macro, whether or not
+the workload clocks it: 1.287 mW for each bank and 0.965 mW for each
+descriptor and task macro, 44.08 mW in all. These are the 1.2 mW and 0.9 mW of
+release 1.1 at 1.4 GHz scaled to 666 ps and rounded up. The sum is the power
+of every bank accessed every cycle, and the static drop is computed at it. The
+drop limit of 3% per rail is 21 mV at the typical corner's 0.70 V, where the
+drop is computed, and 18.9 mV at the slow corner's 0.63 V. It covers the tile
+grid and the block together, whose drops add, and the sign-off measures the
+block's own part from its M9 straps against the whole limit.
 
 While a core reset lasts every clock gate of the core domain is forced on, so
 all 35 macros are clocked. A second drop run (``signoff/fmb_reset_power.toml``,
@@ -596,7 +598,7 @@ Clocks
 runs on ``clk_reg``. The two clocks are asynchronous and cross only in the
 register handshake, the core reset notice and the reset chains. In function
 mode ``clk_core`` must run at least twice as fast as ``clk_reg`` (the design
-ratio is 14), for the reason given under `Register reset`_. Every macro clock
+ratio is 15), for the reason given under `Register reset`_. Every macro clock
 goes through its own clock gate, enabled by the grant that reaches the bank
 slice in the cycle before the macro edge. The gated macro clocks hang on the
 register tree, not on a separate macro tree. Port registers lie within 30 ps
@@ -606,7 +608,11 @@ placed at their pins.
 Clock gates are instantiated through the ``clock_gate`` wrapper around
 ``ICGx1_ASAP7_75t_R``. The enable is ORed with the reset of its domain, so
 that synchronous resets reach the flops behind every gate, and the test
-enable is ``scan_en``. Synthesis infers no clock gates.
+enable is ``scan_en``. Synthesis infers no clock gates. The clock tree stage
+puts the SLVT ``ICGx5_ASAP7_75t_SL`` at the 35 SRAM clocks and swaps the 225
+register gates to the SLVT ``ICGx1_ASAP7_75t_SL``, and the tree is built
+from SLVT buffers (``BUFx4f``, ``BUFx6f`` and ``BUFx12f``, ``BUFx24`` at the
+root).
 
 ==============================  ==============================================
 Gated registers                 Enable, besides the reset
@@ -736,7 +742,7 @@ falls (three for the request synchronizer, one for an access that completes
 then, one to drop it), and the synchronizer shows the low value at the second
 ``clk_reg`` edge that samples it. With ``clk_core`` at least twice as fast as
 ``clk_reg`` the synchronized acknowledge is low by the fifth ``clk_reg`` edge
-of the reset, and by the third at the design ratio of 14. A pin held low for
+of the reset, and by the third at the design ratio of 15. A pin held low for
 four ``clk_reg`` cycles, as the interface requires, holds the front end in
 reset for at least six edges. This bound is reasoned from the RTL.
 The Murphi model of the handshake checked a different form (the register
@@ -846,6 +852,52 @@ task ready mask, table read, offer  126 of 352                    task events on
 register core side                  81 of 85                      register accesses only
 ==================================  ============================  ==================================
 
+Release 1.2 is a third freeze with no RTL change: the RTL of release 1.1
+runs at 666 ps in the same outline, with the same pins and pin order. Synthesis
+at 666 ps gives 8,476 um2 of cells, so the start utilization is 58.3%,
+within the 58.5% that the utilization check allows. The flow changes of
+release 1.2 each answer a line of the path record at 666 ps
+(``runs/timing_paths.rst``) or of the power record (``runs/power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - Change at 1.2
+     - Record line
+     - Reason
+   * - clock tree buffers in SLVT (``BUFx4f``, ``BUFx6f``, ``BUFx12f``,
+       ``BUFx24`` at the root), register clock gates swapped to
+       ``ICGx1_ASAP7_75t_SL``, SRAM clock gates ``ICGx5_ASAP7_75t_SL``
+     - L5-666-link-1, L5-666-FF-link-1
+     - A port path gets no credit for the common part of the tree, so its
+       setup and hold checks pay the derate on the whole insertion delay
+       (49.1 ps at setup and 34.9 ps at hold on L5). The SLVT tree is
+       about 70 ps shorter at SS and 25 ps at FF (38.4 and 27.3 ps on L6b).
+   * - hold margin of the tree stage 10 ps to 2 ps
+     - L5-666-link-1, L5-666-FF-link-7 to -10
+     - Five hold buffers took 179 of the worst link input's 213 ps, while
+       the link inputs with four or five hold buffers kept +25 ps or more
+       of hold at FF. The repairs on routed wires add
+       what is still short, so the tree stage adds 1,587 hold buffers on
+       L6b against 2,812 on L6a.
+   * - SLVT cells in timing repair, not in electrical repair
+     - L6a-link-1, L6a-reg-1
+     - A port buffer driving 79 ps of wire (-1.3 ps) and a hub path of 14
+       stages with no buffer (+1.4 ps) bound L6a. SLVT stays within the
+       quarter of the cells that the targets allow (13.1% on L6b).
+   * - port nets kept as built from the tree stage on, and each repair
+       stage stops on a port that no longer meets its own buffer alone
+     - A4 and L5b (``runs/power.rst``)
+     - Repair after the tree put logic ahead of a port buffer on both trial
+       layouts, which failed the electrical check.
+   * - no copies of the hub's launch registers for the banks
+     - L6b-bank-1, L6b-bank-2, L6b-bank-4
+     - The worst hub-to-bank paths start at the arbiters' ``grant_index``
+       and pass no fan-out buffer, and the ``launch_row`` trees average 1.8
+       levels. Four copies of ``launch_row`` and ``launch_data`` (about 600
+       flops, 175 um2) would take the start utilization past 58.5%.
+
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
@@ -854,14 +906,16 @@ notch                       95.58 um (0.449 S, on the placement grid)
 die, bounding square        45,266.8 um2
 die, L area                 36,131.3 um2
 core (L, 1.08 um inside)    35,217 um2
-start utilization           57.9% (cells and macros of the frozen netlist)
+start utilization           58.3% at release 1.2, 58.1% at release 1.1,
+                            57.9% at release 1.0 (cells and macros of the
+                            synthesized netlist)
 ==========================  ===============================================
 
 Until the first sign-off of a release the layout scripts can still change
 inside the frozen outline (the routing layers did, for layout L3, and the
-clock tree settings for release 1.1). Changes after a release's sign-off go
-in as engineering change orders on its routed database, with the RTL and
-scripts of the signed-off design left as they are.
+clock tree settings for releases 1.1 and 1.2). Changes after a release's
+sign-off go in as engineering change orders on its routed database, with the
+RTL and scripts of the signed-off design left as they are.
 
 The fields fit the arms at this S. West of the notch corner line the upper
 arm is 95.58 um long, and the field of 98.9 um, which starts 1.08 um from the

@@ -28,6 +28,8 @@ C2     ff98b54    five jobs       23 min 26 s  129 min    every entry passed
 C3     fa981e9    five jobs       32 min 15 s  156 min    every entry passed
 C4     a27ac33    five jobs       34 min 14 s  158 min    every entry passed
 C5     b0e6b65    five jobs       15 min 56 s  91 min     every entry passed
+C6     e4cf033    five jobs       12 min 26 s  76 min     every entry passed
+C7     64ff3e3    five jobs       14 min 21 s  91 min     every entry passed
 =====  =========  ==============  ===========  =========  ==========================
 
 The old ``.ci/run`` had no value for ``FLOW_HOME`` and ``PYTHON_EXE`` in an
@@ -163,6 +165,16 @@ threads against S6's eight, and its routed layout gave the same cell area,
 wire length and slacks as S6 (setup +23.8 ps, hold +9.8 ps). Its longest
 entries were the layout checks (540 s), mutants (310 s) and the early check
 (293 s).
+
+C6 and C7 are of release 1.2 at 666 ps, C7 of its release commit. Two
+earlier runs of the 1.2 flow failed and were stopped: the port buffer fault
+case could not move a load onto a kept port net, which the database refuses
+(the case now takes the mark off first), and the equivalence netlist could
+not remove the scan output ports while their nets were kept (it now
+releases them). C6 shared the machine with a record run of the sign-off.
+Both routed the layout of L6b (setup +19.4 ps, hold +7.0 ps, 718.1 mm of
+wire) on four threads. C7's longest entries were the layout checks
+(569 s), mutants (307 s) and the early check (244 s).
 
 Not checked
 -----------

@@ -3,11 +3,12 @@ Power
 
 The sign-off power figure is the Liberty power of the final netlist with its
 extracted wires at the typical corner (TT, 0.70 V), in the steady window of
-``test=workload``, plus the specification's 41.1 mW of macro access power.
-The window is cycles 28,294 to 29,294 (20,202 to 20,916 ns), in which two
-inbound and one outbound wavelet pass each cycle with two core loads and a
-store. Release 1.0 stated the power of the whole run, which is mostly
-preload and read-back. ``make whole-power`` still gives that figure.
+``test=workload``, plus the specification's macro access power (41.1 mW at
+714 ps, 44.08 mW at 666 ps). The window is cycles 28,294 to 29,294 at 714 ps
+and 30,307 to 31,307 at 666 ps, in which two inbound and one outbound
+wavelet pass each cycle with two core loads and a store. Release 1.0 stated
+the power of the whole run, which is mostly preload and read-back. ``make
+whole-power`` still gives that figure.
 
 ``make power-record POWER_RUN=build/signoff/RUN`` reads the instance table
 and the pin activity of a sign-off power run and writes the power by group
@@ -227,3 +228,51 @@ Not tried: sizing flip-flops and repair buffers back down where slack
 allows (repair upsized 1,504 flip-flops on L4), and gating the selection
 stages of the task trigger and the color-to-engine map, whose enables
 arrive late in the cycle.
+
+Release 1.2
+-----------
+
+At 666 ps the steady window is cycles 30,307 to 31,307 (20,184 to
+20,850 ns), since the register configuration before it takes the same time
+in ns, and the macro access power is 1.287 mW a bank and 0.965 mW a
+descriptor or task macro, 44.08 mW in all. The goal, at most 108.27 mW,
+is release 1.1's 101.0 mW at the same energy a cycle. L6a is release 1.1's
+flow and RTL run again at 666 ps, and L6b the layout of release 1.2 (SLVT
+clock tree and register clock gates, 2 ps of tree hold margin, SLVT in
+timing repair). Power by group in the steady window at TT, from the power
+check of each layout's sign-off run (``make power-record``), in mW with the
+cells' leakage beside it:
+
+=====================================  =========  =========  =======  =========  =======
+group                                  L5, 714    L6a        leakage  L6b        leakage
+                                       ps
+=====================================  =========  =========  =======  =========  =======
+flip-flops clocked every cycle         6.56       7.21       0.004    7.08       0.013
+flip-flops clocked part of the time    1.39       1.52       0.004    1.50       0.005
+flip-flops still                       0.01       0.01       0.003    0.02       0.003
+clock tree                             5.48       6.04       0.006    5.81       0.057
+clock gates                            0.44       0.48       0.000    0.63       0.008
+logic                                  3.71       4.04       0.033    4.07       0.088
+buffers                                1.60       1.81       0.005    1.89       0.023
+hold buffers                           0.37       0.47       0.001    0.29       0.001
+cells                                  19.57      21.58      0.056    21.29      0.199
+macros, Liberty                        38.97      41.43      4.511    41.43      4.511
+macros, access power                   41.10      44.08               44.08
+total                                  99.64      107.09              106.79
+tree buffers                           1,386      1,254               1,243
+hold buffers                           5,733      6,414               4,535
+=====================================  =========  =========  =======  =========  =======
+
+Per cycle the three layouts use about the same energy: 71.14 pJ on L5 at
+714 ps, 71.32 pJ on L6a and 71.12 pJ on L6b. The flip-flops clocked every
+cycle are the same 3,313 at both periods, and their power and that of the
+tree and logic rise with the clock.
+
+L6b holds 10,048 SLVT cells, 13.1% of its 76,961 cells with the taps (9.55%
+of the synthesized netlist), against 742 (0.93%) on L6a. They raise the
+cells' leakage at TT from 0.056 mW to 0.199 mW, mostly in the tree (0.057
+mW) and the logic (0.088 mW). The SLVT register gates draw 0.15 mW more than
+the RVT ones. Against that the tree draws 0.23 mW less and the hold buffers
+0.18 mW less, since the tree stage adds 1,225 fewer of them, and L6b's cells
+draw 0.29 mW less than L6a's. L6b meets the goal with 1.48 mW to spare. Over
+the whole run it draws 62.79 mW (``make whole-power``).

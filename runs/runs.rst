@@ -10,24 +10,28 @@ detailed placer reports (taps included); the starred figure is the sign-off
 placement check's cell area of that run, which leaves taps out. Macro timing rests on the single-corner fakeram
 views and is an estimate. The 35 macros add 12,046 um2.
 
-=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
-run    RTL        ENGINES  stage        WNS (ps)  TNS (ps)  hold      ovfl  DRC  area um2   record
-=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
-S1     d8691a4    4 to 20  synthesis    n/a       n/a       n/a       n/a   n/a  n/a        synthesis.rst
-P1     d8691a4    16       placement    +29.3     0         -5.3      0     n/a  9,054      floorplan.rst
-P2     a537ce8    20       placement    +26.6     0         -5.4      n/a   n/a  9,889*     this page
-P3     2858e5b    20       placement    +34.3     0         -5.3      n/a   n/a  9,864      this page
-L1     2858e5b    20       sign-off S2  +7.5      0         +8.6      0     2    10,634*    signoff.rst
-L2     2858e5b    20       sign-off     +5.8      0         +6.1      0     n/r  10,564*    signoff.rst
-L3     2858e5b    20       S3, S4 PASS  +1.3      0         +6.4      0     0    10,576*    route.rst, signoff.rst
-L4     2858e5b    20       S5 release   +16.9     0         +9.7      0     0    10,802*    route.rst, signoff.rst
-A1     0385300~   20       power check  +5.9      0         +10.0     n/r   0    n/r        power.rst
-A2     155f563    20       power check  +17.3     0         +9.3      n/r   1    n/r        power.rst
-A3     fc52505    20       power check  +10.7     0         +10.2     n/r   0    n/r        power.rst
-A4     fc52505~   20       power check  +17.4     0         +7.5      n/r   0    n/r        power.rst
-A5     fc52505~   20       power check  +13.5     0         +9.7      n/r   0    n/r        power.rst
-L5     4c913fb    20       S6, S7       +23.8     0         +9.8      n/r   0    10,789*    power.rst, signoff.rst
-=====  =========  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+=====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+run    RTL             ENGINES  stage        WNS (ps)  TNS (ps)  hold      ovfl  DRC  area um2   record
+=====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
+S1     d8691a4         4 to 20  synthesis    n/a       n/a       n/a       n/a   n/a  n/a        synthesis.rst
+P1     d8691a4         16       placement    +29.3     0         -5.3      0     n/a  9,054      floorplan.rst
+P2     a537ce8         20       placement    +26.6     0         -5.4      n/a   n/a  9,889*     this page
+P3     2858e5b         20       placement    +34.3     0         -5.3      n/a   n/a  9,864      this page
+L1     2858e5b         20       sign-off S2  +7.5      0         +8.6      0     2    10,634*    signoff.rst
+L2     2858e5b         20       sign-off     +5.8      0         +6.1      0     n/r  10,564*    signoff.rst
+L3     2858e5b         20       S3, S4 PASS  +1.3      0         +6.4      0     0    10,576*    route.rst, signoff.rst
+L4     2858e5b         20       S5 release   +16.9     0         +9.7      0     0    10,802*    route.rst, signoff.rst
+A1     0385300~        20       power check  +5.9      0         +10.0     n/r   0    n/r        power.rst
+A2     155f563         20       power check  +17.3     0         +9.3      n/r   1    n/r        power.rst
+A3     fc52505         20       power check  +10.7     0         +10.2     n/r   0    n/r        power.rst
+A4     fc52505~        20       power check  +17.4     0         +7.5      n/r   0    n/r        power.rst
+A5     fc52505~        20       power check  +13.5     0         +9.7      n/r   0    n/r        power.rst
+L5     4c913fb         20       S6, S7       +23.8     0         +9.8      n/r   0    10,789*    power.rst, signoff.rst
+L5     4c913fb         20       666 ps only  -24.2     n/r       +9.8      n/r   n/r  10,789*    timing_paths.rst
+L6a    3310755         20       power check  -1.3      -1.3      +10.3     n/r   n/r  n/r        timing_paths.rst, power.rst
+L6b    02e660e         20       power check  +19.4     0         +7.0      n/r   n/r  10,654*    timing_paths.rst, power.rst
+S8     64ff3e3         20       S8 PASS      +19.4     0         +7.0      n/r   0    10,654*    signoff.rst
+=====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
 were not routed. DRC is counted only after detailed routing: for L1 it is
@@ -60,6 +64,43 @@ is A3 with the edge pins of release 1.0 (flow of commit 4c913fb). It was
 judged by the record run and by the release runs S6 of commit b0e6b65,
 which failed only on a figure missing from the record, and S7 of commit
 cbd5254.
+
+The 1.5 GHz layouts run the RTL of release 1.1 with the constraints of the
+1.5 GHz grade (commit ``3310755``). The second L5 row is release 1.1's
+layout timed at 666 ps on the SPEFs of S7, with no rebuild. L6a is release
+1.1's flow run again at 666 ps from synthesis on, and L6b adds the SLVT
+clock tree and register clock gates, the tree stage's 2 ps hold margin and
+SLVT in timing repair (flow of commit ``02e660e``). Both were judged by the
+sign-off's slack, clocks, electrical and power checks, each with its own
+output folder. L6b is the layout of release 1.2, and the release run S8 of
+commit 64ff3e3 rebuilt it, with a final DEF equal to L6b's.
+
+===========  ==============  ==================  =======  ===============  ============  ===================  =========
+layout       commit          setup SS / TT / FF  hold FF  worst class      hold buffers  clock arrival SS /   power
+                             (ps)                (ps)     at SS                          TT / FF, mean (ps)   (mW)
+===========  ==============  ==================  =======  ===============  ============  ===================  =========
+L5, 714 ps   cbd5254         +23.8 / +114.4 /    +9.8     link inputs      5,733         n/r                  99.64
+                             +147.0
+L5, 666 ps   cbd5254         -24.2 / n/r / n/r   +9.8     link inputs      5,733         n/r                  n/r
+L6a          3310755         -1.3 / +74.8 /      +10.3    link inputs      6,414         309.2 / 229.1 /      107.09
+                             +106.1                                                      184.0
+L6b          02e660e         +19.4 / +101.2 /    +7.0     hub to bank      4,535         235.9 / 185.2 /      106.79
+                             +125.7                                                      159.0
+S8           64ff3e3         +19.4 / +101.2 /    +7.0     hub to bank      4,535         235.9 / 185.2 /      106.79
+                             +125.7                                                      159.0
+===========  ==============  ==================  =======  ===============  ============  ===================  =========
+
+Setup is the function mode's worst slack at each corner and hold the worst
+at FF, from the sign-off except for L5 at 666 ps, which the path record
+timed at SS and FF alone (262 failing endpoints: 89 link inputs, 72 gated
+captures, 55 core inputs, 19 hub to bank and 35 other register to
+register paths). The clock arrival is the sign-off's mean over every
+register, midway between its early and late arrival. Power is the steady
+window at TT with the macro access power, at 714 ps for the first row
+(cycles 28,294 to 29,294) and at 666 ps for the others (cycles 30,307 to
+31,307). L6a failed setup on one link input, whose port buffer drives
+79 ps of wire. L6b met setup and hold at every corner, and the slack,
+electrical and power checks passed.
 
 P2 and P3: 20 engines
 ---------------------

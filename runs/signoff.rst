@@ -382,3 +382,76 @@ after reset, the load latency is 6 cycles, and the utilization is 58.1% at
 the start and 63.0% placed. The three review fixes' patches still undo
 their fixes on the gated RTL, and the bench still catches each. The
 estimates named under S3 hold here too.
+
+Release 1.2: record renewed on L6b
+----------------------------------
+
+The limits of release 1.2 set ``clk_core`` to 666 ps, move the power window
+to cycles 30,307 to 31,307 (20,184 to 20,850 ns), scale the macro access
+power to 1.287 and 0.965 mW and set the power goal to 108.27 mW. Layout L6b
+(``runs/timing_paths.rst``) moved every recorded figure but the areas and
+the bench rates. The record was renewed on the L6b build by
+``signoff run --only bench,size,placement,routing,slack,power,goals --record``
+and, for the four figures of the constraint checks (the crossing bounds
+now derive from the period, so the sum of the maximum delays fell from
+2.856 to 2.664 ns), by ``--only sdc,constrained,exceptions --record``
+(commit ff00d2c).
+
+``make reset-power`` on L6b gave 231.3 mW with all 35 macros clocked, and a
+drop of 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS. ``make
+whole-power`` gave 62.79 mW over the whole workload run.
+
+S8: release run, layout L6b
+---------------------------
+
+S8, ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit
+64ff3e3 with an empty build and home folder, rebuilt L6b with a final DEF
+equal to that of the L6b build and passed:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 375 s
+   PASS  power        4 of 4 items passed, 635 s
+   PASS  ir           2 of 2 items passed, 1190 s
+   PASS  drc          3 of 3 items passed, 1337 s
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 1357 s
+   PASS  mutants      2 of 2 items passed, 1447 s
+           note: survivor 30 (all): rtl/sram_128x64.sv:17: u_fabric.u_descriptor_store.u_high.write stuck at 1 in 'access & write', ...
+           note: survivor 103 (control): rtl/stream_engine.sv:159: u_fabric.engine[3].u_engine.hold_last stuck at 0 in 'end else if (step) begin', ...
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 178 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=106.79 period_ns=0.666 setup_slack_ns=0.019366 hold_slack_ns=0.006964 ... cell_power_mw=21.287
+   SIGNOFF PASS fmb: 31 passed; not applicable: frozen, antenna, levels
+
+It took 33 minutes, with a peak of 9.7 GB. The own checks passed after it:
+the abstract's size and 706 pins equal release 1.0's and the pin order
+file is unchanged, all 16 chains shift on the final netlist, the 31
+control outputs are known in all 640 cycles after reset, the load latency
+is 6 cycles, and the start utilization is 58.3%. The drop in the steady
+window is 1.03% (7.23 mV) on VDD and 0.92% (6.43 mV) on VSS.
+
+==========================  ====================  ====================
+figure                      S7 (L5, 714 ps)       S8 (L6b, 666 ps)
+==========================  ====================  ====================
+power, steady window        99.64 mW              106.79 mW
+power in the cells          19.57 mW              21.29 mW
+setup slack, SS             +23.8 ps              +19.4 ps
+hold slack, FF              +9.8 ps               +7.0 ps
+static drop, steady window  0.63% (VSS)           1.03% (VDD)
+cell area                   10,789 um2            10,654 um2
+wire length                 701.9 mm              718.1 mm
+mutants caught              29 of 30, 20 of 20    29 of 30, 19 of 20
+line / branch coverage      99.8% / 98.6%         99.8% / 98.6%
+rebuilt views               5 equal               5 equal
+planted faults              9 caught              9 caught
+==========================  ====================  ====================
+
+Mutant 103 was caught by the workload run in S7. At 666 ps the register
+port's configuration takes more core cycles, so the traffic meets the
+engines at other times, and in S8 no run leaves engine 3 waiting before the
+last word of a stream. The README lists both survivors as weaknesses. The
+estimates named under S3 hold here too.
