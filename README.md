@@ -186,7 +186,7 @@ checks with their broken cases, and the port buffer check's broken case
 
 `make signoff` rebuilds everything to GDS and the hand-off views, checks the
 abstract and pin order against release 1.0 (`make check-abstract`), runs
-the whole sign-off (`SIGNOFF_JOBS` parallel jobs, about an hour) and then
+the whole sign-off (`SIGNOFF_JOBS` parallel jobs, 33 minutes on eight in S8) and then
 the project's own checks, whatever the verdict. `RECORD=1` writes the run's
 figures into `runs/signoff.csv`. `make release` is the same run under the
 release bars, with nothing open. Other targets: `make views` (hand-off views
