@@ -26,6 +26,7 @@
     "rtl/reset_notice.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/return_path.sv",
+    "rtl/revision_tie.sv",
     "rtl/route_table.sv",
     "rtl/router.sv",
     "rtl/sram_128x64.sv",

@@ -39,7 +39,8 @@ module register_decode #(
   input  logic [63:0]               ready_mask
 );
 
-  localparam logic [31:0] IdValue = 32'h464d_0001;
+  localparam logic [23:0] IdUpper = 24'h464d_00;
+  localparam logic [7:0] Revision = 8'h01;
 
   typedef enum logic [1:0] {
     Idle,
@@ -207,10 +208,19 @@ module register_decode #(
     end
   end
 
+  // metal revision, the ID's low byte
+  logic [7:0] revision;
+
+  revision_tie #(
+    .REVISION (Revision)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data, the selects are one-hot
   logic [31:0] read_value;
 
-  assign read_value = ({32{select_id}} & IdValue)
+  assign read_value = ({32{select_id}} & {IdUpper, revision})
                     | ({32{select_config}} & 32'(ENGINES))
                     | ({32{select_engine_use}} & 32'(engine_use))
                     | ({32{select_discarded}} & 32'(discarded_count))
