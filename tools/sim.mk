@@ -7,7 +7,7 @@ TB_INCLUDE := tb
 TB_FILES := model/fmb_reference.sv tb/link_source.sv tb/link_sink.sv tb/core_port_driver.sv \
             tb/register_host.sv tb/fmb_tb.sv
 TB_HEADERS := $(wildcard tb/*.svh)
-TB_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
+TB_CELLS := $(sort $(wildcard tb/cells/*.v))
 SIM_RTL ?= $(wildcard rtl/*.sv)
 SIM_MACROS ?= $(wildcard macros/fakeram7_*.v)
 

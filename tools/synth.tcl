@@ -49,6 +49,9 @@ read_sdc -read_dir /opt/signoff constraints/fmb_func.sdc
 # clock gates stay even where their enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
 
+# the revision's tie cells stay, the unconnected ones too, for a later metal change
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+
 synthesize -stages $out_dir/stages
 
 # results
