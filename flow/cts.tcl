@@ -84,6 +84,13 @@ foreach {pin net} $sram_clocks {
   $pin connect $net
 }
 
+# spare flops now in the tree, kept from every later repair
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints against the built tree
 set ::clock_tree_built 1
 read_constraints

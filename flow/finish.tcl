@@ -5,14 +5,6 @@ set ::clock_tree_built 1
 read_db [file join $route_dir 9_route_repair.odb]
 source [file join $flow_dir corners.tcl]
 
-# fill every gap in the rows
-# Each threshold flavour needs fillers of its own implant, and decap cells
-# stay out after routing, where they can break spacing to wires.
-set filler_cells {}
-foreach flavour {R L SL} {
-  lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-}
-filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
@@ -23,7 +15,7 @@ puts "antennas: [check_antennas] nets break the rules"
 # Extraction drops the router's patches, so the layout is written first.
 write_db [file join $final_dir $design.odb]
 write_def [file join $final_dir $design.def]
-write_verilog -remove_cells $filler_cells [file join $final_dir $design.v]
+write_verilog -remove_cells {FILLER* DECAP*} [file join $final_dir $design.v]
 
 # timing on extracted wires, every mode and corner
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]

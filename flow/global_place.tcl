@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 
 write_db [file join $place_dir 4_global.odb]

@@ -29,6 +29,21 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 check_port_buffers [ord::get_db_block] "the routed repair"
 detailed_placement
+
+# decoupling cells and fill
+# This repair is the last stage that adds cells, so the decoupling cells
+# take the free row space now, and the route below keeps its spacing to
+# them. Fillers take the gaps narrower than the smallest one. The fill
+# takes the widest cell first, in the threshold flavour of its neighbours.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
+global_connect
 global_route -end_incremental
 check_placement -verbose
 

@@ -115,6 +115,41 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_band 10.0
 
+# spares
+# One cluster covers a change of a few gates and a register. The delay
+# cells are the hold repair's own buffer, the only hold fix left to a
+# metal-only change.
+set spare_prefix spare_
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_cluster {
+  NAND2x1_ASAP7_75t_R nand2
+  NOR2x1_ASAP7_75t_R nor2
+  INVx1_ASAP7_75t_R inverter_0
+  INVx1_ASAP7_75t_R inverter_1
+  AOI22x1_ASAP7_75t_R aoi22
+  OAI22x1_ASAP7_75t_R oai22
+  XOR2x2_ASAP7_75t_R xor2
+  BUFx4_ASAP7_75t_R buffer
+  BUFx2_ASAP7_75t_R delay_0
+  BUFx2_ASAP7_75t_R delay_1
+  BUFx2_ASAP7_75t_R delay_2
+  SDFHx1_ASAP7_75t_R flop
+}
+set spare_clock_port clk_core
+# register names and clusters for each unit that a late change most likely
+# touches; the database escapes brackets in names
+set spare_priority_units {
+  {u_register_decode\.} 3
+  {u_fabric\.u_router\.u_route_table\.} 2
+  {u_task_trigger\.} 3
+  {u_local_store\.u_hub\.g_[a-z]+_lane\\?\[[0-9]+\\?\]} 1
+  {u_fabric\.engine\\?\[[0-9]+\\?\]} 1
+}
+# largest distance in um from a placed cell to the nearest cluster
+set spare_reach 14.0
+set revision_tie_regexp {^u_register_decode\.u_revision\.g_bit\\?\[([0-7])\\?\]\.}
+
 # routing
 set signal_layers M1-M7
 set clock_layers M4-M7

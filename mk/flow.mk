@@ -38,7 +38,7 @@ GRID_INPUTS := $(PLACE_DIR)/1_floorplan.hash $(FLOW_COMMON) flow/macros_pins_gri
   flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl
 SCAN_INPUTS := $(PLACE_DIR)/2_macros_pins_grid.hash $(FLOW_COMMON) flow/scan_swap.tcl
 GLOBAL_INPUTS := $(PLACE_DIR)/3_scan.hash $(FLOW_COMMON) $(SDC_FILES) flow/global_place.tcl \
-  flow/scan_stitch.tcl
+  flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(PLACE_DIR)/4_global.hash $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl
 TIMING_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) $(SDC_FILES) flow/report_timing.tcl
 CONGESTION_INPUTS := $(PLACE_DIR)/5_place.hash flow/settings.tcl flow/report_congestion.tcl
