@@ -249,6 +249,14 @@ module fmb_tb;
     endcase
   endfunction
 
+  // With +seed, every process that draws random numbers is reseeded from it, each on a stream of its own,
+  // because the two-state build keeps a generator per process. Without +seed the runs keep their traffic.
+  function automatic void reseed(input int stream);
+    int given;
+    if ($value$plusargs("seed=%d", given))
+      void'($urandom(given * 64 + stream));
+  endfunction
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -334,6 +342,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "workload") begin
+      reseed(1);
       test_workload();
       -> test_over;
     end
@@ -342,6 +351,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "ordering") begin
+      reseed(2);
       test_ordering();
       -> test_over;
     end
@@ -350,6 +360,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "streams") begin
+      reseed(3);
       test_streams();
       -> test_over;
     end
@@ -358,6 +369,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "engines") begin
+      reseed(4);
       test_engines();
       -> test_over;
     end
@@ -366,6 +378,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "tasks") begin
+      reseed(5);
       test_tasks();
       -> test_over;
     end
@@ -374,6 +387,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "registers") begin
+      reseed(6);
       test_registers();
       -> test_over;
     end
@@ -382,6 +396,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "reset_core") begin
+      reseed(7);
       test_reset_core();
       -> test_over;
     end
@@ -390,6 +405,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "reset_reg") begin
+      reseed(8);
       test_reset_reg();
       -> test_over;
     end
@@ -398,6 +414,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "links") begin
+      reseed(9);
       test_links();
       -> test_over;
     end
@@ -406,6 +423,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "banks") begin
+      reseed(10);
       test_banks();
       -> test_over;
     end
@@ -414,6 +432,7 @@ module fmb_tb;
   initial begin
     @(test_start);
     if (test_name == "random") begin
+      reseed(11);
       test_random();
       -> test_over;
     end

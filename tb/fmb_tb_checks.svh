@@ -103,6 +103,7 @@
   longint first_ready;
   logic valid_previous;
   int task_ready_percent;
+  bit task_ready_seeded;
   int offers_accepted;
 
   // first cycles of core resets, and what was presented in them
@@ -171,6 +172,7 @@
     first_ready = 0;
     valid_previous = 0;
     task_ready_percent = 100;
+    task_ready_seeded = 0;
     offers_accepted = 0;
     first_cycles = 0;
     first_cycle_requests = 0;
@@ -799,6 +801,10 @@
     end
 
     // next ready of the task port
+    if (!task_ready_seeded) begin
+      reseed(12);
+      task_ready_seeded = 1;
+    end
     task_ready_next = ($urandom % 100) < task_ready_percent;
 
     while (recent_writes.size() > 0 && recent_writes[0].when < cycle - 40)

@@ -558,6 +558,7 @@
     longint pin;
     longint last_change;
     logic [127:0] value;
+    logic [127:0] written [$];
 
     set_route(1, TO_RAMP0);
     for (int t = 0; t < 64; t++)
@@ -738,6 +739,44 @@
     settle(2000);
     take_tasks(1000);
     check_ready_mask();
+    check_quiet_counters();
+
+    // Every engine marks the task of each of its streams. The one-word stream that reserves an engine is
+    // promoted long before its wavelet, and the three-word stream after it waits for its last word with its
+    // successor loaded. The three streams of an engine mark three tasks, so no mark can stand in for another.
+    for (int c = 0; c < engines; c++)
+      set_route(c, c % 2 == 0 ? TO_RAMP0 : TO_RAMP1);
+    set_task(50, 24'h500050, 3);
+    set_task(51, 24'h510051, 9);
+    set_task(52, 24'h520052, 6);
+    reg_check(REG_ENGINE_USE);
+    for (int c = 0; c < engines; c++) begin
+      value = model.descriptor(6000 + c * 8, 1, 1, 1, 1, 1, 1, 50, 0);
+      push_descriptor(c, value, 1);
+      written.push_back(value);
+    end
+    for (int c = 0; c < engines; c++)
+      reg_check(REG_COLOR_MAP + c);
+    for (int c = 0; c < engines; c++) begin
+      value = model.descriptor(6001 + c * 8, 1, 1, 1, 3, 1, 1, 51, 0);
+      push_descriptor(c, value, 1);
+      written.push_back(value);
+      value = model.descriptor(6004 + c * 8, 1, 1, 1, 2, 1, 1, 52, 0);
+      push_descriptor(c, value, 1);
+      written.push_back(value);
+      send_stream(c % LINKS, 5'(c), 1);
+      wait_cycles(20);
+      send_stream(c % LINKS, 5'(c), 2);
+      wait_cycles(20);
+      send_stream(c % LINKS, 5'(c), 3);
+      settle(1000);
+      take_tasks(400);
+      reg_check(REG_COLOR_MAP + c);
+    end
+    reg_check(REG_ENGINE_USE);
+    foreach (written[k])
+      load_descriptor(written[k]);
+    wait_core_idle(4000);
     check_quiet_counters();
   endtask
 
