@@ -18,6 +18,7 @@ include mk/route.mk
 include mk/views.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/spares.mk
 include mk/ci.mk
 
 # sign-off groups that need only the sources

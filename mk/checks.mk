@@ -10,11 +10,12 @@ CHECK_MACRO_MODELS := $(sort $(wildcard macros/fakeram7_*.v))
 .PHONY: check-own check-own-broken check-scan check-xprop check-latency check-utilization \
   check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
 
-check-own: check-scan check-xprop check-latency check-utilization
+check-own: check-scan check-xprop check-latency check-utilization check-spares
 
 # Each check must fail on its bad input from tests/cases, and for the
 # right reason, or this target fails.
-check-own-broken: check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
+check-own-broken: check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken \
+  check-spares-broken
 
 # cell models for the netlist
 # The platform models the RVT flavour only. The LVT and SLVT models are
