@@ -303,13 +303,17 @@ set loads [enable_loads $enable_net]
 foreach iterm $loads {
   $iterm connect $enable_net
 }
+# Above the first level each buffer drives half as many, because its loads
+# lie farther apart: with 24 a first-level net spanned 60 x 86 um, and its
+# sinks saw 343 ps of slew at SS against a limit of 320.
 set buffer_master [$db findMaster $scan_enable_buffer]
 set enable_buffers {}
 set level 0
 set buffer_count 0
-while {[llength $loads] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+while {[llength $loads] > $fanout} {
   set inputs {}
-  foreach group [split_groups $loads $scan_enable_fanout] {
+  foreach group [split_groups $loads $fanout] {
     set name "scan_enable_buffer_${level}_$buffer_count"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "scan_enable_${level}_$buffer_count"]
@@ -332,6 +336,7 @@ while {[llength $loads] > $scan_enable_fanout} {
   }
   set loads $inputs
   incr level
+  set fanout [expr {$scan_enable_fanout / 2}]
 }
 foreach buffer $enable_buffers {
   $buffer setDoNotTouch 1
