@@ -379,3 +379,72 @@ path, the power window, the macro access power (41.1 mW scaled to 44.06 mW),
 the 134 ps left between tiles, the use of the same block at 1.4 GHz, the
 static drop, the scan shift at 10 ns, the half period and watchdog of the
 locked testbench, and the outline and pins.
+
+Release 1.3 plan
+================
+
+The plan of release 1.3, which adds spare cells, a metal-programmable
+revision and decoupling cells to the base layers of release 1.2 and a
+metal-only ECO stage, was reviewed against the project at release 1.2. It
+gave the cases E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - E1
+     - The locked files still held the release-1.0 testbench and its
+       pending list. The first test added for a surviving mutant fails the
+       lock check, and taking the locked files again puts the old testbench
+       back.
+     - high
+     - The testbench is no longer locked. The limits and the reference
+       model stay locked.
+     - ``signoff run --only lock`` in CI on the commit with the new tests
+   * - E2
+     - Decoupling cells in every free row before detailed routing leave no
+       sites for the repair after detailed routing, which added 1,162 hold
+       buffers (85.3 um2) to L6b, so legalization fails or hold at FF is
+       lost. Decoupling cells placed after routing break spacing to the
+       wires.
+     - high
+     - The decoupling cells and fillers go in after the repair on routed
+       wires and its legalization, and before the detailed route that
+       follows it (``flow/route_repair.tcl``).
+     - the routing, slack and DRC checks of the layout with decoupling
+       cells (L7b, release run)
+   * - E3
+     - The sign-off allows twelve runs and the testbench has twelve, so a
+       thirteenth run for the survivors fails the design check. Seeding
+       the workload's processes from ``+seed`` changes the traffic in the
+       window that the locked power figure rests on.
+     - medium
+     - The new stimulus is appended to the ``tasks`` run. ``+seed``
+       reseeds every process that draws random numbers only when it is
+       given, and the workload run has none.
+     - the design and bench checks, and the workload's printed window in
+       the release run
+   * - E4
+     - A trial ECO judged only by the frozen, equivalence, routing, slack
+       and LVS checks can pass while the rerouted nets break DRC or slew
+       limits, or leave an unread or constant net, all of which the real
+       change must pass.
+     - medium
+     - The trial is judged by every check of the sign-off but the function
+       group, each group with its own output folder.
+     - the trial's sign-off runs (``runs/eco_trial.rst``)
+   * - E5
+     - A metal-only change can add no cell, so a spare flop fed from a
+       nearby register through one spare gate, the commonest ECO path, has
+       no means to meet hold at FF, where release 1.2 holds +7.0 ps after
+       4,535 hold buffers.
+     - medium
+     - Each cluster holds three of the hold repair's own buffers
+       (``BUFx2_ASAP7_75t_R``), the ECO stage repairs hold from them alone,
+       and the trial includes a short register-to-register path.
+     - the trial's slack run at FF (``runs/eco_trial.rst``)
