@@ -298,7 +298,8 @@ given with the reset that sets them (see `Resets`_).
      - RO
      - 31:0
      - 0x464D_0001
-     - block identity
+     - block identity; bits 7:0 are the metal revision, set by tie cells
+       in the layout (0x01)
    * - 0x0001
      - FRONT_STATUS
      - RO, W1C

@@ -898,6 +898,16 @@ release 1.2 each answer a line of the path record at 666 ps
        levels. Four copies of ``launch_row`` and ``launch_data`` (about 600
        flops, 175 um2) would take the start utilization past 58.5%.
 
+Release 1.3 is a fourth freeze. Its one RTL change is the metal revision:
+the ID register's low byte comes from the tie cells of ``revision_tie``
+instead of a constant, so that a later change of function can set a new
+revision in metal alone. ID still reads 0x464D_0001, and every port behaves
+as at release 1.2 in every cycle. Synthesis keeps the sixteen tie cells and
+the gates that read them, which gives 8,483 um2 of cells and a start
+utilization of 58.3%. The spare clusters (194.8 um2) and the decoupling
+cells are not part of the synthesized netlist, and their areas are reported
+beside it.
+
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
@@ -984,6 +994,89 @@ connects it.
 In the shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The platform's default list of cells not to use bars
 ``SDF*`` and ``ICG*``, so the flow replaces that list.
+
+
+Spare cells and metal changes
+=============================
+
+The base layers are laid out so that a later change of function can be made
+in metal alone. Three kinds of cell serve it: spare clusters, the tie cells
+of the metal revision, and decoupling cells.
+
+Spare clusters
+--------------
+
+A cluster covers a change of a few gates and one register. Its cells are all
+RVT and are placed side by side in one row.
+
+==================  =====  ================================================
+Cell                Count  Use
+==================  =====  ================================================
+``NAND2x1``         1      two-input NAND
+``NOR2x1``          1      two-input NOR
+``INVx1``           2      inverters
+``AOI22x1``         1      AND-OR-invert
+``OAI22x1``         1      OR-AND-invert
+``XOR2x2``          1      exclusive OR
+``BUFx4``           1      buffer
+``BUFx2``           3      delay cells, the hold repair's own buffer
+``SDFHx1``          1      scan flip-flop
+``TIELOx1``         1      ties every spare input low
+``TIEHIx1``         1      high level for a change, output open
+==================  =====  ================================================
+
+A cluster is 5.5 um long and 1.49 um2 in area. Clusters are placed after
+the first global placement and before the clock tree, fixed, and marked so
+that no repair, resizing or legalization uses, moves or removes them. One
+cluster goes to the register centre of each stream engine and each hub lane
+queue, two to the route table and three each to the register decode (with
+its event counters) and the task trigger, since a late change most likely
+touches these units. Further clusters are added where placed cells lie
+farther than 14 um from every cluster, so that after legalization and
+repair no placed cell is more than 25 um from one. Every spare input is tied
+to its cluster's ``TIELOx1``, and every spare gate output is left open. A
+metal-only change can add no cell, so the three delay cells of each cluster
+are its only means to repair hold at FF.
+
+The spare flop is clocked by ``clk_core`` on every cycle. It is a sink of
+the clock tree like any register, its test enable is on the scan enable tree,
+its data input is tied low and it is stitched into the scan chains. A flop
+taken into use is therefore already balanced in the tree and on a chain. The
+power record decides against a clock gate that only the test enable opens.
+Such a gate's own clock pin would stay on the tree, so it would save only
+the flops' own power, 0.24 mW in the steady window (``runs/power.rst``),
+while 1.5 mW were left under the power goal at release 1.2, and every flop
+taken into use would need its gate rewired as well.
+
+Metal revision
+--------------
+
+The low byte of the ID register is the metal revision. Each of its eight
+bits is driven by a tie cell instantiated in ``revision_tie``, with a tie
+cell of the other polarity placed against it and left unconnected, so that
+moving one wire from one cell to the next sets the bit. Synthesis keeps
+all sixteen cells. The revision is 0x01, so ID reads 0x464D_0001.
+
+Decoupling cells
+----------------
+
+After the repair on routed wires, the last stage that adds cells, the free
+row space is filled with the kit's ``DECAPx10`` to ``DECAPx1`` cells in the
+threshold flavour of their neighbours, and with fillers where no decoupling
+cell fits. The detailed route that follows keeps its spacing to them. The
+kit's Liberty has no decoupling cells, so the power and drop figures count
+neither their capacitance nor their leakage.
+
+ECO stage
+---------
+
+A metal-only change starts from the signed-off final database and a changed
+netlist. The ECO stage maps each new gate and register of that netlist onto
+the nearest unused spare of the same cell, rewires the changed pins,
+repairs hold at FF only with spare delay cells, reroutes the changed nets,
+and writes a new database, GDS and netlist. The cells and their places stay
+as they are, and only wires and vias change. The sign-off's frozen check
+compares the result with the base database.
 
 
 Verification
