@@ -276,3 +276,50 @@ the RVT ones. Against that the tree draws 0.23 mW less and the hold buffers
 0.18 mW less, since the tree stage adds 1,225 fewer of them, and L6b's cells
 draw 0.29 mW less than L6a's. L6b meets the goal with 1.48 mW to spare. Over
 the whole run it draws 62.79 mW (``make whole-power``).
+
+Release 1.3: spares and decoupling cells
+----------------------------------------
+
+L7a and L7b carry the 131 spare clusters and the decoupling cells (L7b is
+L7a with the scan enable tree changed, ``runs/timing_paths.rst``). Power by
+group in the steady window at TT, from the sign-off run of each layout
+(``make power-record``), in mW:
+
+=====================================  =========  =========  =========  =======
+group                                  L6b        L7a        L7b        leakage
+                                                                        L7b
+=====================================  =========  =========  =========  =======
+flip-flops clocked every cycle         7.08       7.34       7.28       0.014
+flip-flops clocked part of the time    1.50       1.50       1.49       0.006
+flip-flops still                       0.02       0.02       0.02       0.004
+clock tree                             5.81       6.67       5.96       0.046
+clock gates                            0.63       0.58       0.61       0.008
+logic                                  4.07       4.12       4.10       0.088
+buffers                                1.89       1.75       1.70       0.021
+hold buffers                           0.29       0.44       0.33       0.001
+cells                                  21.29      22.42      21.48
+macros, Liberty                        41.43      41.41      41.41      4.511
+macros, access power                   44.08      44.08      44.08
+total                                  106.79     107.92     106.97
+flip-flops clocked every cycle, count  3,313      3,444      3,444
+hold buffers, count                    4,535      5,810      4,721
+=====================================  =========  =========  =========  =======
+
+The 131 spare flops are clocked every cycle and hold their tied value, so
+they draw only clock power: 0.24 mW in all on both layouts, 1.8 uW each,
+from ``power/instances.tsv``. The spare gates hold still and draw under
+1 uW. The tree's share of the spares is not a fixed figure: the tree builder
+made 108 more buffers on L7a than on L6b and drew 0.86 mW more there, and
+365 fewer on L7b, which draws 0.15 mW more than L6b. The hold buffers
+follow the tree (5,810 on L7a, 4,721 on L7b). L7b meets the goal of
+108.27 mW with 1.30 mW to spare.
+
+A clock gate that only the test enable opens would keep the spare flops
+still in the function mode, but its own clock pin would be a sink of the
+tree in their place, so it saves at most their 0.24 mW, and a change that
+takes a flop into use would have to rewire its gate as well. The flops are
+therefore clocked every cycle.
+
+The 46,015 decoupling cells of L7b (8,961.5 um2, ``make check-spares``) have
+no Liberty view, so neither their leakage nor the charge they hold is in
+these figures or in the drop.
