@@ -85,7 +85,8 @@ check-scan-broken: $(SCAN_ODB) $(CHECK_CELL_MODELS) scripts/scan_shift_tb.sv tes
 # four-state reset check of the RTL
 XPROP_DIR := $(CHECK_DIR)/xprop
 XPROP_SEED ?= 1
-XPROP_CELLS := $(wildcard $(CHECK_STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(CHECK_STDCELL_DIR)/asap7sc7p5t_INVBUF_RVT_*.v)
+XPROP_CELLS := $(wildcard $(CHECK_STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v $(CHECK_STDCELL_DIR)/asap7sc7p5t_INVBUF_RVT_*.v \
+  $(CHECK_STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v)
 
 $(XPROP_DIR)/files.f: design.json scripts/design_files.tcl $(CHECK_MACRO_MODELS) scripts/xprop_tb.sv
 	@mkdir -p $(@D)
@@ -97,7 +98,7 @@ $(XPROP_DIR)/files.f: design.json scripts/design_files.tcl $(CHECK_MACRO_MODELS)
 xprop_run = $(call four_state_sim,$(1),$(XPROP_CELLS),$(2),$(XPROP_SEED),$(3)) && grep -q "^XPROP PASS" $(3)
 
 check-xprop: $(XPROP_DIR)/files.f
-	@test $(words $(XPROP_CELLS)) -eq 2 || { echo "expected two cell model files, found: $(XPROP_CELLS)"; exit 1; }
+	@test $(words $(XPROP_CELLS)) -eq 3 || { echo "expected three cell model files, found: $(XPROP_CELLS)"; exit 1; }
 	$(call xprop_run,$<,xprop_tb,$(XPROP_DIR)/xprop.log) \
 	  || { grep -E "^(xprop|XPROP|ERROR)" $(XPROP_DIR)/xprop.log || tail -n 20 $(XPROP_DIR)/xprop.log; exit 1; }
 	@grep -E "^(xprop|XPROP)" $(XPROP_DIR)/xprop.log
@@ -107,7 +108,7 @@ check-xprop: $(XPROP_DIR)/files.f
 check-xprop-broken: $(XPROP_DIR)/files.f tests/cases/xprop_reset_x_tb.sv
 	@mkdir -p $(BROKEN_DIR)/xprop
 	{ cat $<; echo tests/cases/xprop_reset_x_tb.sv; } > $(BROKEN_DIR)/xprop/files.f
-	@test $(words $(XPROP_CELLS)) -eq 2 || { echo "expected two cell model files, found: $(XPROP_CELLS)"; exit 1; }
+	@test $(words $(XPROP_CELLS)) -eq 3 || { echo "expected three cell model files, found: $(XPROP_CELLS)"; exit 1; }
 	@if $(call xprop_run,$(BROKEN_DIR)/xprop/files.f,xprop_reset_x_tb,$(BROKEN_DIR)/xprop/xprop.log); then \
 	  echo "xprop check passed with the register reset unknown"; exit 1; fi
 	grep -E "^XPROP FAIL|unknown control output" $(BROKEN_DIR)/xprop/xprop.log
