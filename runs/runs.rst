@@ -31,6 +31,8 @@ L5     4c913fb         20       666 ps only  -24.2     n/r       +9.8      n/r  
 L6a    3310755         20       power check  -1.3      -1.3      +10.3     n/r   n/r  n/r        timing_paths.rst, power.rst
 L6b    02e660e         20       power check  +19.4     0         +7.0      n/r   n/r  10,654*    timing_paths.rst, power.rst
 S8     64ff3e3         20       S8 PASS      +19.4     0         +7.0      n/r   0    10,654*    signoff.rst
+L7a    b03795a         20       power check  +16.4     0         +8.5      n/r   n/r  10,967*    timing_paths.rst, power.rst
+L7b    b03795a         20       record run   +38.6     0         +8.1      n/r   0    10,787*    timing_paths.rst, power.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -88,6 +90,10 @@ L6b          02e660e         +19.4 / +101.2 /    +7.0     hub to bank      4,535
                              +125.7                                                      159.0
 S8           64ff3e3         +19.4 / +101.2 /    +7.0     hub to bank      4,535         235.9 / 185.2 /      106.79
                              +125.7                                                      159.0
+L7a          ce089b2         +16.4 / +92.4 /     +8.5     link inputs      5,810         249.3 / 196.8 /      107.92
+                             +127.3                                                      169.2
+L7b          01c4065         +38.6 / +103.3 /    +8.1     other register   4,721         239.5 / 186.7 /      106.97
+                             +126.2                       to register                    159.3
 ===========  ==============  ==================  =======  ===============  ============  ===================  =========
 
 Setup is the function mode's worst slack at each corner and hold the worst
@@ -101,6 +107,22 @@ window at TT with the macro access power, at 714 ps for the first row
 31,307). L6a failed setup on one link input, whose port buffer drives
 79 ps of wire. L6b met setup and hold at every corner, and the slack,
 electrical and power checks passed.
+
+Release 1.3 adds the revision ties of the fourth RTL freeze (commit
+``b03795a``), 131 spare clusters and the decoupling cells to the flow of
+release 1.2. L7a is that flow (commit ``ce089b2``). Its slack, clocks and
+power checks passed, with setup 3.0 ps below L6b's on a link input behind a
+clock that the spares made 13 ps later, and its electrical check failed on
+six scan enable buffers whose first-level net spanned 60 x 86 um (343 ps
+of slew against 320 ps). The flow of L7a also passed the layout proof
+(equivalence of its final netlist with the RTL) and the sign-off's LVS,
+structure, routing and placement checks, with the spare outputs and the
+unconnected revision ties open and nothing listed for them. L7b halves
+the fanout of the scan enable tree above its first level (commit
+``01c4065``) and passed the four checks. Its whole sign-off run renewed the
+record (``make signoff RECORD=1``) and passed every check but one planted
+fault, whose reset check could not yet simulate the tie cells (fixed in
+commit ``4c0ed20``).
 
 P2 and P3: 20 engines
 ---------------------
