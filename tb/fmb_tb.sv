@@ -209,6 +209,8 @@ module fmb_tb;
   string test_name;
   int seed;
   bit trace;
+  bit revision_given;
+  int revision;
   int errors;
   longint cycle;
   bit armed;
@@ -238,6 +240,14 @@ module fmb_tb;
       $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
       $finish;
     end
+  endfunction
+
+  // The model knows only metal revision 0x01. With +revision=N (N in hex) the ID is expected with
+  // revision N in bits 7:0, as a metal-only change sets it.
+  function automatic logic [31:0] with_revision(input logic [31:0] id);
+    if (!revision_given)
+      return id;
+    return {id[31:8], revision[7:0]};
   endfunction
 
   function automatic string link_name(input int link);
@@ -316,6 +326,9 @@ module fmb_tb;
     core_task_ready = 0;
     rst_core_n = 0;
     rst_reg_n = 0;
+    revision_given = $value$plusargs("revision=%h", revision);
+    if (revision_given && revision[31:8] != 0)
+      fail($sformatf("+revision=%0h does not fit the ID's low byte", revision));
     start_up();
     if (!(test_name == "workload"
           || test_name == "ordering"

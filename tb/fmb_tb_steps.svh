@@ -302,6 +302,8 @@
     logic [31:0] mask;
     if (op.kind == OP_CHECK) begin
       expected = model.read_register(op.address, mask);
+      if (op.address == REG_ID)
+        expected = with_revision(expected);
       if (op.address == REG_FRONT_STATUS) begin
         expected = 32'(front_status);
         mask = front_status_known ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;

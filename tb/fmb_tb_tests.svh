@@ -1096,7 +1096,7 @@
     // its acknowledge is done after the reset with the staged words, and one acknowledged before it is cleared.
     start_traffic();
     for (int phase = 0; phase < 4; phase++) begin
-      reset_during_access(0, phase, REG_ID, 32'h464D_0001);
+      reset_during_access(0, phase, REG_ID, with_revision(32'h464D_0001));
       wait_cycles(100);
       reset_during_access(1, phase, REG_ROUTE + 24 + phase, 32'(TO_N | TO_S));
       wait_cycles(100);
@@ -1309,7 +1309,7 @@
         register_reset_pulse(4);
       end
     join
-    if (data !== 32'h464D_0001)
+    if (data !== with_revision(32'h464D_0001))
       fail($sformatf("ID read through a register reset gave 0x%08x", data));
 
     // register reset while the acknowledge is high
