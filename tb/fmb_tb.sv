@@ -242,8 +242,8 @@ module fmb_tb;
     end
   endfunction
 
-  // The model knows only metal revision 0x01. With +revision=N (N in hex) the ID is expected with
-  // revision N in bits 7:0, as a metal-only change sets it.
+  // The model knows only metal revision 0x01. The ID is expected with revision N in bits 7:0 when
+  // +revision=N (hex) is given, or else when the bench is built with FMB_REVISION=N.
   function automatic logic [31:0] with_revision(input logic [31:0] id);
     if (!revision_given)
       return id;
@@ -327,8 +327,14 @@ module fmb_tb;
     rst_core_n = 0;
     rst_reg_n = 0;
     revision_given = $value$plusargs("revision=%h", revision);
+`ifdef FMB_REVISION
+    if (!revision_given) begin
+      revision = `FMB_REVISION;
+      revision_given = 1;
+    end
+`endif
     if (revision_given && revision[31:8] != 0)
-      fail($sformatf("+revision=%0h does not fit the ID's low byte", revision));
+      fail($sformatf("revision %0h does not fit the ID's low byte", revision));
     start_up();
     if (!(test_name == "workload"
           || test_name == "ordering"
