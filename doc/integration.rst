@@ -9,17 +9,21 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L6b of release 1.2 (commit
-64ff3e3). Timing, clock and power figures come from the sign-off run
-of L6b and the others from its release run S8, as each table names them.
+The figures in these notes are those of layout L7b of release 1.3. They
+come from the record run of L7b, the whole sign-off that renewed the record,
+unless the text names another run or check.
 
-Release 1.2 runs the block of release 1.1 at 1.5 GHz. The RTL is that of
-release 1.1, and the clock trees and the register clock gates are built
+Release 1.3 is the block of release 1.2 made ready for changes in metal
+alone. Its one RTL change takes the low byte of ID, the metal revision,
+from tie cells, and its layout adds spare clusters and decoupling cells
+(see `Spare cells and the metal revision`_). ID still reads 0x464D_0001,
+and every port behaves as at release 1.2. Release 1.2 runs the block of
+release 1.1 at 1.5 GHz, with clock trees and register clock gates built
 from SLVT cells. The outline is frozen with the RTL (specification, section
 RTL freeze) and does not change between runs. The pins, the pin order and
 the outline of the abstract equal those of release 1.0 (layout L4, commit
-8fa673b) and release 1.1 (layout L5, commit cbd5254). ``make
-check-abstract`` fails unless the size of the rebuilt abstract and all 706
+8fa673b), release 1.1 (layout L5, commit cbd5254) and release 1.2 (layout
+L6b, commit 64ff3e3). ``make check-abstract`` fails unless the size of the rebuilt abstract and all 706
 of its pins, the supply straps among them, equal the LEF of release 1.0 and
 the pin order file is unchanged.
 
@@ -89,8 +93,8 @@ port of the block runs on a divided clock.
 The block has its own clock trees, built from SLVT buffers with SLVT clock
 gates. The insertion delay from each clock port to the clock pins of its
 registers is given below as the sign-off's mean arrival (extracted wires,
-every register taken midway between its early and late arrival, sign-off
-run of L6b), and from the clock tree arcs of the Liberty views at the least
+every register taken midway between its early and late arrival, record
+run of L7b), and from the clock tree arcs of the Liberty views at the least
 input slew.
 
 ======  ===========  ===============  ===============  ===============  ===============
@@ -98,9 +102,9 @@ Corner  Run          ``clk_core``,    ``clk_core``,    ``clk_reg``,     ``clk_re
                      mean arrival     Liberty (min     mean arrival     Liberty
                                       to max)
 ======  ===========  ===============  ===============  ===============  ===============
-SS      L6b          235.9 ps         202.4 to 302.9   113.0 ps         90.7 to 103.5
-TT      L6b          185.2 ps         158.4 to 246.2   86.9 ps          71.8 to 80.4
-FF      L6b          159.0 ps         135.8 to 216.3   73.0 ps          61.6 to 68.8
+SS      L7b          239.5 ps         198.7 to 286.8   123.8 ps         105.7 to 119.9
+TT      L7b          186.7 ps         156.1 to 226.3   97.0 ps          83.5 to 93.3
+FF      L7b          159.3 ps         133.6 to 194.2   82.7 ps          71.4 to 79.9
 ======  ===========  ===============  ===============  ===============  ===============
 
 Every arc of the Liberty model starts at a clock port, so each
@@ -108,9 +112,9 @@ clock-to-output time, setup and hold includes the insertion delay. The
 model also carries the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
 balance each clock port as a sink with that delay. The sign-off found the
-registers at the ports within 19.3 ps of the mean arrival of their clock
-(limit 30 ps), the worst register clock pin slew at 35.0 ps at TT (limit
-60 ps) and a clock skew of 32.2 ps.
+registers at the ports within 15.9 ps of the mean arrival of their clock
+(limit 30 ps), the worst register clock pin slew at 50.2 ps at TT (limit
+60 ps) and a clock skew of 27.3 ps.
 
 
 Resets
@@ -178,8 +182,8 @@ must meet. Since the port registers lie close to the mean arrival, that
 skew is the skew of the tile's clock tree between the two blocks.
 
 The minimum period of ``clk_core`` at each corner is the period less the
-worst setup slack of the function mode at that corner, from the sign-off
-run of L6b. The budgets outside the block are fixed delays, so a shorter
+worst setup slack of the function mode at that corner, from the record
+run of L7b. The budgets outside the block are fixed delays, so a shorter
 period takes the same amount from every path, ports included, and at the
 minimum period the worst path has no slack left with the same uncertainty
 and derates. The layout is not repaired again for it.
@@ -188,37 +192,37 @@ and derates. The layout is not repaired again for it.
 Corner  Run     Worst setup slack at    Minimum period of
                 666 ps                  ``clk_core``
 ======  ======  ======================  ========================
-SS      L6b     +19.4 ps                646.6 ps
-TT      L6b     +101.2 ps               564.8 ps
-FF      L6b     +125.7 ps               540.3 ps
+SS      L7b     +38.6 ps                627.4 ps
+TT      L7b     +103.3 ps               562.7 ps
+FF      L7b     +126.2 ps               539.8 ps
 ======  ======  ======================  ========================
 
 The Liberty views give the block's own figures in function mode, measured
 from the clock port. The ranges below cover every port of a group at the
 least input slew and the least load, from the earliest to the latest arc.
 
-======  ======  ==============  ==============  ==============  ==============
+======  ======  ==============  ==============  ==============  ===============
 Corner  Run     Clock to        Clock to        ``link_*``      ``core_*``
                 ``link_*``      ``core_*``      input setup,    input setup,
                 outputs         outputs         hold            hold
-======  ======  ==============  ==============  ==============  ==============
-SS      L6b     311.6 to 394.0  340.7 to 489.1  -136.7 to       -37.0 to 87.2,
-                                                -18.0, 99.6     55.4 to 154.6
-                                                to 202.1
-TT      L6b     237.7 to 310.6  254.6 to 355.4  -107.5 to       -47.4 to 53.9,
-                                                -45.0, 96.3     67.0 to 128.0
-                                                to 155.6
-FF      L6b     197.7 to 268.6  208.2 to 283.2  -92.2 to        -54.8 to 35.9,
-                                                -44.6, 89.8     75.0 to 116.6
-                                                to 135.4
-======  ======  ==============  ==============  ==============  ==============
+======  ======  ==============  ==============  ==============  ===============
+SS      L7b     307.1 to 397.0  349.2 to 478.8  -137.9 to       -20.3 to 102.0,
+                                                -40.5, 104.2    53.9 to 166.1
+                                                to 205.4
+TT      L7b     233.1 to 316.0  261.9 to 352.1  -108.8 to       -40.8 to 58.9,
+                                                -51.5, 94.8     66.7 to 133.2
+                                                to 157.2
+FF      L7b     192.4 to 271.4  214.0 to 283.9  -92.6 to        -51.1 to 39.1,
+                                                -54.2, 91.2     77.1 to 121.3
+                                                to 134.0
+======  ======  ==============  ==============  ==============  ===============
 
 The input holds are large because the registers see the clock one
 insertion delay after the port. A neighbour's earliest clock-to-output
-(197.7 ps at FF) must cover the latest link hold (135.4 ps at FF) when both blocks
-are clocked at the same time. The model is written without the driving
-cells of the constraints, so the tile adds the delay of its own drivers. It
-also leaves out the path exceptions that end at a port, so its
+(192.4 ps at FF) must cover the latest link hold (134.0 ps at FF) when
+both blocks are clocked at the same time. The model is written without the
+driving cells of the constraints, so the tile adds the delay of its own
+drivers. It also leaves out the path exceptions that end at a port, so its
 ``scan_out`` arcs in function mode are those of ordinary paths.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are read after ``reg_req`` has
@@ -247,8 +251,8 @@ straps, either with straps of its own on the same x positions or with Pad
 straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
 (width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
 positions above were read from the final DEF and the abstract of L4, and
-the abstracts of L5 and L6b hold the same straps (``make check-abstract``
-compares the supply pins with the others).
+the abstracts of L5, L6b and L7b hold the same straps (``make
+check-abstract`` compares the supply pins with the others).
 
 The static drop limit of 3% per rail covers the tile grid and the block
 together, because their drops add. No split of the limit is fixed. The
@@ -260,38 +264,42 @@ what the block leaves.
 Rail   Run               Case                     Block drop   Share of 0.70 V  Left for the tile
                                                                                 grid within 3%
 =====  ================  =======================  ===========  ===============  ====================
-VDD    L6b, S8           steady window, 106.8 mW  7.23 mV      1.03%            11.7 mV
-VSS    L6b, S8           steady window, 106.8 mW  6.43 mV      0.92%            12.5 mV
-VDD    L6b, reset power  core reset, 231.3 mW     8.75 mV      1.25%            10.2 mV
-VSS    L6b, reset power  core reset, 231.3 mW     8.08 mV      1.15%            10.8 mV
+VDD    L7b, record run   steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
+VSS    L7b, record run   steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
+VDD    L7b, reset power  core reset, 230.2 mW     8.75 mV      1.25%            10.2 mV
+VSS    L7b, reset power  core reset, 230.2 mW     8.08 mV      1.15%            10.8 mV
 =====  ================  =======================  ===========  ===============  ====================
 
 Both drops are computed at the typical corner (0.70 V) with every M9 strap
 held at the ideal supply, since there is no bump map. The power of each
 case is the Liberty power of its activity plus the 44.08 mW of macro access
 power that the specification assumes at 1.5 GHz (*Fabric memory bridge
-specification*, section Power grid). The workload case takes the steady
+specification*, section Power grid). The decoupling cells have no Liberty
+view and are counted in neither case. The workload case takes the steady
 window of the run ``test=workload``, cycles 30,307 to 31,307 (20,184 to
 20,850 ns), in which two inbound and one outbound wavelet pass each cycle
-with two core loads and a store. There the Liberty power is 62.7 mW, of
+with two core loads and a store. There the Liberty power is 62.9 mW, of
 which 41.4 mW is in the macros, and with the access power the drop stands
 for every bank accessed every cycle. Against 3% of the 0.63 V of the slow
 corner (18.9 mV) the tile grid keeps what the block's drop leaves.
 
 Releases 1.0 and 1.1 stated lower power at 1.4 GHz: 64.7 mW over the whole
 workload run on L4, and 99.6 mW in the steady window on L5 with a drop of
-4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound for L6b, which
-draws 106.8 mW at 1.5 GHz for the same energy a cycle. The power of the
-whole run is given by ``make whole-power`` and is 62.79 mW on L6b.
+4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound at 1.5 GHz,
+where the block draws 107.0 mW on L7b for the same energy a cycle. Release
+1.2 stated 106.8 mW on L6b with 7.23 mV on VDD and 6.43 mV on VSS. The
+power of the whole run is given by ``make whole-power`` and is 63.30 mW on
+L7b (62.79 mW on L6b).
 
 While a core reset lasts every macro clock gate is forced on, so all 35
 macros are clocked. The reset power run (``make reset-power``, configuration
 ``signoff/fmb_reset_power.toml``) takes its activity from the core reset of
-the run ``test=reset_core``, where the Liberty power is 187.2 mW, of which
-146.5 mW is in the macros. The share of
-the tile grid while a core reset lasts is what the block's drop on that
-run leaves of the slow corner's 18.9 mV. On release 1.1 the core reset drew
-214.2 mW with 8.17 mV on VDD and 7.54 mV on VSS.
+the run ``test=reset_core``, where the Liberty power is 186.1 mW, of which
+146.5 mW is in the macros. The share of the tile grid while a core reset
+lasts is what the block's drop on that run leaves of the slow corner's
+18.9 mV. On release 1.1 the core reset drew 214.2 mW with 8.17 mV on VDD
+and 7.54 mV on VSS, and on release 1.2 (L6b) 231.3 mW with 8.75 mV on VDD
+and 8.08 mV on VSS.
 
 Pin order
 =========
@@ -331,7 +339,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on L6b equals the order given under *Pins* in the
+corner, the order on L7b equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -344,40 +352,41 @@ Scan
 The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
-The chains below were traced on the final netlist of L5 and hold the same
-flop counts as on L4. The stitch balances the flops of each domain over its
-chains, and the RTL of release 1.2 is that of release 1.1. In run S8
-``make check-scan`` shifted all 16 chains with no wrong bit.
+The chains below were traced on the final netlist of L7b. The stitch
+balances the flops of each domain over its chains. The 131 spare flops (see
+`Spare cells and the metal revision`_) joined the 15 chains of
+``clk_core``, so these are longer than at release 1.2. On L7b ``make
+check-scan`` shifted all 16 chains with no wrong bit.
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
 =====  ============  =====  =========
-0      ``clk_core``  911    yes
-1      ``clk_core``  910    no
-2      ``clk_core``  911    yes
-3      ``clk_core``  911    yes
-4      ``clk_core``  910    no
-5      ``clk_core``  911    yes
-6      ``clk_core``  911    yes
-7      ``clk_core``  910    no
-8      ``clk_core``  911    yes
-9      ``clk_core``  911    yes
-10     ``clk_core``  910    no
-11     ``clk_core``  911    yes
-12     ``clk_core``  911    yes
-13     ``clk_core``  910    no
-14     ``clk_core``  911    yes
+0      ``clk_core``  919    yes
+1      ``clk_core``  920    no
+2      ``clk_core``  919    yes
+3      ``clk_core``  920    no
+4      ``clk_core``  919    yes
+5      ``clk_core``  919    yes
+6      ``clk_core``  920    no
+7      ``clk_core``  919    yes
+8      ``clk_core``  920    no
+9      ``clk_core``  919    yes
+10     ``clk_core``  919    yes
+11     ``clk_core``  920    no
+12     ``clk_core``  919    yes
+13     ``clk_core``  920    no
+14     ``clk_core``  919    yes
 15     ``clk_reg``   93     yes
 =====  ============  =====  =========
 
-The 13,753 scan flops are ``SDFH`` cells, whose output is inverted, and
+The 13,884 scan flops are ``SDFH`` cells, whose output is inverted, and
 every chain holds an even number of inverters between its flops. A chain
 therefore inverts when it holds an odd number of flops. No chain holds a
 falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
-In the shift mode the setup slack was +518.8 ps at SS and the hold slack
-+7.0 ps at FF in the sign-off run of L6b, with 4 ns of the period outside
+In the shift mode the setup slack was +507.4 ps at SS and the hold slack
++8.1 ps at FF in the record run of L7b, with 4 ns of the period outside
 the block at ``scan_in`` and ``scan_out``. In function mode ``scan_out``
 shows the inverted state of the last flop of each chain and changes with it,
 so the tile leaves it unobserved. Only the shift is timed and simulated.
@@ -389,9 +398,10 @@ Bring-up
 
 1. Start both clocks. Hold ``rst_core_n`` and ``rst_reg_n`` low together on
    every tile for at least 4 cycles of ``clk_reg``, then release them.
-2. Read ID (0x464D_0001) and CONFIG (20 engines). The first request is
-   acknowledged once both resets have ended. Write 1 to FRONT_STATUS to
-   clear it, since it can read 1 after the tile reset.
+2. Read ID (0x464D_0001, whose low byte is the metal revision) and CONFIG
+   (20 engines). The first request is acknowledged once both resets have
+   ended. Write 1 to FRONT_STATUS to clear it, since it can read 1 after
+   the tile reset.
 3. Write TASK[t] for every task that a stream will mark. The task table is
    not reset and is unknown after power-up.
 4. Write ROUTE[c] for every color in use, with the link outputs for
@@ -485,7 +495,107 @@ missing view or a line that it can't read also fails it.
 the check fails on the spoiled item.
 
 
-Known limits of release 1.2
+Spare cells and the metal revision
+==================================
+
+The layout is prepared for a change of function in metal alone. It holds
+spare clusters and the tie cells of the metal revision, both placed fixed,
+and decoupling cells in the free row space. A change is made on the
+signed-off final database, and its cells and their places stay as they
+are.
+
+Spare clusters
+--------------
+
+A cluster is a row of 14 RVT cells side by side. The cells of cluster n
+(0 to 130) are named ``spare_<n>_<role>``.
+
+==========================  =======  ===========================================
+Role                        Cell     Use
+==========================  =======  ===========================================
+``nand2``                   NAND2x1  two-input NAND
+``nor2``                    NOR2x1   two-input NOR
+``inverter_0``,             INVx1    inverters
+``inverter_1``
+``aoi22``                   AOI22x1  AND-OR-invert
+``oai22``                   OAI22x1  OR-AND-invert
+``xor2``                    XOR2x2   exclusive OR
+``buffer``                  BUFx4    buffer
+``delay_0`` to ``delay_2``  BUFx2    delay cells for hold repair
+``flop``                    SDFHx1   scan flip-flop
+``tie_low``                 TIELOx1  drives ``spare_<n>_low``
+``tie_high``                TIEHIx1  high level for a change, output open
+==========================  =======  ===========================================
+
+Every spare input is tied low through the net ``spare_<n>_low`` from
+``spare_<n>_tie_low``, and every spare gate output is left open. A metal
+change can add no cell, so the three delay cells of a cluster are its only
+means of hold repair at FF.
+
+The spare flop is a sink of the ``clk_core`` tree and is clocked every
+cycle. Its scan enable is on the scan enable tree, its D input is tied low,
+and it is stitched into a scan chain (see `Scan`_). A flop taken into use is
+therefore already balanced on the clock tree and on a chain.
+
+One cluster lies beside each stream engine and each hub lane queue, two
+beside the route table and three each beside the register decode and the
+task trigger. Further clusters are added where a placed cell lies farther
+than 14 um from every cluster. ``make check-spares`` reports the figures
+below and fails on an incomplete cluster, a spare input moved to a
+functional net, a spare flop off the clock tree, the enable tree or the
+chains, a distance over 25 um or a revision pair apart.
+
+=============================================  ========================
+Item                                           L7b
+=============================================  ========================
+clusters                                       131
+spare cells                                    1,834
+spare cell area                                194.8 um2
+largest distance from a placed cell to a       19.49 um (limit 25 um)
+cluster
+decoupling cells                               46,015, 8,961.5 um2
+=============================================  ========================
+
+Metal revision
+--------------
+
+ID bits 7:0 are the metal revision, 0x01 at release 1.3. Bit i is driven by
+one cell of a pair placed side by side under
+``u_register_decode.u_revision.g_bit[i]``, a TIEHIx1 (``u_high``) and a
+TIELOx1 (``u_low``). The other cell of the pair has its output open.
+
+====  =====  ==================================================
+Bit   Value  Driven by
+====  =====  ==================================================
+0     1      ``g_bit[0].g_high.u_high`` (TIEHIx1)
+1-7   0      ``g_bit[i].g_low.u_low`` (TIELOx1) of each bit
+====  =====  ==================================================
+
+A new revision is set by moving the wire of each bit that changes to the
+other cell of its pair. The instance names keep their ``g_high`` or
+``g_low`` after the change.
+
+Decoupling cells
+----------------
+
+The row space left free after the repair on routed wires is filled with the
+kit's DECAPx10 to DECAPx1 cells in the threshold flavour of their
+neighbours, and with fillers where none fits. The kit has no Liberty view of
+the decoupling cells, so the power and drop figures of these notes leave
+them out.
+
+ECO stage
+---------
+
+A metal-only change goes through the ECO stage, a scripted stage that starts
+from the signed-off final database and a changed netlist. It maps each new
+gate and register onto the nearest unused spare of the same cell, repairs
+hold at FF with the spare delay cells only, reroutes the changed nets and
+writes a new database, GDS and netlist. Its trial is recorded in
+``runs/eco_trial.rst``.
+
+
+Known limits of release 1.3
 ===========================
 
 The fakeram macros come with an abstract, a Liberty view at one typical
@@ -497,26 +607,28 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (L6b)
+     - Figure (L7b)
      - What it means for the tile
    * - Setup margin at SS
-     - +19.4 ps
-     - The worst paths run from the grant index of bank 17's arbiter in the
-       hub to the address pins of bank 17, through 13 to 15 stages of which
-       six or seven are hold buffers for the macro's hold time. They end at
-       a macro, so their margin rests on the typical view derated by 10% at
+     - +38.6 ps
+     - The worst paths run from the read registers of the bank slices to
+       the hub's return registers (bank 11's ``read_data[10]`` to
+       ``return_hold[106]``, eight stages with no buffer). The worst path
+       into a macro follows at +39.4 ps (the hub's ``launch_row[28]`` to
+       an address pin of bank 20, seven stages of which two are hold
+       buffers). Its margin rests on the typical view derated by 10% at
        every corner, as do the Liberty model's figures. The worst link
-       input follows at +22.7 ps (``link_s_rx_data[21]``, one port buffer
-       and its wire to the receive register), with the 390 ps of the link
-       budget outside the block.
+       input is at +49.1 ps (``link_n_rx_data[2]``, a port buffer and a
+       hold buffer before the receive register), with the 390 ps of the
+       link budget outside the block.
    * - Power
-     - 106.79 mW, 231.3 mW during a core reset (reset power run)
+     - 106.97 mW, 230.2 mW during a core reset (reset power run)
      - Liberty power at TT in the steady window of the workload run
-       (62.7 mW, 41.4 mW of it in the macros) or of the core reset (187.2 mW),
-       with no glitch power, plus the specification's 44.08 mW of macro
-       access power in both cases.
+       (62.9 mW, 41.4 mW of it in the macros) or of the core reset
+       (186.1 mW), with no glitch power, plus the specification's 44.08 mW
+       of macro access power in both cases.
    * - Static drop
-     - 1.03% (S8), 1.25% during a core reset (reset power run)
+     - 0.82% (record run), 1.25% during a core reset (reset power run)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -527,11 +639,12 @@ estimate.
    * - DRC sample
      - 97 of 484 windows a draw
      - The sign-off runs the deck on a sample of windows, and the part of
-       the die that no draw covers is not checked. On L6b the draw of S8
-       passed. On L5 the draws of S6 and S7 passed, and the 86,957 markers
-       of S7 lie in 19 rule classes that stock blocks also break and are not
-       judged. On L4 of release 1.0 five draws passed with 79,903 to 85,973
-       such markers in 17 to 19 classes.
+       the die that no draw covers is not checked. On L7b the draw of the
+       record run passed, and its 85,888 markers lie in 18 rule classes
+       that stock blocks also break and are not judged. The draw of S8 on
+       L6b and those of S6 and S7 on L5 passed (86,957 such markers in 19
+       classes on S7). On L4 of release 1.0 five draws passed with 79,903
+       to 85,973 such markers in 17 to 19 classes.
    * - Fakeram macros in DRC and LVS
      - 35 black boxes
      - The macros are taken as their LEF pins. The kit has no LVS deck, so
@@ -541,13 +654,18 @@ estimate.
      - one rule set
      - The SPEF files of the three corners hold the same wires, so only the
        cells differ between corners.
+   * - Decoupling cells
+     - 46,015 cells, 8,961.5 um2
+     - The kit has no Liberty view of them, so their leakage is in neither
+       the power nor the drop figures.
 
 The SRAM timing view can be slower than the fakeram's typical view by
-these amounts before L6b fails a check, read from the worst path of each
-class in the path record of L6b (``runs/timing_paths.rst``): the
-clock-to-output by 124.0 ps at SS (the SRAM-launched paths keep +136.4 ps,
+these amounts before L7b fails a check, read from the worst path of each
+class in the path record of L7b (``runs/timing_paths.rst``): the
+clock-to-output by 102.0 ps at SS (the SRAM-launched paths keep +112.2 ps,
 which the 10% derate of the view divides by 1.10), the setup time by
-19.4 ps at SS (the arbiters' grant paths into the address pins), and the
-hold time by 18.0 ps at FF at the bank macros (a grant index into the
-write data of bank 25). A real SRAM view that stays within these margins
-at every corner keeps the block's timing as signed off.
+39.4 ps at SS (the hub's ``launch_row`` paths into the address pins), and
+the hold time by 19.2 ps at FF at the bank macros (the grant index of
+bank 13's arbiter into the write data of bank 13). A real SRAM view that
+stays within these margins at every corner keeps the block's timing as
+signed off.
