@@ -20,6 +20,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/spares.mk
 include mk/ci.mk
+include mk/eco.mk
 
 # sign-off groups that need only the sources
 # The bench report is redone on every call, because the checks read sources
