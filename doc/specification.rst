@@ -982,7 +982,8 @@ Scan
 The design has full scan with ``SDFH`` flops in sixteen chains. Chains 0 to 14
 hold the ``clk_core`` flops and chain 15 holds the ``clk_reg`` flops, so that
 no chain crosses a domain. The chains are stitched by location after the first
-global placement and balanced within each domain. Each synchronizer's first
+global placement and balanced within each domain, and the 131 spare flops
+are on the chains of ``clk_core`` (see `Spare clusters`_). Each synchronizer's first
 stage is followed in its chain by its own second stage, so no chain ends on a
 first stage. The flops of the reset chains (six cleared asynchronously and
 eight plain stages) stay plain flops off the chains, because no scan flop of
