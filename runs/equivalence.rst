@@ -71,6 +71,19 @@ still needed for a proof of the final layout against the current RTL. The final 
 equal to the RTL by this rule (see the sign-off record), and in runs S3 and S4 the sign-off proved the final
 netlist of L3 equal to the synthesized netlist and to the RTL (checks equiv and rtl).
 
+Release 1.3: spares and revision ties
+-------------------------------------
+
+Layout L7a was the first to hold the spare clusters, whose gate outputs are
+open and whose inputs are tied low, and the revision tie cells, eight of
+which drive nothing. ``make equiv-layout`` on its final database proved the
+netlist equal to the RTL of the fourth freeze (commit ``b03795a``): the
+spare flops sit on the scan chains only, and the spare gates and open ties
+reach no compared output, so the proof accepts them with the registers free
+and ``scan_en`` and ``test_mode`` at 0. On the same layout the sign-off's
+LVS, structure, routing and placement checks passed with nothing listed for
+the spares (``runs/runs.rst``).
+
 Side runs
 ---------
 
