@@ -1077,7 +1077,9 @@ the nearest unused spare of the same cell, rewires the changed pins,
 repairs hold at FF only with spare delay cells, reroutes the changed nets,
 and writes a new database, GDS and netlist. The cells and their places stay
 as they are, and only wires and vias change. The sign-off's frozen check
-compares the result with the base database.
+compares the result with the base database. A trial of the stage on the
+layout of release 1.3, which is not released, is recorded in
+``runs/eco_trial.rst``.
 
 
 Verification
