@@ -106,22 +106,20 @@ with the base DEF: base layers, pins, pin order and outline. The
 testbench is built with ``FMB_REVISION=2`` (``build/eco/design.json``), so
 the workload that gives the power activity expects ID 0x464D_0002.
 
-=======  ==========================  ========  ====================================================
-group    checks                      time      verdict
-=======  ==========================  ========  ====================================================
-logic    size, structure,            214 s     all pass; frozen: 0 cells added, removed, resized or
-         crossings, equiv, rtl,                moved, 6 nets rerouted by its own count
-         frozen
-timing   corners, parasitics, slack, 1383 s    all pass; setup +38.6 ps at SS, hold +8.1 ps at FF
+=======  ============================  ========  ==================================================
+group    checks                        time      verdict
+=======  ============================  ========  ==================================================
+logic    size, structure, crossings,   214 s     all pass; frozen: 0 cells added, removed, resized
+         equiv, rtl, frozen                      or moved, 6 nets rerouted by its own count
+timing   corners, parasitics, slack,   1383 s    all pass; setup +38.6 ps at SS, hold +8.1 ps at FF
          clocks, electrical, sdc,
          constrained, exceptions
-decks    drc, lvs                    1211 s    both pass; 85,888 markers in the 18 stock classes,
-                                               as on the base
-layout   placement, macros, grid,    846 s     all pass (antenna N/A: the kit has no antenna
-                                               rules); power 106.97 mW and drop 0.82% on
-                                               VDD, as on the base
-         routing, antenna, power, ir
-=======  ==========================  ========  ====================================================
+decks    drc, lvs                      1211 s    both pass; 85,888 markers in the 18 stock
+                                                 classes, as on the base
+layout   placement, macros, grid,      846 s     all pass (antenna N/A: the kit has no antenna
+         routing, antenna, power, ir             rules); power 106.97 mW and drop 0.82% on VDD,
+                                                 as on the base
+=======  ============================  ========  ==================================================
 
 The frozen check counts 6 rerouted nets against the stage's 8, because the
 new net and one tie net have no wire in the base to compare with.
