@@ -33,6 +33,10 @@ L6b    02e660e         20       power check  +19.4     0         +7.0      n/r  
 S8     64ff3e3         20       S8 PASS      +19.4     0         +7.0      n/r   0    10,654*    signoff.rst
 L7a    b03795a         20       power check  +16.4     0         +8.5      n/r   n/r  10,967*    timing_paths.rst, power.rst
 L7b    b03795a         20       record run   +38.6     0         +8.1      n/r   0    10,787*    timing_paths.rst, power.rst
+S9     da6879a         20       S9 PASS      +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
+S10    36f3095         20       S10 PASS     +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
+T1     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   0    10,787*    eco_trial.rst
+T2     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   n/r  10,787*    eco_trial.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -122,7 +126,12 @@ the fanout of the scan enable tree above its first level (commit
 ``01c4065``) and passed the four checks. Its whole sign-off run renewed the
 record (``make signoff RECORD=1``) and passed every check but one planted
 fault, whose reset check could not yet simulate the tie cells (fixed in
-commit ``4c0ed20``).
+commit ``4c0ed20``). The release runs S9 (commit ``da6879a``) and S10
+(commit ``36f3095``, the release) rebuilt L7b from clean checkouts with
+final DEFs equal to L7b's and gave SIGNOFF PASS. T1 and T2 are the trial
+ECO on L7b (``runs/eco_trial.rst``), with the stage's hold target at 5 and
+30 ps; T2 was judged by the logic group and the slack and electrical
+checks only.
 
 P2 and P3: 20 engines
 ---------------------

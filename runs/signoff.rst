@@ -455,3 +455,80 @@ port's configuration takes more core cycles, so the traffic meets the
 engines at other times, and in S8 no run leaves engine 3 waiting before the
 last word of a stream. The README lists both survivors as weaknesses. The
 estimates named under S3 hold here too.
+
+Release 1.3: record renewed on L7b
+----------------------------------
+
+The limits did not change at release 1.3. Layout L7b (``runs/runs.rst``)
+moved the recorded areas, slack, power, wire and cell figures, so the
+record was renewed by a whole run on the L7b build, ``make signoff
+RECORD=1 THREADS=8 SIGNOFF_JOBS=8`` (38 minutes). It passed every check but
+one planted fault: the reset check's four-state simulation could not
+build the RTL, whose revision tie cells it had no model for, so the check
+failed without the fault as well::
+
+   error register_reset_unknown: the command fails without the fault: ...
+   rtl/revision_tie.sv:11: error: no module, interface, program or primitive is named TIEHIx1_ASAP7_75t_R
+
+The check now also reads the kit's simple-cell models (commit
+``4c0ed20``), and the record was committed from that run (commit
+``da6879a``). ``make reset-power`` on L7b gave 230.2 mW with all 35 macros
+clocked and a drop of 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS,
+and ``make whole-power`` 63.30 mW over the whole workload run.
+
+S9 and S10: release runs, layout L7b
+------------------------------------
+
+S9, ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit
+da6879a, rebuilt L7b with a final DEF equal to that of the record run and
+passed in 40 minutes, with the own checks passing after it. The ECO stage,
+the testbench's revision options and the documents came after it, so the
+release run was repeated as S10 in a clean clone of commit 36f3095, which
+holds them, again with a final DEF equal to L7b's:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  slack        42 of 42 items passed, 416 s
+   PASS  power        4 of 4 items passed, 1186 s
+   PASS  ir           2 of 2 items passed, 1508 s
+   PASS  clocks       16 of 16 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 1753 s
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1846 s
+           note: survivor 30 (all): rtl/sram_128x64.sv:17: u_fabric.u_descriptor_store.u_high.write stuck at 1 in 'access & write', ...
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 186 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=106.97 period_ns=0.666 setup_slack_ns=0.038645 hold_slack_ns=0.008088 ... cell_power_mw=21.479
+   SIGNOFF PASS fmb: 31 passed; not applicable: frozen, antenna, levels
+
+S10 took 41 minutes. The own checks passed after it: the abstract's size
+and 706 pins equal release 1.0's and the pin order file is unchanged, all
+16 chains shift on the final netlist with the 131 spare flops on them, the
+31 control outputs are known after reset, the load latency is 6 cycles,
+the start utilization is 58.3%, and the spare check passes (131 clusters,
+194.8 um2, farthest placed cell 19.49 um from a cluster). Its figures equal
+those of the record run but the simulation time.
+
+==========================  ====================  ====================
+figure                      S8 (L6b)              S10 (L7b)
+==========================  ====================  ====================
+power, steady window        106.79 mW             106.97 mW
+power in the cells          21.29 mW              21.48 mW
+setup slack, SS             +19.4 ps              +38.6 ps
+hold slack, FF              +7.0 ps               +8.1 ps
+static drop, steady window  1.03% (VDD)           0.82% (VDD)
+cell area                   10,654 um2            10,787 um2
+wire length                 718.1 mm              705.3 mm
+mutants caught              29 of 30, 19 of 20    29 of 30, 20 of 20
+line / branch coverage      99.8% / 98.6%         99.8% / 98.6%
+rebuilt views               5 equal               5 equal
+planted faults              9 caught              9 caught
+==========================  ====================  ====================
+
+Mutant 30 is argued in the README to be equivalent: no port can see the
+overwritten half of a descriptor entry that has already been read. The
+estimates named under S3 hold here too. The trial ECO on L7b is recorded
+in ``runs/eco_trial.rst``.
