@@ -11,7 +11,9 @@ netlist ``build/eco/changed.v``, and the ECO stage (``flow/eco.tcl``) with
 its GDS under ``build/eco/final``. The stage reads only the base database
 and DEF (``ECO_BASE``, default ``build/final/fmb.odb``), the changed netlist
 and the committed scripts. With the base built, ``make eco-trial THREADS=8``
-took 63 s, and the stage itself about 50 s on four threads.
+took 63 s, and the stage itself about 50 s on four threads. T1 and T2
+ran the scripts of commit ``dc1dff9``, which release 1.3 (commit
+``36f3095``) holds unchanged.
 
 The change
 ----------
