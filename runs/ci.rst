@@ -30,6 +30,8 @@ C4     a27ac33    five jobs       34 min 14 s  158 min    every entry passed
 C5     b0e6b65    five jobs       15 min 56 s  91 min     every entry passed
 C6     e4cf033    five jobs       12 min 26 s  76 min     every entry passed
 C7     64ff3e3    five jobs       14 min 21 s  91 min     every entry passed
+C8     4ffee92    five jobs       14 min 15 s  92 min     failed: equiv-layout-broken
+C9     47c480b    five jobs       13 min 32 s  87 min     every entry passed
 =====  =========  ==============  ===========  =========  ==========================
 
 The old ``.ci/run`` had no value for ``FLOW_HOME`` and ``PYTHON_EXE`` in an
@@ -175,6 +177,19 @@ releases them). C6 shared the machine with a record run of the sign-off.
 Both routed the layout of L6b (setup +19.4 ps, hold +7.0 ps, 718.1 mm of
 wire) on four threads. C7's longest entries were the layout checks
 (569 s), mutants (307 s) and the early check (244 s).
+
+C8 and C9 are of release 1.3 (layout L7b, with spares and decoupling
+cells). C8 ran with ``HOME`` unset and C9 with an empty environment
+(``env -i PATH=... TERM=dumb``). In C8 the fault case of the layout proof
+turned the first ``AND2`` of the netlist into an ``OR2``, as before; on
+L7b's netlist that gate fed a control path, the proof of the broken netlist
+ended without an answer (exit 2) instead of a mismatch, and the case failed
+as it must on anything but a mismatch. Make then started no further entry.
+The case now changes the first ``AND2`` that drives a flop's data input
+(commit ``47c480b``), which the proof finds not equivalent in 13 s. C9 of
+that commit passed every entry, the spare check and its broken case among
+them. Its longest entries were the layout checks (523 s), mutants (301 s)
+and the early check (233 s).
 
 Not checked
 -----------
