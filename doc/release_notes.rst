@@ -8,6 +8,164 @@ one flat ASAP7 block at 1.5 GHz (1.4 GHz up to release 1.1) with 20 stream
 engines and 35 SRAM macros, inside an L-shaped outline of 212.76 um with a
 notch of 95.58 um.
 
+Release 1.3
+===========
+
+Release 1.3 makes the base layers of release 1.2 ready for a change of
+function in metal alone. The layout holds 131 clusters of spare cells, a
+metal-programmable revision in the ID register and decoupling cells in the
+free row space, and a scripted ECO stage makes a metal-only change on the
+signed-off database. The function, outline, pins and pin order, the period
+of 666 ps and every target of release 1.2 are held. ID still reads
+0x464D_0001.
+
+===========================  =================================================
+Item                         Value
+===========================  =================================================
+Version                      1.3
+Commit                       47c480b
+RTL                          the fourth freeze: the ID register's low byte
+                             from the tie cells of ``revision_tie``
+Layout                       L7b: the flow of L6b with the revision tie
+                             pairs and the spare clusters placed after
+                             global placement, decoupling cells and fillers
+                             before the last route, and the scan enable
+                             tree's upper buffers at a fanout of 12
+Release run                  S11, ``make release THREADS=8 SIGNOFF_JOBS=8``
+                             from a clean checkout, 41 minutes
+Verdict                      ``SIGNOFF PASS`` under the release bars in both
+                             modes, nothing open. The project's own checks
+                             passed after it.
+===========================  =================================================
+
+What changed:
+
+* RTL. ``rtl/revision_tie.sv`` drives each bit of the ID register's low
+  byte from a tie cell, with a tie cell of the other polarity placed
+  against it and left unconnected. Synthesis keeps all sixteen. The
+  equivalence proof and the sign-off's RTL proof pass with them. The start
+  utilization stays 58.3% (8,483 um2 of synthesized cells).
+* Spare cells. 131 clusters of 14 RVT cells each are placed fixed after
+  global placement (``flow/spares.tcl``), one beside each stream engine and
+  hub lane queue, two beside the route table and three each beside the
+  register decode and the task trigger, and the rest wherever a placed cell
+  lay more than 14 um from every cluster. Every spare input is tied through
+  the cluster's ``TIELOx1``, and every gate output is open. The spare flop
+  is clocked by ``clk_core`` every cycle, balanced in the tree, and
+  stitched into the scan chains with its data input tied low.
+* Decoupling cells. After the repair on routed wires, the last stage that
+  adds cells, ``DECAPx10`` to ``DECAPx1`` fill the free rows in the
+  threshold flavour of their neighbours, fillers take the rest, and the
+  detailed route follows (``flow/route_repair.tcl``).
+* Scan enable tree. Its buffers above the first level drive 12 loads
+  instead of 24. On L7a, the first layout with spares, a first-level net
+  spanned 60 x 86 um and six buffers saw 343 ps of slew at SS against
+  320 ps.
+* ECO stage. ``make eco`` (``flow/eco.tcl``) takes the base database and a
+  changed netlist, maps each new gate and register onto the nearest unused
+  spare of its cell, rewires the changed pins, repairs hold at FF only with
+  spare delay cells, reroutes the changed nets and writes a new database,
+  netlist and GDS. ``make eco-trial`` runs the trial of
+  ``runs/eco_trial.rst``.
+* Testbench. The ``tasks`` run now marks a task from every engine after a
+  one-word stream promoted long before its wavelet and a last word held
+  with its successor loaded, which catches engine 3's ``hold_last`` stuck
+  at 0. ``+seed`` reseeds every random process in the two-state build, and
+  runs without it keep their traffic. ``+revision=N`` or the define
+  ``FMB_REVISION`` sets the metal revision that the ID checks expect.
+* Checks. ``make check-spares`` reports the clusters, the spares by type,
+  their area and the largest distance from a placed cell to a cluster, and
+  ``make check-spares-broken`` sees it fail on a planted fault. The reset
+  check's simulation reads the kit's models of the tie cells, and the
+  layout proof's fault case changes the first AND that drives a flop's
+  data input, since on L7b the first AND of the netlist fed a control path
+  and the broken proof ended without an answer.
+
+Spare cells by type (``make check-spares`` on L7b):
+
+==================  =====  ==========
+Cell                Count  Area (um2)
+==================  =====  ==========
+``NAND2x1``         131    11.46
+``NOR2x1``          131    11.46
+``INVx1``           262    11.46
+``AOI22x1``         131    19.10
+``OAI22x1``         131    19.10
+``XOR2x2``          131    21.01
+``BUFx4``           131    13.37
+``BUFx2``           393    28.65
+``SDFHx1``          131    47.75
+``TIEHIx1``         131    5.73
+``TIELOx1``         131    5.73
+all                 1,834  194.82
+==================  =====  ==========
+
+The spares take 1.84% of the 10,591.8 um2 of placed standard cells (taps,
+fill and decoupling cells apart), and no placed cell lies more than
+19.49 um from a cluster. The 46,015 decoupling cells take 8,961.5 um2.
+The kit's Liberty has no view of them, so the power and drop figures
+count neither their capacitance nor their leakage.
+
+The trial of the ECO stage (``runs/eco_trial.rst``), which is not
+released, took revision 0x02 and the route table's write enable one cycle
+later onto ``spare_3_inverter_0`` and ``spare_3_flop`` of the base L7b. It
+rewired 9 pins on 8 nets and rerouted those nets, with wires changed on M1
+to M5 and vias on V1 to V4, and kept every cell and its place. Setup at SS
+stayed +38.6 ps and hold at FF +8.1 ps, and the changed endpoints held with
++24.2 ps at FF, so no spare delay cell was needed. A second run with the
+stage's hold target raised to 30 ps placed two spare delay cells and still
+met every timing check. The stage took about 50 s. The logic (frozen,
+equivalence, RTL proof, structure, crossings), timing, decks and layout
+groups of the sign-off passed on the trial, each in a run of its own. The
+function group was not run, because the reference model knows only ID
+0x464D_0001.
+
+==========================================  ==================  ==================
+Target                                      Release 1.2 (L6b)   Release 1.3 (L7b)
+==========================================  ==================  ==================
+power in the steady window (at most         106.79 mW           106.97 mW
+108.27 mW)
+setup at SS, func                           +19.4 ps            +38.6 ps
+hold at FF, func                            +7.0 ps             +8.1 ps
+setup at SS, shift                          +518.8 ps           +507.4 ps
+port register skew (at most 30 ps)          19.3 ps             15.9 ps
+clock-pin slew at TT (at most 60 ps)        35.0 ps             50.2 ps
+static drop, workload (at most 3%)          1.03%               0.82%
+static drop, core reset (at most 3%)        1.25%               1.25%
+SLVT share of the final netlist (at most    13.1%               12.49%
+25%)
+start utilization                           58.3%               58.3%
+synthesized cells (size check)              55,997              56,200
+hold buffers                                4,535               4,721
+cell area (placement check)                 10,654 um2          10,787 um2
+wire                                        718.1 mm            705.3 mm
+mutants caught, all / control               29 of 30 / 19 of    29 of 30 / 20 of
+                                            20                  20
+==========================================  ==================  ==================
+
+The figures of release 1.3 are those of the record run of L7b, which the
+release run rebuilt with an equal final DEF (S11). Ingress 2,000
+and egress 1,000 wavelets a thousand cycles, the 6-cycle load latency,
+one-cycle bank arbitration, 16 scan chains with the spare flops on them,
+known control outputs after reset, routing on M2 to M7, DRC and LVS, the
+views (``make check-abstract``: size, 706 pins and pin order of release
+1.0) and all nine planted faults hold. The spares and their share of the
+tree draw about 0.4 mW in the steady window (``runs/power.rst``).
+
+Open and estimated at release 1.3, besides the items of earlier releases:
+
+* Mutant 30 of the draw over all logic survives (29 of 30 caught). It
+  makes every access of the descriptor store's high macro a write. The
+  macro reads before it writes, each descriptor is read once by its engine
+  and its slot is written by the next push before any read, so no port sees
+  the overwritten half. The argument rests on reading the design and on
+  simulation (the mutant wrote different data 40 times across the twelve
+  runs and no load saw it), not on a proof.
+* The spare flops' clock share depends on the tree that the builder makes:
+  L7a drew 0.86 mW more in the tree than L6b, L7b 0.15 mW more.
+* The spare and decoupling cells rest on the same estimates as the rest
+  of the layout (fakeram views, one extraction rule set).
+
 Release 1.2
 ===========
 
