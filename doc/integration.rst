@@ -9,9 +9,11 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L7b of release 1.3. They
-come from the record run of L7b, the whole sign-off that renewed the record,
-unless the text names another run or check.
+The figures in these notes are those of layout L7b of release 1.3 (commit
+47c480b). They come from the record run of L7b, the whole sign-off that
+renewed the record, unless the text names another run or check. The release
+run of that commit rebuilt L7b with an equal final DEF and gave the same
+figures.
 
 Release 1.3 is the block of release 1.2 made ready for changes in metal
 alone. Its one RTL change takes the low byte of ID, the metal revision,
@@ -23,8 +25,8 @@ from SLVT cells. The outline is frozen with the RTL (specification, section
 RTL freeze) and does not change between runs. The pins, the pin order and
 the outline of the abstract equal those of release 1.0 (layout L4, commit
 8fa673b), release 1.1 (layout L5, commit cbd5254) and release 1.2 (layout
-L6b, commit 64ff3e3). ``make check-abstract`` fails unless the size of the rebuilt abstract and all 706
-of its pins, the supply straps among them, equal the LEF of release 1.0 and
+L6b, commit 64ff3e3). ``make check-abstract`` fails unless the size of
+the rebuilt abstract and all 706 of its pins, the supply straps among them, equal the LEF of release 1.0 and
 the pin order file is unchanged.
 
 
