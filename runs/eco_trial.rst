@@ -13,7 +13,7 @@ and DEF (``ECO_BASE``, default ``build/final/fmb.odb``), the changed netlist
 and the committed scripts. With the base built, ``make eco-trial THREADS=8``
 took 63 s, and the stage itself about 50 s on four threads. T1 and T2
 ran the scripts of commit ``dc1dff9``, which release 1.3 (commit
-``36f3095``) holds unchanged.
+``47c480b``) holds unchanged.
 
 The change
 ----------

@@ -35,6 +35,7 @@ L7a    b03795a         20       power check  +16.4     0         +8.5      n/r  
 L7b    b03795a         20       record run   +38.6     0         +8.1      n/r   0    10,787*    timing_paths.rst, power.rst
 S9     da6879a         20       S9 PASS      +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
 S10    36f3095         20       S10 PASS     +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
+S11    47c480b         20       S11 PASS     +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
 T1     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   0    10,787*    eco_trial.rst
 T2     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   n/r  10,787*    eco_trial.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
@@ -126,8 +127,8 @@ the fanout of the scan enable tree above its first level (commit
 ``01c4065``) and passed the four checks. Its whole sign-off run renewed the
 record (``make signoff RECORD=1``) and passed every check but one planted
 fault, whose reset check could not yet simulate the tie cells (fixed in
-commit ``4c0ed20``). The release runs S9 (commit ``da6879a``) and S10
-(commit ``36f3095``, the release) rebuilt L7b from clean checkouts with
+commit ``4c0ed20``). The release runs S9 (commit ``da6879a``), S10
+(commit ``36f3095``) and S11 (commit ``47c480b``, the release) rebuilt L7b from clean checkouts with
 final DEFs equal to L7b's and gave SIGNOFF PASS. T1 and T2 are the trial
 ECO on L7b (``runs/eco_trial.rst``), with the stage's hold target at 5 and
 30 ps; T2 was judged by the logic group and the slack and electrical

@@ -476,8 +476,8 @@ The check now also reads the kit's simple-cell models (commit
 clocked and a drop of 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS,
 and ``make whole-power`` 63.30 mW over the whole workload run.
 
-S9 and S10: release runs, layout L7b
-------------------------------------
+S9 to S11: release runs, layout L7b
+-----------------------------------
 
 S9, ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit
 da6879a, rebuilt L7b with a final DEF equal to that of the record run and
@@ -527,6 +527,14 @@ line / branch coverage      99.8% / 98.6%         99.8% / 98.6%
 rebuilt views               5 equal               5 equal
 planted faults              9 caught              9 caught
 ==========================  ====================  ====================
+
+After S10, CI run C8 failed on the layout proof's fault case
+(``runs/ci.rst``), which lies outside the sign-off, and commit ``47c480b``
+changed that case alone. S11, the same release run in a clean clone of
+``47c480b``, the commit of release 1.3, rebuilt L7b with an equal final
+DEF, gave ``SIGNOFF PASS`` with the same 31 checks passed and the same
+figures as S10 (the simulation time aside), and the own checks passed after
+it. It took 41 minutes.
 
 Mutant 30 is argued in the README to be equivalent: no port can see the
 overwritten half of a descriptor entry that has already been read. The
