@@ -5,7 +5,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/fmb.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: all ci test bench mutants early layout-checks equiv-final signoff reset-power whole-power power-record release release-views
+.PHONY: all ci test bench mutants early layout-checks equiv-final signoff reset-power whole-power power-record \
+  drop-record drop-record-broken release release-views
 
 all: place
 
@@ -21,6 +22,7 @@ include mk/checks.mk
 include mk/spares.mk
 include mk/ci.mk
 include mk/eco.mk
+include mk/masks.mk
 
 # sign-off groups that need only the sources
 # The bench report is redone on every call, because the checks read sources
@@ -75,13 +77,37 @@ POWER_RUN ?= $(SIGNOFF_DIR)/fmb
 power-record:
 	tclsh scripts/power_record.tcl $(POWER_RUN)/power $(POWER_RUN)/activity/activity.tcl
 
-# the release run: the same, under the release bars, with nothing open
-release:
-	$(MAKE) signoff RELEASE=1
+# worst static drop of each rail and where it lies, from the ir, power and
+# layout folders of the same run
+DROP_RECORD = DROP_RUN=$(1) $(CHECK_OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/drop_record.tcl
 
-# the views that a release delivers, copied from a build of the signed-off layout
+drop-record:
+	$(call DROP_RECORD,$(POWER_RUN))
+
+# The record must stop with exit code 2, for the named reason, on a run
+# without the ground rail's files and on one whose node file is cut.
+DROP_CASES := missing_rail:VSS.log cut_nodes:fields
+DROP_BROKEN_DIR := $(BROKEN_DIR)/drop
+
+drop-record-broken: tests/cases/drop_run_broken.tcl
+	@mkdir -p $(DROP_BROKEN_DIR)
+	@for entry in $(DROP_CASES); do \
+	  case_name=$${entry%%:*}; reason=$${entry#*:}; \
+	  tclsh tests/cases/drop_run_broken.tcl $$case_name $(POWER_RUN) $(DROP_BROKEN_DIR)/$$case_name || exit 1; \
+	  $(call DROP_RECORD,$(DROP_BROKEN_DIR)/$$case_name) > $(DROP_BROKEN_DIR)/$$case_name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "drop record ended with $$status on $$case_name"; cat $(DROP_BROKEN_DIR)/$$case_name.log; exit 1; fi; \
+	  grep "^drop record: .*$$reason" $(DROP_BROKEN_DIR)/$$case_name.log \
+	    || { echo "drop record failed $$case_name for another reason"; cat $(DROP_BROKEN_DIR)/$$case_name.log; exit 1; }; \
+	done
+
+# the release run of release 1.3.1: the base rebuilt and held to the digest of
+# release 1.3, the ECO on it, and the ECO's sign-off under the release bars
+release:
+	$(MAKE) signoff-eco RELEASE=1
+
+# the views that a release delivers, copied from the ECO's layout
 RELEASED_VIEWS := fmb.lef fmb_SS.lib fmb_TT.lib fmb_FF.lib fmb_pins.csv
 
-release-views: views
+release-views: eco-views
 	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) views/
+	cp $(addprefix $(ECO_DIR)/views/,$(RELEASED_VIEWS)) views/

@@ -337,6 +337,53 @@ set base_setup [worst_slack $slow_scenes max]
 set base_hold [worst_slack $fast_scenes min]
 puts [format "eco: base setup %.1f ps at SS, hold %.1f ps at FF" $base_setup $base_hold]
 
+# endpoints of the change on the base
+# Registers behind the nets and cells whose pins the change moves are
+# timed before the change, to compare with the same registers after it.
+proc endpoint_pins {nets} {
+  set endpoints {}
+  if {[llength $nets]} {
+    foreach pin [get_fanout -from $nets -endpoints_only] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        lappend endpoints $pin
+      }
+    }
+  }
+  return $endpoints
+}
+
+set planned_nets {}
+dict for {inst pins} $targets {
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [signal_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set old [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set new [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+    if {$old eq $new} {
+      continue
+    }
+    foreach net [list $old $new] {
+      if {$net ne "" && [$block findNet $net] ne "NULL" && ![string match "${spare_prefix}*_low" $net]} {
+        lappend planned_nets [get_nets [string map {\\ ""} $net]]
+      }
+    }
+    if {[$iterm isInputSignal] && !$sequential} {
+      foreach output [signal_iterms $inst] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend planned_nets [get_nets [string map {\\ ""} [[$output getNet] getName]]]
+        }
+      }
+    }
+  }
+}
+set base_endpoints [endpoint_pins $planned_nets]
+set before_setup [worst_slack $slow_scenes max $base_endpoints]
+set before_hold [worst_slack $fast_scenes min $base_endpoints]
+puts [format "eco: %d endpoints of the change on the base, setup %.1f ps at SS, hold %.1f ps at FF" \
+  [llength $base_endpoints] $before_setup $before_hold]
+report_checks -path_delay max -scenes $slow_scenes -to $base_endpoints -format end -group_path_count 4
+report_checks -path_delay min -scenes $fast_scenes -to $base_endpoints -format end -group_path_count 4
+
 # rewiring
 # Untouchable cells and nets, the spares and their tie nets among them, are
 # freed for each edit and marked again after it.
@@ -616,6 +663,41 @@ puts "eco: $markers router markers, $antenna_faults antenna faults"
 write_db [file join $eco_final_dir $design.odb]
 write_def [file join $eco_final_dir $design.def]
 write_verilog -remove_cells {FILLER* DECAP*} [file join $eco_final_dir $design.v]
+foreach mode $flow_modes {
+  write_sdc -mode $mode [file join $eco_final_dir ${design}_$mode.sdc]
+}
+
+# spares taken into use
+# A cluster's tie-low counts as used once its net ties a pin of the design
+# as well as the cluster's own spare inputs.
+set spare_uses [dict create]
+dict for {name spare} $spare_of {
+  dict set spare_uses $spare "cell $name"
+}
+foreach line $delay_reports {
+  dict set spare_uses [$block findInst [lindex $line 0]] "hold delay [join [lrange $line 1 2]]"
+}
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}(\[0-9\]+)_tie_low\$" [$inst getName] -> cluster]} {
+    continue
+  }
+  set tied {}
+  foreach iterm [[[$inst findITerm L] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match "${spare_prefix}${cluster}_*" [[$iterm getInst] getName]]} {
+      lappend tied "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $tied]} {
+    dict set spare_uses $inst "tie low for [join $tied {, }]"
+  }
+}
+set channel [open [file join $eco_final_dir spares_used.txt] w]
+puts $channel "# spare cells that the metal-only change uses: name, cell, cluster, use"
+dict for {spare use} $spare_uses {
+  regexp "^${spare_prefix}(\[0-9\]+)_" [$spare getName] -> cluster
+  puts $channel "[$spare getName] [[$spare getMaster] getName] $cluster $use"
+}
+close $channel
 
 # timing on the new wires, extracted as the base was
 set final_spef [file join $eco_final_dir $design.spef]
@@ -733,6 +815,7 @@ puts "  spares used: [join [lmap {type count} $spare_types {format "%d %s" $coun
 puts "  nets rewired: $rewired_nets ($rewired_pins pins), nets created: [llength $created_nets],\
   nets removed: [llength $removed_nets]"
 puts "  nets rerouted: [llength $rerouted], nets whose DEF entry changed: $changed_wiring"
+puts "    [join [lsort $rerouted] {, }]"
 puts "  delay cells inserted: [llength $delay_cells]"
 foreach line $delay_reports {
   puts "    $line"
@@ -742,4 +825,24 @@ puts [format "  setup at SS: base %.1f ps, eco %.1f ps; changed endpoints %.1f p
   $base_setup $final_setup $final_change_setup]
 puts [format "  hold at FF: base %.1f ps, eco %.1f ps; changed endpoints %.1f ps (%.1f ps before delay cells, estimated)" \
   $base_hold $final_hold $final_change_hold $change_hold]
+puts [format "  changed endpoints: setup at SS %.1f ps before (%d on the base), %.1f ps after; hold at FF %.1f ps before, %.1f ps after" \
+  $before_setup [llength $base_endpoints] $final_change_setup $before_hold $final_change_hold]
+puts "  spares used: [dict size $spare_uses] (spares_used.txt)"
+dict for {spare use} $spare_uses {
+  puts "    [$spare getName] ([[$spare getMaster] getName]): $use"
+}
+set left [dict create]
+foreach spare $spares {
+  if {![dict exists $spare_uses $spare]} {
+    dict incr left [[$spare getMaster] getName]
+  }
+}
+puts "  unused spares left: [join [lmap {type count} [lsort -stride 2 $left] {format "%d %s" $count $type}] {, }]"
 puts "  router markers: $markers, antenna faults: $antenna_faults"
+
+# A change that leaves router markers or a changed endpoint short of setup
+# at SS or hold at FF fails the stage, after its results are written.
+if {$markers > 0 || $final_change_setup < 0 || $final_change_hold < 0} {
+  error [format "eco: not closed: %d router markers, changed endpoints setup %.1f ps at SS, hold %.1f ps at FF" \
+    $markers $final_change_setup $final_change_hold]
+}

@@ -66,9 +66,14 @@ RELEASE_BASE_DIR := $(VIEWS_LOG_DIR)/release_base
 
 .PHONY: check-abstract
 
-check-abstract: views scripts/compare_abstract.tcl
+# $(call compare_abstract,VIEWS_FOLDER)
+define compare_abstract
 	@mkdir -p $(RELEASE_BASE_DIR)
 	git show $(RELEASE_BASE):views/fmb.lef > $(RELEASE_BASE_DIR)/fmb.lef
 	git show $(RELEASE_BASE):views/fmb_pins.csv > $(RELEASE_BASE_DIR)/fmb_pins.csv
-	tclsh scripts/compare_abstract.tcl $(RELEASE_BASE_DIR)/fmb.lef $(VIEWS_DIR)/fmb.lef
-	cmp $(RELEASE_BASE_DIR)/fmb_pins.csv $(VIEWS_DIR)/fmb_pins.csv && echo "pin order: PASS, equal to release $(RELEASE_BASE)"
+	tclsh scripts/compare_abstract.tcl $(RELEASE_BASE_DIR)/fmb.lef $(1)/fmb.lef
+	cmp $(RELEASE_BASE_DIR)/fmb_pins.csv $(1)/fmb_pins.csv && echo "pin order: PASS, equal to release $(RELEASE_BASE)"
+endef
+
+check-abstract: views scripts/compare_abstract.tcl
+	$(call compare_abstract,$(VIEWS_DIR))

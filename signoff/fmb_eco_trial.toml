@@ -2,9 +2,9 @@ include = "signoff/fmb.limits.toml"
 design = "$eco/design.json"
 patience = 3
 
-# the ECO's build folder; -D eco=FOLDER judges another run of the stage
+# the trial's build folder; -D eco=FOLDER judges another run of the stage
 [vars]
-eco = "build/eco"
+eco = "build/eco_trial"
 
 [files]
 synth = "$eco/synth/fmb.v"

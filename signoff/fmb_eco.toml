@@ -1,0 +1,173 @@
+include = "signoff/fmb_eco.limits.toml"
+design = "$eco/design.json"
+patience = 3
+
+# release 1.3.1: the ECO's folder, with its patched copy of the sources
+[vars]
+eco = "build/eco"
+
+[files]
+synth = "$eco/synth/fmb.v"
+def = "$eco/final/fmb.def"
+gds = "$eco/final/fmb.gds"
+
+# the base layout, rebuilt and held to the digest of release 1.3 before the ECO stage
+[frozen]
+start = "build/final/fmb.def"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fmb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a synchronizer in each domain"
+
+# the specification's port budgets hold in the shift mode too; scan ports shift at 100 MHz
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_front_end.request", "u_register_core_side.acknowledge", "u_reset_notice.notice", "u_register_front_end.reset_notice_ack"]
+reason = "request, acknowledge and the core-reset notice of the register handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_front_end.write", "u_register_front_end.address", "u_register_front_end.write_data", "u_register_core_side.read_data"]
+reason = "held stable by the four-phase handshake while the request or acknowledge that qualifies them crosses its synchronizer"
+
+# planted faults
+# The RTL faults are planted in rtl/ and reach the patched copy through
+# make eco-copy. The own checks run in the copy, on the ECO's layout.
+[[fault]]
+name = "credit_give_back_lost"
+patch = "tests/faults/credit_give_back_lost.patch"
+build = "make eco-copy"
+fails = "bench"
+
+[[fault]]
+name = "engine_release_on_push"
+patch = "tests/faults/engine_release_on_push.patch"
+build = "make eco-copy"
+fails = "bench"
+
+[[fault]]
+name = "task_offer_held"
+patch = "tests/faults/task_offer_held.patch"
+build = "make eco-copy"
+fails = "bench"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "make eco-sub ECO_TARGET=plant-scan-enable"
+command = "make eco-sub ECO_TARGET=check-scan"
+says = "SCAN FAIL: 1 of 16 chains"
+needs = ["build/eco/final/fmb.odb"]
+
+[[fault]]
+name = "register_reset_unknown"
+patch = "tests/faults/register_reset_unknown.patch"
+command = "make eco-sub ECO_TARGET=check-xprop"
+says = "XPROP FAIL"
+
+# a whole sign-off run empties its report first, so the command runs the workload for the latency figure
+[[fault]]
+name = "load_latency_seven"
+patch = "tests/faults/load_latency_seven.patch"
+command = "make eco-sub ECO_TARGET=check-latency-run"
+says = "load latency: FAIL 7 cycles"
+
+[[fault]]
+name = "outline_grown"
+build = "make plant-outline-grown"
+command = "make eco-sub ECO_TARGET=check-utilization"
+says = "start utilization: FAIL"
+needs = ["build/place/fmb.def", "build/eco/synth/fmb.v"]
+
+[[fault]]
+name = "floorplan_broken"
+build = "make plant-floorplan-broken"
+command = "make check-floorplan -o build/place/fmb.def"
+says = "floorplan check: FAIL macros"
+needs = ["build/place/fmb.def"]
+
+[[fault]]
+name = "views_missing_port"
+build = "make eco-sub ECO_TARGET=plant-views-missing-port"
+command = "make eco-sub ECO_TARGET=check-views-built"
+says = "views check: FAIL ports"
+needs = ["build/eco/final/fmb.def", "build/eco/views/fmb.gds", "build/eco/views/fmb.lef", "build/eco/views/fmb.v",
+  "build/eco/views/fmb_SS.lib", "build/eco/views/fmb_TT.lib", "build/eco/views/fmb_FF.lib", "build/eco/views/fmb_SS.spef",
+  "build/eco/views/fmb_TT.spef", "build/eco/views/fmb_FF.spef"]
+
+# released views, equal to those that make eco-views builds from the ECO's layout
+[[rebuilt]]
+committed = "views/fmb.lef"
+built = "$eco/views/fmb.lef"
+
+[[rebuilt]]
+committed = "views/fmb_*.lib"
+built = "$eco/views/fmb_*.lib"
+
+[[rebuilt]]
+committed = "views/fmb_pins.csv"
+built = "$eco/views/fmb_pins.csv"
