@@ -48,6 +48,28 @@ foreach box [group_boxes "^${spare_prefix}(\[0-9\]+)_"] {
   add_label -position [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
     -anchor center -color yellow -size 36 "\u25cb"
 }
+# spares that a metal-only change uses, from its stage's list
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set channel [open $::env(SPARES_USED)]
+  set used {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+) \S+ \d+ } $line -> name]} {
+      lappend used $name
+    }
+  }
+  close $channel
+  foreach name $used {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color cyan -size 60 "\u25cb"
+  }
+  if {[llength $used]} {
+    set box [[[ord::get_db_block] findInst [lindex $used 0]] getBBox]
+    add_label -position [list [expr {[$box xMax] / double($dbu) + 5.0}] [expr {[$box yMin] / double($dbu) - 4.0}]] \
+      -anchor "left center" -color cyan -size 40 "used"
+  }
+  puts "used spares marked: [llength $used]"
+}
 foreach box [group_boxes "^(u_register_decode\\.u_revision)\\."] {
   lassign $box x1 y1 x2 y2
   set x [expr {($x1 + $x2) / 2.0 / $dbu}]

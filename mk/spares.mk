@@ -1,5 +1,7 @@
 # spare clusters and revision ties on the routed layout
 SPARES_DEF ?= $(FINAL_DIR)/fmb.def
+# the spares that a metal-only change uses, as its stage lists them beside its layout
+SPARES_USED ?= $(wildcard $(dir $(SPARES_DEF))spares_used.txt)
 SPARES_DIR := $(BUILD)/checks/spares
 SPARES_BROKEN_DIR := $(BUILD)/checks/broken/spares
 SPARES_PICTURE ?= runs/fmb_spares.png
@@ -8,7 +10,7 @@ SPARES_PICTURE ?= runs/fmb_spares.png
 
 check-spares: $(SPARES_DEF)
 	@mkdir -p $(SPARES_DIR)
-	BUILD=$(BUILD) SPARES_DEF=$(SPARES_DEF) $(VIEWER) -exit scripts/check_spares.tcl > $(SPARES_DIR)/check.log 2>&1 \
+	BUILD=$(BUILD) SPARES_DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_USED) $(VIEWER) -exit scripts/check_spares.tcl > $(SPARES_DIR)/check.log 2>&1 \
 	  || { grep "^spares check" $(SPARES_DIR)/check.log || tail -n 20 $(SPARES_DIR)/check.log; exit 1; }
 	@grep "^spares check" $(SPARES_DIR)/check.log
 
@@ -19,7 +21,7 @@ check-spares-broken: $(SPARES_DEF) tests/cases/spares_broken.tcl
 	BUILD=$(BUILD) SPARES_DEF=$(SPARES_DEF) BROKEN_DEF=$(SPARES_BROKEN_DIR)/broken.def \
 	  $(VIEWER) -exit tests/cases/spares_broken.tcl > $(SPARES_BROKEN_DIR)/case.log 2>&1 \
 	  || { tail -n 20 $(SPARES_BROKEN_DIR)/case.log; exit 1; }
-	@if BUILD=$(BUILD) SPARES_DEF=$(SPARES_BROKEN_DIR)/broken.def $(VIEWER) -exit scripts/check_spares.tcl \
+	@if BUILD=$(BUILD) SPARES_DEF=$(SPARES_BROKEN_DIR)/broken.def SPARES_USED=$(SPARES_USED) $(VIEWER) -exit scripts/check_spares.tcl \
 	    > $(SPARES_BROKEN_DIR)/check.log 2>&1; then \
 	  echo "spares check passed a broken layout"; exit 1; fi
 	@grep "^spares check: FAIL" $(SPARES_BROKEN_DIR)/check.log
@@ -30,7 +32,7 @@ check-spares-broken: $(SPARES_DEF) tests/cases/spares_broken.tcl
 # layout picture with the clusters and revision ties highlighted
 $(SPARES_PICTURE): $(SPARES_DEF) flow/picture_spares.tcl
 	@mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_DIR)/spares_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_DIR)/spares_full.png SPARES_USED=$(SPARES_USED) \
 	  $(VIEWER) -gui -exit flow/picture_spares.tcl > $(PICTURE_DIR)/spares.log 2>&1 \
 	  || { tail -n 20 $(PICTURE_DIR)/spares.log; exit 1; }
 	convert $(PICTURE_DIR)/spares_full.png -resize 800x800 -colors 64 -strip $@

@@ -80,6 +80,38 @@ foreach inst [$block getInsts] {
 }
 set cluster_ids [lsort -integer [array names clusters]]
 
+# spares that a metal-only change took into use, from the list its stage wrote
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file readable $::env(SPARES_USED)]} {
+    puts "spares check: FAIL input: no readable list of used spares $::env(SPARES_USED)"
+    exit 2
+  }
+  set channel [open $::env(SPARES_USED)]
+  set faults {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (\d+) (.+)$} $line -> name master_name cluster use]} {
+      puts "spares check: FAIL input: unread line in $::env(SPARES_USED): $line"
+      exit 2
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name \
+        || ![regexp "^${spare_prefix}${cluster}_" $name]} {
+      lappend faults "$name $master_name in cluster $cluster is no such spare"
+      continue
+    }
+    dict set used $inst $use
+  }
+  close $channel
+  if {[llength $faults]} {
+    fail used [faults_message $faults]
+  }
+  figure used "[dict size $used] spares in use by the list [file tail $::env(SPARES_USED)]"
+}
+
 figure clusters [llength $cluster_ids]
 dict for {master_name count} [lsort -stride 2 $spare_masters] {
   figure cells "$master_name $count"
@@ -174,8 +206,39 @@ proc has_load {net driver} {
   }
   return 0
 }
+# A used gate has an input off the tie net and a load on its output; a used
+# tie-low ties a pin outside its cluster.
+proc used_faults {role inst low_net prefix} {
+  set name [$inst getName]
+  if {$role eq "tie_low"} {
+    foreach iterm [$low_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match "${prefix}*" [[$iterm getInst] getName]]} {
+        return {}
+      }
+    }
+    return [list "$name ties nothing outside its cluster"]
+  }
+  set driven 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      if {$net ne "NULL" && $net ne $low_net} {
+        set driven 1
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [has_load $net $iterm]} {
+      set loaded 1
+    }
+  }
+  if {!$driven || !$loaded} {
+    return [list "$name is listed as used but has [expr {$driven ? "no load" : "every input tied"}]"]
+  }
+  return {}
+}
+
 set input_faults {}
 set output_faults {}
+set used_faults {}
 foreach cluster $cluster_ids {
   set prefix "${spare_prefix}${cluster}_"
   set low_net [$block findNet "${prefix}low"]
@@ -193,6 +256,10 @@ foreach cluster $cluster_ids {
     }
   }
   dict for {role inst} $clusters($cluster) {
+    if {[dict exists $used $inst]} {
+      lappend used_faults {*}[used_faults $role $inst $low_net $prefix]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -211,6 +278,9 @@ foreach cluster $cluster_ids {
       }
     }
   }
+}
+if {[llength $used_faults]} {
+  fail used [faults_message $used_faults]
 }
 if {[llength $input_faults]} {
   fail inputs [faults_message $input_faults]
