@@ -323,3 +323,112 @@ therefore clocked every cycle.
 The 46,015 decoupling cells of L7b (8,961.5 um2, ``make check-spares``) have
 no Liberty view, so neither their leakage nor the charge they hold is in
 these figures or in the drop.
+
+Worst node of the static drop
+-----------------------------
+
+The drop run holds every M9 pin shape of a rail at the ideal supply, so the
+figure it reports is the drop between M9 and one cell. That path is a via
+stack from M2 to M9, with two cuts a layer and one at V5, and the 18 nm M1
+and M2 rails from the stack to the cell. ``make drop-record
+POWER_RUN=build/signoff/RUN`` reads the run's ``ir`` reports and node files,
+its instance table and its layout database. For each rail it writes the
+worst node and the cell at it, the arm of the L and the macros beside it,
+the distance to the nearest M9 pin and along the rail to the nearest stack,
+and the Liberty power drawn on that rail and within 5 um. It then lists the
+cells of 1 uW or more with the largest drop, five by default or
+``DROP_CELLS`` of them. The macros' access power is not in the instance
+table, so their listed power is Liberty power only.
+
+The record stops with exit code 2 when a report or node file is missing, a
+line does not parse, or the worst node of a file differs from the solver's
+report by more than 1%, as a cut file or the files of two runs would. ``make
+drop-record-broken POWER_RUN=...`` builds two spoiled copies of a run with
+``tests/cases/drop_run_broken.tcl``, one without the ground rail's files and
+one whose VDD node file ends inside a line, and fails unless the record
+stops on each for that reason. A run without a power table is placed but
+gets no load figures.
+
+==========  ======  ====  ==========  =====  ==================  ==========================================
+layout      run     rail  worst drop  share  node on M1 (um)     region
+==========  ======  ====  ==========  =====  ==================  ==========================================
+L5, 714 ps  S7      VSS   4.43 mV     0.63%  not recorded        not recorded
+L5, 714 ps  S7      VDD   4.05 mV     0.58%  not recorded        not recorded
+L6b         S8      VDD   7.23 mV     1.03%  (172.42, 61.29)     right arm, channel between banks 28 and 29
+L6b         S8      VSS   6.43 mV     0.92%  (172.42, 61.56)     right arm, channel between banks 28 and 29
+L7b         S11     VDD   5.74 mV     0.82%  (130.41, 122.85)    northeast quadrant, 2.2 um east of the
+                                                                 task table
+L7b         S11     VSS   5.30 mV     0.76%  (85.32, 153.36)     upper arm, channel between banks 6 and 7
+ECO layout                VDD
+ECO layout                VSS
+==========  ======  ====  ==========  =====  ==================  ==========================================
+
+On both rails of L6b and L7b the worst node is the supply pin of one BUFx12f
+of the clock tree, and that cell draws 83% to 100% of the current on its
+rail within one strap pitch (4.32 um). Every cell of 30 uW or more on either
+layout is a tree buffer. The drop at such a node is the buffer's own current
+times the path to its stack. A fit over the cells of 15 uW or more in bank
+channels gives about 45 ohm plus 22 to 25 ohm per um of rail (34 cells on
+L6b, 33 on L7b, from the full list with ``DROP_CELLS=100000``). The rows of
+a bank channel are 5.8 um long. In five of the eight channel columns for VDD
+and four for VSS, one of the two M9 straps of the net falls on the macro
+halo beside them, so each row there is fed by a single stack and a buffer at
+its far end sits about 3 um from it. The macros draw most of the power but
+feed through their own M5 and M8 straps, and their nodes drop at most 2.06
+mV (task table) and 1.59 mV (banks) on both layouts.
+
+=========================================  ================  ====================  ====================
+figure                                     L5, 714 ps        L6b                   L7b
+=========================================  ================  ====================  ====================
+power in the window (mW)                   99.64             106.79                106.97
+cells, clock tree (mW)                     19.57, 5.48       21.29, 5.81           21.48, 5.96
+tree cells                                 LVT               SLVT                  SLVT
+tree cells of 30 uW or more (40 or more)   not recorded      43 (10)               22 (4)
+of them in bank channels                   not recorded      9 (1)                 3 (0)
+cell at the worst node                     not recorded      ``clkbuf_leaf_17``,   ``clkbuf_1_0_0``,
+                                                             41.8 uW               46.3 uW
+rail to its stack                          not recorded      3.14 um               1.95 um
+drop over the cell's current               not recorded      121 ohm               87 ohm
+Liberty power within 5 um of the node      not recorded      42.7 uW               229.6 uW
+worst drop                                 4.43 mV (VSS)     7.23 mV (VDD)         5.74 mV (VDD)
+=========================================  ================  ====================  ====================
+
+The grid is the same on all three layouts. ``flow/pdn.tcl`` and the power
+grid settings of ``flow/settings.tcl`` have not changed since the first
+floorplan commit (``b5ffe10``), and ``git log -G`` on the grid's variables
+names no later commit. The decoupling cells of L7b have no Liberty view, so
+the solver gives them no current and no line in the node files (161,696
+lines on L7b against 426,140 on L6b, where fillers took those gaps).
+
+From L6b to L7b the power in the window rose by 0.18 mW and the tree's by
+0.15 mW, while the worst drop fell by 1.49 mV. The tree was rebuilt around
+the 131 spare flops and the spare clusters, and it has more BUFx12f with
+less load each, 92 at 16.8 uW on average against 59 at 23.3 uW. L7b has half
+as many tree cells of 30 uW or more. The channel between banks 28 and 29 now
+holds one BUFx4f of the tree beside the bank clock gates, and its worst node
+drops 2.26 mV. The buffer at the worst node of L7b draws 11% more than that
+of L6b but sits 1.2 um nearer its stack, at the west end of a row that
+starts at the task table's halo. Its neighbourhood draws five times the
+power of the L6b node's, so the local power density does not set the figure.
+Which tree buffer lands at the end of a short rail does.
+
+L5's drop run was not kept, and its worst node was never recorded, so the
+rise from 0.63% to 1.03% is argued from the recorded figures only. The clock
+rate alone raises each cell's power by 714 / 666, about 7%. The SLVT BUFx12f
+takes about 16% more internal energy a transition than the LVT one at 20 ps
+and 46 fF (TT Liberty of the kit), which adds about 4% to a buffer such as
+``clkbuf_leaf_17``, whose power is mostly the charge of its load. Had the
+worst node of L6b kept the cell and place of L5's, these two would have
+raised 4.43 mV to about 4.95 mV (0.71%). The other 2.3 mV come from the cell
+and place at the worst node. With the fit above, 4.43 mV is a buffer of
+about 25 uW 3.1 um from its stack, or one of about 40 uW 1.3 um from it. The
+worst rail also changed from VSS to VDD. The VDD and VSS straps are 0.6 um
+apart, so which rail is worse follows the buffer's place between them. L6b
+put a 41.8 uW leaf 3.14 um from the only stack of its rail. On L3 the worst
+node was also a clock buffer in the same channel (``runs/signoff.rst``).
+That the worst node of L5 was a tree buffer is likely but unchecked.
+
+A metal-only change that leaves the tree cells in place should keep the
+worst node of L7b. The trial T1, which moved no cell, gave 0.82% on VDD
+(``runs/eco_trial.rst``). The rows for the ECO layout come from ``make
+drop-record`` on its sign-off output.
