@@ -448,3 +448,73 @@ gave the cases E1 to E5.
        (``BUFx2_ASAP7_75t_R``), the ECO stage repairs hold from them alone,
        and the trial includes a short register-to-register path.
      - the trial's slack run at FF (``runs/eco_trial.rst``)
+
+Release 1.3.1 plan
+==================
+
+The plan of release 1.3.1, a change of the ROUTE write rule made in metal
+only on the base layers of release 1.3, was reviewed against the project at
+release 1.3. It gave the cases F1 to F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - F1
+     - With the function of release 1.3.1 in ``rtl/``, synthesis reads the
+       new route table and ID, so the base can no longer be rebuilt equal to
+       L7b, the layout proof of the base fails against ``rtl/``, and the
+       trial's patch no longer applies.
+     - high
+     - ``rtl/``, ``model/``, ``tb/`` and the scripts stay those of release
+       1.3. The change is ``eco/rtl.patch``, ``eco/model.patch`` and
+       ``eco/tb.patch``, which make applies to a copy under the ECO's build
+       folder (``make eco-copy``).
+     - the base's DEF against the committed digest, the base's layout proof
+       in CI, and ``make eco-trial``
+   * - F2
+     - A DEF is not committed, so in a clean checkout "equal to L7b's"
+       compares the rebuilt base with itself. A drift of the base would pass
+       the frozen check and the mask comparison.
+     - medium
+     - ``eco/base.sha256`` holds the digest of L7b's final DEF from release
+       run S11. The changed netlist and the ECO stage stop on a mismatch.
+       ``make eco-base-check-broken`` shows the stop on a DEF with one cell
+       moved by a site.
+     - the digest step in CI and in the release run
+   * - F3
+     - The reset and whole-run power configurations, the views, scan shift,
+       the abstract and the clock report read the base, whose ID the
+       patched testbench rejects, so the views of release 1.3.1 would be the
+       base's.
+     - medium
+     - ``signoff/fmb_eco.toml``, ``signoff/fmb_eco_reset_power.toml`` and
+       ``signoff/fmb_eco_whole_power.toml`` read the ECO's folder. Views,
+       clock report and own checks are made in the patched copy, whose
+       build folder is the ECO's (``make eco-views``, ``eco-check-own``),
+       and the faults that patch the RTL rebuild the copy.
+     - the ECO's sign-off and own checks in the release run
+   * - F4
+     - The spare check fails any spare whose input leaves its tie net or
+       whose output has a load, so it fails on the ECO's layout and says
+       nothing of what the ECO used.
+     - medium
+     - The ECO stage writes ``spares_used.txt``. The spare check judges the
+       listed spares as used (an input off the tie net and a load, or a tie
+       outside the cluster) and every other as unused.
+     - ``make check-spares`` and ``check-spares-broken`` on the ECO's
+       layout in CI and in the release run
+   * - F5
+     - ``make eco`` defaulted to the trial's patch and netlist edit and
+       wrote to the trial's folder, so the release could lay out the
+       trial's change or be overwritten by a later trial.
+     - low
+     - ``make eco`` makes release 1.3.1 in ``build/eco``. ``make
+       eco-trial`` makes the trial with its own patch, edit script and
+       folder ``build/eco_trial``, judged by ``signoff/fmb_eco_trial.toml``.
+     - the ECO's run record (``runs/eco_1_3_1.rst``) and configuration

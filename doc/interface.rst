@@ -297,9 +297,9 @@ given with the reset that sets them (see `Resets`_).
      - ID
      - RO
      - 31:0
-     - 0x464D_0001
+     - 0x464D_0002
      - block identity; bits 7:0 are the metal revision, set by tie cells
-       in the layout (0x01)
+       in the layout (0x01 at release 1.3, 0x02 from release 1.3.1)
    * - 0x0001
      - FRONT_STATUS
      - RO, W1C
@@ -335,7 +335,8 @@ given with the reset that sets them (see `Resets`_).
      - RO, WC
      - 15:0
      - 0, core reset
-     - route writes refused for a ramp-lane change, saturating
+     - route writes that would change the ramp lane of a color that owns
+       an engine, saturating
    * - 0x0007
      - PUSH_STATUS
      - RO
@@ -407,8 +408,13 @@ Notes on the registers:
 * The counters stop at 0xFFFF. An event close to the cycle of a clearing
   write may or may not be counted.
 * A ROUTE write that would change bit 5 of a color that owns an engine is
-  refused as a whole: the entry keeps its old value and REFUSED_LANE counts
-  it. Other ROUTE writes take effect before the acknowledge.
+  counted in REFUSED_LANE, and bit 5 keeps its old value. From revision 0x02
+  (release 1.3.1) bits 4:0 of such a write are taken, so that software can
+  change the directions of a running color without knowing its lane. At
+  revision 0x01 (release 1.3 and earlier) the write is refused as a whole
+  and the entry keeps its old value. Software tells the two apart by ID bits
+  7:0. Every other ROUTE write is taken whole. A ROUTE write takes effect
+  before the acknowledge.
 * A TASK write sets the entry and priority in the task macro and the
   priority flops. A read returns the macro's copy. The task table is not
   cleared by any reset and is unknown after power-up until written.
@@ -581,7 +587,8 @@ Collisions
        wavelets that arrive after ``reg_ack`` rose take the new one. Between
        the two, order free.
    * - ROUTE write that changes the ramp lane of a color that owns an engine
-     - Refused, entry unchanged, counted in REFUSED_LANE.
+     - Counted in REFUSED_LANE, lane kept. Bits 4:0 taken from revision
+       0x02; at revision 0x01 the entry is unchanged.
    * - TASK write while the task is ready or offered
      - An offer on the port keeps its ID and entry until it is accepted or
        replaced. Selections after the write use the new values. A selection

@@ -35,6 +35,12 @@ the head of its FIFO and counted. Each output chooses among its five inputs by
 round robin. A color always goes down the same ramp lane, so the words of one
 stream stay in one fabric-write lane and keep their order.
 
+A color keeps its ramp lane while it owns an engine. A ROUTE write that would
+change the lane of such a color keeps the lane and is counted in
+REFUSED_LANE. From metal revision 0x02 (release 1.3.1) the write still takes
+the link and ramp bits, and at revision 0x01 it is refused as a whole (see
+Lane rule of revision 0x02).
+
 Links are flow-controlled by credits. A transmitter holds one credit for each
 free entry of the neighbour's receive FIFO and sends only while it holds one,
 and never counts more than eight. The receiver returns a credit for each entry
@@ -908,6 +914,11 @@ utilization of 58.3%. The spare clusters (194.8 um2) and the decoupling
 cells are not part of the synthesized netlist, and their areas are reported
 beside it.
 
+Release 1.3.1 leaves ``rtl/`` at the fourth freeze. Its change is
+``eco/rtl.patch``, made in metal on the base of release 1.3 (see Lane rule
+of revision 0x02). The patched copy's synthesis is what the start
+utilization counts for it.
+
 ==========================  ===============================================
 Item                        Value
 ==========================  ===============================================
@@ -1056,7 +1067,9 @@ The low byte of the ID register is the metal revision. Each of its eight
 bits is driven by a tie cell instantiated in ``revision_tie``, with a tie
 cell of the other polarity placed against it and left unconnected, so that
 moving one wire from one cell to the next sets the bit. Synthesis keeps
-all sixteen cells. The revision is 0x01, so ID reads 0x464D_0001.
+all sixteen cells. The revision was 0x01 at release 1.3 (ID 0x464D_0001)
+and is 0x02 from release 1.3.1 (ID 0x464D_0002), where bits 0 and 1 take
+the other tie of their pair.
 
 Decoupling cells
 ----------------
@@ -1080,6 +1093,45 @@ as they are, and only wires and vias change. The sign-off's frozen check
 compares the result with the base database. A trial of the stage on the
 layout of release 1.3, which is not released, is recorded in
 ``runs/eco_trial.rst``.
+
+The change of release 1.3.1 is kept apart from the frozen design. Its RTL,
+reference model and testbench changes are patches in ``eco/`` that make
+applies to a copy of ``rtl/``, ``model/`` and ``tb/`` under the ECO's build
+folder, and ``eco/netlist.tcl`` makes the changed netlist from the base
+database. The copy's synthesis is what the equivalence check compares the
+ECO's netlist with. The base is rebuilt from the tree and must equal the
+final DEF of release 1.3, whose digest is ``eco/base.sha256``, before the
+stage runs.
+
+Lane rule of revision 0x02
+--------------------------
+
+At revision 0x01 a ROUTE write that would change the lane bit of a color
+that owns an engine is refused as a whole. Software that changes the outputs
+of a running color (adds a forwarding link, or turns its ramp on or off)
+must then rewrite the lane bit that the color already holds, or the new
+directions are lost with only REFUSED_LANE to show it. Revision 0x02 takes
+bits 4:0 of such a write and keeps bit 5, and still counts the write in
+REFUSED_LANE. Every other ROUTE write, and everything else, is unchanged
+cycle for cycle.
+
+In the route table this is one term. The entries are written on every ROUTE
+write, and the written bit 5 becomes the write's bit 5 exclusive-or the
+``blocked`` term, which is set only where that bit differs from the stored
+one. ``refused``, REFUSED_LANE and the entry clock gate's enable are
+unchanged, so the entries are clocked in the same cycles as before.
+
+In the layout the change takes a spare XOR, buffer and NOR of the route
+table's first cluster and its tie-low, and moves revision bits 0 and 1 to
+the other tie of their pair. Synthesis had merged ``blocked`` into the
+entries' write enable, in an AOI21 and an AO21. The AOI21's AND input takes
+the tie-low. The AO21 keeps its function, and the enable's inverter takes
+the hold term before it, so that the AO21 gives ``blocked`` during a write
+for the XOR. The written data bit reached the lane registers through gates
+that it shared with four other registers of the register decode, and those
+keep the plain data bit through the spare NOR. The netlist edit gate by
+gate, the spares used and left, the nets and layers rerouted and the slack
+before and after are in ``runs/eco_1_3_1.rst``.
 
 
 Verification
@@ -1140,7 +1192,13 @@ that a core reset loses, at most the one in each W and S extra stage.
    * - ``registers``
      - Access, latency and reset value of every register, refused ramp-lane
        changes during a stream, route, task and descriptor writes while in
-       use.
+       use. The bench of release 1.3.1 (``eco/tb.patch``) adds, on color 17
+       while it owns an engine, lane changes in both directions that take
+       the new directions under traffic, keep the lane and count in
+       REFUSED_LANE, one that turns the ramp off and on again, and a write
+       that keeps the lane, taken whole, and on the same color after its
+       engine is released, a lane change taken whole and not counted. Every
+       run expects the model's ID.
    * - ``reset_core``
      - Core reset alone in mid-traffic, then the kept routes, tasks and
        store contents. A core reset of 100 cycles with every neighbour
