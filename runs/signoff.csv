@@ -18,3 +18,22 @@ fmb,setup_slack_ns,0.038645
 fmb,synth_cells,56352
 fmb,timed_endpoints,59621
 fmb,wire_length_um,705289
+fmb_eco,bench_core_reset_from_ns,3948
+fmb_eco,bench_core_reset_to_ns,4011
+fmb_eco,bench_egress_per_kcycle,1000
+fmb_eco,bench_ingress_per_kcycle,2000
+fmb_eco,bench_load_latency_cycles,6
+fmb_eco,cell_area_um2,10786.7
+fmb_eco,cell_power_mw,21.4791
+fmb_eco,core_area_um2,44352.4
+fmb_eco,die_area_um2,45266.8
+fmb_eco,excepted_endpoints,446
+fmb_eco,exceptions,18
+fmb_eco,hold_slack_ns,0.007944
+fmb_eco,max_delays_ns,2.664
+fmb_eco,period_ns,0.666
+fmb_eco,power_mw,106.972
+fmb_eco,setup_slack_ns,0.038126
+fmb_eco,synth_cells,56577
+fmb_eco,timed_endpoints,59621
+fmb_eco,wire_length_um,705337
