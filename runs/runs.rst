@@ -38,6 +38,9 @@ S10    36f3095         20       S10 PASS     +38.6     0         +8.1      n/r  
 S11    47c480b         20       S11 PASS     +38.6     0         +8.1      n/r   0    10,787*    signoff.rst
 T1     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   0    10,787*    eco_trial.rst
 T2     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r   n/r  10,787*    eco_trial.rst
+E1     59e7876~        20       ECO stage    -59.2     n/r       n/r       n/r   0    10,787*    eco_1_3_1.rst
+E2     59e7876         20       ECO stage    +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst
+S12    ad7da89         20       S12 PASS     +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst, signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -133,6 +136,13 @@ final DEFs equal to L7b's and gave SIGNOFF PASS. T1 and T2 are the trial
 ECO on L7b (``runs/eco_trial.rst``), with the stage's hold target at 5 and
 30 ps; T2 was judged by the logic group and the slack and electrical
 checks only.
+
+E1 and E2 are the release 1.3.1 ECO on the rebuilt L7b (``runs/eco_1_3_1.rst``).
+E1's figure is the stage's own slack of the changed endpoints (the sign-off
+was not run on it). E2 is the layout as built, judged by the sign-off's
+slack and electrical checks on a development folder and then by the whole
+run S12 (``make signoff-eco RECORD=1``), which passed every check and
+renewed the record of ``fmb_eco`` beside that of ``fmb``.
 
 P2 and P3: 20 engines
 ---------------------

@@ -540,3 +540,26 @@ Mutant 30 is argued in the README to be equivalent: no port can see the
 overwritten half of a descriptor entry that has already been read. The
 estimates named under S3 hold here too. The trial ECO on L7b is recorded
 in ``runs/eco_trial.rst``.
+
+S12: the ECO of release 1.3.1
+-----------------------------
+
+``make signoff-eco RECORD=1 THREADS=8 SIGNOFF_JOBS=8`` on a build of commit
+``ad7da89`` (not a clean checkout) judged the ECO's layout E2 with
+``signoff/fmb_eco.toml`` in 29 minutes, and the own checks on the patched
+copy passed after it (scan shift of 16 chains, reset check, load latency 6
+cycles, start utilization 58.3%, spare check with four spares in use).
+
+::
+
+    PASS  frozen       4 of 4 items passed, 206 s
+    PASS  slack        42 of 42 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 246 s
+    PASS  gatesim      24 of 24 items passed, 1284 s
+    PASS  mutants      2 of 2 items passed, 1416 s
+    PASS  faults       9 of 9 items passed, 184 s
+    figures: ... power_mw=106.97 period_ns=0.666 setup_slack_ns=0.038126 hold_slack_ns=0.007944 ...
+    SIGNOFF PASS fmb_eco: 31 passed; not applicable: antenna, levels, record
+
+The release run of release 1.3.1 from a clean checkout (``make release``)
+has not yet been run to its end.

@@ -23,6 +23,41 @@ router's global-route congestion map of the same layout is
 the revision tie cells on it. Layouts L4, L5 and L6b of releases 1.0 to 1.2
 have the same floorplan, macros and pins.
 
+## Release 1.3.1 (in progress)
+
+Release 1.3.1 changes the ROUTE write rule in metal only on the base layers
+of release 1.3: a write that would change the lane bit of a color that owns
+an engine takes bits 4:0, keeps bit 5 and is still counted in REFUSED_LANE,
+and ID reads 0x464D_0002 (specification, Lane rule of revision 0x02;
+[doc/interface.rst](doc/interface.rst)). `rtl/`, `tb/` and `model/` stay
+those of release 1.3; the change is `eco/rtl.patch`, `eco/model.patch` and
+`eco/tb.patch` on a copy, with `eco/netlist.tcl` editing the base netlist.
+`make eco` rebuilds the base, holds its final DEF to the digest of release
+1.3 (`eco/base.sha256`), and runs the ECO stage into `build/eco`
+([runs/eco_1_3_1.rst](runs/eco_1_3_1.rst)). The edit uses a spare XOR2,
+BUFx4 and NOR2 and the tie-low of route table cluster 3, rewires 35 pins on
+15 nets, and changes only M1 to M7 and V1 to V6 (12 of 47 GDS layers by
+`make compare-masks`, all metal or via); no cell is added, removed, moved
+or resized.
+
+Measured on commit ad7da89 by run S12, `make signoff-eco RECORD=1
+THREADS=8 SIGNOFF_JOBS=8` on a build of the tree (not a clean checkout):
+`SIGNOFF PASS` with `signoff/fmb_eco.toml` (31 passed, frozen check 0
+changes in base layers, pins, pin order and outline; faults 9 of 9) and the
+own checks passed, in 29 minutes. Setup +38.1 ps at SS, hold +7.9 ps at FF,
+106.97 mW in the steady window, drop 0.82% (5.74 mV) on VDD and 0.76% on
+VSS at the same nodes as L7b, reset power 230.21 mW with 1.25% drop, whole run 63.30 mW,
+port skew 15.9 ps, clock-pin slew 50.2 ps, start utilization 58.3%, mutants
+29 of 30 and 20 of 20, coverage 99.79% of lines and 98.31% of branches.
+The views under `views/` are now those of the ECO's layout; the LEF and pin
+order equal release 1.0's (`make eco-check-abstract`).
+
+Open for release 1.3.1: the release run (`make release`, which now runs the
+ECO's sign-off with `--release`) from a clean checkout has not been run to
+its end, the CI time with the ECO is not yet recorded, and the release and
+integration notes have no 1.3.1 section yet. The table below and the
+closed and open items that follow are those of release 1.3.
+
 ## Targets and measured results
 
 Release 1.3 is commit 47c480b, layout L7b: release 1.2 (commit 64ff3e3,
