@@ -24,8 +24,8 @@ eco-trial:
 	  ECO_EDIT=tests/eco/trial_netlist.tcl ECO_DEFINES=FMB_REVISION=2
 
 # base layout
-# The base is read, never remade here, and must equal the final DEF of
-# release 1.3 by the digest in eco/. It counts by content alone.
+# The base is made by the flow when it is the default, and must equal the
+# final DEF of release 1.3 by the digest in eco/. It counts by content alone.
 # $(call base_digest_check,DEF)
 base_digest_check = expected=$$(sed -n 's/^\([0-9a-f]\{64\}\)  .*/\1/p' $(ECO_BASE_DIGEST)); \
   test -f $(1) || { echo "eco: no base DEF $(1)"; exit 1; }; \
@@ -102,7 +102,7 @@ eco-synth: eco-copy
 # changed netlist, made on the base netlist
 ECO_CHANGE_INPUTS := $(ECO_EDIT) $(FLOW_COMMON)
 
-$(ECO_DIR)/changed.hash: $(ECO_CHANGE_INPUTS) FORCE
+$(ECO_DIR)/changed.hash: $(ECO_CHANGE_INPUTS) $(ECO_BASE) $(ECO_BASE_DEF) FORCE
 	$(eco_base_check)
 	$(call content_hash,$(ECO_CHANGE_INPUTS) $(ECO_BASE))
 
@@ -117,7 +117,7 @@ $(ECO_NETLIST): $(ECO_DIR)/changed.hash
 ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/eco.tcl
 ECO_OUTPUTS := fmb.odb fmb.def fmb.v fmb.spef fmb_func.sdc fmb_shift.sdc spares_used.txt
 
-$(ECO_FINAL_DIR)/eco.hash: $(ECO_INPUTS) $(ECO_NETLIST) FORCE
+$(ECO_FINAL_DIR)/eco.hash: $(ECO_INPUTS) $(ECO_NETLIST) $(ECO_BASE) $(ECO_BASE_DEF) FORCE
 	$(eco_base_check)
 	$(call content_hash,$(ECO_INPUTS) $(ECO_NETLIST) $(ECO_BASE) $(ECO_BASE_DEF),$(ECO_HOLD_MARGIN))
 
