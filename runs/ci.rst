@@ -201,3 +201,17 @@ Not checked
 - The busy threads are 5 s averages, so a shorter burst, such as detailed
   routing on eight threads, is not seen at its height.
 - CI sets no time limit of its own.
+
+C10 and C11: the ECO of release 1.3.1
+-------------------------------------
+
+C10 (commit ``24b85ba``) stopped after four minutes: the changed netlist
+of the ECO read the base database before the flow had built it (``eco: no
+base layout build/final/fmb.odb``), because the base was not a
+prerequisite. Commit ``a74ad26`` makes the base a prerequisite of the changed
+netlist and of the stage. C11 of that commit, ``.ci/run`` on a clean
+checkout with an empty environment, passed every entry in 12 min 14 s
+(104 CPU-min): the base rebuilt equal to release 1.3 by its digest, the
+ECO, its bench and mutants, its proof, its own checks and spare check, and
+the mask comparison (12 of 47 layers, all metal or via) with its broken
+case.

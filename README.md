@@ -52,9 +52,11 @@ port skew 15.9 ps, clock-pin slew 50.2 ps, start utilization 58.3%, mutants
 The views under `views/` are now those of the ECO's layout; the LEF and pin
 order equal release 1.0's (`make eco-check-abstract`).
 
+CI with the ECO (run C11 on commit a74ad26) passed in 12 min 14 s ([runs/ci.rst](runs/ci.rst)).
+
 Open for release 1.3.1: the release run (`make release`, which now runs the
 ECO's sign-off with `--release`) from a clean checkout has not been run to
-its end, the CI time with the ECO is not yet recorded, and the release and
+its end, and the release and
 integration notes have no 1.3.1 section yet. The table below and the
 closed and open items that follow are those of release 1.3.
 
