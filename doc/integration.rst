@@ -9,25 +9,31 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-The figures in these notes are those of layout L7b of release 1.3 (commit
-47c480b). They come from the record run of L7b, the whole sign-off that
-renewed the record, unless the text names another run or check. The release
-run of that commit rebuilt L7b with an equal final DEF and gave the same
-figures.
+These notes are those of release 1.3.1 (commit @COMMIT@, layout E2). E2 is
+layout L7b of release 1.3 with a change of function made in metal alone:
+every cell, pin and supply strap of L7b is where it was, and only the
+wires and vias of 22 signal nets differ. Figures named by the run E2 come
+from the release run @RUN@ of release 1.3.1, or from the record run S12 of
+the same layout, which gave the same figures. Figures named L7b were
+measured on the layout of release 1.3 and hold for E2, since they rest on
+cells, clock trees, straps or pins that the change left as they were.
 
-Release 1.3 is the block of release 1.2 made ready for changes in metal
-alone. Its one RTL change takes the low byte of ID, the metal revision,
-from tie cells, and its layout adds spare clusters and decoupling cells
-(see `Spare cells and the metal revision`_). ID still reads 0x464D_0001,
-and every port behaves as at release 1.2. Release 1.2 runs the block of
-release 1.1 at 1.5 GHz, with clock trees and register clock gates built
-from SLVT cells. The outline is frozen with the RTL (specification, section
-RTL freeze) and does not change between runs. The pins, the pin order and
-the outline of the abstract equal those of release 1.0 (layout L4, commit
-8fa673b), release 1.1 (layout L5, commit cbd5254) and release 1.2 (layout
-L6b, commit 64ff3e3). ``make check-abstract`` fails unless the size of
-the rebuilt abstract and all 706 of its pins, the supply straps among them, equal the LEF of release 1.0 and
-the pin order file is unchanged.
+Release 1.3.1 changes one rule of the route table. A ROUTE write that would
+change the lane bit of a color that owns an engine takes bits 4:0, keeps
+bit 5 and is still counted in REFUSED_LANE, and ID reads 0x464D_0002 (see
+`Release 1.3.1 change`_). Release 1.3 is the block of release 1.2 made
+ready for changes in metal alone. Its one RTL change takes the low byte of
+ID, the metal revision, from tie cells, and its layout adds spare clusters
+and decoupling cells (see `Spare cells and the metal revision`_). Release
+1.2 runs the block of release 1.1 at 1.5 GHz, with clock trees and register
+clock gates built from SLVT cells. The outline is frozen with the RTL
+(specification, section RTL freeze) and does not change between runs. The
+pins, the pin order and the outline of the abstract equal those of release
+1.0 (layout L4, commit 8fa673b), release 1.1 (layout L5, commit cbd5254),
+release 1.2 (layout L6b, commit 64ff3e3) and release 1.3 (layout L7b,
+commit 47c480b). ``make eco-check-abstract`` fails unless the size of the
+abstract of E2 and all 706 of its pins, the supply straps among them, equal
+the LEF of release 1.0 and the pin order file is unchanged.
 
 
 Outline and notch
@@ -95,18 +101,18 @@ port of the block runs on a divided clock.
 The block has its own clock trees, built from SLVT buffers with SLVT clock
 gates. The insertion delay from each clock port to the clock pins of its
 registers is given below as the sign-off's mean arrival (extracted wires,
-every register taken midway between its early and late arrival, record
-run of L7b), and from the clock tree arcs of the Liberty views at the least
-input slew.
+every register taken midway between its early and late arrival, release
+run S13 on E2, equal to L7b's), and from the clock tree arcs of the
+Liberty views at the least input slew.
 
 ======  ===========  ===============  ===============  ===============  ===============
 Corner  Run          ``clk_core``,    ``clk_core``,    ``clk_reg``,     ``clk_reg``,
                      mean arrival     Liberty (min     mean arrival     Liberty
                                       to max)
 ======  ===========  ===============  ===============  ===============  ===============
-SS      L7b          239.5 ps         198.7 to 286.8   123.8 ps         105.7 to 119.9
-TT      L7b          186.7 ps         156.1 to 226.3   97.0 ps          83.5 to 93.3
-FF      L7b          159.3 ps         133.6 to 194.2   82.7 ps          71.4 to 79.9
+SS      E2           239.5 ps         198.7 to 286.8   123.8 ps         105.7 to 119.9
+TT      E2           186.7 ps         156.1 to 226.3   97.0 ps          83.5 to 93.3
+FF      E2           159.3 ps         133.6 to 194.2   82.7 ps          71.4 to 79.9
 ======  ===========  ===============  ===============  ===============  ===============
 
 Every arc of the Liberty model starts at a clock port, so each
@@ -184,8 +190,8 @@ must meet. Since the port registers lie close to the mean arrival, that
 skew is the skew of the tile's clock tree between the two blocks.
 
 The minimum period of ``clk_core`` at each corner is the period less the
-worst setup slack of the function mode at that corner, from the record
-run of L7b. The budgets outside the block are fixed delays, so a shorter
+worst setup slack of the function mode at that corner, from the release
+run S13 on E2. The budgets outside the block are fixed delays, so a shorter
 period takes the same amount from every path, ports included, and at the
 minimum period the worst path has no slack left with the same uncertainty
 and derates. The layout is not repaired again for it.
@@ -194,9 +200,9 @@ and derates. The layout is not repaired again for it.
 Corner  Run     Worst setup slack at    Minimum period of
                 666 ps                  ``clk_core``
 ======  ======  ======================  ========================
-SS      L7b     +38.6 ps                627.4 ps
-TT      L7b     +103.3 ps               562.7 ps
-FF      L7b     +126.2 ps               539.8 ps
+SS      E2      +38.1 ps                627.9 ps
+TT      E2      +102.2 ps               563.8 ps
+FF      E2      +126.3 ps               539.7 ps
 ======  ======  ======================  ========================
 
 The Liberty views give the block's own figures in function mode, measured
@@ -208,13 +214,13 @@ Corner  Run     Clock to        Clock to        ``link_*``      ``core_*``
                 ``link_*``      ``core_*``      input setup,    input setup,
                 outputs         outputs         hold            hold
 ======  ======  ==============  ==============  ==============  ===============
-SS      L7b     307.1 to 397.0  349.2 to 478.8  -137.9 to       -20.3 to 102.0,
-                                                -40.5, 104.2    53.9 to 166.1
+SS      E2      307.1 to 397.0  349.2 to 478.8  -137.9 to       -20.3 to 102.0,
+                                                -40.5, 104.3    53.9 to 166.1
                                                 to 205.4
-TT      L7b     233.1 to 316.0  261.9 to 352.1  -108.8 to       -40.8 to 58.9,
+TT      E2      233.1 to 316.0  261.9 to 352.1  -108.8 to       -40.8 to 58.9,
                                                 -51.5, 94.8     66.7 to 133.2
                                                 to 157.2
-FF      L7b     192.4 to 271.4  214.0 to 283.9  -92.6 to        -51.1 to 39.1,
+FF      E2      192.4 to 271.4  214.0 to 283.9  -92.6 to        -51.1 to 39.1,
                                                 -54.2, 91.2     77.1 to 121.3
                                                 to 134.0
 ======  ======  ==============  ==============  ==============  ===============
@@ -253,7 +259,7 @@ straps, either with straps of its own on the same x positions or with Pad
 straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
 (width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
 positions above were read from the final DEF and the abstract of L4, and
-the abstracts of L5, L6b and L7b hold the same straps (``make
+the abstracts of L5, L6b, L7b and E2 hold the same straps (``make
 check-abstract`` compares the supply pins with the others).
 
 The static drop limit of 3% per rail covers the tile grid and the block
@@ -266,10 +272,10 @@ what the block leaves.
 Rail   Run               Case                     Block drop   Share of 0.70 V  Left for the tile
                                                                                 grid within 3%
 =====  ================  =======================  ===========  ===============  ====================
-VDD    L7b, record run   steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
-VSS    L7b, record run   steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
-VDD    L7b, reset power  core reset, 230.2 mW     8.75 mV      1.25%            10.2 mV
-VSS    L7b, reset power  core reset, 230.2 mW     8.08 mV      1.15%            10.8 mV
+VDD    E2, S13           steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
+VSS    E2, S13           steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
+VDD    E2, reset power   core reset, 230.2 mW     8.75 mV      1.25%            10.2 mV
+VSS    E2, reset power   core reset, 230.2 mW     8.08 mV      1.15%            10.8 mV
 =====  ================  =======================  ===========  ===============  ====================
 
 Both drops are computed at the typical corner (0.70 V) with every M9 strap
@@ -288,10 +294,11 @@ corner (18.9 mV) the tile grid keeps what the block's drop leaves.
 Releases 1.0 and 1.1 stated lower power at 1.4 GHz: 64.7 mW over the whole
 workload run on L4, and 99.6 mW in the steady window on L5 with a drop of
 4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound at 1.5 GHz,
-where the block draws 107.0 mW on L7b for the same energy a cycle. Release
+where the block draws 107.0 mW on L7b and E2 for the same energy a
+cycle. Release
 1.2 stated 106.8 mW on L6b with 7.23 mV on VDD and 6.43 mV on VSS. The
 power of the whole run is given by ``make whole-power`` and is 63.30 mW on
-L7b (62.79 mW on L6b).
+E2 and on L7b (62.79 mW on L6b).
 
 While a core reset lasts every macro clock gate is forced on, so all 35
 macros are clocked. The reset power run (``make reset-power``, configuration
@@ -341,7 +348,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on L7b equals the order given under *Pins* in the
+corner, the order on E2 equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -354,11 +361,13 @@ Scan
 The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
-The chains below were traced on the final netlist of L7b. The stitch
+The chains below were traced on the final netlist of E2, and are those of
+L7b. The stitch
 balances the flops of each domain over its chains. The 131 spare flops (see
 `Spare cells and the metal revision`_) joined the 15 chains of
-``clk_core``, so these are longer than at release 1.2. On L7b ``make
-check-scan`` shifted all 16 chains with no wrong bit.
+``clk_core``, so these are longer than at release 1.2. On the netlist of
+E2 ``make check-scan`` shifted all 16 chains with no wrong bit (own checks
+after S13).
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
@@ -388,7 +397,7 @@ falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
 In the shift mode the setup slack was +507.4 ps at SS and the hold slack
-+8.1 ps at FF in the record run of L7b, with 4 ns of the period outside
++7.9 ps at FF in the release run S13 on E2, with 4 ns of the period outside
 the block at ``scan_in`` and ``scan_out``. In function mode ``scan_out``
 shows the inverted state of the last flop of each chain and changes with it,
 so the tile leaves it unobserved. Only the shift is timed and simulated.
@@ -400,8 +409,8 @@ Bring-up
 
 1. Start both clocks. Hold ``rst_core_n`` and ``rst_reg_n`` low together on
    every tile for at least 4 cycles of ``clk_reg``, then release them.
-2. Read ID (0x464D_0001, whose low byte is the metal revision) and CONFIG
-   (20 engines). The first request is acknowledged once both resets have
+2. Read ID (0x464D_0002 at release 1.3.1, 0x464D_0001 up to release 1.3,
+   whose low byte is the metal revision) and CONFIG (20 engines). The first request is acknowledged once both resets have
    ended. Write 1 to FRONT_STATUS to clear it, since it can read 1 after
    the tile reset.
 3. Write TASK[t] for every task that a stream will mark. The task table is
@@ -409,8 +418,10 @@ Bring-up
 4. Write ROUTE[c] for every color in use, with the link outputs for
    wavelets that pass through, and the ramp bit and the ramp lane for
    colors that end in this tile. Set the ramp lane before the first push of
-   a color, because a lane change is refused while the color owns an
-   engine.
+   a color, because the lane can't change while the color owns an engine.
+   At revision 0x02 a write that would change it takes bits 4:0 and keeps
+   the lane, and at revision 0x01 it is refused as a whole. Both count it
+   in REFUSED_LANE.
 5. For each stream, write DESC_STAGE0 to DESC_STAGE3, write the color to
    DESC_PUSH, and read PUSH_STATUS, where 1 means accepted. Push an inbound
    descriptor before its wavelets arrive, or they are discarded. An outbound
@@ -431,13 +442,13 @@ has ended.
 Views delivered
 ===============
 
-``make views`` writes every view of the routed block into ``build/views``
-from the database of the finish stage, and writes a view again when that
-database, the constraints or the scripts behind it change in content. The
-LEF abstract, the three Liberty files and the pin order are also committed
-under ``views/``, copied there from ``build/views`` by
-``make release-views``. The GDS, netlist, SPEF and SDC are built by
-``make views`` only.
+``make eco-views`` writes every view of E2 into ``build/eco/views`` from
+the database of the ECO stage, and writes a view again when that database,
+the constraints or the scripts behind it change in content. ``make views``
+does the same for the base L7b into ``build/views``. The LEF abstract, the
+three Liberty files and the pin order of E2 are also committed under
+``views/``, copied there by ``make release-views``. The GDS, netlist, SPEF
+and SDC are built by ``make eco-views`` only.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +479,8 @@ under ``views/``, copied there from ``build/views`` by
    * - GDS
      - ``fmb.gds``
      - no
-     - The merged layout of the finish stage. The fakeram macros are empty
+     - The merged layout of the ECO stage (of the finish stage for the
+       base). The fakeram macros are empty
        cells, since the kit has no layout of them.
    * - Netlist
      - ``fmb.v``
@@ -487,7 +499,8 @@ under ``views/``, copied there from ``build/views`` by
      - The constraints of each mode, read with the extracted wires of the
        slow and fast corners and written out flat.
 
-``make check-views`` fails unless the LEF size equals the die, no LEF
+``make eco-check-views`` (``make check-views`` for the base) fails
+unless the LEF size equals the die, no LEF
 shape lies in the notch, every port has a LEF pin and a pin in each
 Liberty file, each Liberty file times inputs and outputs against
 ``clk_core``, each file carries its own corner's library name, voltage and
@@ -561,21 +574,23 @@ decoupling cells                               46,015, 8,961.5 um2
 Metal revision
 --------------
 
-ID bits 7:0 are the metal revision, 0x01 at release 1.3. Bit i is driven by
-one cell of a pair placed side by side under
-``u_register_decode.u_revision.g_bit[i]``, a TIEHIx1 (``u_high``) and a
-TIELOx1 (``u_low``). The other cell of the pair has its output open.
+ID bits 7:0 are the metal revision, 0x02 at release 1.3.1 and 0x01 at
+release 1.3. Bit i is driven by one cell of a pair placed side by side
+under ``u_register_decode.u_revision.g_bit[i]``, a TIEHIx1 (``u_high``) and
+a TIELOx1 (``u_low``). The other cell of the pair has its output open.
 
 ====  =====  ==================================================
-Bit   Value  Driven by
+Bit   Value  Driven by at release 1.3.1
 ====  =====  ==================================================
-0     1      ``g_bit[0].g_high.u_high`` (TIEHIx1)
-1-7   0      ``g_bit[i].g_low.u_low`` (TIELOx1) of each bit
+0     0      ``g_bit[0].g_high.u_low`` (TIELOx1)
+1     1      ``g_bit[1].g_low.u_high`` (TIEHIx1)
+2-7   0      ``g_bit[i].g_low.u_low`` (TIELOx1) of each bit
 ====  =====  ==================================================
 
 A new revision is set by moving the wire of each bit that changes to the
 other cell of its pair. The instance names keep their ``g_high`` or
-``g_low`` after the change.
+``g_low`` from synthesis, so after release 1.3.1 the names of bits 0 and 1
+no longer give their value.
 
 Decoupling cells
 ----------------
@@ -593,12 +608,72 @@ A metal-only change goes through the ECO stage, a scripted stage that starts
 from the signed-off final database and a changed netlist. It maps each new
 gate and register onto the nearest unused spare of the same cell, repairs
 hold at FF with the spare delay cells only, reroutes the changed nets and
-writes a new database, GDS and netlist. Its trial is recorded in
-``runs/eco_trial.rst``.
+writes a new database, GDS, netlist, SPEF, SDC and the list of spares it
+used. Its trial on release 1.3 is recorded in ``runs/eco_trial.rst``, and
+the change of release 1.3.1 in ``runs/eco_1_3_1.rst``.
+
+Release 1.3.1 change
+--------------------
+
+The change of release 1.3.1 uses four spares of cluster 3, the first of
+the two clusters beside the route table, and rewires 35 pins on 15 nets.
+No cell was added, removed, moved or resized, and no delay cell was
+needed.
+
+=====================  ===========  ==========================================
+Spare                  Cell         Use at release 1.3.1
+=====================  ===========  ==========================================
+``spare_3_xor2``       XOR2x2       written bit 5 xor ``blocked``
+``spare_3_buffer``     BUFx4        drives 13 lane gates of the route table
+``spare_3_nor2``       NOR2x1       bit 5 for the register decode's staging
+                                    words
+``spare_3_tie_low``    TIELOx1      low level for one enable gate, shared with
+                                    the cluster's spare inputs
+=====================  ===========  ==========================================
+
+Left for the next change, every one unused and with its inputs tied:
+
+==================  ====  ========================================
+Cell                Left  Where
+==================  ====  ========================================
+``NAND2x1``         131   every cluster
+``NOR2x1``          130   every cluster but 3
+``INVx1``           262   every cluster
+``AOI22x1``         131   every cluster
+``OAI22x1``         131   every cluster
+``XOR2x2``          130   every cluster but 3
+``BUFx4``           130   every cluster but 3
+``BUFx2`` (delay)   393   every cluster
+``SDFHx1``          131   every cluster, on the clock tree and chains
+``TIEHIx1``         131   every cluster
+==================  ====  ========================================
+
+Cluster 4 beside the route table is untouched. ``make check-spares``, given
+the stage's list (``SPARES_USED``), fails unless the used spares are
+connected and every other spare is as placed.
+
+Only metal and via masks changed. ``make compare-masks`` compares the GDS
+of the rebuilt release 1.3 layout with that of E2 layer by layer, and fails
+on a difference in any layer that is not metal or via.
+
+=====  ==============  =====  ==============
+Layer  Changed shapes  Layer  Changed shapes
+=====  ==============  =====  ==============
+M2     102             V1     74
+M3     108             V2     139
+M4     80              V3     102
+M5     41              V4     69
+M6     16              V5     17
+M7     8               V6     20
+=====  ==============  =====  ==============
+
+The other 35 of the 47 layers, M1 and every front-end layer among them,
+are equal to release 1.3's, so a tile that holds release 1.3 needs these
+twelve masks for release 1.3.1.
 
 
-Known limits of release 1.3
-===========================
+Known limits of release 1.3.1
+=============================
 
 The fakeram macros come with an abstract, a Liberty view at one typical
 corner and no layout. Every figure below that rests on them is an
@@ -609,28 +684,31 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (L7b)
+     - Figure (E2)
      - What it means for the tile
    * - Setup margin at SS
-     - +38.6 ps
-     - The worst paths run from the read registers of the bank slices to
-       the hub's return registers (bank 11's ``read_data[10]`` to
-       ``return_hold[106]``, eight stages with no buffer). The worst path
-       into a macro follows at +39.4 ps (the hub's ``launch_row[28]`` to
-       an address pin of bank 20, seven stages of which two are hold
-       buffers). Its margin rests on the typical view derated by 10% at
+     - +38.1 ps
+     - The worst path is the new path of release 1.3.1, from the register
+       decode's ``route_color[3]`` through the spare XOR into the route
+       table's ``entries[137]``. The paths of L7b follow: the read
+       registers of the bank slices to the hub's return registers (bank
+       11's ``read_data[10]`` to ``return_hold[106]``, +38.6 ps, eight
+       stages with no buffer), and the worst path into a macro at +39.5 ps
+       on E2 (the hub's ``launch_row[28]`` to an address pin of bank 20,
+       seven stages of which two are hold buffers). Its margin rests on the typical view derated by 10% at
        every corner, as do the Liberty model's figures. The worst link
-       input is at +49.1 ps (``link_n_rx_data[2]``, a port buffer and a
-       hold buffer before the receive register), with the 390 ps of the
-       link budget outside the block.
+       input is at +49.1 ps on L7b (``link_n_rx_data[2]``, a port buffer
+       and a hold buffer before the receive register), with the 390 ps of
+       the link budget outside the block.
    * - Power
-     - 106.97 mW, 230.2 mW during a core reset (reset power run)
+     - 106.97 mW (S13), 230.2 mW during a core reset (reset power run on
+       E2)
      - Liberty power at TT in the steady window of the workload run
        (62.9 mW, 41.4 mW of it in the macros) or of the core reset
        (186.1 mW), with no glitch power, plus the specification's 44.08 mW
        of macro access power in both cases.
    * - Static drop
-     - 0.82% (record run), 1.25% during a core reset (reset power run)
+     - 0.82% (S13), 1.25% during a core reset (reset power run on E2)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -641,9 +719,9 @@ estimate.
    * - DRC sample
      - 97 of 484 windows a draw
      - The sign-off runs the deck on a sample of windows, and the part of
-       the die that no draw covers is not checked. On L7b the draw of the
-       record run passed, and its 85,888 markers lie in 18 rule classes
-       that stock blocks also break and are not judged. The draw of S8 on
+       the die that no draw covers is not checked. On E2 the draw of S13
+       passed, and its 85,893 markers lie in 18 rule classes that stock
+       blocks also break and are not judged (85,888 on L7b's record run). The draw of S8 on
        L6b and those of S6 and S7 on L5 passed (86,957 such markers in 19
        classes on S7). On L4 of release 1.0 five draws passed with 79,903
        to 85,973 such markers in 17 to 19 classes.
@@ -668,6 +746,7 @@ clock-to-output by 102.0 ps at SS (the SRAM-launched paths keep +112.2 ps,
 which the 10% derate of the view divides by 1.10), the setup time by
 39.4 ps at SS (the hub's ``launch_row`` paths into the address pins), and
 the hold time by 19.2 ps at FF at the bank macros (the grant index of
-bank 13's arbiter into the write data of bank 13). A real SRAM view that
-stays within these margins at every corner keeps the block's timing as
-signed off.
+bank 13's arbiter into the write data of bank 13). On E2 the paths into
+the address pins read +39.5 ps at SS in S13, and the other classes were
+not read again. A real SRAM view that stays within these margins at every
+corner keeps the block's timing as signed off.

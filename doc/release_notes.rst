@@ -8,6 +8,206 @@ one flat ASAP7 block at 1.5 GHz (1.4 GHz up to release 1.1) with 20 stream
 engines and 35 SRAM macros, inside an L-shaped outline of 212.76 um with a
 notch of 95.58 um.
 
+Release 1.3.1
+=============
+
+Release 1.3.1 changes one rule of the route table in metal only, on the
+base layers of release 1.3 (layout L7b). A ROUTE[c] write that would change
+bit 5 of a color that owns an engine now takes bits 4:0, keeps bit 5 and is
+still counted in REFUSED_LANE. Every other ROUTE write and everything else
+is unchanged cycle for cycle. ID reads 0x464D_0002. Every cell of L7b, with
+its place and orientation, the taps, spares, decoupling cells and fill, the
+pins, the pin order and the outline are kept, and only wires and vias
+differ.
+
+===========================  =================================================
+Item                         Value
+===========================  =================================================
+Version                      1.3.1
+Commit                       69d68f7 for the design, flow and scripts;
+                             later commits change only documents and run
+                             records
+Sources                      ``rtl/``, ``model/`` and ``tb/`` of release 1.3,
+                             unchanged; the change is ``eco/rtl.patch``,
+                             ``eco/model.patch`` and ``eco/tb.patch`` on a
+                             copy, and ``eco/netlist.tcl`` edits the base
+                             netlist
+Base                         L7b rebuilt from the tree, its final DEF equal to
+                             release 1.3's by the digest in
+                             ``eco/base.sha256``
+Layout                       E2, the ECO stage on the rebuilt L7b
+Release run                  S13, ``make release THREADS=8 SIGNOFF_JOBS=8``
+                             from a clean checkout, 36 minutes
+Verdict                      ``SIGNOFF PASS`` with ``signoff/fmb_eco.toml``
+                             under the release bars, the frozen check against
+                             the rebuilt base among them, nothing open. The
+                             project's own checks passed after it.
+===========================  =================================================
+
+The change
+----------
+
+At revision 0x01 such a write is refused as a whole, so software that adds
+a forwarding direction to a running color, or turns its ramp on or off,
+must rewrite the lane bit that the color already holds. In the route table
+the new rule is one term: the entries are written on every ROUTE write,
+and the written bit 5 becomes the write's bit 5 exclusive-or ``blocked``,
+which is set only where that bit differs from the stored one (specification,
+section Lane rule of revision 0x02). ``refused``, REFUSED_LANE and the
+entry clock gate's enable are unchanged.
+
+Netlist edit
+------------
+
+``eco/netlist.tcl`` finds the gates on the base database by structure,
+from the refused, data and entry registers, and writes the changed netlist.
+The equivalence proof of that netlist against the patched copy's RTL passes
+(``make eco-equiv``), as do the sign-off's equivalence and RTL proofs on
+E2.
+
+=====  ========================================================================
+Step   Edit
+=====  ========================================================================
+1      ``rebuffer10527`` A from ``_049517_`` to the hold ``_043667_``, so the
+       entries' enable no longer waits for ``blocked``
+2      ``remap12141`` A2 from ``_049389_`` to ``spare_3_low``, which takes
+       ``blocked`` out of the other enable gate
+3      new XOR2x2 ``eco_lane_data`` = ``net2386`` xor ``_049517_`` (written
+       bit 5 xor ``blocked``)
+4      new BUFx4 ``eco_lane_data_buffer`` from ``eco_lane_data`` to the 13
+       lane gates that ``net2386`` drove directly
+5      ``remap12045`` A from ``net2386`` to ``eco_lane_data``, for the other
+       19 lane registers
+6      new NOR2x1 ``eco_stage_data`` = not (``_000735_`` or ``net5001``) to
+       7 pins of four staging gates of the register decode, which keep the
+       written bit
+7      revision bits 0 and 1 to the other tie cell of their pair (0x01 to
+       0x02)
+=====  ========================================================================
+
+Spares used and left
+--------------------
+
+======================  ===========  =======  ==========================================
+Spare                   Cell         Cluster  Use
+======================  ===========  =======  ==========================================
+``spare_3_xor2``        XOR2x2       3        ``eco_lane_data``
+``spare_3_buffer``      BUFx4        3        ``eco_lane_data_buffer``
+``spare_3_nor2``        NOR2x1       3        ``eco_stage_data``
+``spare_3_tie_low``     TIELOx1      3        low level for ``remap12141`` A2
+======================  ===========  =======  ==========================================
+
+Cluster 3 is the first of the two beside the route table. Left for the
+next change: 131 AOI22x1, 393 BUFx2 delay cells, 130 BUFx4, 262 INVx1,
+131 NAND2x1, 130 NOR2x1, 131 OAI22x1, 131 SDFHx1 and 130 XOR2x2, every
+TIEHIx1 and the 131 TIELOx1 with their spare inputs still tied. Cluster 4
+beside the route table is untouched. No delay cell was needed.
+
+Wires and masks
+---------------
+
+The ECO stage rewired 35 pins on 15 nets (3 of them new) and rerouted
+those nets, and the router moved the wires of 7 signal nets beside them. No
+cell was added, removed, moved or resized, and the router left no marker
+and no antenna fault. ``make compare-masks`` compares the GDS of the
+rebuilt base with that of E2 layer by layer and finds 12 of the 47 layers
+changed, all metal or via. The other 35 layers, M1 and every front-end
+layer among them, are equal.
+
+=====  ==============  =====  ==============
+Layer  Changed shapes  Layer  Changed shapes
+=====  ==============  =====  ==============
+M2     102             V1     74
+M3     108             V2     139
+M4     80              V3     102
+M5     41              V4     69
+M6     16              V5     17
+M7     8               V6     20
+=====  ==============  =====  ==============
+
+Slack before and after
+----------------------
+
+The ECO stage times the 396 registers behind every changed net and pin on
+the base before the change and on the new wires after it, with the flow's
+extraction rules. The sign-off figures are those of the whole block.
+
+==========================  ==================  ==================
+Figure                      Release 1.3 (L7b)   Release 1.3.1 (E2)
+==========================  ==================  ==================
+changed endpoints, setup    +45.5 ps            +26.2 ps
+at SS (ECO stage)
+changed endpoints, hold at  +18.3 ps            +18.3 ps
+FF (ECO stage)
+setup at SS, func           +38.6 ps            +38.1 ps
+(sign-off)
+hold at FF, func            +8.1 ps             +7.9 ps
+(sign-off)
+==========================  ==================  ==================
+
+The latest new path runs from the register decode's ``route_color``
+through the lane-change XOR and the AO21 that gives ``blocked`` into the
+spare XOR, ``remap12045``, its buffer and a lane gate. It is now the worst
+setup path of the block at SS (+38.1 ps into ``entries[137]``, color 22
+bit 5), ahead of the worst path of L7b (bank 11's ``read_data[10]`` to the
+hub's ``return_hold[106]``, +38.6 ps), which the change did not touch. The
+worst hold path at FF is a link input (``link_n_rx_data[1]`` into
+``rx_data[1]``, +7.9 ps). A first edit that took ``blocked`` from the
+``refused`` register's data and drove all 14 lane loads from the spare XOR
+missed setup at SS by 59.2 ps in the stage, and was not signed off
+(``runs/eco_1_3_1.rst``).
+
+Targets
+-------
+
+==========================================  ==================  ==================  ==========================
+Target                                      Release 1.3 (L7b)   Release 1.3.1 (E2)  Run of the 1.3.1 figure
+==========================================  ==================  ==================  ==========================
+power in the steady window (at most         106.97 mW           106.97 mW           S13
+108.27 mW)
+setup at SS, func                           +38.6 ps            +38.1 ps            S13
+hold at FF, func                            +8.1 ps             +7.9 ps             S13
+setup at SS, shift                          +507.4 ps           +507.4 ps           S13
+port register skew (at most 30 ps)          15.9 ps             15.9 ps             S13
+clock-pin slew at TT (at most 60 ps)        50.2 ps             50.2 ps             S13
+static drop, workload (at most 3%)          0.82%               0.82%               S13
+static drop, core reset (at most 3%)        1.25%               1.25%               reset power on E2
+load latency (at most 6 cycles)             6 cycles            6 cycles            S13, check-latency
+ingress and egress a thousand cycles        2,000, 1,000        2,000, 1,000        S13, workload run
+SLVT share of the final netlist (at most    12.49%              12.49%              E2
+25%)
+start utilization                           58.3%               58.3%               own checks after S13
+synthesized cells (size check)              56,200              56,339              S13
+cell area (placement check)                 10,787 um2          10,787 um2          S13
+wire                                        705.3 mm            705.3 mm            S13
+scan chains shifting                        16                  16                  own checks after S13
+control outputs known after reset           31                  31                  own checks after S13
+mutants caught, all / control               29 of 30 / 20 of    29 of 30 / 20 of    S13
+                                            20                  20
+line / branch coverage                      99.8% / 98.6%       99.79% / 98.31%     S13
+planted faults caught                       9 of 9              9 of 9              S13
+abstract and pin order equal to 1.0's       yes                 yes                 eco-check-abstract, S13
+frozen base layers, pins, pin order,        not judged          kept                S13
+outline
+==========================================  ==================  ==================  ==========================
+
+DRC and LVS pass as at release 1.3, with 85,893 markers in the 18 rule
+classes that stock blocks also break on the draw of S13, and the signal
+wires stay on M2 to M7. The whole run's power is 63.30 mW on E2 as on L7b
+(``make eco-whole-power``).
+
+Open and estimated at release 1.3.1, besides the items of earlier
+releases:
+
+* A new branch of the route table, the else of the entries' write enable,
+  is reached only with the scan enable asserted, because the entries are
+  now written on every ROUTE write. Branch coverage of the patched RTL is
+  98.31% against 98.6% at release 1.3.
+* Mutant 30 of the draw over all logic still survives, with the argument
+  given under release 1.3.
+* The slack of the changed endpoints is the ECO stage's own figure, about
+  13 ps below the sign-off's on the base.
+
 Release 1.3
 ===========
 

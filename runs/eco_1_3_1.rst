@@ -83,7 +83,10 @@ nets: ``_000735_``, ``_020439_``, ``_022275_``, ``_022277_``,
 ``eco_lane_data_buffered``, ``eco_stage_data``, ``net2386``, ``net5001``,
 ``net5496`` and ``spare_3_low``. The four unnamed nets are the revision
 bits and the nets of the ties that left them. 22 DEF net entries changed,
-on M1 to M7 and V1 to V6. No cell was added, removed, moved or resized,
+on M1 to M7 and V1 to V6: those 15 and seven signal nets whose wires the
+router moved beside them (``_000465_``, ``_022678_``, ``_047817_``,
+``_049555_``, ``_049580_``, ``_049581_`` and ``net6997``). No supply or
+clock net changed. The sign-off's frozen check reports 20 nets rerouted. No cell was added, removed, moved or resized,
 the router left no marker and no antenna fault, and no delay cell was
 needed. ``make compare-masks`` on the two GDS files found 12 of 47 layers
 changed, all metal or via.

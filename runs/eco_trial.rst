@@ -15,6 +15,13 @@ took 63 s, and the stage itself about 50 s on four threads. T1 and T2
 ran the scripts of commit ``dc1dff9``, which release 1.3 (commit
 ``47c480b``) holds unchanged.
 
+The paths in this record are those of T1 and T2. Since release 1.3.1,
+whose ECO is built under ``build/eco``, ``make eco-trial`` builds the same
+steps under ``build/eco_trial`` (``ECO_TRIAL_DIR``), with the patched copy
+in ``build/eco_trial/source``, and ``signoff/fmb_eco_trial.toml`` reads that
+folder. T2 is now repeated with ``make eco-trial
+ECO_TRIAL_DIR=build/eco_hold ECO_HOLD_MARGIN=30``.
+
 The change
 ----------
 

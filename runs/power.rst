@@ -359,8 +359,9 @@ L6b         S8      VSS   6.43 mV     0.92%  (172.42, 61.56)     right arm, chan
 L7b         S11     VDD   5.74 mV     0.82%  (130.41, 122.85)    northeast quadrant, 2.2 um east of the
                                                                  task table
 L7b         S11     VSS   5.30 mV     0.76%  (85.32, 153.36)     upper arm, channel between banks 6 and 7
-ECO layout                VDD
-ECO layout                VSS
+E2 (1.3.1)  S12     VDD   5.74 mV     0.82%  (130.41, 122.85)    northeast quadrant, 2.2 um east of the
+                                                                 task table
+E2 (1.3.1)  S12     VSS   5.30 mV     0.76%  (85.32, 153.36)     upper arm, channel between banks 6 and 7
 ==========  ======  ====  ==========  =====  ==================  ==========================================
 
 On both rails of L6b and L7b the worst node is the supply pin of one BUFx12f
@@ -430,5 +431,9 @@ That the worst node of L5 was a tree buffer is likely but unchecked.
 
 A metal-only change that leaves the tree cells in place should keep the
 worst node of L7b. The trial T1, which moved no cell, gave 0.82% on VDD
-(``runs/eco_trial.rst``). The rows for the ECO layout come from ``make
-drop-record`` on its sign-off output.
+(``runs/eco_trial.rst``). The rows of E2, the layout of release 1.3.1, come
+from ``make drop-record POWER_RUN=build/signoff/fmb_eco`` on the output of
+S12. Both worst nodes are those of L7b, at the same cells and with the same
+drop to 0.001 mV, because the change left every cell in place and changed the
+wires of 22 signal nets only (the 15 it rerouted and 7 whose wires the
+router moved beside them), none of them a supply or clock net.

@@ -41,6 +41,7 @@ T2     dc1dff9         20       ECO trial    +38.6     0         +8.1      n/r  
 E1     59e7876~        20       ECO stage    -59.2     n/r       n/r       n/r   0    10,787*    eco_1_3_1.rst
 E2     59e7876         20       ECO stage    +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst
 S12    ad7da89         20       S12 PASS     +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst, signoff.rst
+S13    69d68f7         20       S13 PASS     +38.1     0         +7.9      n/r   0    10,787*    signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -142,7 +143,10 @@ E1's figure is the stage's own slack of the changed endpoints (the sign-off
 was not run on it). E2 is the layout as built, judged by the sign-off's
 slack and electrical checks on a development folder and then by the whole
 run S12 (``make signoff-eco RECORD=1``), which passed every check and
-renewed the record of ``fmb_eco`` beside that of ``fmb``.
+renewed the record of ``fmb_eco`` beside that of ``fmb``. S13 is the
+release run of release 1.3.1 (``make release``) from a clean checkout: the
+base rebuilt equal to L7b by its digest, the ECO made again as E2, and its
+sign-off under the release bars.
 
 P2 and P3: 20 engines
 ---------------------

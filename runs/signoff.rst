@@ -561,5 +561,45 @@ cycles, start utilization 58.3%, spare check with four spares in use).
     figures: ... power_mw=106.97 period_ns=0.666 setup_slack_ns=0.038126 hold_slack_ns=0.007944 ...
     SIGNOFF PASS fmb_eco: 31 passed; not applicable: antenna, levels, record
 
-The release run of release 1.3.1 from a clean checkout (``make release``)
-has not yet been run to its end.
+S13: release run of release 1.3.1
+----------------------------------
+
+S13, ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of commit
+``69d68f7`` with an empty home folder, rebuilt L7b, found its final DEF
+equal to release 1.3's by the digest in ``eco/base.sha256``, made the ECO
+with the same summary as E2 (four spares, 15 nets rerouted, no delay cell,
+setup of the changed endpoints +26.2 ps and hold +18.3 ps), the views of
+E2 and the mask comparison (12 of 47 layers, all metal or via), and gave
+``SIGNOFF PASS`` under the release bars. The own checks on the patched
+copy passed after it: 16 chains shifted with no wrong bit, 31 control
+outputs known after reset, load latency 6 cycles, start utilization 58.3%,
+and the spare check with four spares in use and the revision at 0x02. The
+whole run took 35 min 49 s (224 CPU-min).
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  frozen       4 of 4 items passed, 190 s
+    PASS  slack        42 of 42 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  bench        16 of 16 items passed, 233 s
+    PASS  rtl          6 of 6 items passed, 450 s
+    PASS  coverage     3 of 3 items passed, 472 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1242 s
+    PASS  drc          3 of 3 items passed, 1402 s
+            note: 85893 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1488 s
+    PASS  faults       9 of 9 items passed, 213 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fmb_eco: 32 passed; not applicable: antenna, levels
+
+Every figure of S13 equals that of S12, the simulation time aside:
+setup +38.1 ps at SS, hold +7.9 ps at FF, 106.97 mW, drop 0.82% on VDD,
+85,893 DRC markers, 20 nets rerouted by the frozen check's count, mutants
+29 of 30 and 20 of 20, coverage 99.79% of lines and 98.31% of branches.
+The record check, which compares the run's figures with the ``fmb_eco``
+rows of ``runs/signoff.csv``, passed all 21 items. The worst setup path
+at SS is the new path of the change, ``route_color[3]`` to
+``entries[137]`` through ``spare_3_xor2`` (+38.1 ps), and the worst path
+of L7b follows at +38.6 ps.

@@ -10,111 +10,101 @@ task is offered to the core. A 100 MHz register port configures routes,
 descriptors and tasks. The block is one flat ASAP7 level clocked at 1.5 GHz
 (666 ps at the slow corner), with 35 SRAM macros, inside an L-shaped outline.
 Its base layers carry spare cells, a metal-programmable revision and
-decoupling cells, so that a later change of function can be made in metal
-alone.
+decoupling cells, and release 1.3.1 is a change of function made on them in
+metal alone.
 
 <img src="runs/fmb_routed.png" width="320" alt="routed layout: bank fields at the arm tips, hub cells in green, empty notch at the southwest">
 
-The picture is the routed layout L7b of release 1.3, with the signal wires
-in grey, the macros in yellow and the cells of the hub in green. The
-router's global-route congestion map of the same layout is
-[runs/fmb_congestion.png](runs/fmb_congestion.png), and
-[runs/fmb_spares.png](runs/fmb_spares.png) marks the 131 spare clusters and
-the revision tie cells on it. Layouts L4, L5 and L6b of releases 1.0 to 1.2
-have the same floorplan, macros and pins.
+The picture is the routed layout E2 of release 1.3.1, with the signal wires
+in grey, the macros in yellow and the cells of the hub in green. E2 is
+layout L7b of release 1.3 with only wires and vias changed.
+[runs/fmb_spares.png](runs/fmb_spares.png) marks the 131 spare clusters,
+the revision tie cells and the four spares that release 1.3.1 uses, and
+[runs/fmb_congestion.png](runs/fmb_congestion.png) is the router's
+global-route congestion map of L7b. Layouts L4, L5 and L6b of releases 1.0
+to 1.2 have the same floorplan, macros and pins.
 
-## Release 1.3.1 (in progress)
+## Release 1.3.1
 
-Release 1.3.1 changes the ROUTE write rule in metal only on the base layers
-of release 1.3: a write that would change the lane bit of a color that owns
-an engine takes bits 4:0, keeps bit 5 and is still counted in REFUSED_LANE,
-and ID reads 0x464D_0002 (specification, Lane rule of revision 0x02;
-[doc/interface.rst](doc/interface.rst)). `rtl/`, `tb/` and `model/` stay
-those of release 1.3; the change is `eco/rtl.patch`, `eco/model.patch` and
-`eco/tb.patch` on a copy, with `eco/netlist.tcl` editing the base netlist.
-`make eco` rebuilds the base, holds its final DEF to the digest of release
-1.3 (`eco/base.sha256`), and runs the ECO stage into `build/eco`
-([runs/eco_1_3_1.rst](runs/eco_1_3_1.rst)). The edit uses a spare XOR2,
-BUFx4 and NOR2 and the tie-low of route table cluster 3, rewires 35 pins on
-15 nets, and changes only M1 to M7 and V1 to V6 (12 of 47 GDS layers by
-`make compare-masks`, all metal or via); no cell is added, removed, moved
-or resized.
-
-Measured on commit ad7da89 by run S12, `make signoff-eco RECORD=1
-THREADS=8 SIGNOFF_JOBS=8` on a build of the tree (not a clean checkout):
-`SIGNOFF PASS` with `signoff/fmb_eco.toml` (31 passed, frozen check 0
-changes in base layers, pins, pin order and outline; faults 9 of 9) and the
-own checks passed, in 29 minutes. Setup +38.1 ps at SS, hold +7.9 ps at FF,
-106.97 mW in the steady window, drop 0.82% (5.74 mV) on VDD and 0.76% on
-VSS at the same nodes as L7b, reset power 230.21 mW with 1.25% drop, whole run 63.30 mW,
-port skew 15.9 ps, clock-pin slew 50.2 ps, start utilization 58.3%, mutants
-29 of 30 and 20 of 20, coverage 99.79% of lines and 98.31% of branches.
-The views under `views/` are now those of the ECO's layout; the LEF and pin
-order equal release 1.0's (`make eco-check-abstract`).
-
-CI with the ECO (run C11 on commit a74ad26) passed in 12 min 14 s ([runs/ci.rst](runs/ci.rst)).
-
-Open for release 1.3.1: the release run (`make release`, which now runs the
-ECO's sign-off with `--release`) from a clean checkout has not been run to
-its end, and the release and
-integration notes have no 1.3.1 section yet. The table below and the
-closed and open items that follow are those of release 1.3.
+Release 1.3.1 changes one rule of the route table: a ROUTE write that would
+change the lane bit of a color that owns an engine takes bits 4:0, keeps
+bit 5 and is still counted in REFUSED_LANE, and ID reads 0x464D_0002
+(specification, section Lane rule of revision 0x02;
+[doc/interface.rst](doc/interface.rst)). Every other ROUTE write and
+everything else is unchanged cycle for cycle. `rtl/`, `tb/`, `model/` and
+the flow stay those of release 1.3, so make still rebuilds L7b. The change
+is `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, applied to a copy
+under `build/eco/source`, and `eco/netlist.tcl`, which edits the base
+netlist. `make eco` rebuilds the base, stops unless its final DEF equals
+release 1.3's by the digest in `eco/base.sha256`, and runs the ECO stage
+into `build/eco`. The edit puts a spare XOR2, BUFx4 and NOR2 and the
+tie-low of cluster 3 beside the route table into use, rewires 35 pins on
+15 nets, adds, removes, moves and resizes no cell, and changes 12 of the
+47 GDS layers, all metal or via (M2 to M7, V1 to V6, `make compare-masks`).
+The netlist edit, spares, wires, masks and slack before and after are in
+[runs/eco_1_3_1.rst](runs/eco_1_3_1.rst) and the release notes
+([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Targets and measured results
 
-Release 1.3 is commit 47c480b, layout L7b: release 1.2 (commit 64ff3e3,
-layout L6b) with the ID register's low byte taken from tie cells, 131
-spare clusters and decoupling cells, at the same 666 ps, function,
-outline, pins and pin order. Its release run S11, `make release THREADS=8
-SIGNOFF_JOBS=8` from a clean checkout of that commit, rebuilt layout L7b
-with a final DEF equal to that of the record run of L7b and gave `SIGNOFF
-PASS` with the release bars (nothing open) in both modes in 41 minutes,
-and the project's own checks passed after it. Figures come from commit
-47c480b. S11 and the record run (`make signoff RECORD=1` on the L7b
-build, same flow and RTL) gave the same figures, the simulation time
-aside; the run column names L7b for the layout's figures and S11 for those
-of the release run alone.
+Release 1.3.1 is layout E2. Its release run S13, `make release THREADS=8
+SIGNOFF_JOBS=8` from a clean checkout of commit 69d68f7 with an empty home
+folder, rebuilt L7b with a final DEF equal to release 1.3's by its digest,
+made the ECO and gave `SIGNOFF PASS` with `signoff/fmb_eco.toml` under the
+release bars (32 checks passed, the frozen check against the rebuilt base
+and the record among them, nothing open), and the project's own checks on
+the patched copy passed after it. The whole run took 36 minutes. Later
+commits change only documents and run records. Figures come from S13 on
+commit 69d68f7 unless the run column names another run. The record run
+S12 (`make signoff-eco RECORD=1` on a build of commit ad7da89, the same
+layout E2) gave the same figures, and the reset and whole-run power were
+run on E2 with `make eco-reset-power` and `make eco-whole-power`.
 [runs/runs.rst](runs/runs.rst) lists every run,
 [runs/timing_paths.rst](runs/timing_paths.rst) gives the worst paths of each
-class, [runs/power.rst](runs/power.rst) records where the power went,
-[runs/eco_trial.rst](runs/eco_trial.rst) records the trial of the ECO stage
-and [runs/signoff.rst](runs/signoff.rst) holds the sign-off excerpts. The
-SRAM timing and power rest on the fakeram abstract and its single-corner
-model, so every timing, power and drop figure is an estimate.
+class on L7b, [runs/power.rst](runs/power.rst) records where the power went
+and where the drop is worst, and [runs/signoff.rst](runs/signoff.rst) holds
+the sign-off excerpts. The SRAM timing and power rest on the fakeram
+abstract and its single-corner model, so every timing, power and drop
+figure is an estimate.
 
 | target (specification) | measured | run |
 |---|---|---|
-| power in the workload's steady window (cycles 30,307 to 31,307, 20,184 to 20,850 ns) at TT, with the 44.08 mW of macro access power, at most 108.27 mW | 106.97 mW, of which 21.48 mW in the cells; the spare flops draw 0.24 mW, clocked every cycle; decoupling cells have no Liberty view and are not counted; over the whole run 63.30 mW (`make whole-power`) | L7b; whole run on L7b |
-| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup slack +38.6 ps at SS, +103.3 ps at TT, +126.2 ps at FF, both modes | L7b |
-| hold also met at FF | hold slack +8.1 ps at FF, +13.7 ps at TT, +18.5 ps at SS | L7b |
-| register clock 100 MHz, scan shift 100 MHz | met in the same run (shift mode setup +507.4 ps at SS) | L7b |
-| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload, S11 |
-| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload, S11 |
-| core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S11 |
-| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S11 |
-| SLVT at most 25% of cells | 12.49% of the 78,531 cells of the final netlist (9,810, taps and spares included), 10.34% of the synthesized netlist (`scripts/vt_share.tcl`) | L7b |
-| starting utilization 58% over the L | 58.3% at the start in the outline of release 1.0 (8,483 um2 of synthesized cells), within the 58.5% that `make check-utilization` allows; the spares (194.8 um2) and decoupling cells (8,961.5 um2) come on top and are not in the synthesized netlist | L7b, S11 |
-| outline fixed at RTL freeze (locked goal: die at most 45,267 um2) | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2); abstract size and all 706 pins equal release 1.0's, pin order file unchanged (`make check-abstract`) | S11 |
-| planned 78,000 cells, `ENGINES` 2 to 20 | 56,200 synthesized cells at `ENGINES` = 20 as the size check counts them (56,352 in the synthesis report), the count nearest 78,000 | L7b |
-| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,884 flops with the 131 spare flops; `make check-scan` shifts every chain of the final netlist | S11 |
-| registers on port paths within 30 ps of the mean arrival | 15.9 ps (sign-off, worst corner) | L7b |
-| clock-pin slew at most 60 ps at TT | 50.2 ps | L7b |
-| static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% (5.74 mV) on VDD and 0.76% (5.30 mV) on VSS at 106.97 mW: the steady window's Liberty power and the 44.08 mW of macro access power; fed at the 49 M9 pin shapes of each rail for want of a bump map | L7b |
-| the same during a core reset, all 35 macros clocked | 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS at 230.2 mW (`make reset-power`) | reset-power on L7b |
-| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 705.3 mm of wire; routing check passes | L7b |
-| DRC clean | no marker beyond the classes that stock blocks show (85,888 in 18 classes, 97 of 484 windows, as the sign-off samples) | L7b, S11 |
-| no control output unknown after reset | 31 control outputs known in every sample (`make check-xprop`) | S11 |
-| spare cells, about 2% of the cell area, no placed cell more than about 25 um from a cluster | 131 clusters, 1,834 cells, 194.8 um2 (1.84% of the placed cells); farthest placed cell 19.49 um from a cluster (`make check-spares`) | L7b |
-| metal-programmable revision, ID still 0x464D_0001 | eight tie pairs side by side, bit 0 from a TIEHI and bits 1 to 7 from TIELOs; equivalence and RTL proofs pass | L7b, S11 |
-| a metal-only change can be made on the base | trial ECO: revision 0x02 and the route table's write enable one cycle later on a spare inverter and a spare flop, wires and vias only; 9 pins rewired on 8 nets, 8 nets rerouted on M1 to M5, no cell added, removed, moved or resized; setup +38.6 ps at SS and hold +8.1 ps at FF as on the base; every group of the sign-off but the function group passes, the frozen check among them | trial T1 (`runs/eco_trial.rst`) |
-| hand-off views | LEF with the notch free, Liberty at SS, TT and FF, and the pin order committed under views/ and proved equal to the rebuilt ones; GDS, netlist, SPEF and SDC of both modes built by `make views`; `make check-views` passes | S11 |
-| mutants | 29 of 30 over all logic and 20 of 20 in control logic caught; survivor 30 argued below | S11 |
-| planted faults | the three review fixes R1, R3 and R5 undone on the RTL, and a bad input for each own check: all nine caught | S11 |
+| power in the workload's steady window (cycles 30,307 to 31,307, 20,184 to 20,850 ns) at TT, with the 44.08 mW of macro access power, at most 108.27 mW | 106.97 mW, of which 21.48 mW in the cells; the spare flops draw 0.24 mW, clocked every cycle (power record of L7b); decoupling cells have no Liberty view and are not counted; over the whole run 63.30 mW (`make eco-whole-power`) | S13; whole run on E2 |
+| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup slack +38.1 ps at SS, +102.2 ps at TT, +126.3 ps at FF, both modes | S13 |
+| hold also met at FF | hold slack +7.9 ps at FF, +13.7 ps at TT, +18.4 ps at SS | S13 |
+| register clock 100 MHz, scan shift 100 MHz | met in the same run (shift mode setup +507.4 ps at SS) | S13 |
+| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload on the patched copy, S13 |
+| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload on the patched copy, S13 |
+| core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S13 |
+| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S13 |
+| SLVT at most 25% of cells | 12.49% of the 78,531 cells of the final netlist (9,810, taps and spares included; the ECO changed no cell), 10.58% of the patched copy's synthesized netlist (`scripts/vt_share.tcl`) | E2, S13 |
+| starting utilization 58% over the L | 58.3% at the start in the outline of release 1.0 (the base's placement with the patched copy's synthesized cells), within the 58.5% that `make check-utilization` allows; the spares (194.8 um2) and decoupling cells (8,961.5 um2) come on top | S13 |
+| outline fixed at RTL freeze (locked goal: die at most 45,267 um2) | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2); the frozen check finds outline, pins and pin order equal to the rebuilt base; abstract size and all 706 pins equal release 1.0's, pin order file unchanged (`make eco-check-abstract`) | S13 |
+| a change of function in metal only on the base layers of release 1.3 | frozen check: no cell added, removed, moved or resized, base layers, pins, pin order and outline kept; 12 of 47 GDS layers changed, all metal or via (`make compare-masks`); base DEF equal to release 1.3's by its digest | S13 |
+| planned 78,000 cells, `ENGINES` 2 to 20 | 56,339 synthesized cells of the patched copy at `ENGINES` = 20 as the size check counts them (56,577 in the synthesis report); the layout keeps L7b's cells | S13 |
+| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,884 flops with the 131 spare flops; `make check-scan` shifts every chain of the ECO's netlist | S13 |
+| registers on port paths within 30 ps of the mean arrival | 15.9 ps (sign-off, worst corner) | S13 |
+| clock-pin slew at most 60 ps at TT | 50.2 ps | S13 |
+| static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% (5.74 mV) on VDD and 0.76% (5.30 mV) on VSS at 106.97 mW: the steady window's Liberty power and the 44.08 mW of macro access power; fed at the 49 M9 pin shapes of each rail for want of a bump map; the worst nodes are those of L7b (`make drop-record`) | S13 |
+| the same during a core reset, all 35 macros clocked | 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS at 230.2 mW (`make eco-reset-power`) | reset power on E2 |
+| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 705.3 mm of wire; routing check passes | S13 |
+| DRC and LVS clean | no DRC marker beyond the classes that stock blocks show (85,893 in 18 classes, 97 of 484 windows, as the sign-off samples); LVS passes | S13 |
+| no control output unknown after reset | 31 control outputs known in every sample (`make check-xprop` on the ECO's netlist) | S13 |
+| spare cells for a metal change | 4 of 1,834 spares used (XOR2x2, BUFx4, NOR2x1, TIELOx1 of cluster 3); `make check-spares` judges them used and every other spare unused; 130 XOR2x2, 130 BUFx4, 130 NOR2x1, 393 BUFx2 delay cells and every other spare left | S13 |
+| ID 0x464D_0002 (metal revision 0x02) | revision bits 0 and 1 moved to the other tie of their pair; every testbench run expects 0x464D_0002 from the patched model; equivalence and RTL proofs of the ECO's netlist pass | S13 |
+| new lane rule checked in simulation | registers run on the patched copy: lane changes in both directions on a color that owns an engine take bits 4:0, keep bit 5 and count REFUSED_LANE; a lane-keeping write and a color without an engine behave as before; gate simulation of the edited netlist passes | S13 |
+| hand-off views | LEF with the notch free, Liberty at SS, TT and FF, and the pin order re-characterized from E2, committed under views/ and equal to the rebuilt ones; GDS, netlist, SPEF and SDC of both modes built by `make eco-views`; `make eco-check-views` passes | S13 |
+| mutants | 29 of 30 over all logic and 20 of 20 in control logic caught on the patched RTL; survivor 30 argued below | S13 |
+| planted faults | the three review fixes R1, R3 and R5 undone on the patched copy, and a bad input for each own check: all nine caught | S13 |
 
 The macro access power is the 1.2 mW of a bank and 0.9 mW of a descriptor
 or task macro at 1.4 GHz, scaled to 666 ps and rounded up to 1.287 and
 0.965 mW. The goal is release 1.1's 101.0 mW at the same energy a cycle
 (101.0 x 714 / 666, rounded down).
+
+Release 1.3 (commit 47c480b, layout L7b, release run S11) gave setup +38.6
+ps at SS, hold +8.1 ps at FF and the same power, drop, skew, slew, area and
+wire; the release notes set both releases side by side.
 
 ## What is closed and what is open
 
@@ -130,12 +120,18 @@ scan, floorplan, spare cells, grid, placement, clock tree, routing,
 decoupling cells, GDS, the ECO stage and its trial, the hand-off views, the
 integration notes ([doc/integration.rst](doc/integration.rst)), the release
 notes ([doc/release_notes.rst](doc/release_notes.rst)), the power record
-([runs/power.rst](runs/power.rst), `make power-record`), the path record
-([runs/timing_paths.rst](runs/timing_paths.rst)) and the release run
-S11 with `SIGNOFF PASS` under the release bars. No item is open, so
-neither `tb/pending` nor `signoff/pending` exists. A new miss would stand
-in `tb/pending` with its figure. Releases 1.2 (commit 64ff3e3), 1.1 (commit
-cbd5254) and 1.0 (commit 8fa673b) stay buildable from their commits.
+([runs/power.rst](runs/power.rst), `make power-record`, `make
+drop-record`) and the path record
+([runs/timing_paths.rst](runs/timing_paths.rst)). For release 1.3.1: the
+patches and netlist edit in `eco/`, the digest check of the base, the ECO
+layout E2, the mask comparison, the spare check on the used list, the
+views of E2 and the release run S13 with `SIGNOFF PASS` under the release
+bars. No item is open, so neither `tb/pending` nor `signoff/pending`
+exists. A new miss would stand in `tb/pending` with its figure. On this
+commit `make signoff` still rebuilds and judges L7b of release 1.3 with
+`signoff/fmb.toml`, and `make eco-trial` runs the trial of release 1.3.
+Releases 1.3 (commit 47c480b), 1.2 (commit 64ff3e3), 1.1 (commit cbd5254)
+and 1.0 (commit 8fa673b) stay buildable from their commits.
 
 The spare flops are clocked every cycle. The power record shows that a
 clock gate that only the test enable opens would save at most their
@@ -144,19 +140,21 @@ into use would need its gate rewired too.
 
 Open, and weaknesses that the sign-off does not judge:
 
-- The trial ECO's short register-to-register path (the route table's
-  write enable into the spare flop through the spare inverter) held with
-  +27.6 ps at FF, and every changed endpoint with at least +24.2 ps,
-  without a delay cell, so the trial T1 needed none at the stage's 5 ps
-  target. The delay-cell repair was run on the same base with its target
-  raised to 30 ps (T2), where it placed two spare delay cells; T2 passed
-  the logic group, the frozen check among them, and the slack and
-  electrical checks, and was not judged further
-  ([runs/eco_trial.rst](runs/eco_trial.rst)).
-- The trial's sign-off leaves out the function group, because the
-  reference model knows only ID 0x464D_0001. Its power check runs the
-  workload with the testbench built to expect revision 0x02
-  (`FMB_REVISION`).
+- Release 1.3.1 writes the route table's entries on every ROUTE write, so
+  the else branch of their write enable is reached only with the scan
+  enable asserted. Branch coverage of the patched RTL is 98.31% (98.6% at
+  release 1.3); line coverage is 99.79%.
+- The slack of the changed endpoints before and after the change (setup
+  +45.5 to +26.2 ps at SS, hold +18.3 ps at FF) is the ECO stage's own
+  figure, with the flow's extraction, about 13 ps below the sign-off's on
+  the base. The sign-off's figures are those of the whole block.
+- Release 1.3.1 needed no hold repair, so the ECO stage's repair from
+  spare delay cells was run only in the trial of release 1.3 (T2, stage
+  target raised to 30 ps), which the logic group and the slack and
+  electrical checks judged and the rest of the sign-off did not
+  ([runs/eco_trial.rst](runs/eco_trial.rst)). The trial's sign-off leaves
+  out the function group, because the reference model of release 1.3
+  knows only ID 0x464D_0001.
 - Mutant 30 of the draw over all logic survives (29 of 30 caught). It ties
   the `write` input of the descriptor store's high macro
   (`u_fabric.u_descriptor_store.u_high`, `rtl/sram_128x64.sv` line 17) to 1
@@ -175,8 +173,8 @@ Open, and weaknesses that the sign-off does not judge:
   with setup 19.2 ps better. The clock-pin slew at TT rose from 35.0 to
   50.2 ps of the 60 ps allowed.
 - The start utilization is 58.3% in the frozen outline, because synthesis
-  at 666 ps gives 8,483 um2 of cells; the utilization check allows up to
-  half a point above the 58% target.
+  at 666 ps gives 8,483 um2 of cells (8,497 um2 for the patched copy); the
+  utilization check allows up to half a point above the 58% target.
 - Two hold branches of gated registers (the staging words of the
   register decode and the task offer registers) can no longer be reached,
   because their gates open only when they load; branch coverage fell from
@@ -212,7 +210,8 @@ design off. Synthesis, place and route, simulation and the equivalence proof
 use the tools named in [tools/README.rst](tools/README.rst), which lists their
 versions and which tool runs each step. The sign-off runs the testbench in
 Verilator, so it must be installed. OpenROAD (pictures and the floorplan
-check), KLayout (GDS merge) and Tcl are also used.
+check), KLayout (GDS merge and mask comparison), `patch` (the ECO's
+sources) and Tcl are also used.
 
 ## Building and testing
 
@@ -221,42 +220,63 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs, side by side in five jobs (`mk/ci.mk`), the sign-off's source
-checks (lock, design, bench, coverage, mutants), synthesis, placement with
-its timing report, the floorplan check and its broken case,
-`signoff run --early` on the placed DEF, the clock tree, routing and GDS,
-the hand-off views and their check with its broken cases, the clock report
-and its broken case, the sign-off's placement, macro, grid, routing,
-antenna, slack and electrical checks on the routed layout, the proof of the
-final netlist against the RTL and its broken case, and the project's own
-checks (scan shift, reset to known, load latency, start utilization and
-spares) with their broken cases, and the port buffer check's broken case
-(13 minutes on the commit of release 1.3, [runs/ci.rst](runs/ci.rst)).
+checks (lock, design, bench, coverage, mutants) on the tree and on the
+patched copy of release 1.3.1, synthesis, placement with its timing report,
+the floorplan check and its broken case, `signoff run --early` on the
+placed DEF, the clock tree, routing and GDS, the hand-off views and their
+check with its broken cases, the clock report and its broken case, the
+sign-off's placement, macro, grid, routing, antenna, slack and electrical
+checks on the routed layout, the proof of the final netlist against the
+RTL and its broken case, the project's own checks (scan shift, reset to
+known, load latency, start utilization and spares) with their broken cases,
+the port buffer check's broken case, and the ECO of release 1.3.1: the
+digest check of the base and its broken case, the ECO stage, the proof of
+its netlist, its own checks and spare check's broken case, and the mask
+comparison with its broken case (12 min 14 s in run C11 on commit a74ad26, [runs/ci.rst](runs/ci.rst)).
 
-`make signoff` rebuilds everything to GDS and the hand-off views, checks the
+`make release` is the release run of release 1.3.1: it rebuilds the base,
+checks its digest, makes the ECO, its views, clock report, views check,
+abstract check and mask comparison, runs `signoff/fmb_eco.toml` with
+`--release` (`SIGNOFF_JOBS` parallel jobs, 36 minutes on eight in
+S13), and then the own checks on the patched copy, whatever the verdict.
+`make signoff-eco` is the same run without the release bars, and
+`RECORD=1` writes its figures into `runs/signoff.csv` as `fmb_eco`.
+`make signoff` rebuilds the base L7b to GDS and its views, checks the
 abstract and pin order against release 1.0 (`make check-abstract`), runs
-the whole sign-off (`SIGNOFF_JOBS` parallel jobs, 41 minutes on eight in S11) and then
-the project's own checks, whatever the verdict. `RECORD=1` writes the run's
-figures into `runs/signoff.csv`. `make release` is the same run under the
-release bars, with nothing open. Other targets: `make views` (hand-off views
-in `build/views`), `make release-views` (copies the released views into
-views/), `make reset-power` (the static drop with every macro clocked),
-`make whole-power` (the power of the whole workload run, as release 1.0
-stated it), `make power-record POWER_RUN=build/signoff/RUN` (power by
-group and flip-flops by unit from a power run),
-`make sim` (all testbench runs in four states), `make model` (Murphi,
-outside CI), `make synth`, `make place`, `make layout-timing`,
-`make check-floorplan`, `make gds`, `make check-own`, `make picture`
-(placement), `make picture-routed`, `make picture-congestion`,
-`make check-port-buffers-broken` (a load moved ahead of the buffer of
-`core_st_addr[0]` on the tree's database, which the stage must stop on),
-`make report-paths` (the worst paths of each class at SS and FF, on the
-SPEFs of a sign-off run), `make report-hold-buffers` (hold buffers of
-the final layout by endpoint class and by the stage that added them),
-`make check-spares` (clusters, spares by type, area and reach on the
-routed layout), `make picture-spares`, `make eco` (the ECO stage on
-`ECO_BASE` with the changed netlist `ECO_NETLIST`) and `make eco-trial`
-(the trial of [runs/eco_trial.rst](runs/eco_trial.rst), judged with
+the base's whole sign-off with `signoff/fmb.toml` and then the own checks.
+
+ECO targets: `make eco` (the ECO of release 1.3.1 in `build/eco`),
+`make eco-views`, `make eco-check-views`, `make eco-check-abstract`,
+`make eco-clock-report`, `make eco-equiv` (the ECO's netlist against the
+patched RTL), `make eco-check-own` and `make eco-check-own-broken`,
+`make eco-reset-power` and `make eco-whole-power`, `make eco-base-check-broken`
+(the digest check on a DEF with one cell moved), `make compare-masks` and
+`make compare-masks-broken` (the mask comparison of the base and ECO GDS,
+and its case with a moved cell), `make eco-sub ECO_TARGET=TARGETS` (any
+target of the tree run in the patched copy on the ECO's layout, such as
+`picture-routed picture-spares` for the pictures of runs/), and `make
+eco-trial` (the trial of
+[runs/eco_trial.rst](runs/eco_trial.rst) in `build/eco_trial`, judged with
 `signoff run signoff/fmb_eco_trial.toml --only GROUP`).
+
+Other targets: `make views` (hand-off views of the base in `build/views`),
+`make release-views` (copies the views of the ECO's layout into views/),
+`make reset-power` and `make whole-power` (the base's static drop with
+every macro clocked, and the power of the whole workload run),
+`make power-record POWER_RUN=build/signoff/RUN` (power by group and
+flip-flops by unit from a power run), `make drop-record
+POWER_RUN=build/signoff/RUN` and `make drop-record-broken` (the worst node
+of the static drop and where it lies), `make sim` (all testbench runs in
+four states), `make model` (Murphi, outside CI), `make synth`, `make
+place`, `make layout-timing`, `make check-floorplan`, `make gds`, `make
+check-own`, `make picture` (placement), `make picture-routed`, `make
+picture-congestion`, `make check-port-buffers-broken` (a load moved ahead
+of the buffer of `core_st_addr[0]` on the tree's database, which the stage
+must stop on), `make report-paths` (the worst paths of each class at SS
+and FF, on the SPEFs of a sign-off run), `make report-hold-buffers` (hold
+buffers of the final layout by endpoint class and by the stage that added
+them), `make check-spares` (clusters, spares by type, area and reach on the
+routed layout, with the used list `SPARES_USED`) and `make picture-spares`.
 `build/` holds every product; every stage reruns when the content of its
 inputs changes.
 
@@ -269,11 +289,12 @@ inputs changes.
 | model/ | SystemVerilog reference model; Murphi models in model/murphi |
 | tb/ | self-checking testbench |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, pins, grid, scan, placement, clock tree, routing, GDS |
+| flow/ | floorplan, pins, grid, scan, placement, clock tree, routing, ECO stage, GDS |
+| eco/ | release 1.3.1: patches of the RTL, reference model and testbench, the netlist edit, the digest of the base DEF |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations (the block, reset power, whole-run power, the trial ECO), locked limits, open items when there are any |
-| doc/ | specification, interface, review table, integration notes |
+| signoff/ | sign-off configurations (the block, the ECO of release 1.3.1, reset and whole-run power of each, the trial ECO), locked limits, open items when there are any |
+| doc/ | specification, interface, review table, integration notes, release notes |
 | runs/ | table of runs, run records, sign-off record, layout pictures |
 | tools/ | everything that names a specific EDA tool |
 | tests/ | test inputs of the project's own checks, planted faults, the trial ECO's patch and netlist change |
-| views/ | released LEF, Liberty and pin order (generated by `make views`) |
+| views/ | released LEF, Liberty and pin order of release 1.3.1 (generated by `make eco-views`, copied by `make release-views`) |
