@@ -486,7 +486,7 @@ release 1.3. It gave the cases F1 to F5.
        run S11. The changed netlist and the ECO stage stop on a mismatch.
        ``make eco-base-check-broken`` shows the stop on a DEF with one cell
        moved by a site.
-     - the digest step in CI and in the release run
+     - the digest step in CI and in the release runs S13 and S14
    * - F3
      - The reset and whole-run power configurations, the views, scan shift,
        the abstract and the clock report read the base, whose ID the
@@ -498,7 +498,7 @@ release 1.3. It gave the cases F1 to F5.
        clock report and own checks are made in the patched copy, whose
        build folder is the ECO's (``make eco-views``, ``eco-check-own``),
        and the faults that patch the RTL rebuild the copy.
-     - the ECO's sign-off and own checks in the release run
+     - the ECO's sign-off and own checks in the release runs S13 and S14
    * - F4
      - The spare check fails any spare whose input leaves its tie net or
        whose output has a load, so it fails on the ECO's layout and says
@@ -508,7 +508,7 @@ release 1.3. It gave the cases F1 to F5.
        listed spares as used (an input off the tie net and a load, or a tie
        outside the cluster) and every other as unused.
      - ``make check-spares`` and ``check-spares-broken`` on the ECO's
-       layout in CI and in the release run
+       layout in CI and in the release runs S13 and S14
    * - F5
      - ``make eco`` defaulted to the trial's patch and netlist edit and
        wrote to the trial's folder, so the release could lay out the

@@ -9,12 +9,12 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-These notes are those of release 1.3.1 (commit @COMMIT@, layout E2). E2 is
+These notes are those of release 1.3.1 (commit 14db5f7, layout E2). E2 is
 layout L7b of release 1.3 with a change of function made in metal alone:
 every cell, pin and supply strap of L7b is where it was, and only the
 wires and vias of 22 signal nets differ. Figures named by the run E2 come
-from the release run @RUN@ of release 1.3.1, or from the record run S12 of
-the same layout, which gave the same figures. Figures named L7b were
+from the release run S14 of release 1.3.1, or from the release run S13
+and the record run S12 of the same layout, which gave the same figures. Figures named L7b were
 measured on the layout of release 1.3 and hold for E2, since they rest on
 cells, clock trees, straps or pins that the change left as they were.
 
@@ -102,7 +102,7 @@ The block has its own clock trees, built from SLVT buffers with SLVT clock
 gates. The insertion delay from each clock port to the clock pins of its
 registers is given below as the sign-off's mean arrival (extracted wires,
 every register taken midway between its early and late arrival, release
-run S13 on E2, equal to L7b's), and from the clock tree arcs of the
+run S14 on E2, equal to L7b's), and from the clock tree arcs of the
 Liberty views at the least input slew.
 
 ======  ===========  ===============  ===============  ===============  ===============
@@ -191,7 +191,7 @@ skew is the skew of the tile's clock tree between the two blocks.
 
 The minimum period of ``clk_core`` at each corner is the period less the
 worst setup slack of the function mode at that corner, from the release
-run S13 on E2. The budgets outside the block are fixed delays, so a shorter
+run S14 on E2. The budgets outside the block are fixed delays, so a shorter
 period takes the same amount from every path, ports included, and at the
 minimum period the worst path has no slack left with the same uncertainty
 and derates. The layout is not repaired again for it.
@@ -272,8 +272,8 @@ what the block leaves.
 Rail   Run               Case                     Block drop   Share of 0.70 V  Left for the tile
                                                                                 grid within 3%
 =====  ================  =======================  ===========  ===============  ====================
-VDD    E2, S13           steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
-VSS    E2, S13           steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
+VDD    E2, S14           steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
+VSS    E2, S14           steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
 VDD    E2, reset power   core reset, 230.2 mW     8.75 mV      1.25%            10.2 mV
 VSS    E2, reset power   core reset, 230.2 mW     8.08 mV      1.15%            10.8 mV
 =====  ================  =======================  ===========  ===============  ====================
@@ -367,7 +367,7 @@ balances the flops of each domain over its chains. The 131 spare flops (see
 `Spare cells and the metal revision`_) joined the 15 chains of
 ``clk_core``, so these are longer than at release 1.2. On the netlist of
 E2 ``make check-scan`` shifted all 16 chains with no wrong bit (own checks
-after S13).
+after S14).
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
@@ -397,7 +397,7 @@ falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
 In the shift mode the setup slack was +507.4 ps at SS and the hold slack
-+7.9 ps at FF in the release run S13 on E2, with 4 ns of the period outside
++7.9 ps at FF in the release run S14 on E2, with 4 ns of the period outside
 the block at ``scan_in`` and ``scan_out``. In function mode ``scan_out``
 shows the inverted state of the last flop of each chain and changes with it,
 so the tile leaves it unobserved. Only the shift is timed and simulated.
@@ -701,14 +701,14 @@ estimate.
        and a hold buffer before the receive register), with the 390 ps of
        the link budget outside the block.
    * - Power
-     - 106.97 mW (S13), 230.2 mW during a core reset (reset power run on
+     - 106.97 mW (S14), 230.2 mW during a core reset (reset power run on
        E2)
      - Liberty power at TT in the steady window of the workload run
        (62.9 mW, 41.4 mW of it in the macros) or of the core reset
        (186.1 mW), with no glitch power, plus the specification's 44.08 mW
        of macro access power in both cases.
    * - Static drop
-     - 0.82% (S13), 1.25% during a core reset (reset power run on E2)
+     - 0.82% (S14), 1.25% during a core reset (reset power run on E2)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -719,7 +719,7 @@ estimate.
    * - DRC sample
      - 97 of 484 windows a draw
      - The sign-off runs the deck on a sample of windows, and the part of
-       the die that no draw covers is not checked. On E2 the draw of S13
+       the die that no draw covers is not checked. On E2 the draw of S14
        passed, and its 85,893 markers lie in 18 rule classes that stock
        blocks also break and are not judged (85,888 on L7b's record run). The draw of S8 on
        L6b and those of S6 and S7 on L5 passed (86,957 such markers in 19
@@ -747,6 +747,6 @@ which the 10% derate of the view divides by 1.10), the setup time by
 39.4 ps at SS (the hub's ``launch_row`` paths into the address pins), and
 the hold time by 19.2 ps at FF at the bank macros (the grant index of
 bank 13's arbiter into the write data of bank 13). On E2 the paths into
-the address pins read +39.5 ps at SS in S13, and the other classes were
+the address pins read +39.5 ps at SS in S14, and the other classes were
 not read again. A real SRAM view that stays within these margins at every
 corner keeps the block's timing as signed off.

@@ -24,9 +24,8 @@ differ.
 Item                         Value
 ===========================  =================================================
 Version                      1.3.1
-Commit                       69d68f7 for the design, flow and scripts;
-                             later commits change only documents and run
-                             records
+Commit                       14db5f7; later commits change only documents
+                             and run records
 Sources                      ``rtl/``, ``model/`` and ``tb/`` of release 1.3,
                              unchanged; the change is ``eco/rtl.patch``,
                              ``eco/model.patch`` and ``eco/tb.patch`` on a
@@ -36,8 +35,10 @@ Base                         L7b rebuilt from the tree, its final DEF equal to
                              release 1.3's by the digest in
                              ``eco/base.sha256``
 Layout                       E2, the ECO stage on the rebuilt L7b
-Release run                  S13, ``make release THREADS=8 SIGNOFF_JOBS=8``
-                             from a clean checkout, 36 minutes
+Release run                  S14, ``make release THREADS=8 SIGNOFF_JOBS=8``
+                             from a clean checkout, 38 minutes; S13 on
+                             69d68f7, with the same design and flow, gave
+                             the same figures
 Verdict                      ``SIGNOFF PASS`` with ``signoff/fmb_eco.toml``
                              under the release bars, the frozen check against
                              the rebuilt base among them, nothing open. The
@@ -163,36 +164,36 @@ Targets
 ==========================================  ==================  ==================  ==========================
 Target                                      Release 1.3 (L7b)   Release 1.3.1 (E2)  Run of the 1.3.1 figure
 ==========================================  ==================  ==================  ==========================
-power in the steady window (at most         106.97 mW           106.97 mW           S13
+power in the steady window (at most         106.97 mW           106.97 mW           S14
 108.27 mW)
-setup at SS, func                           +38.6 ps            +38.1 ps            S13
-hold at FF, func                            +8.1 ps             +7.9 ps             S13
-setup at SS, shift                          +507.4 ps           +507.4 ps           S13
-port register skew (at most 30 ps)          15.9 ps             15.9 ps             S13
-clock-pin slew at TT (at most 60 ps)        50.2 ps             50.2 ps             S13
-static drop, workload (at most 3%)          0.82%               0.82%               S13
+setup at SS, func                           +38.6 ps            +38.1 ps            S14
+hold at FF, func                            +8.1 ps             +7.9 ps             S14
+setup at SS, shift                          +507.4 ps           +507.4 ps           S14
+port register skew (at most 30 ps)          15.9 ps             15.9 ps             S14
+clock-pin slew at TT (at most 60 ps)        50.2 ps             50.2 ps             S14
+static drop, workload (at most 3%)          0.82%               0.82%               S14
 static drop, core reset (at most 3%)        1.25%               1.25%               reset power on E2
-load latency (at most 6 cycles)             6 cycles            6 cycles            S13, check-latency
-ingress and egress a thousand cycles        2,000, 1,000        2,000, 1,000        S13, workload run
+load latency (at most 6 cycles)             6 cycles            6 cycles            S14, check-latency
+ingress and egress a thousand cycles        2,000, 1,000        2,000, 1,000        S14, workload run
 SLVT share of the final netlist (at most    12.49%              12.49%              E2
 25%)
-start utilization                           58.3%               58.3%               own checks after S13
-synthesized cells (size check)              56,200              56,339              S13
-cell area (placement check)                 10,787 um2          10,787 um2          S13
-wire                                        705.3 mm            705.3 mm            S13
-scan chains shifting                        16                  16                  own checks after S13
-control outputs known after reset           31                  31                  own checks after S13
-mutants caught, all / control               29 of 30 / 20 of    29 of 30 / 20 of    S13
+start utilization                           58.3%               58.3%               own checks after S14
+synthesized cells (size check)              56,200              56,339              S14
+cell area (placement check)                 10,787 um2          10,787 um2          S14
+wire                                        705.3 mm            705.3 mm            S14
+scan chains shifting                        16                  16                  own checks after S14
+control outputs known after reset           31                  31                  own checks after S14
+mutants caught, all / control               29 of 30 / 20 of    29 of 30 / 20 of    S14
                                             20                  20
-line / branch coverage                      99.8% / 98.6%       99.79% / 98.31%     S13
-planted faults caught                       9 of 9              9 of 9              S13
-abstract and pin order equal to 1.0's       yes                 yes                 eco-check-abstract, S13
-frozen base layers, pins, pin order,        not judged          kept                S13
+line / branch coverage                      99.8% / 98.6%       99.79% / 98.31%     S14
+planted faults caught                       9 of 9              9 of 9              S14
+abstract and pin order equal to 1.0's       yes                 yes                 eco-check-abstract, S14
+frozen base layers, pins, pin order,        not judged          kept                S14
 outline
 ==========================================  ==================  ==================  ==========================
 
 DRC and LVS pass as at release 1.3, with 85,893 markers in the 18 rule
-classes that stock blocks also break on the draw of S13, and the signal
+classes that stock blocks also break on the draw of S14, and the signal
 wires stay on M2 to M7. The whole run's power is 63.30 mW on E2 as on L7b
 (``make eco-whole-power``).
 

@@ -215,3 +215,13 @@ checkout with an empty environment, passed every entry in 12 min 14 s
 ECO, its bench and mutants, its proof, its own checks and spare check, and
 the mask comparison (12 of 47 layers, all metal or via) with its broken
 case.
+
+C12, ``.ci/run`` on a clean checkout of ``14db5f7``, the commit of release
+1.3.1, with an empty environment (``env -i HOME=... PATH=... TERM=dumb``)
+and nothing else running, passed every entry in 14 min 33 s (123 CPU-min):
+the base and the ECO built, the digest check and its broken case, the
+ECO's bench, mutants, proof, own checks and spare check's broken case, and
+the mask comparison with its broken case. Its longest entries were the
+layout checks (552 s), the mutants of the tree (279 s) and of the patched
+copy (277 s) and the early check (232 s). The landing of ``69d68f7``, with
+the same design and flow, passed CI in 12 min 21 s.

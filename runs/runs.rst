@@ -42,6 +42,7 @@ E1     59e7876~        20       ECO stage    -59.2     n/r       n/r       n/r  
 E2     59e7876         20       ECO stage    +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst
 S12    ad7da89         20       S12 PASS     +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst, signoff.rst
 S13    69d68f7         20       S13 PASS     +38.1     0         +7.9      n/r   0    10,787*    signoff.rst
+S14    14db5f7         20       S14 PASS     +38.1     0         +7.9      n/r   0    10,787*    signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -146,7 +147,8 @@ run S12 (``make signoff-eco RECORD=1``), which passed every check and
 renewed the record of ``fmb_eco`` beside that of ``fmb``. S13 is the
 release run of release 1.3.1 (``make release``) from a clean checkout: the
 base rebuilt equal to L7b by its digest, the ECO made again as E2, and its
-sign-off under the release bars.
+sign-off under the release bars. S14 repeated it on commit ``14db5f7``,
+which adds only the documents of the release, with equal figures.
 
 P2 and P3: 20 engines
 ---------------------

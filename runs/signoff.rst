@@ -603,3 +603,16 @@ rows of ``runs/signoff.csv``, passed all 21 items. The worst setup path
 at SS is the new path of the change, ``route_color[3]`` to
 ``entries[137]`` through ``spare_3_xor2`` (+38.1 ps), and the worst path
 of L7b follows at +38.6 ps.
+
+S14: release run of the 1.3.1 commit
+------------------------------------
+
+Commit ``14db5f7`` adds the documents of release 1.3.1 to ``69d68f7`` and
+changes no design, flow or script file. S14, the same ``make release
+THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of ``14db5f7`` with an empty
+home folder, again found the rebuilt base equal to release 1.3 by its
+digest, wrote an ECO DEF byte-equal to that of S13, found 12 of 47 layers
+changed (all metal or via) and gave ``SIGNOFF PASS fmb_eco: 32 passed; not
+applicable: antenna, levels`` under the release bars, with the own checks
+passing after it. Every figure of its report equals S13's but the
+simulation time. The whole run took 38 min 8 s (242 CPU-min).

@@ -47,18 +47,20 @@ The netlist edit, spares, wires, masks and slack before and after are in
 
 ## Targets and measured results
 
-Release 1.3.1 is layout E2. Its release run S13, `make release THREADS=8
-SIGNOFF_JOBS=8` from a clean checkout of commit 69d68f7 with an empty home
-folder, rebuilt L7b with a final DEF equal to release 1.3's by its digest,
-made the ECO and gave `SIGNOFF PASS` with `signoff/fmb_eco.toml` under the
-release bars (32 checks passed, the frozen check against the rebuilt base
-and the record among them, nothing open), and the project's own checks on
-the patched copy passed after it. The whole run took 36 minutes. Later
-commits change only documents and run records. Figures come from S13 on
-commit 69d68f7 unless the run column names another run. The record run
-S12 (`make signoff-eco RECORD=1` on a build of commit ad7da89, the same
-layout E2) gave the same figures, and the reset and whole-run power were
-run on E2 with `make eco-reset-power` and `make eco-whole-power`.
+Release 1.3.1 is commit 14db5f7, layout E2. Its release run S14, `make
+release THREADS=8 SIGNOFF_JOBS=8` from a clean checkout of that commit with
+an empty home folder, rebuilt L7b with a final DEF equal to release 1.3's
+by its digest, made the ECO and gave `SIGNOFF PASS` with
+`signoff/fmb_eco.toml` under the release bars (32 checks passed, the frozen
+check against the rebuilt base and the record among them, nothing open),
+and the project's own checks on the patched copy passed after it. The
+whole run took 38 minutes. Later commits change only documents and run
+records. Figures come from S14 unless the run column names another run.
+S13, the same run on commit 69d68f7, which holds the same design, flow and
+scripts, and the record run S12 (`make signoff-eco RECORD=1` on a build of
+commit ad7da89) gave the same figures and the same ECO DEF. The reset and
+whole-run power were run on E2 with `make eco-reset-power` and `make
+eco-whole-power`.
 [runs/runs.rst](runs/runs.rst) lists every run,
 [runs/timing_paths.rst](runs/timing_paths.rst) gives the worst paths of each
 class on L7b, [runs/power.rst](runs/power.rst) records where the power went
@@ -69,33 +71,33 @@ figure is an estimate.
 
 | target (specification) | measured | run |
 |---|---|---|
-| power in the workload's steady window (cycles 30,307 to 31,307, 20,184 to 20,850 ns) at TT, with the 44.08 mW of macro access power, at most 108.27 mW | 106.97 mW, of which 21.48 mW in the cells; the spare flops draw 0.24 mW, clocked every cycle (power record of L7b); decoupling cells have no Liberty view and are not counted; over the whole run 63.30 mW (`make eco-whole-power`) | S13; whole run on E2 |
-| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup slack +38.1 ps at SS, +102.2 ps at TT, +126.3 ps at FF, both modes | S13 |
-| hold also met at FF | hold slack +7.9 ps at FF, +13.7 ps at TT, +18.4 ps at SS | S13 |
-| register clock 100 MHz, scan shift 100 MHz | met in the same run (shift mode setup +507.4 ps at SS) | S13 |
-| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload on the patched copy, S13 |
-| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload on the patched copy, S13 |
-| core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S13 |
-| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S13 |
-| SLVT at most 25% of cells | 12.49% of the 78,531 cells of the final netlist (9,810, taps and spares included; the ECO changed no cell), 10.58% of the patched copy's synthesized netlist (`scripts/vt_share.tcl`) | E2, S13 |
-| starting utilization 58% over the L | 58.3% at the start in the outline of release 1.0 (the base's placement with the patched copy's synthesized cells), within the 58.5% that `make check-utilization` allows; the spares (194.8 um2) and decoupling cells (8,961.5 um2) come on top | S13 |
-| outline fixed at RTL freeze (locked goal: die at most 45,267 um2) | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2); the frozen check finds outline, pins and pin order equal to the rebuilt base; abstract size and all 706 pins equal release 1.0's, pin order file unchanged (`make eco-check-abstract`) | S13 |
-| a change of function in metal only on the base layers of release 1.3 | frozen check: no cell added, removed, moved or resized, base layers, pins, pin order and outline kept; 12 of 47 GDS layers changed, all metal or via (`make compare-masks`); base DEF equal to release 1.3's by its digest | S13 |
-| planned 78,000 cells, `ENGINES` 2 to 20 | 56,339 synthesized cells of the patched copy at `ENGINES` = 20 as the size check counts them (56,577 in the synthesis report); the layout keeps L7b's cells | S13 |
-| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,884 flops with the 131 spare flops; `make check-scan` shifts every chain of the ECO's netlist | S13 |
-| registers on port paths within 30 ps of the mean arrival | 15.9 ps (sign-off, worst corner) | S13 |
-| clock-pin slew at most 60 ps at TT | 50.2 ps | S13 |
-| static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% (5.74 mV) on VDD and 0.76% (5.30 mV) on VSS at 106.97 mW: the steady window's Liberty power and the 44.08 mW of macro access power; fed at the 49 M9 pin shapes of each rail for want of a bump map; the worst nodes are those of L7b (`make drop-record`) | S13 |
+| power in the workload's steady window (cycles 30,307 to 31,307, 20,184 to 20,850 ns) at TT, with the 44.08 mW of macro access power, at most 108.27 mW | 106.97 mW, of which 21.48 mW in the cells; the spare flops draw 0.24 mW, clocked every cycle (power record of L7b); decoupling cells have no Liberty view and are not counted; over the whole run 63.30 mW (`make eco-whole-power`) | S14; whole run on E2 |
+| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup slack +38.1 ps at SS, +102.2 ps at TT, +126.3 ps at FF, both modes | S14 |
+| hold also met at FF | hold slack +7.9 ps at FF, +13.7 ps at TT, +18.4 ps at SS | S14 |
+| register clock 100 MHz, scan shift 100 MHz | met in the same run (shift mode setup +507.4 ps at SS) | S14 |
+| two inbound wavelets a cycle sustained | `FIGURE ingress_per_kcycle 2000` | bench +test=workload on the patched copy, S14 |
+| one outbound wavelet a cycle sustained | `FIGURE egress_per_kcycle 1000` | bench +test=workload on the patched copy, S14 |
+| core load latency at most 6 cycles to any bank | 6 cycles to the farthest banks (8/9 and 22/23); `make check-latency` passes on the run's figures | S14 |
+| one-cycle nine-request round-robin bank arbitration | built so; every lane on one bank, loads within 14 cycles | bench +test=banks, S14 |
+| SLVT at most 25% of cells | 12.49% of the 78,531 cells of the final netlist (9,810, taps and spares included; the ECO changed no cell), 10.58% of the patched copy's synthesized netlist (`scripts/vt_share.tcl`) | E2, S14 |
+| starting utilization 58% over the L | 58.3% at the start in the outline of release 1.0 (the base's placement with the patched copy's synthesized cells), within the 58.5% that `make check-utilization` allows; the spares (194.8 um2) and decoupling cells (8,961.5 um2) come on top | S14 |
+| outline fixed at RTL freeze (locked goal: die at most 45,267 um2) | S = 212.76 um, notch 95.58 um, die 45,266.8 um2 (L 36,131 um2); the frozen check finds outline, pins and pin order equal to the rebuilt base; abstract size and all 706 pins equal release 1.0's, pin order file unchanged (`make eco-check-abstract`) | S14 |
+| a change of function in metal only on the base layers of release 1.3 | frozen check: no cell added, removed, moved or resized, base layers, pins, pin order and outline kept; 12 of 47 GDS layers changed, all metal or via (`make compare-masks`); base DEF equal to release 1.3's by its digest | S14 |
+| planned 78,000 cells, `ENGINES` 2 to 20 | 56,339 synthesized cells of the patched copy at `ENGINES` = 20 as the size check counts them (56,577 in the synthesis report); the layout keeps L7b's cells | S14 |
+| full scan, 16 chains per clock domain | 16 chains (15 clk_core, 1 clk_reg), 13,884 flops with the 131 spare flops; `make check-scan` shifts every chain of the ECO's netlist | S14 |
+| registers on port paths within 30 ps of the mean arrival | 15.9 ps (sign-off, worst corner) | S14 |
+| clock-pin slew at most 60 ps at TT | 50.2 ps | S14 |
+| static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% (5.74 mV) on VDD and 0.76% (5.30 mV) on VSS at 106.97 mW: the steady window's Liberty power and the 44.08 mW of macro access power; fed at the 49 M9 pin shapes of each rail for want of a bump map; the worst nodes are those of L7b (`make drop-record`) | S14 |
 | the same during a core reset, all 35 macros clocked | 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS at 230.2 mW (`make eco-reset-power`) | reset power on E2 |
-| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 705.3 mm of wire; routing check passes | S13 |
-| DRC and LVS clean | no DRC marker beyond the classes that stock blocks show (85,893 in 18 classes, 97 of 484 windows, as the sign-off samples); LVS passes | S13 |
-| no control output unknown after reset | 31 control outputs known in every sample (`make check-xprop` on the ECO's netlist) | S13 |
-| spare cells for a metal change | 4 of 1,834 spares used (XOR2x2, BUFx4, NOR2x1, TIELOx1 of cluster 3); `make check-spares` judges them used and every other spare unused; 130 XOR2x2, 130 BUFx4, 130 NOR2x1, 393 BUFx2 delay cells and every other spare left | S13 |
-| ID 0x464D_0002 (metal revision 0x02) | revision bits 0 and 1 moved to the other tie of their pair; every testbench run expects 0x464D_0002 from the patched model; equivalence and RTL proofs of the ECO's netlist pass | S13 |
-| new lane rule checked in simulation | registers run on the patched copy: lane changes in both directions on a color that owns an engine take bits 4:0, keep bit 5 and count REFUSED_LANE; a lane-keeping write and a color without an engine behave as before; gate simulation of the edited netlist passes | S13 |
-| hand-off views | LEF with the notch free, Liberty at SS, TT and FF, and the pin order re-characterized from E2, committed under views/ and equal to the rebuilt ones; GDS, netlist, SPEF and SDC of both modes built by `make eco-views`; `make eco-check-views` passes | S13 |
-| mutants | 29 of 30 over all logic and 20 of 20 in control logic caught on the patched RTL; survivor 30 argued below | S13 |
-| planted faults | the three review fixes R1, R3 and R5 undone on the patched copy, and a bad input for each own check: all nine caught | S13 |
+| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7 (M1 for pin access), 705.3 mm of wire; routing check passes | S14 |
+| DRC and LVS clean | no DRC marker beyond the classes that stock blocks show (85,893 in 18 classes, 97 of 484 windows, as the sign-off samples); LVS passes | S14 |
+| no control output unknown after reset | 31 control outputs known in every sample (`make check-xprop` on the ECO's netlist) | S14 |
+| spare cells for a metal change | 4 of 1,834 spares used (XOR2x2, BUFx4, NOR2x1, TIELOx1 of cluster 3); `make check-spares` judges them used and every other spare unused; 130 XOR2x2, 130 BUFx4, 130 NOR2x1, 393 BUFx2 delay cells and every other spare left | S14 |
+| ID 0x464D_0002 (metal revision 0x02) | revision bits 0 and 1 moved to the other tie of their pair; every testbench run expects 0x464D_0002 from the patched model; equivalence and RTL proofs of the ECO's netlist pass | S14 |
+| new lane rule checked in simulation | registers run on the patched copy: lane changes in both directions on a color that owns an engine take bits 4:0, keep bit 5 and count REFUSED_LANE; a lane-keeping write and a color without an engine behave as before; gate simulation of the edited netlist passes | S14 |
+| hand-off views | LEF with the notch free, Liberty at SS, TT and FF, and the pin order re-characterized from E2, committed under views/ and equal to the rebuilt ones; GDS, netlist, SPEF and SDC of both modes built by `make eco-views`; `make eco-check-views` passes | S14 |
+| mutants | 29 of 30 over all logic and 20 of 20 in control logic caught on the patched RTL; survivor 30 argued below | S14 |
+| planted faults | the three review fixes R1, R3 and R5 undone on the patched copy, and a bad input for each own check: all nine caught | S14 |
 
 The macro access power is the 1.2 mW of a bank and 0.9 mW of a descriptor
 or task macro at 1.4 GHz, scaled to 666 ps and rounded up to 1.287 and
@@ -125,7 +127,7 @@ drop-record`) and the path record
 ([runs/timing_paths.rst](runs/timing_paths.rst)). For release 1.3.1: the
 patches and netlist edit in `eco/`, the digest check of the base, the ECO
 layout E2, the mask comparison, the spare check on the used list, the
-views of E2 and the release run S13 with `SIGNOFF PASS` under the release
+views of E2 and the release run S14 with `SIGNOFF PASS` under the release
 bars. No item is open, so neither `tb/pending` nor `signoff/pending`
 exists. A new miss would stand in `tb/pending` with its figure. On this
 commit `make signoff` still rebuilds and judges L7b of release 1.3 with
@@ -232,13 +234,13 @@ known, load latency, start utilization and spares) with their broken cases,
 the port buffer check's broken case, and the ECO of release 1.3.1: the
 digest check of the base and its broken case, the ECO stage, the proof of
 its netlist, its own checks and spare check's broken case, and the mask
-comparison with its broken case (12 min 14 s in run C11 on commit a74ad26, [runs/ci.rst](runs/ci.rst)).
+comparison with its broken case (14 min 33 s in run C12 on commit 14db5f7, [runs/ci.rst](runs/ci.rst)).
 
 `make release` is the release run of release 1.3.1: it rebuilds the base,
 checks its digest, makes the ECO, its views, clock report, views check,
 abstract check and mask comparison, runs `signoff/fmb_eco.toml` with
-`--release` (`SIGNOFF_JOBS` parallel jobs, 36 minutes on eight in
-S13), and then the own checks on the patched copy, whatever the verdict.
+`--release` (`SIGNOFF_JOBS` parallel jobs, 38 minutes on eight in
+S14), and then the own checks on the patched copy, whatever the verdict.
 `make signoff-eco` is the same run without the release bars, and
 `RECORD=1` writes its figures into `runs/signoff.csv` as `fmb_eco`.
 `make signoff` rebuilds the base L7b to GDS and its views, checks the
