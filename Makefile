@@ -1,6 +1,9 @@
 # fmb: build and check targets
 BUILD ?= build
 THREADS ?= 4
+# floorplan choices from flow/layouts/$(LAYOUT).tcl
+LAYOUT ?= fmb
+export LAYOUT
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/fmb.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -23,6 +26,7 @@ include mk/spares.mk
 include mk/ci.mk
 include mk/eco.mk
 include mk/masks.mk
+include mk/n50.mk
 
 # sign-off groups that need only the sources
 # The bench report is redone on every call, because the checks read sources

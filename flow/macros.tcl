@@ -128,13 +128,25 @@ proc field_regions {banks} {
   return $members
 }
 
-# banks 0 to 15 at the west tip of the upper arm, against the west and north edges
-place_field [lrange $banks 0 [expr {$banks_per_field - 1}]] \
-  [snap_up $m $site_width] [snap_down [expr {$side - $m - $field_height}] $macro_y_step]
-
-# banks 16 to 31 at the south tip of the right arm, against the east and south edges
-set right_field_x [snap_down [expr {$side - $m - $field_width}] $site_width]
-place_field [lrange $banks $banks_per_field end] $right_field_x [snap_up $m $macro_y_step]
+# banks 0 to 15 at the west tip of the upper arm, banks 16 to 31 at the south
+# tip of the right arm
+proc check_field {name origin} {
+  global side notch m field_width field_height site_width macro_y_step
+  lassign $origin x y
+  if {abs($x / $site_width - round($x / $site_width)) > 1e-6 || abs($y / $macro_y_step - round($y / $macro_y_step)) > 1e-6} {
+    error "macros: $name field origin $origin is off the site and row grid"
+  }
+  set arm_low [expr {$name eq "upper" ? $y : $x}]
+  if {$x < $m || $y < $m || $x + $field_width > $side - $m || $y + $field_height > $side - $m
+      || $arm_low < $notch + $m} {
+    error "macros: $name field at $origin leaves its arm's core"
+  }
+}
+check_field upper $upper_field_origin
+check_field right $right_field_origin
+place_field [lrange $banks 0 [expr {$banks_per_field - 1}]] {*}$upper_field_origin
+set right_field_x [lindex $right_field_origin 0]
+place_field [lrange $banks $banks_per_field end] {*}$right_field_origin
 
 set grouped [field_regions $banks]
 puts "macros: $grouped slice cells held in [expr {[llength $banks] / 2}] channel regions"

@@ -5,6 +5,7 @@ set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set place_dir [file join $build_dir place]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : [file join $build_dir synth fmb.v]}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : [file join $flow_dir .. constraints fmb_func.sdc]}]
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "fmb"}]
 
 set_thread_count 4
 
@@ -49,12 +50,9 @@ set site_width 0.054
 # floorplan
 # utilization counts standard cells and macros over the L-shaped core
 set start_utilization 0.58
-set notch_share 0.45
 set core_margin 1.08
 # the outline steps in units of four rows so that both arms end on a row boundary
 set outline_step 1.08
-# side frozen with the RTL, from 58% start utilization of the frozen netlist
-set outline_side 212.76
 set notch_keepout_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set notch_keepout_margin 0.2
 
@@ -66,7 +64,6 @@ set banks_per_field 16
 set banks_per_row 8
 # pin channel between two banks that face each other
 set bank_channel 8.0
-set task_offset {18.0 24.0}
 # macro origins on rows and on M4 tracks (0.270 um and 0.048 um)
 set macro_y_step 2.16
 # stacked macros keep a gap for the wires from their edge pins
@@ -164,7 +161,6 @@ set core_pin_reach 40.0
 set macro_count 35
 
 # placement
-set place_density 0.62
 set place_seed 7
 # Electrical repair adds no SLVT cells. Timing repair may use them, within
 # the quarter of the cells that the specification allows.
@@ -175,9 +171,11 @@ proc allow_slvt {} {
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $timing_dont_use_cells
 }
-set max_wire_length 180
 set setup_margin 0
 
 # timing
 # worst setup slack in ps allowed at placement
 set setup_goal -36
+
+# floorplan choices of the layout
+source [file join $flow_dir layouts $layout.tcl]

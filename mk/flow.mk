@@ -6,7 +6,7 @@ VIEWER ?= openroad
 LAYOUT_PICTURE ?= runs/fmb_placed.png
 
 FLOW_ENV = BUILD=$(BUILD) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) $(if $(OUTLINE_SIDE),OUTLINE_SIDE=$(OUTLINE_SIDE))
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/layouts/$(LAYOUT).tcl
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: place floorplan layout-timing layout-congestion check-floorplan check-floorplan-broken picture FORCE
@@ -41,7 +41,7 @@ GLOBAL_INPUTS := $(PLACE_DIR)/3_scan.hash $(FLOW_COMMON) $(SDC_FILES) flow/globa
   flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(PLACE_DIR)/4_global.hash $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl
 TIMING_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) $(SDC_FILES) flow/report_timing.tcl
-CONGESTION_INPUTS := $(PLACE_DIR)/5_place.hash flow/settings.tcl flow/report_congestion.tcl
+CONGESTION_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) flow/report_congestion.tcl
 
 $(PLACE_DIR)/1_floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS),$(OUTLINE_SIDE))

@@ -23,7 +23,7 @@ final-clock-report: $(FINAL_DIR)/clock.rpt
 # stage redo by content, as in mk/flow.mk
 CTS_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(CTS_DIR)/6_cts.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) flow/global_route.tcl
-DETAIL_ROUTE_INPUTS := $(ROUTE_DIR)/7_global_route.hash flow/settings.tcl flow/route_settings.tcl \
+DETAIL_ROUTE_INPUTS := $(ROUTE_DIR)/7_global_route.hash $(FLOW_COMMON) flow/route_settings.tcl \
   flow/detail_route.tcl
 ROUTE_REPAIR_INPUTS := $(ROUTE_DIR)/8_detail_route.hash $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES) \
   flow/route_repair.tcl

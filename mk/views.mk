@@ -15,7 +15,7 @@ views: $(VIEWS_DIR)/fmb.gds $(VIEWS_ABSTRACT) $(VIEWS_TIMING)
 
 # redo by content, with the content_hash of mk/flow.mk
 # The hash of the finish stage stands for the routed database.
-VIEWS_INPUTS := $(FINAL_DIR)/final.hash flow/views.tcl flow/settings.tcl $(ROUTE_COMMON) $(SDC_FILES)
+VIEWS_INPUTS := $(FINAL_DIR)/final.hash flow/views.tcl $(FLOW_COMMON) $(ROUTE_COMMON) $(SDC_FILES)
 
 $(VIEWS_LOG_DIR)/views.hash: $(VIEWS_INPUTS) FORCE
 	$(call content_hash,$(VIEWS_INPUTS))

@@ -1,0 +1,27 @@
+# outline
+set notch_share 0.50
+# side frozen with the derivative, from 58% start utilization of the
+# release-1.3.1 netlist
+set outline_side 220.32
+
+# macros
+# southwest corners in um: the upper field against the west and north edges,
+# the right field against the east and south edges
+set upper_field_origin {1.08 133.92}
+set right_field_origin {120.312 2.16}
+set task_offset {18.0 24.0}
+
+# edge pins
+# Spans in um along each edge. The west and south groups are pressed into
+# the strips between notch and field, the north and east groups keep their
+# distance from the northeast corner.
+set edge_pin_spans {
+  west {112.2 132.6}
+  south {112.0 119.8}
+  north {146.388 185.844}
+  east {102.228 130.356}
+}
+
+# placement and buffering
+set place_density 0.62
+set max_wire_length 180
