@@ -89,7 +89,6 @@ set rail_width 0.018
 set m9_width 0.40
 set m9_spacing 0.20
 set m9_pitch 4.32
-set m9_offset 1.08
 set m5_width 0.12
 set m8_width 0.40
 set macro_strap_pitch 2.16

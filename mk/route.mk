@@ -173,3 +173,15 @@ report-hold-buffers: scripts/hold_buffers.tcl
 	BUILD=$(BUILD) HOLD_BUFFERS_REPORT=$(PATHS_DIR)/hold_buffers.txt $(PNR) scripts/hold_buffers.tcl \
 	  > $(PATHS_DIR)/hold_buffers.log 2>&1 || { tail -n 20 $(PATHS_DIR)/hold_buffers.log; exit 1; }
 	@head -n 2 $(PATHS_DIR)/hold_buffers.txt
+
+# gcell usage of the strips between the bank fields and the notch, from the
+# global route database
+STRIPS_DB ?= $(ROUTE_DIR)/7_global_route.odb
+
+.PHONY: report-strips
+
+report-strips: flow/report_strips.tcl
+	@mkdir -p $(PICTURE_DIR)
+	STRIPS_DB=$(STRIPS_DB) $(FLOW_ENV) $(PNR) flow/report_strips.tcl > $(PICTURE_DIR)/strips.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_DIR)/strips.log; exit 1; }
+	@grep "^strips:" $(PICTURE_DIR)/strips.log

@@ -14,6 +14,9 @@ set task_offset {18.0 24.0}
 # Edge pins keep the shapes of release 1.0 where an edge has no span here.
 set edge_pin_spans {}
 
+# power grid
+set m9_offset 1.08
+
 # placement and buffering
 set place_density 0.62
 set max_wire_length 180

@@ -22,6 +22,11 @@ set edge_pin_spans {
   east {102.228 130.356}
 }
 
+# power grid
+# With the block's offset a VDD strap would lie on the notch's east edge,
+# against the notch obstruction, so the straps move by half a pitch.
+set m9_offset 3.24
+
 # placement and buffering
 set place_density 0.62
 set max_wire_length 180
