@@ -30,6 +30,7 @@ repair_design -max_wire_length $max_wire_length
 # setup before the clock tree
 allow_slvt
 repair_timing -setup -setup_margin $setup_margin
+source [file join $flow_dir scan_enable_repeaters.tcl]
 
 detailed_placement
 improve_placement

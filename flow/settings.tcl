@@ -108,7 +108,6 @@ set reset_chain_patterns {*reset_control.*}
 set synchronizer_first_stages {*first_stage*}
 set clock_ports {clk_core clk_reg}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
 set scan_band 10.0
 
 # spares

@@ -17,6 +17,18 @@ foreach inst [$block getInsts] {
   lappend cell_points [centre $inst]
 }
 
+# SRAM clock pins
+# The tree stage moves each SRAM's clock gate beside its macro's clock pin,
+# far from where placement left it, so a layout can ask for the pins to be
+# covered too.
+if {$spare_macro_clock_pin ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend cell_points [centre [$inst findITerm $spare_macro_clock_pin]]
+    }
+  }
+}
+
 # free row space
 # Taps and macros are fixed by now, so each row's free intervals are its
 # extent less the fixed cells in it.

@@ -39,7 +39,7 @@ GRID_INPUTS := $(PLACE_DIR)/1_floorplan.hash $(FLOW_COMMON) flow/macros_pins_gri
 SCAN_INPUTS := $(PLACE_DIR)/2_macros_pins_grid.hash $(FLOW_COMMON) flow/scan_swap.tcl
 GLOBAL_INPUTS := $(PLACE_DIR)/3_scan.hash $(FLOW_COMMON) $(SDC_FILES) flow/global_place.tcl \
   flow/spares.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := $(PLACE_DIR)/4_global.hash $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl
+PLACE_INPUTS := $(PLACE_DIR)/4_global.hash $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl flow/scan_enable_repeaters.tcl
 TIMING_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) $(SDC_FILES) flow/report_timing.tcl
 CONGESTION_INPUTS := $(PLACE_DIR)/5_place.hash $(FLOW_COMMON) flow/report_congestion.tcl
 

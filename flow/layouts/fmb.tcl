@@ -14,9 +14,14 @@ set task_offset {18.0 24.0}
 # Edge pins keep the shapes of release 1.0 where an edge has no span here.
 set edge_pin_spans {}
 
+# spares
+set spare_macro_clock_pin ""
+
 # power grid
 set m9_offset 1.08
 
 # placement and buffering
+set scan_enable_fanout 24
+set scan_enable_repeater_swaps {}
 set place_density 0.62
 set max_wire_length 180

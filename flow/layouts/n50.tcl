@@ -22,11 +22,22 @@ set edge_pin_spans {
   east {102.228 130.356}
 }
 
+# spares
+# The clock gate of bank 8 ended 27.4 um from the nearest spare cluster
+# once the tree stage had moved it to the macro's clock pin, so the SRAM
+# clock pins are covered as well.
+set spare_macro_clock_pin clk
+
 # power grid
 # With the block's offset a VDD strap would lie on the notch's east edge,
 # against the notch obstruction, so the straps move by half a pitch.
 set m9_offset 3.24
 
 # placement and buffering
+# A first-level enable buffer of 24 loads took in the spare flops over the
+# whole right field (90 x 88 um), whose scan enable pins then saw up to
+# 364 ps of slew at SS against 320, so the groups are smaller.
+set scan_enable_fanout 16
+set scan_enable_repeater_swaps {INVx1 INVx4 INVx2 INVx4 BUFx2 BUFx4 BUFx3 BUFx4}
 set place_density 0.62
 set max_wire_length 180
