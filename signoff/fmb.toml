@@ -152,8 +152,16 @@ committed = "views/fmb.lef"
 built = "build/views/fmb.lef"
 
 [[rebuilt]]
-committed = "views/fmb_*.lib"
-built = "build/views/fmb_*.lib"
+committed = "views/fmb_SS.lib"
+built = "build/views/fmb_SS.lib"
+
+[[rebuilt]]
+committed = "views/fmb_TT.lib"
+built = "build/views/fmb_TT.lib"
+
+[[rebuilt]]
+committed = "views/fmb_FF.lib"
+built = "build/views/fmb_FF.lib"
 
 [[rebuilt]]
 committed = "views/fmb_pins.csv"

@@ -165,8 +165,16 @@ committed = "views/fmb.lef"
 built = "$eco/views/fmb.lef"
 
 [[rebuilt]]
-committed = "views/fmb_*.lib"
-built = "$eco/views/fmb_*.lib"
+committed = "views/fmb_SS.lib"
+built = "$eco/views/fmb_SS.lib"
+
+[[rebuilt]]
+committed = "views/fmb_TT.lib"
+built = "$eco/views/fmb_TT.lib"
+
+[[rebuilt]]
+committed = "views/fmb_FF.lib"
+built = "$eco/views/fmb_FF.lib"
 
 [[rebuilt]]
 committed = "views/fmb_pins.csv"
