@@ -27,6 +27,8 @@ include mk/ci.mk
 include mk/eco.mk
 include mk/masks.mk
 include mk/n50.mk
+include mk/digests.mk
+include mk/n50_checks.mk
 
 # sign-off groups that need only the sources
 # The bench report is redone on every call, because the checks read sources
@@ -104,10 +106,15 @@ drop-record-broken: tests/cases/drop_run_broken.tcl
 	    || { echo "drop record failed $$case_name for another reason"; cat $(DROP_BROKEN_DIR)/$$case_name.log; exit 1; }; \
 	done
 
-# the release run of release 1.3.1: the base rebuilt and held to the digest of
-# release 1.3, the ECO on it, and the ECO's sign-off under the release bars
-release:
-	$(MAKE) signoff-eco RELEASE=1
+# the release run of release 1.4: the block rebuilt and held to the digests of
+# releases 1.3 and 1.3.1, the ECO on it, N50, and the sign-off of E2 and N50
+# under the release bars
+# A digest that differs stops the run. Each layout's sign-off and own checks
+# then run whatever the other's verdict.
+release: check-digests
+	status=0; $(MAKE) signoff-eco RELEASE=1 || status=1; \
+	$(MAKE) signoff-n50 RELEASE=1 || status=1; \
+	exit $$status
 
 # the views that a release delivers, copied from the ECO's layout
 RELEASED_VIEWS := fmb.lef fmb_SS.lib fmb_TT.lib fmb_FF.lib fmb_pins.csv

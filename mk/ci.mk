@@ -12,7 +12,8 @@ CI_JOBS ?= 5
 CI_TARGETS := bench mutants eco-bench eco-mutants layout-checks early check-views final-clock-report equiv-layout \
   synth place layout-timing check-floorplan check-floorplan-broken gds check-views-broken \
   clock-report-broken check-port-buffers-broken equiv-layout-broken check-own check-own-broken \
-  eco eco-base-check-broken eco-equiv ci-eco-own compare-masks compare-masks-broken
+  eco eco-base-check-broken eco-equiv ci-eco-own compare-masks compare-masks-broken \
+  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own n50-check-own-broken
 CI_FLAGS := -j $(CI_JOBS) --output-sync=target --no-print-directory EQUIV_LAYOUT=$(BUILD)/final/fmb.odb CI_TIMES=1
 
 # wall time of every recipe line but the content hashes, printed with its output
@@ -33,3 +34,12 @@ eco-mutants: eco-copy
 
 ci-eco-own: eco eco-bench
 	$(ECO_MAKE) check-own check-spares-broken LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
+
+# N50 on the patched copy's netlist
+# Its own checks take the load latency from the ECO's bench, which runs the
+# same sources, so N50 has no bench or mutant run of its own here.
+.PHONY: ci-n50-own
+
+ci-n50-own: n50 eco-bench
+	$(N50_CHECK_MAKE) check-own check-floorplan LATENCY_LIMITS=signoff/fmb_n50.limits.toml \
+	  LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
