@@ -13,7 +13,7 @@ CI_TARGETS := bench mutants eco-bench eco-mutants layout-checks early check-view
   synth place layout-timing check-floorplan check-floorplan-broken gds check-views-broken \
   clock-report-broken check-port-buffers-broken equiv-layout-broken check-own check-own-broken \
   eco eco-base-check-broken eco-equiv ci-eco-own compare-masks compare-masks-broken \
-  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own n50-check-own-broken
+  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own
 CI_FLAGS := -j $(CI_JOBS) --output-sync=target --no-print-directory EQUIV_LAYOUT=$(BUILD)/final/fmb.odb CI_TIMES=1
 
 # wall time of every recipe line but the content hashes, printed with its output
@@ -37,9 +37,11 @@ ci-eco-own: eco eco-bench
 
 # N50 on the patched copy's netlist
 # Its own checks take the load latency from the ECO's bench, which runs the
-# same sources, so N50 has no bench or mutant run of its own here.
+# same sources, so N50 has no bench or mutant run of its own here. The
+# checks and their broken cases share one make, because two makes beside
+# each other wrote the same cell models at once.
 .PHONY: ci-n50-own
 
 ci-n50-own: n50 eco-bench
-	$(N50_CHECK_MAKE) check-own check-floorplan LATENCY_LIMITS=signoff/fmb_n50.limits.toml \
-	  LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
+	$(N50_CHECK_MAKE) check-own check-floorplan check-own-broken check-floorplan-broken \
+	  LATENCY_LIMITS=signoff/fmb_n50.limits.toml LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
