@@ -39,6 +39,8 @@ $tie setPlacementStatus PLACED
 set low [odb::dbNet_create $block scan_case_low]
 [$tie findITerm L] connect $low
 set term [$flop findITerm $pin]
+# a layout may keep its scan enable nets untouchable
+[$term getNet] setDoNotTouch 0
 $term disconnect
 $term connect $low
 puts "scan case: $pin of [$flop getName] tied low"
