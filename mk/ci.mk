@@ -13,7 +13,7 @@ CI_TARGETS := bench mutants eco-bench eco-mutants layout-checks early check-view
   synth place layout-timing check-floorplan check-floorplan-broken gds check-views-broken \
   clock-report-broken check-port-buffers-broken equiv-layout-broken check-own check-own-broken \
   eco eco-base-check-broken eco-equiv ci-eco-own compare-masks compare-masks-broken \
-  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own
+  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own n50-layout-checks
 CI_FLAGS := -j $(CI_JOBS) --output-sync=target --no-print-directory EQUIV_LAYOUT=$(BUILD)/final/fmb.odb CI_TIMES=1
 
 # wall time of every recipe line but the content hashes, printed with its output

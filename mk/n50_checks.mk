@@ -13,7 +13,7 @@ N50_SIGNOFF = signoff run signoff/fmb_n50.toml -j $(SIGNOFF_JOBS) $(N50_SIGNOFF_
 N50_SIGNOFF_DIR = $(SIGNOFF_DIR)/fmb_n50
 
 .PHONY: n50-check-sub n50-views n50-release-views n50-check-views n50-check-views-broken n50-check-abstract \
-  n50-check-abstract-broken n50-clock-report n50-equiv n50-early n50-check-own n50-check-own-broken signoff-n50 \
+  n50-check-abstract-broken n50-clock-report n50-equiv n50-early n50-layout-checks n50-check-own n50-check-own-broken signoff-n50 \
   n50-reset-power n50-whole-power n50-drop-record
 
 # any target of the tree on N50's layout as built: make n50-check-sub N50_TARGET=TARGETS
@@ -95,6 +95,13 @@ n50-equiv: n50
 # after the whole flow, so that no second make runs N50's stages beside it
 n50-early: n50
 	$(N50_SIGNOFF) --early $(N50_DIR)/place/fmb.def --out $(SIGNOFF_DIR)/fmb_n50_early
+
+# legal placement, macros, supply connections, routing, slack and electrical
+# limits on N50's routed layout
+# In CI it follows the block's layout checks, so that the two runs, each
+# large, never share the memory.
+n50-layout-checks: n50 | $(if $(filter layout-checks,$(MAKECMDGOALS)),layout-checks)
+	$(N50_SIGNOFF) --only placement,macros,grid,routing,antenna,slack,electrical --out $(SIGNOFF_DIR)/fmb_n50_layout
 
 # own checks
 # The load latency comes from the bench figures of N50's whole run.
