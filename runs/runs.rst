@@ -43,6 +43,11 @@ E2     59e7876         20       ECO stage    +38.1     0         +7.9      n/r  
 S12    ad7da89         20       S12 PASS     +38.1     0         +7.9      n/r   0    10,787*    eco_1_3_1.rst, signoff.rst
 S13    69d68f7         20       S13 PASS     +38.1     0         +7.9      n/r   0    10,787*    signoff.rst
 S14    14db5f7         20       S14 PASS     +38.1     0         +7.9      n/r   0    10,787*    signoff.rst
+N1     9034e5d         20       N50 routed   +11.3     0         +7.4      0     2    n/r        floorplan_n50.rst
+N2     74a0b66         20       N50 timing   +13.9     0         +8.2      0     0    n/r        floorplan_n50.rst
+N3     74a0b66~        20       N50 timing   +21.0     0         +8.0      0     0    n/r        floorplan_n50.rst
+N5     8100e2d         20       N50 groups   +21.3     0         +8.7      0     0    10,977*    floorplan_n50.rst
+N6     ffbba1a         20       N6 PASS      +21.3     0         +8.7      0     0    10,977*    floorplan_n50.rst, signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -149,6 +154,19 @@ release run of release 1.3.1 (``make release``) from a clean checkout: the
 base rebuilt equal to L7b by its digest, the ECO made again as E2, and its
 sign-off under the release bars. S14 repeated it on commit ``14db5f7``,
 which adds only the documents of the release, with equal figures.
+
+N1 to N5 are the derivative N50 of release 1.4 (``runs/floorplan_n50.rst``),
+made with ``make n50``. N1's figures are the flow's own on its extraction,
+and its DRC count is the router's check of two markers on an M9 strap at the
+notch. N2, N3 and N5 were judged by ``signoff run signoff/fmb_n50.toml
+--only slack,electrical``, each with its own folder: N2 and N3 failed the
+electrical check on scan enable slews, N5 passed it and then the layout,
+decks and timing groups. Overflow is that left after the router's passes.
+N4 was stopped during its tree stage, when N5's changes were ready. N6 is
+N5's layout judged by the whole sign-off (``make signoff-n50 RECORD=1`` on
+the tree of commit ffbba1a, whose flow and layout settings equal 8100e2d's): 30
+checks passed, the record of ``fmb_n50`` was written, and the own checks on
+N50's database and the patched copy passed, in 33 minutes.
 
 P2 and P3: 20 engines
 ---------------------

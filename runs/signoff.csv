@@ -37,3 +37,22 @@ fmb_eco,setup_slack_ns,0.038126
 fmb_eco,synth_cells,56577
 fmb_eco,timed_endpoints,59621
 fmb_eco,wire_length_um,705337
+fmb_n50,bench_core_reset_from_ns,3948
+fmb_n50,bench_core_reset_to_ns,4011
+fmb_n50,bench_egress_per_kcycle,1000
+fmb_n50,bench_ingress_per_kcycle,2000
+fmb_n50,bench_load_latency_cycles,6
+fmb_n50,cell_area_um2,10977.3
+fmb_n50,cell_power_mw,21.9598
+fmb_n50,core_area_um2,47593.8
+fmb_n50,die_area_um2,48540.9
+fmb_n50,excepted_endpoints,446
+fmb_n50,exceptions,18
+fmb_n50,hold_slack_ns,0.008694
+fmb_n50,max_delays_ns,2.664
+fmb_n50,period_ns,0.666
+fmb_n50,power_mw,107.456
+fmb_n50,setup_slack_ns,0.021296
+fmb_n50,synth_cells,56577
+fmb_n50,timed_endpoints,59651
+fmb_n50,wire_length_um,730926
