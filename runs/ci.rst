@@ -225,3 +225,28 @@ the mask comparison with its broken case. Its longest entries were the
 layout checks (552 s), the mutants of the tree (279 s) and of the patched
 copy (277 s) and the early check (232 s). The landing of ``69d68f7``, with
 the same design and flow, passed CI in 12 min 21 s.
+
+C13 to C15: N50 of release 1.4
+------------------------------
+
+Release 1.4 adds to ``make ci`` the digest check of release 1.3.1 and its
+broken cases, N50's flow through GDS, its early check on the placed DEF,
+the proof of its final netlist, its own checks with their broken cases and
+the sign-off's placement, macros, grid, routing, slack and electrical
+checks on its routed layout, which wait for the block's so that the two
+never share the memory. N50 has no bench, coverage or mutant run of its
+own, since its sources are the patched copy's. Each run below was
+``.ci/run`` on a clean clone with an empty environment.
+
+C13 (commit ``62eb3d0``) stopped after 9 min 9 s: N50's own checks and
+their broken cases ran in two makes side by side, and both wrote the same
+cell models (``mv: cannot stat .../cells_L.v.part``). Commit ``2582bfa``
+runs them in one make. C14 of that commit stopped after 9 min 55 s on the
+broken scan case, which could not tie a flop's scan enable low on N50
+(``ODB-0372``, the enable net is untouchable there); commit ``ffbba1a``
+clears the mark in the case. C15 of commit ``4c2216d``, which adds N50's
+layout checks, passed every entry in 25 min 2 s (174 CPU-min) while N50's
+whole sign-off and reset power ran beside it. Its longest entries were
+N50's layout checks (541 s) after the block's (523 s), N50's flow (317 s),
+the mutants of the tree (300 s) and of the patched copy (294 s), and the
+early checks of the block (218 s) and of N50 (204 s).
