@@ -437,3 +437,36 @@ S12. Both worst nodes are those of L7b, at the same cells and with the same
 drop to 0.001 mV, because the change left every cell in place and changed the
 wires of 22 signal nets only (the 15 it rerouted and 7 whose wires the
 router moved beside them), none of them a supply or clock net.
+
+Derivative N50
+--------------
+
+N50 (release 1.4) lays out the same netlist in the larger outline, with
+146 spare clusters. Power by group in the steady window at TT, from its
+whole run N6 (``make power-record POWER_RUN=build/signoff/fmb_n50``), in mW:
+
+=====================================  =========  =========
+group                                  L7b        N50
+=====================================  =========  =========
+flip-flops clocked every cycle         7.28       7.35
+flip-flops clocked part of the time    1.49       1.49
+flip-flops still                       0.02       0.02
+clock tree                             5.96       6.34
+clock gates                            0.61       0.66
+logic                                  4.10       4.13
+buffers                                1.70       1.68
+hold buffers                           0.33       0.30
+cells                                  21.48      21.96
+macros, Liberty                        41.41      41.42
+macros, access power                   44.08      44.08
+total                                  106.97     107.46
+flip-flops clocked every cycle, count  3,444      3,459
+hold buffers, count                    4,721      4,751
+=====================================  =========  =========
+
+N50 draws 0.49 mW more than L7b, 0.38 mW of it in the clock tree, whose
+1,498 cells span the larger L, and meets the goal of 108.27 mW with
+0.81 mW to spare. The worst static drop is 0.80% on VDD, in the channel
+between banks 22 and 23, and 0.77% on VSS at the tree buffer
+``clkbuf_leaf_28_clk_core`` 1.7 um east of bank 15 (``make n50-drop-record``
+on N6), the same kind of node as on L7b.

@@ -166,7 +166,9 @@ N4 was stopped during its tree stage, when N5's changes were ready. N6 is
 N5's layout judged by the whole sign-off (``make signoff-n50 RECORD=1`` on
 the tree of commit ffbba1a, whose flow and layout settings equal 8100e2d's): 30
 checks passed, the record of ``fmb_n50`` was written, and the own checks on
-N50's database and the patched copy passed, in 33 minutes.
+N50's database and the patched copy passed, in 33 minutes. N6R and N6W are
+the reset power and whole-run power of the same layout (1.28% drop on VDD
+at 232.5 mW, and 63.37 mW), in ``runs/signoff.rst``.
 
 P2 and P3: 20 engines
 ---------------------

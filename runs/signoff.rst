@@ -616,3 +616,45 @@ changed (all metal or via) and gave ``SIGNOFF PASS fmb_eco: 32 passed; not
 applicable: antenna, levels`` under the release bars, with the own checks
 passing after it. Every figure of its report equals S13's but the
 simulation time. The whole run took 38 min 8 s (242 CPU-min).
+
+N6: whole run of the derivative N50
+-----------------------------------
+
+N6 is ``make signoff-n50 RECORD=1 THREADS=8 SIGNOFF_JOBS=8`` on N50's
+layout N5, with ``signoff/fmb_n50.toml`` (the patched copy's sources and
+netlist, N50's database and views). It wrote the first record of
+``fmb_n50`` into ``runs/signoff.csv``, and the own checks on N50's database
+and the patched copy passed after it: 16 chains (13,899 flops) shifted with
+no wrong bit, 31 control outputs known after reset, load latency 6 cycles,
+start utilization 57.9%, the floorplan check (pin sides, keep-outs, macro
+orientation, chains, layers) and the spare check (146 clusters, none used,
+revision 0x02). The run took 33 minutes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  electrical   13 of 13 items passed, 377 s
+    PASS  slack        42 of 42 items passed, 383 s
+    PASS  bench        16 of 16 items passed, 451 s
+    PASS  equiv        6 of 6 items passed, 581 s
+    PASS  power        4 of 4 items passed, 812 s
+    PASS  ir           2 of 2 items passed, 1002 s
+    PASS  clocks       16 of 16 items passed, 1404 s
+    PASS  gatesim      24 of 24 items passed, 1482 s
+    PASS  drc          3 of 3 items passed, 1556 s
+            note: 85587 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1650 s
+    PASS  faults       9 of 9 items passed, 223 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fmb_n50: 30 passed; not applicable: frozen, antenna, levels, record
+
+Figures: setup +21.3 ps at SS, hold +8.7 ps at FF, shift setup +515.4 ps,
+107.46 mW in the steady window (21.96 mW in the cells), drop 0.80% on VDD
+and 0.77% on VSS (``make n50-drop-record``: the worst VDD node lies in the
+channel between banks 22 and 23, the worst VSS node at a clock tree buffer
+1.7 um east of bank 15), port-register skew 13.5 ps, clock-pin slew 38.1 ps,
+730.9 mm of wire, mutants 29 of 30 and 20 of 20. With the same layout,
+``make n50-reset-power`` (N6R) gave 1.28% on VDD and 1.18% on VSS at
+232.5 mW, both worst at the task table macro, and ``make n50-whole-power``
+(N6W) 63.37 mW over the whole workload run.
