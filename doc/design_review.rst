@@ -518,3 +518,112 @@ release 1.3. It gave the cases F1 to F5.
        eco-trial`` makes the trial with its own patch, edit script and
        folder ``build/eco_trial``, judged by ``signoff/fmb_eco_trial.toml``.
      - the ECO's run record (``runs/eco_1_3_1.rst``) and configuration
+
+Release 1.4 plan
+================
+
+The plan of release 1.4, a derivative layout N50 of the netlist of release
+1.3.1 in a square with its southwest 50% x 50% notched out, was reviewed
+against the project at release 1.3.1, with its budgets recomputed. It gave
+the cases D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - D1
+     - The bank fields are upright in both arms, so a field lies across the
+       upper arm and along the right arm. In the right arm the strip
+       between the notch and the field narrows from 17.17 um on L7b to
+       about 10 um on N50, and on L7b that strip and the upper band already
+       held the worst congestion. The plan had budgeted one band of about
+       24 um for both arms.
+     - high
+     - The arms are budgeted apart, strip by strip. The right field's lanes
+       enter its channels from the north, where 22.80 um are free (8.22 um
+       on L7b), and the core pins of the notch's east edge stay at the
+       inner corner. The field origins and the edge pin spans are N50's
+       settings (``flow/layouts/n50.tcl``). The first global route left no
+       gcell over capacity (upper band 23.76 um at 48% usage, right strip
+       10.15 um at 56%, against 44% and 50% on L7b), so the fields stay at
+       the arm tips and no hub region or lane buffering was added. ``make report-strips`` gives each strip's width, usage and
+       overflow from the global route.
+     - N50's first global route with no overflow, the floorplan record
+       ``runs/floorplan_n50.rst`` (each strip's width, overflow and
+       congestion) and ``runs/fmb_n50_congestion.png``
+   * - D2
+     - Only L7b's DEF had a digest. The abstract writer, extraction,
+       Liberty, GDS merge and pin order writer act after the DEF, so a
+       script change for N50 could change the block's GDS or views while
+       the DEF digest still matched. The mask comparison of L7b and E2
+       would still pass, since both sides come from the changed script.
+     - medium
+     - ``eco/release_1_3_1.sha256`` holds the digests of E2's final DEF and
+       netlist from run S14, and of the GDS of L7b and E2 with the dates in
+       the library and cell headers left out (``scripts/gds_digest.py``).
+       ``make check-digests`` compares them and the base DEF's digest with
+       the rebuilt files. The committed views of release 1.3.1 stay under
+       the rebuilt check of ``signoff/fmb_eco.toml``.
+     - the digest steps in CI and in the release run, ``make
+       check-digests`` and ``make check-digests-broken`` (every comparison
+       seen to fail on a copy with one change)
+   * - D3
+     - The plan committed N50's GDS, netlist and SPEF, which the project
+       keeps out of the repository.
+     - medium
+     - Only the LEF, the three Liberty files and the pin order of N50 are
+       committed (``views/fmb_n50.lef``, ``views/fmb_n50_SS.lib``,
+       ``views/fmb_n50_TT.lib``, ``views/fmb_n50_FF.lib``,
+       ``views/fmb_n50_pins.csv``), held to the built ones by the rebuilt
+       check. ``make n50-views`` builds the GDS, netlist, SPEF and SDC in
+       ``build/n50/views``.
+     - ``make n50-views`` from a clean checkout and the rebuilt check of
+       ``signoff/fmb_n50.toml`` (5 of 5 items in run N6)
+   * - D4
+     - The CI time of "near 30 minutes" had no base, while N50 adds a
+       second full-size flow, early check, proof and own checks.
+     - medium
+     - The base is the CI of release 1.3.1 (run C12: 14 min 33 s,
+       123 CPU-minutes in five jobs, the layout checks the longest entry
+       at 552 s). N50 adds its flow, early check, proof and own checks but
+       no second bench, coverage or mutant run, since its sources are the
+       patched copy's. The time is recorded.
+     - the CI record in ``runs/ci.rst``: run C15 passed every entry in
+       25 min 2 s, N50's layout checks (541 s) the longest
+   * - D5
+     - The plan said that N50 differs from the block only in notch share
+       and outline side, while its floorplan is to be set from N50's
+       congestion map. One formula can't both rebuild L7b byte for byte and
+       carry places chosen for N50, so either the settings grow or the
+       stage scripts gain branches by layout name, which puts the digests
+       at risk on every change.
+     - medium
+     - Each layout has a settings file under ``flow/layouts/`` with its
+       floorplan choices, chosen by make's ``LAYOUT``. ``fmb.tcl`` keeps
+       L7b's values, and the stage scripts read the settings and hold no
+       branch by layout name.
+     - ``flow/layouts/``, the stage scripts without a branch by layout
+       name, and L7b's digest on every CI run
+
+The recomputation found these items of the 1.4 plan consistent:
+
+* S = 220.32 um is the smallest side within 58% (57.93%, while 219.24 um
+  gives 58.51%), with about 23 um2 of cells to spare, which holds because
+  N50's netlist is the patched copy's synthesis.
+* The bounding square of 48,540.9 um2 is within the die goal of 48,541 um2,
+  and the notch is exactly 204 x 0.54 um.
+* The corner square loses 11.6% of its area.
+* The field shape is forced, since three rows need 126 um against the arm's
+  108 um and a row of sixteen needs 197.8 um against 110.2 um.
+* The pins fit on the new edges.
+* The farthest banks lie about 8 um farther from the hub, about 20 ps at SS
+  against the block's +38.1 ps.
+* The port shares stay 256 ps on the links and 396 ps on the core ports,
+  and the power goal leaves 1.30 mW.
+* N50's limits file repeats the block's limits, since included files
+  cannot override one another.

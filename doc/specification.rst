@@ -460,7 +460,8 @@ derived under `Sizes and margins`_. The outline is frozen at RTL freeze and
 never grows. The notch is outside the block. It holds no cells, wires or
 supply shapes. The kit has no overlap layer, so the LEF abstract has the full
 square as its size and shows the notch only by leaving it free of pins and
-obstructions (see *Fabric memory bridge integration notes*).
+obstructions (see *Fabric memory bridge integration notes*). The derivative
+N50 has the same shape with a notch of 0.50 S (see `Derivative N50`_).
 
 Regions
 -------
@@ -592,6 +593,136 @@ router's pin access. Router wires on M1 that joined a cell pin next to one of
 its V0 cuts widened the metal around the cut, which breaks the kit's
 V0.M1.AUX.3 rule and is not among the router's own checks. Clock nets run on
 M4 to M7. M8 and M9 carry only supply straps.
+
+Derivative N50
+--------------
+
+N50 is a second layout of the netlist of release 1.3.1 (ID 0x464D_0002) for
+a tile generation whose compute core is larger. Its outline is a square of
+side 220.32 um with the southwest 0.50 S by 0.50 S (110.16 um) removed,
+derived under `Outline size`_. The function, the clocks and their targets,
+the port budgets, the power goal, the drop limit, the Vt mix, the routing
+layers, scan, the spare clusters, the revision ties and the decoupling cells
+are the block's, and so are the regions, the shape of the bank fields and
+the edges and order of the pins. The block ``fmb`` and its releases are not
+changed by it.
+
+Both layouts are built by the same stage scripts. Each layout has a
+settings file under ``flow/layouts/`` that holds its floorplan choices, and
+make chooses it by its ``LAYOUT`` variable (``fmb`` unless given). The
+stage scripts read these settings and hold no branch by layout name. The
+settings that both layouts share, such as the 58% start utilization, the
+1.08 um core margin and outline step, the core pin pitch and the strap
+pitch, stay in ``flow/settings.tcl``.
+
+======================  ==========================  ==========================
+Setting                 ``flow/layouts/fmb.tcl``    ``flow/layouts/n50.tcl``
+                        (block, L7b's values)       (N50)
+======================  ==========================  ==========================
+``notch_share``         0.45                        0.50
+``outline_side``        212.76 um                   220.32 um
+``upper_field_origin``  (1.08, 125.28) um           (1.08, 133.92) um
+``right_field_origin``  (112.752, 2.16) um          (120.312, 2.16) um
+``task_offset``         (18.0, 24.0) um from the    the same
+                        notch corner
+``edge_pin_spans``      none, so the pins keep      west, south, north and
+                        release 1.0's shapes        east spans (see below)
+``m9_offset``           1.08 um                     3.24 um
+``spare_macro_clock_``  none                        ``clk``: the SRAM clock
+``pin``                                             pins are covered too
+``scan_enable_fanout``  24                          16
+``scan_enable_``        none                        INVx1 and INVx2 to INVx4,
+``repeater_swaps``                                  BUFx2 and BUFx3 to BUFx4
+``place_density``       0.62                        the same
+``max_wire_length``     180 um                      the same
+======================  ==========================  ==========================
+
+The last three rows are N50's answers to its first sign-off runs. A group
+of 24 scan enable loads spanned the right field and gave the spare flops'
+scan enable pins 364 ps of slew at SS (limit 320 ps), and an ``INVx1``
+that the wire length repair put on the enable gave ten pins 344 ps. Both
+modes hold the enable constant, so no repair sees these slews: the
+repeaters are made stronger after the repair and the enable tree is then
+kept untouchable. The tree stage moves each SRAM's clock gate beside its
+macro's clock pin, which left the gate of bank 8 27.4 um from the nearest
+spare cluster, so the clusters also cover those pins.
+
+The field origins are the southwest corners of the fields. The larger notch
+takes its area from the corner square, which holds the hub, the router, the
+engines and the descriptor and task macros. That square is 110.16 um on a
+side instead of 117.18 um (11.6% less area), and the core of each arm is
+108.0 um deep instead of 115.0 um. A field stays two rows of eight upright
+banks, 98.88 um by 85.2 um, since three rows would need 126 um of the
+arm's depth and one row of sixteen (197.8 um) does not fit west of the
+corner square. The banks stay upright so that their M4 pins face the
+channels. The upper field therefore lies across its arm and the right field
+along its arm, and the strips that the wires cross differ between the two
+arms.
+
+=================================  ==========  ========  ===================================
+Strip (width measured across it)   Block (um)  N50 (um)  Wires that cross it
+=================================  ==========  ========  ===================================
+upper band, from the notch's       29.70       23.76     the nine lanes and the return path
+north edge to the upper field                            to the upper field, which enter its
+(north to south)                                         channels from the south
+right strip, from the notch's      17.17       10.15     core port wires from the notch's
+east edge to the right field                             east edge and lanes turning the
+(east to west)                                           inner corner
+right arm north of the right       8.22        22.80     the lanes to the right field, which
+field, up to the notch corner                            enter its channels from the north
+line (north to south)
+=================================  ==========  ========  ===================================
+
+In the block the right strip and the upper band hold the worst congestion,
+and N50's right strip is 41% narrower. N50 therefore takes the right
+field's lanes in from the north, where 22.80 um are free, and keeps the
+core pins of the notch's east edge at the inner corner, so that few wires
+run the length of the right strip. The upper field ends 10.2 um west of the
+notch corner line, where the block's runs 4.4 um past it, and 1.2 um below
+the north edge. The right field keeps the block's 1.13 um to the east edge
+and its 2.16 um above the south edge. N50's first global route left no gcell
+over capacity, and its strips carry 4 to 6 points more of their capacity
+than the block's, so the fields stay at the arm tips, and no hub region or
+lane buffering was added.
+``make report-strips`` gives each strip's width, track usage and overflow
+from the global route of a layout, and ``runs/floorplan_n50.rst`` records
+them for N50.
+
+The farthest banks (8 and 9, 22 and 23) lie about 8 um farther from the
+notch corner, by Manhattan distance, than in the block. That is about
+20 ps at SS (est.) of the block's setup margin of +38.1 ps, within which
+the load latency of six cycles must still hold. On N50 the hub-to-bank
+paths keep +31.4 ps at SS, 8 ps less than on L7b.
+
+Every edge keeps its ports and release 1.0's pin order. The pins of an
+outer edge are spread in that order over the span that the settings give,
+each on a track of its own layer, at least two tracks from the pin before
+it on that layer. The west and south spans are pressed into the strips
+beside the notch, and the north and east spans keep the block's distance
+from the northeast corner.
+
+=====  ===============================  ==============================
+Edge   N50 span (um)                    Block's pins (um)
+=====  ===============================  ==============================
+west   y 112.2 to 132.6, in the upper   y 97.64 to 123.28
+       band (110.16 to 133.92)
+south  x 112.0 to 119.8, in the right   x 101.26 to 110.74
+       strip (110.16 to 120.31)
+north  x 146.388 to 185.844, 34.476 to  x 138.83 to 178.28
+       73.932 um from the east edge
+east   y 102.228 to 130.356, 89.964 to  y 94.67 to 122.80
+       118.092 um below the north edge
+=====  ===============================  ==============================
+
+The core pins are placed as in the block (see `Pins`_), from 3 um off the
+notch corner and running away from it at a pitch of 0.192 um. The 111 pins
+of the notch's east edge therefore take its 21.1 um nearest the inner
+corner, and the 160 pins of its north edge 30.5 um.
+
+The M9 straps keep the block's width, spacing and pitch, with an offset of
+3.24 um instead of 1.08 um. At the block's offset a VDD strap straddles the
+notch's east edge, against the notch obstruction, which the router's DRC
+check reported on N50's first routed layout. Half a pitch moves it clear.
 
 
 Clocks and resets
@@ -830,6 +961,41 @@ The layout stages derived S from the synthesized netlist, in steps of
 1.08 um with the core 1.08 um inside the die, until cells and macros filled
 58% of the core. That gave S = 212.76 um for the netlist of the frozen RTL
 (55,503 synthesized cells).
+
+The derivative N50 (see `Derivative N50`_) follows the same rule with a
+notch of 0.50 S, snapped to two rows (0.54 um). Its netlist is the patched
+copy's synthesis of release 1.3.1, with 8,497 um2 of cells and the same
+12,045.9 um2 of macros. The core is the L 1.08 um inside the die, of area
+(S - 2.16)\ :sup:`2` - notch\ :sup:`2`. The first trial side,
+((8,497 + 12,045.9) / 0.58 / (1 - 0.50\ :sup:`2`))\ :sup:`1/2` = 217.3 um,
+is rounded up to the next step, and the side grows from there.
+
+==========  ==========  ==========  ===========
+S (um)      Notch (um)  Core (um2)  Utilization
+==========  ==========  ==========  ===========
+218.16      109.08      34,757.6    59.10%
+219.24      109.62      35,107.2    58.51%
+220.32      110.16      35,458.6    57.93%
+==========  ==========  ==========  ===========
+
+S = 220.32 um is therefore the smallest side, with about 23 um2 of cells
+left below 58%. The notch is 110.16 um (204 x 0.54 um).
+
+==========================  ==================  ==================
+Item                        Block               N50
+==========================  ==================  ==================
+side S                      212.76 um           220.32 um
+notch                       95.58 um            110.16 um
+die, bounding square        45,266.8 um2        48,540.9 um2
+die, L area                 36,131.3 um2        36,405.7 um2
+core (L, 1.08 um inside)    35,217 um2          35,458.6 um2
+start utilization, cells    58.3%               57.9%
+of release 1.3.1
+==========================  ==================  ==================
+
+N50's die limit is 48,541 um2, and its outline is frozen with it. Like the
+block's, N50's settings give the side as a fixed value (``outline_side``),
+so that a later netlist can't move the outline.
 
 RTL freeze
 ----------
