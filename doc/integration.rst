@@ -35,6 +35,11 @@ commit 47c480b). ``make eco-check-abstract`` fails unless the size of the
 abstract of E2 and all 706 of its pins, the supply straps among them, equal
 the LEF of release 1.0 and the pin order file is unchanged.
 
+Release 1.4 adds the derivative N50, a second layout of the netlist of
+release 1.3.1 for a tile whose compute core is larger, in a square of
+220.32 um with a notch of 110.16 um. What differs for N50 is given under
+`Derivative N50`_.
+
 
 Outline and notch
 =================
@@ -750,3 +755,310 @@ bank 13's arbiter into the write data of bank 13). On E2 the paths into
 the address pins read +39.5 ps at SS in S14, and the other classes were
 not read again. A real SRAM view that stays within these margins at every
 corner keeps the block's timing as signed off.
+
+
+Derivative N50
+==============
+
+N50 lays out the netlist of release 1.3.1 (ID 0x464D_0002) in a larger
+outline, for a tile whose compute core needs a notch of 110.16 um. Its
+ports and their behaviour, the registers, the clock and reset rules, the
+port budgets, the scan ports and shift, and the bring-up are those given
+above for the block. The figures that rest on the layout, the scan chains
+among them, are N50's own and are given in this section. The whole
+sign-off of N50's layout N5 (``make signoff-n50``, run N6) passed, and the
+figures named N6 come from it. N6R is the reset power run and N6W the power
+run over the whole workload, both on the same layout. The Liberty figures
+are read from the committed views, which N6 found equal to those built from
+N5.
+
+The views of both layouts name the cell ``fmb`` (the LEF macro and the
+Liberty cell) and the Liberty libraries ``fmb_SS``, ``fmb_TT`` and
+``fmb_FF``. A tile flow must therefore read the views of one layout only.
+
+N50 outline and notch
+---------------------
+
+The coordinates have their origin at the southwest corner of the bounding
+square, as for the block. The outline is this polygon, counterclockwise
+from the southwest corner of the right arm.
+
+======  ==========  ==========
+Vertex  x (um)      y (um)
+======  ==========  ==========
+1       110.16      0
+2       220.32      0
+3       220.32      220.32
+4       0           220.32
+5       0           110.16
+6       110.16      110.16
+======  ==========  ==========
+
+The notch is the square from (0, 0) to (110.16, 110.16). ``fmb_n50.lef``
+has a SIZE of 220.32 by 220.32 um and leaves the notch empty, with no pin
+and no obstruction inside it. The tile places the two instances, sets the
+overlap exception and puts routing blockages over the polygon as described
+under `Outline and notch`_. ``make n50-check-abstract`` fails unless the
+size of the abstract and its free notch agree with N50's final DEF.
+
+N50 pins
+--------
+
+Every port stays on the edge it has on the block, and the pins of each edge
+follow release 1.0's order. Only their positions differ. The pin order file
+``fmb_n50_pins.csv`` has the columns given under `Pin order`_, and
+``make n50-check-abstract`` fails unless the order along every edge equals
+release 1.0's. The pin sizes and layers are the block's. The positions
+below are the pin centres in N50's final DEF.
+
+===============  ====  =======  ===============================  ================================
+Edge             Pins  Layers   Span (um)                        Listed
+===============  ====  =======  ===============================  ================================
+``south``        78    M5, M7   x 112.02 to 119.76               west to east (S link)
+``east``         78    M4, M6   y 102.25 to 130.24               south to north (E link)
+``north``        78    M5, M7   x 146.41 to 185.72               east to west (N link)
+``west``         199   M4, M6   y 112.24 to 132.50               north to south (W link, register
+                                                                 port, clocks, resets, scan, test)
+``notch_north``  160   M5       x 76.62 to 107.15 at y 110.33    west to east, ending at the notch
+                                                                 corner (load ports)
+``notch_east``   111   M4       y 86.03 to 107.15 at x 110.33    north to south, starting at the
+                                                                 notch corner (store and task
+                                                                 ports)
+===============  ====  =======  ===============================  ================================
+
+The north and east pins are placed in the block's spans moved with the
+northeast corner, which lies 7.56 um further east and further north than
+the block's, so they keep their distance from that corner to within
+0.12 um. The west and south pins lie in the narrow strips between the notch
+and the bank fields, and take 20.3 um and 7.7 um of their edges where the
+block's take 25.6 um and 9.5 um. The first core pin on each notch edge lies
+3.012 um from the notch corner (3.024 um on the block), because the pins
+stay on the routing tracks.
+
+N50 clocks and timing
+---------------------
+
+The clock trees of N50 are its own. The insertion delay is given as on the
+block, from the sign-off's mean arrival and from the clock tree arcs of the
+Liberty views at the least input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Corner
+     - Run
+     - ``clk_core``, mean arrival
+     - ``clk_core``, Liberty (min to max)
+     - ``clk_reg``, mean arrival
+     - ``clk_reg``, Liberty (min to max)
+   * - SS
+     - N6
+     - 246.2 ps
+     - 206.8 to 285.1
+     - 121.0 ps
+     - 102.6 to 118.0
+   * - TT
+     - N6
+     - 192.4 ps
+     - 162.4 to 226.5
+     - 94.0 ps
+     - 81.5 to 90.2
+   * - FF
+     - N6
+     - 164.9 ps
+     - 139.1 to 196.0
+     - 79.7 ps
+     - 70.7 to 76.7
+
+The registers at the ports lie within 13.5 ps of the mean arrival of their
+clock (limit 30 ps), and the worst register clock pin slew is 38.1 ps at TT
+(limit 60 ps).
+
+======  ======  ===========================  ===========================
+Corner  Run     Worst setup slack at 666 ps  Minimum period of
+                                             ``clk_core``
+======  ======  ===========================  ===========================
+SS      N6      +21.3 ps                     644.7 ps
+TT      N6      +91.5 ps                     574.5 ps
+FF      N6      +121.4 ps                    544.6 ps
+======  ======  ===========================  ===========================
+
+The Liberty views of N50 give these ranges, over every port of a group at
+the least input slew and the least load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Corner
+     - Run
+     - Clock to ``link_*`` outputs
+     - Clock to ``core_*`` outputs
+     - ``link_*`` input setup, hold
+     - ``core_*`` input setup, hold
+   * - SS
+     - N6
+     - 311.8 to 392.7
+     - 352.4 to 492.9
+     - -132.7 to -15.5, 93.8 to 200.1
+     - -31.6 to 116.0, 55.7 to 149.8
+   * - TT
+     - N6
+     - 239.7 to 309.6
+     - 263.6 to 354.9
+     - -103.2 to -34.6, 89.7 to 150.2
+     - -43.8 to 67.6, 68.2 to 123.6
+   * - FF
+     - N6
+     - 199.0 to 264.8
+     - 214.8 to 281.8
+     - -87.8 to -37.2, 81.7 to 130.1
+     - -49.6 to 39.2, 74.6 to 115.1
+
+N50 power
+---------
+
+Each supply net has 50 straps on M9 of 0.40 um at a pitch of 4.32 um, the
+VDD strap of each pair 0.20 um east of its VSS strap, with the offset of
+3.24 um that N50's settings give. Strap k (k = 0 to 49) of each net lies at
+these positions in N50's coordinates, read from its final DEF.
+
+=====  ==================================  ==========================================
+Net    x of strap k (um)                   y span (um)
+=====  ==================================  ==========================================
+VSS    4.12 + 4.32 k to 4.52 + 4.32 k      110.20 to 219.25 for k = 0 to 24 (upper
+                                           arm only), 1.07 to 219.25 for k = 25 to 49
+VDD    4.72 + 4.32 k to 5.12 + 4.32 k      the same as VSS
+=====  ==================================  ==========================================
+
+Of the 50 VSS straps, 30 reach 0.03 um further at one end or both (down to
+1.04 um or up to 219.28 um). The straps lie half a pitch (2.16 um) east of
+the block's positions, so a tile grid laid out for the block's straps must
+be moved to meet N50's.
+
+The block's offset of 1.08 um does not fit N50's notch. On the first layout
+of N50 (N1), which kept it, the VSS strap at the notch's east edge
+(x 109.96 to 110.36 um) was cut back to the upper arm, and the VDD strap
+beside it (x 110.56 to 110.96 um) ran down the right arm 0.60 um from the
+notch obstruction, which ends 0.20 um short of the edge. The router's DRC
+check reported two M9 spacing violations between the two (x 109.96 to
+110.56 um), since the kit's M9 needs 1.0 um beside a wide shape. At
+3.24 um the nearest straps of the right arm start at x 112.12 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 20 20 20
+
+   * - Rail
+     - Run
+     - Case
+     - Drop
+     - Share of 0.70 V
+     - Left for the tile grid within 3%
+   * - VDD
+     - N6
+     - steady window, 107.5 mW
+     - 5.58 mV
+     - 0.80%
+     - 13.3 mV
+   * - VSS
+     - N6
+     - steady window, 107.5 mW
+     - 5.39 mV
+     - 0.77%
+     - 13.5 mV
+   * - VDD
+     - N6R
+     - core reset, 232.5 mW
+     - 8.96 mV
+     - 1.28%
+     - 9.9 mV
+   * - VSS
+     - N6R
+     - core reset, 232.5 mW
+     - 8.27 mV
+     - 1.18%
+     - 10.6 mV
+
+The cases, the window and the macro access power are those of the block
+(see `Power`_), and like the block's these figures rest on the fakeram's
+Liberty view and are estimates. The core reset case is ``make
+n50-reset-power`` with ``signoff/fmb_n50_reset_power.toml``, and ``make
+n50-whole-power`` gives the power of the whole workload run (63.37 mW in
+N6W). The drop record of N6 (``make n50-drop-record``) places the worst VDD
+node at the clock gate of bank 22's macro, in the channel between banks 22
+and 23, and the worst VSS node at a clock buffer 1.72 um east of bank 15.
+
+N50 views
+---------
+
+``make n50-views`` writes every view of N50 into ``build/n50/views`` from
+N50's routed database, under the same file names as the block's. The LEF
+abstract, the three Liberty files and the pin order are committed under
+``views/`` with N50's name, copied there by ``make n50-release-views``. The
+GDS, netlist, SPEF and SDC are built by ``make n50-views`` only.
+
+==============  ==========================  ==============================
+View            Committed under ``views/``  Built in ``build/n50/views``
+==============  ==========================  ==============================
+LEF abstract    ``fmb_n50.lef``             ``fmb.lef``
+Liberty         ``fmb_n50_SS.lib``,         ``fmb_SS.lib``, ``fmb_TT.lib``,
+                ``fmb_n50_TT.lib``,         ``fmb_FF.lib``
+                ``fmb_n50_FF.lib``
+Pin order       ``fmb_n50_pins.csv``        ``fmb_pins.csv``
+GDS             no                          ``fmb.gds``
+Netlist         no                          ``fmb.v``
+SPEF            no                          ``fmb_SS.spef``, ``fmb_TT.spef``,
+                                            ``fmb_FF.spef``
+SDC             no                          ``fmb_func.sdc``,
+                                            ``fmb_shift.sdc``
+==============  ==========================  ==============================
+
+How each view is made and what it rests on is given under `Views
+delivered`_. ``make n50-check-views`` applies the views check of the block
+to N50's views, and the sign-off of N50 holds each committed file equal to
+the one that ``make n50-views`` builds.
+
+N50 spares and revision
+-----------------------
+
+N50 has the spare clusters, revision tie pairs and decoupling cells of the
+block, placed by the same stages on N50's placement. No spare is used.
+The figures below were read on layout N5 by ``make n50-check-own`` after
+N6.
+
+=============================================  ==============================
+Item                                           N50
+=============================================  ==============================
+clusters                                       146
+spare cells                                    2,044
+spare cell area                                217.1 um2
+largest distance from a placed cell to a       17.72 um (limit
+cluster                                        25 um)
+decoupling cells                               46,744, 9,059.3 um2
+scan flops, spare flops included               13,899
+=============================================  ==============================
+
+The 16 chains keep the block's ports and clocks, but their lengths are
+N50's own. After N6 ``make n50-check-own`` shifted all of them with no
+wrong bit.
+
+=============================  ============  =====  =======
+Chains                         Clock         Flops  Inverts
+=============================  ============  =====  =======
+1, 3, 6, 8, 11, 13             ``clk_core``  921    yes
+0, 2, 4, 5, 7, 9, 10, 12, 14   ``clk_core``  920    no
+15                             ``clk_reg``   93     yes
+=============================  ============  =====  =======
+
+ID reads 0x464D_0002 on N50 as on E2. On N50 the revision comes from the
+synthesis of the RTL of release 1.3.1, so each bit is driven by the cell
+that its group name gives: bit 1 by ``g_bit[1].g_high.u_high`` (TIEHIx1)
+and every other bit by ``g_bit[i].g_low.u_low`` (TIELOx1). A later
+revision is set on N50 by moving a bit's wire to the other cell of its
+pair, as on the block.
+
+The limits given under `Known limits of release 1.3.1`_ hold for N50 as
+well, with N50's own figures in *Fabric memory bridge release notes*,
+section Release 1.4.

@@ -8,6 +8,359 @@ one flat ASAP7 block at 1.5 GHz (1.4 GHz up to release 1.1) with 20 stream
 engines and 35 SRAM macros, inside an L-shaped outline of 212.76 um with a
 notch of 95.58 um.
 
+Release 1.4
+===========
+
+Release 1.4 adds the derivative N50, a second layout of the netlist of
+release 1.3.1 for a tile generation whose compute core is larger. N50 is a
+square of side 220.32 um with its southwest 50% x 50% (110.16 um) notched
+out. It carries the function of release 1.3.1 (ID 0x464D_0002), the clocks,
+port budgets, power goal and window, drop limit, Vt mix, routing layers,
+scan, spare clusters, revision ties and decoupling cells of the block, and
+the same interfaces on the same edges in the same pin order. The block
+``fmb`` and its releases are unchanged. The tree still rebuilds L7b of
+release 1.3 and E2 of release 1.3.1, each equal to its release run by the
+committed digests.
+
+===========================  =================================================
+Item                         Value
+===========================  =================================================
+Version                      1.4
+Commit                       @COMMIT@
+Sources                      ``rtl/``, ``model/`` and ``tb/`` of release 1.3
+                             with the patches in ``eco/`` of release 1.3.1,
+                             unchanged
+Layouts                      E2 of release 1.3.1, rebuilt and held to the
+                             digests of its release run S14, and N50, laid
+                             out in ``build/n50`` from the patched copy's
+                             synthesized netlist
+Release run                  @RUN@, ``make release`` from a clean checkout
+Verdict                      @N50:verdict@
+===========================  =================================================
+
+``make release`` judges both shipped layouts under the release bars: E2
+with ``signoff/fmb_eco.toml``, unchanged and with its frozen check, and N50
+with ``signoff/fmb_n50.toml``. The project's own checks run on both after
+the sign-off.
+
+The derivative N50
+------------------
+
+The outline follows the block's rule. Its side is the smallest, in steps
+of 1.08 um with the notch snapped to two rows, at which the synthesized
+cells (8,497 um2 for the patched copy) and the macros (12,045.9 um2) fill
+at most 58% of the L inside the 1.08 um core margin. That is
+S = 220.32 um, since 219.24 um gives 58.51%. The notch is 110.16 um, the L's core
+35,458.6 um2, the start utilization 57.9% and the bounding square
+48,540.9 um2, within N50's die limit of 48,541 um2 (the block: 212.76 um,
+95.58 um and 45,266.8 um2). The derivation and the floorplan are given in
+*Fabric memory bridge specification*, sections Outline size and Derivative
+N50, and the outline, pins, straps and views in *Fabric memory bridge
+integration notes*, section Derivative N50.
+
+The corner square, which holds the hub, the router, the engines and the
+descriptor and task macros, is 110.16 um on a side instead of 117.18 um.
+The bank fields stay two rows of eight upright banks (98.88 by 85.2 um),
+placed at (1.08, 133.92) um and (120.312, 2.16) um. The upper band between
+the notch and the upper field is 23.76 um wide (29.70 um on the block), and
+the strip between the notch and the right field 10.15 um (17.17 um). The
+right field's lanes therefore enter its channels from the north, where
+22.80 um are free (8.22 um on the block), and the core pins of the notch's
+east edge stay at the inner corner. The floorplan record ``runs/floorplan_n50.rst`` gives each
+strip's width, track usage and overflow from N50's first global route, and
+``runs/fmb_n50_congestion.png`` its congestion map.
+
+Flow changes
+------------
+
+* Settings by layout. The floorplan choices of each layout stand in a
+  settings file of its own, ``flow/layouts/fmb.tcl`` with the values of
+  L7b and ``flow/layouts/n50.tcl``, which make chooses by ``LAYOUT``
+  (``fmb`` unless given). They are the notch share, the side, the field
+  origins, the task macro's offset, the edge pin spans, the M9 strap
+  offset, the scan enable and spare choices below, the placement density
+  and the longest wire that the repair after placement leaves unbuffered. The stage scripts read them and hold
+  no branch by layout name. ``make n50`` runs the stages in the patched
+  copy with ``BUILD=build/n50``, ``LAYOUT=n50`` and the patched copy's
+  synthesized netlist.
+* Pins spread over spans. An edge with a span in the settings has its pins
+  spread over that span in release 1.0's order, each pin on a track of its
+  own layer (``flow/pins.tcl``). N50 presses the west and south pins into
+  the strips beside the notch (y 112.2 to 132.6 um and x 112.0 to
+  119.8 um) and keeps the north and east pins at the block's distance from
+  the northeast corner (x 146.388 to 185.844 um and y 102.228 to
+  130.356 um). The block's settings give no span, so its pins keep the
+  shapes of release 1.0. The core pins are placed as on the block.
+* M9 offset. N50's straps have an offset of 3.24 um instead of 1.08 um.
+  At the block's offset a VDD strap ran down the right arm 0.60 um from the
+  notch obstruction, closer than M9's spacing beside a wide shape, which
+  the router's DRC check reported twice on N50's first routed layout.
+* Scan enable and spares. Three more choices of N50's settings are off in
+  the block's. The scan enable tree's first-level buffers drive 16 loads
+  instead of 24, since a group of 24 spanned the right field and gave the
+  spare flops' scan enable pins 364 ps of slew at SS against 320. The
+  repeaters that the wire length repair puts on the enable are made
+  stronger and the enable tree is then kept (``flow/scan_enable_repeaters.tcl``),
+  since an ``INVx1`` there gave ten scan enable pins 344 ps. The spare
+  clusters also cover the SRAM clock pins, beside which the tree stage
+  puts each SRAM's clock gate, since the gate of bank 8 ended 27.4 um from
+  the nearest cluster. The record of each step is in
+  ``runs/floorplan_n50.rst``.
+* Spares check. Its trace of the scan chains follows clock inverters as
+  well as buffers and inverters, since the timing repair put a
+  ``CKINVDCx20`` on a chain of N50 and the check then reported 23 spare
+  flops outside every chain while the scan shift passed.
+* Report of the strips. ``make report-strips`` reads a layout's global
+  route and gives, for each strip between a field and the notch and for
+  the corner square, its width, its track usage, its worst gcell, the
+  gcells at 90% or more and those over capacity
+  (``flow/report_strips.tcl``).
+* Digests of release 1.3.1. ``eco/release_1_3_1.sha256`` holds the digests
+  of E2's final DEF and netlist and of the GDS of L7b and E2 from run S14.
+  The GDS digest (``scripts/gds_digest.py``) leaves out the dates in the
+  library and cell headers, which change with every write. ``make
+  check-digests`` compares them and the base DEF's digest of release 1.3
+  with the rebuilt files, and ``make check-digests-broken`` shows every
+  comparison failing on a copy with one change, and the GDS digest also on
+  streams that are cut short, have a bad record length or no ENDLIB, and
+  passing on a GDS whose dates alone differ. CI and the release run both
+  targets.
+  The committed views of release 1.3.1 stay under the rebuilt check of
+  ``signoff/fmb_eco.toml``.
+* Sign-off of N50. ``signoff/fmb_n50.toml`` includes the locked
+  ``signoff/fmb_n50.limits.toml``, which repeats the block's limits with
+  N50's die limit in place of the block's, since included limits can't be
+  overridden. It reads N50's layout and the patched copy's netlist and
+  sources, plants its faults in the patched copy and in N50's folder, and
+  holds N50's committed views to the rebuilt ones. The reset and whole-run
+  power of N50 have their own configurations.
+* Views of N50. ``views/fmb_n50.lef``, ``views/fmb_n50_SS.lib``,
+  ``views/fmb_n50_TT.lib``, ``views/fmb_n50_FF.lib`` and
+  ``views/fmb_n50_pins.csv`` are committed beside the block's, copied by
+  ``make n50-release-views``. ``make n50-views`` builds them with the GDS,
+  netlist, SPEF and SDC, which are not committed. ``make n50-check-abstract``
+  holds the LEF's size and notch to N50's final DEF and the pin order along
+  every edge to release 1.0's (``scripts/compare_pin_order.tcl``).
+* CI. ``make ci`` adds N50's flow through detailed routing, its early
+  check, the proof of its final netlist and its own checks, and the digest
+  steps. N50 adds no second bench, coverage or mutant run, since its
+  sources are the patched copy's. CI run C15 on commit ``4c2216d`` took
+  25 min 2 s (174 CPU-min, with other runs beside it), against 14 min 33 s
+  for release 1.3.1 (run C12). The record is in ``runs/ci.rst``.
+
+Targets of both layouts
+-----------------------
+
+The block's figures are those of release 1.3.1 (layout E2). N50's figures
+come from its whole run N6 (``make signoff-n50 RECORD=1``) unless the run
+column names another run. @S15SAME@
+The SRAM timing and power rest on the fakeram abstract and its single-corner
+model, so every timing, power and drop figure of both layouts is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 22 16
+
+   * - Target
+     - Block, release 1.3.1 (E2)
+     - Run
+     - N50
+     - Run
+   * - power in the steady window at TT, macro access power included (at
+       most 108.27 mW)
+     - 106.97 mW
+     - S14
+     - 107.46 mW, of which 21.96 mW in the cells
+     - N6
+   * - setup at SS, func, 666 ps (1.5 GHz) at 0.63 V and 100 C
+     - +38.1 ps
+     - S14
+     - +21.3 ps
+     - N6
+   * - hold at FF, func
+     - +7.9 ps
+     - S14
+     - +8.7 ps
+     - N6
+   * - register clock 100 MHz, scan shift 100 MHz
+     - met, shift setup +507.4 ps at SS
+     - S14
+     - +515.4 ps
+     - N6
+   * - two inbound wavelets a cycle, sustained
+     - 2,000 a thousand cycles
+     - S14, workload run
+     - 2,000 a thousand cycles
+     - N6, workload run
+   * - one outbound wavelet a cycle, sustained
+     - 1,000 a thousand cycles
+     - S14, workload run
+     - 1,000 a thousand cycles
+     - N6, workload run
+   * - core load latency (at most 6 cycles to any bank)
+     - 6 cycles
+     - S14
+     - 6 cycles
+     - N6, ``n50-check-own``
+   * - one-cycle nine-request round-robin bank arbitration
+     - built so, ``+test=banks`` passes
+     - S14
+     - built so, ``+test=banks`` passes
+     - N6
+   * - SLVT share (at most 25% of cells)
+     - 12.49% of the final netlist
+     - S14
+     - 11.65% of the 79,976 cells of the final netlist
+     - N6
+   * - start utilization 58% over the L
+     - 58.3%
+     - S14
+     - 57.9% (58% target, notch 50%)
+     - N6, ``n50-check-own``
+   * - outline fixed (die at most 45,267 um2 for the block, 48,541 um2 for
+       N50)
+     - die 45,266.8 um2, outline and pins kept
+     - S14
+     - 48,540.9 um2 (limit 48,541 um2)
+     - N6
+   * - abstract size and pin order (N50: pin order along each edge) equal
+       to release 1.0's
+     - yes
+     - S14, ``eco-check-abstract``
+     - every edge in release 1.0's order
+     - N6, ``n50-check-abstract``
+   * - a change of function in metal only on the base layers of release 1.3
+     - 12 of 47 layers changed, all metal or via
+     - S14
+     - does not apply, N50 is a new layout
+     -
+   * - planned 78,000 cells, ``ENGINES`` 2 to 20
+     - 56,339 synthesized cells at ``ENGINES`` = 20
+     - S14
+     - the same 56,339 synthesized cells
+     - N6
+   * - full scan, 16 chains
+     - 16 chains shift
+     - S14
+     - 16 chains (15 clk_core, 1 clk_reg), 13,899 flops with the 146 spare flops
+     - N6, ``n50-check-own``
+   * - registers on port paths within 30 ps of the mean arrival
+     - 15.9 ps
+     - S14
+     - 13.5 ps
+     - N6
+   * - clock-pin slew at TT (at most 60 ps)
+     - 50.2 ps
+     - S14
+     - 38.1 ps
+     - N6
+   * - static drop per rail, every bank accessed every cycle (at most 3%)
+     - 0.82% on VDD, 0.76% on VSS
+     - S14
+     - 0.80% (5.58 mV) on VDD, 0.77% (5.39 mV) on VSS
+     - N6
+   * - static drop during a core reset, all 35 macros clocked (at most 3%)
+     - 1.25% on VDD, 1.15% on VSS
+     - reset power on E2
+     - 1.28% (8.96 mV) on VDD, 1.18% (8.27 mV) on VSS at 232.5 mW
+     - N6R, reset power
+   * - routing on M1 to M7, M8 and M9 for power
+     - signals on M2 to M7, 705.3 mm
+     - S14
+     - signals on M2 to M7, 730.9 mm
+     - N6
+   * - DRC and LVS clean
+     - no marker beyond a stock block's classes, LVS passes
+     - S14
+     - no marker beyond a stock block's classes, LVS passes
+     - N6
+   * - no control output unknown after reset
+     - 31 outputs known
+     - S14
+     - 31 outputs known
+     - N6, ``n50-check-own``
+   * - spare cells for a metal change
+     - 4 of 1,834 used
+     - S14
+     - 146 clusters, 2,044 cells (217.1 um2), none used, no placed cell farther than 17.7 um from one
+     - N6, ``n50-check-own``
+   * - ID 0x464D_0002 (metal revision 0x02)
+     - reads 0x464D_0002, proofs pass
+     - S14
+     - reads 0x464D_0002, proofs pass
+     - N6
+   * - lane rule of revision 0x02 checked in simulation
+     - RTL and gate simulation pass
+     - S14
+     - RTL and gate simulation of N50's netlist pass
+     - N6
+   * - hand-off views
+     - equal to the rebuilt ones
+     - S14
+     - equal to the rebuilt ones
+     - N6
+   * - mutants, all / control logic
+     - 29 of 30 / 20 of 20
+     - S14
+     - 29 of 30 / 20 of 20
+     - N6
+   * - planted faults
+     - 9 of 9 caught
+     - S14
+     - 9 of 9 caught
+     - N6
+
+Open and estimated items of both layouts, N50's own among them, are listed
+in *Fabric memory bridge weaknesses*.
+
+New make targets
+----------------
+
+The N50 targets run their make in the patched copy with N50's folder and
+settings, as the ECO's targets do for E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Target
+     - Action
+   * - ``n50``, ``n50-place``, ``n50-global-route``
+     - N50 through GDS, through placement with its timing report, or
+       through global routing, in ``build/n50``
+   * - ``n50-sub N50_TARGET=TARGETS``
+     - any target of the tree on N50's layout, in the patched copy
+   * - ``n50-check-sub N50_TARGET=TARGETS``
+     - the same on N50's layout as built, which is not remade
+   * - ``n50-views``, ``n50-release-views``, ``n50-check-views``,
+       ``n50-check-views-broken``
+     - the views of N50, their copy into ``views/`` under N50's names, and
+       the views check with its broken cases
+   * - ``n50-check-abstract``, ``n50-check-abstract-broken``
+     - the LEF's size and notch against N50's final DEF and the pin order
+       along each edge against release 1.0's, and the cases of two swapped
+       north pins, a shape in the notch and a short LEF
+   * - ``n50-clock-report``, ``n50-equiv``, ``n50-early``
+     - the clock report, the proof of N50's final netlist against the
+       patched RTL, and ``signoff run --early`` on N50's placed DEF
+   * - ``n50-check-own``, ``n50-check-own-broken``
+     - the own checks and the floorplan check on N50, and their broken
+       cases
+   * - ``signoff-n50``
+     - N50's whole sign-off with ``signoff/fmb_n50.toml`` and its own
+       checks, with ``RELEASE=1`` under the release bars
+   * - ``n50-reset-power``, ``n50-whole-power``, ``n50-drop-record``
+     - the static drop of N50 with every macro clocked, the power of the
+       whole workload run, and the worst node of each rail
+   * - ``report-strips``
+     - width, track usage and overflow of each strip from a layout's
+       global route
+   * - ``check-digests``, ``check-digests-broken``
+     - the rebuilt base DEF, E2's DEF and netlist and the GDS of L7b and E2
+       against the digests of releases 1.3 and 1.3.1, and every comparison
+       on a changed copy
+
 Release 1.3.1
 =============
 
@@ -44,6 +397,16 @@ Verdict                      ``SIGNOFF PASS`` with ``signoff/fmb_eco.toml``
                              the rebuilt base among them, nothing open. The
                              project's own checks passed after it.
 ===========================  =================================================
+
+S14 ran with an empty home folder, and its 32 checks passed, the frozen
+check against the rebuilt base and the record among them. The record run
+S12 (``make signoff-eco RECORD=1`` on a build of commit ad7da89) gave the
+same figures and the same ECO DEF. The reset and whole-run power of E2 were
+run with ``make eco-reset-power`` and ``make eco-whole-power``. On the
+release commit ``make signoff`` still rebuilds and judges L7b of release 1.3
+with ``signoff/fmb.toml``, and ``make eco-trial`` runs the trial of release
+1.3. Releases 1.3 (commit 47c480b), 1.2 (commit 64ff3e3), 1.1 (commit
+cbd5254) and 1.0 (commit 8fa673b) stay buildable from their commits.
 
 The change
 ----------
@@ -197,6 +560,44 @@ classes that stock blocks also break on the draw of S14, and the signal
 wires stay on M2 to M7. The whole run's power is 63.30 mW on E2 as on L7b
 (``make eco-whole-power``).
 
+Setup slack is +102.2 ps at TT and +126.3 ps at FF, and hold slack
++13.7 ps at TT and +18.4 ps at SS, in both modes. Of the 106.97 mW in the
+steady window, 21.48 mW is in the cells. The SLVT share counts 9,810 of the
+78,531 cells of the final netlist, taps and spares included, because the
+ECO changed no cell. It is 10.58% of the patched copy's synthesized netlist
+(``scripts/vt_share.tcl``). The synthesis report gives 56,577 cells where
+the size check counts 56,339. The start utilization is measured in the
+outline of release 1.0, on the base's placement with the patched copy's
+synthesized cells, and ``make check-utilization`` allows up to 58.5%. The
+spares (194.8 um2) and decoupling cells (8,961.5 um2) come on top.
+
+The 16 scan chains (15 on ``clk_core``, 1 on ``clk_reg``) hold 13,884
+flops with the 131 spare flops, and ``make check-scan`` shifts every chain
+of the ECO's netlist. ``make check-xprop`` on the same netlist finds the 31
+control outputs known in every sample. The static drop in the steady window
+is 0.82% (5.74 mV) on VDD and 0.76% (5.30 mV) on VSS at 106.97 mW, the
+window's Liberty power with the 44.08 mW of macro access power, each rail
+fed at its 49 M9 pin shapes. Its worst nodes are those of L7b (``make
+drop-record``). During a core reset, with all 35 macros clocked, the drop
+is 1.25% (8.75 mV) on VDD and 1.15% (8.08 mV) on VSS at 230.2 mW (``make
+eco-reset-power``). The DRC draw of S14 covered 97 of 484 windows.
+
+The ``registers`` run on the patched copy checks the new lane rule. Lane
+changes in both directions on a color that owns an engine take bits 4:0,
+keep bit 5 and count REFUSED_LANE, while a lane-keeping write and a color
+without an engine behave as before. Gate simulation of the edited netlist
+passes, and every testbench run expects ID 0x464D_0002 from the patched
+model. The mutants were drawn on the patched RTL. The planted faults are
+the review fixes R1, R3 and R5 undone on the patched copy and a bad input
+for each own check, and all nine were caught.
+
+The views under ``views/`` are the LEF with the notch free, the Liberty at
+SS, TT and FF and the pin order, re-characterized from E2 and equal to the
+rebuilt ones. ``make eco-views`` builds them with the GDS, the netlist, the
+SPEFs and the SDC of both modes, and ``make eco-check-views`` passes. The
+abstract size and all 706 pins equal release 1.0's and the pin order file
+is unchanged (``make eco-check-abstract``).
+
 Open and estimated at release 1.3.1, besides the items of earlier
 releases:
 
@@ -208,6 +609,118 @@ releases:
   given under release 1.3.
 * The slack of the changed endpoints is the ECO stage's own figure, about
   13 ps below the sign-off's on the base.
+
+Pictures
+--------
+
+``runs/fmb_routed.png`` is the routed layout E2, with the signal wires in
+grey, the macros in yellow and the cells of the hub in green. E2 is layout
+L7b of release 1.3 with only wires and vias changed.
+``runs/fmb_spares.png`` marks the 131 spare clusters, the revision tie
+cells and the four spares that release 1.3.1 uses, and
+``runs/fmb_congestion.png`` is the router's global-route congestion map of
+L7b. Layouts L4, L5 and L6b of releases 1.0 to 1.2 have the same
+floorplan, macros and pins.
+
+Make targets
+------------
+
+``make ci`` is the test command that continuous integration runs. It runs
+in five jobs side by side (``mk/ci.mk``), and took 14 min 33 s in run C12
+on commit 14db5f7 (``runs/ci.rst``). Its entries are:
+
+* the sign-off's source checks (lock, design, bench, coverage, mutants) on
+  the tree and on the patched copy of release 1.3.1
+* synthesis, placement with its timing report, the floorplan check and its
+  broken case, and ``signoff run --early`` on the placed DEF
+* the clock tree, routing and GDS, the hand-off views and their check with
+  its broken cases, and the clock report and its broken case
+* the sign-off's placement, macro, grid, routing, antenna, slack and
+  electrical checks on the routed layout
+* the proof of the final netlist against the RTL and its broken case
+* the project's own checks (scan shift, reset to known, load latency, start
+  utilization and spares) with their broken cases, and the port buffer
+  check's broken case
+* the ECO of release 1.3.1: the digest check of the base and its broken
+  case, the ECO stage, the proof of its netlist, its own checks and the
+  spare check's broken case, and the mask comparison with its broken case
+
+``make release`` rebuilds the base, checks its digest, makes the ECO, its
+views, clock report, views check, abstract check and mask comparison, runs
+``signoff/fmb_eco.toml`` with ``--release`` in ``SIGNOFF_JOBS`` parallel
+jobs, and then runs the own checks on the patched copy whatever the
+verdict. ``make signoff-eco`` is the same run without the release bars, and
+with ``RECORD=1`` it writes its figures into ``runs/signoff.csv`` as
+``fmb_eco``. ``make signoff`` rebuilds the base L7b to GDS and its views,
+checks the abstract and pin order against release 1.0 (``make
+check-abstract``), runs the base's whole sign-off with ``signoff/fmb.toml``
+and then the own checks. ``build/`` holds every product, and every stage
+reruns when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Target
+     - Action
+   * - ``eco``
+     - the ECO of release 1.3.1 in ``build/eco``
+   * - ``eco-views``, ``eco-check-views``, ``eco-check-abstract``,
+       ``eco-clock-report``
+     - the views of E2, their check, the abstract check and the clock
+       report
+   * - ``eco-equiv``
+     - the ECO's netlist against the patched RTL
+   * - ``eco-check-own``, ``eco-check-own-broken``
+     - the own checks on E2 and their broken cases
+   * - ``eco-reset-power``, ``eco-whole-power``
+     - the static drop of E2 with every macro clocked, and the power of the
+       whole workload run
+   * - ``eco-base-check-broken``
+     - the digest check on a DEF with one cell moved
+   * - ``compare-masks``, ``compare-masks-broken``
+     - the mask comparison of the base and ECO GDS, and its case with a
+       moved cell
+   * - ``eco-sub ECO_TARGET=TARGETS``
+     - any target of the tree run in the patched copy on the ECO's layout,
+       such as ``picture-routed picture-spares`` for the pictures of
+       ``runs/``
+   * - ``eco-trial``
+     - the trial of ``runs/eco_trial.rst`` in ``build/eco_trial``, judged
+       with ``signoff run signoff/fmb_eco_trial.toml --only GROUP``
+   * - ``views``, ``release-views``
+     - the hand-off views of the base in ``build/views``, and the copy of
+       the ECO layout's views into ``views/``
+   * - ``reset-power``, ``whole-power``
+     - the base's static drop with every macro clocked, and the power of the
+       whole workload run
+   * - ``power-record POWER_RUN=build/signoff/RUN``
+     - power by group and flip-flops by unit from a power run
+   * - ``drop-record POWER_RUN=build/signoff/RUN``, ``drop-record-broken``
+     - the worst node of the static drop and where it lies
+   * - ``sim``
+     - all testbench runs in four states
+   * - ``model``
+     - the Murphi models, outside CI
+   * - ``synth``, ``place``, ``layout-timing``, ``check-floorplan``,
+       ``gds``, ``check-own``
+     - the base's stages and checks one at a time
+   * - ``picture``, ``picture-routed``, ``picture-congestion``,
+       ``picture-spares``
+     - the pictures of the placement, the routed layout, the congestion
+       map and the spares
+   * - ``check-port-buffers-broken``
+     - a load moved ahead of the buffer of ``core_st_addr[0]`` on the tree's
+       database, which the stage must stop on
+   * - ``report-paths``
+     - the worst paths of each class at SS and FF, on the SPEFs of a
+       sign-off run
+   * - ``report-hold-buffers``
+     - hold buffers of the final layout by endpoint class and by the stage
+       that added them
+   * - ``check-spares``
+     - clusters, spares by type, area and reach on the routed layout, with
+       the used list ``SPARES_USED``
 
 Release 1.3
 ===========

@@ -720,9 +720,11 @@ of the notch's east edge therefore take its 21.1 um nearest the inner
 corner, and the 160 pins of its north edge 30.5 um.
 
 The M9 straps keep the block's width, spacing and pitch, with an offset of
-3.24 um instead of 1.08 um. At the block's offset a VDD strap straddles the
-notch's east edge, against the notch obstruction, which the router's DRC
-check reported on N50's first routed layout. Half a pitch moves it clear.
+3.24 um instead of 1.08 um. At the block's offset a VDD strap runs down the
+right arm 0.60 um from the notch obstruction, closer than M9's spacing
+beside a wide shape, which the router's DRC check reported on N50's first
+routed layout. Half a pitch moves the nearest strap to 2.16 um from the
+notch edge.
 
 
 Clocks and resets

@@ -76,9 +76,9 @@ N1      edge pins: the west and south groups spread      first global route with
         112.0 to 119.8 um) in release 1.0's order, the
         north and east groups kept at their distance
         from the northeast corner
-N2      M9 straps moved by half a pitch (offset 3.24     the router's two DRC markers of N1 (a VDD strap on
-        um)                                              the notch's east edge, against the notch
-                                                         obstruction) gone
+N2      M9 straps moved by half a pitch (offset 3.24     the router's two DRC markers of N1 (M9 spacing of
+        um)                                              a VDD strap 0.60 um from the notch obstruction)
+                                                         gone
 N3      scan enable groups of 16 loads                   the 25 scan enable pins over the slew limit of N2
                                                          (364 ps at SS, a group of 24 spanning the right
                                                          field) gone

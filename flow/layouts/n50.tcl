@@ -29,8 +29,9 @@ set edge_pin_spans {
 set spare_macro_clock_pin clk
 
 # power grid
-# With the block's offset a VDD strap would lie on the notch's east edge,
-# against the notch obstruction, so the straps move by half a pitch.
+# With the block's offset a VDD strap ran down the right arm 0.60 um from
+# the notch obstruction, closer than M9's spacing beside a wide shape, so
+# the straps move by half a pitch.
 set m9_offset 3.24
 
 # placement and buffering
