@@ -109,10 +109,14 @@ The test command, which continuous integration runs, is
 
     make ci
 
-`make release` is the release run of release 1.3.1. It rebuilds the base
-L7b, checks its digest, makes the ECO and its views, runs the ECO's whole
-sign-off with `--release` and then the project's own checks. Every product
-goes to `build/`.
+It builds the block, the ECO and N50 through GDS with their proofs, early
+checks, layout checks and own checks, and the source checks, mutants and
+digests (25 min in run C15, [runs/ci.rst](runs/ci.rst)). `make release` is
+the release run of release 1.4. It rebuilds the base L7b and the ECO E2 and
+stops unless they equal release 1.3.1 by their digests, then runs the
+whole sign-off of E2 with `signoff/fmb_eco.toml` and of N50 with
+`signoff/fmb_n50.toml`, each with `--release` and followed by its own
+checks. Every product goes to `build/`.
 
 | target | what it does |
 |---|---|
@@ -126,8 +130,8 @@ goes to `build/`.
 | `make sim` | every testbench run in four states |
 | `make check-own` | the project's own checks on the base |
 
-The release notes, section Make targets of release 1.3.1, list the other
-targets and what `make ci` runs.
+The release notes list the other targets, in the sections Make targets of
+release 1.3.1 and New make targets of release 1.4.
 
 ## Layout of the repository
 
