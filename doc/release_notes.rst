@@ -361,6 +361,45 @@ settings, as the ECO's targets do for E2.
        against the digests of releases 1.3 and 1.3.1, and every comparison
        on a changed copy
 
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - rtl/, macros/
+     - RTL, one module per file, and behavioural models of the three SRAM macros
+   * - model/
+     - SystemVerilog reference model, Murphi models in model/murphi
+   * - tb/
+     - self-checking testbench
+   * - constraints/
+     - SDC for the func and shift modes
+   * - flow/
+     - floorplan, pins, grid, scan, placement, clock tree, routing, ECO stage, GDS
+   * - flow/layouts/
+     - floorplan settings of each layout (fmb.tcl for the block, n50.tcl for N50)
+   * - eco/
+     - release 1.3.1: patches of the RTL, reference model and testbench, the netlist edit, the digest of the base DEF
+   * - scripts/
+     - the project's own checks
+   * - signoff/
+     - sign-off configurations, locked limits, open items when there are any
+   * - doc/
+     - specification, interface, review table, integration notes, release notes, weaknesses
+   * - runs/
+     - table of runs, run records, sign-off record, layout pictures
+   * - tools/
+     - everything that names a specific EDA tool
+   * - tests/
+     - test inputs of the project's own checks, planted faults, the trial ECO's patch and netlist change
+   * - views/
+     - released LEF, Liberty and pin order of release 1.3.1
+
+
 Release 1.3.1
 =============
 
