@@ -250,3 +250,12 @@ whole sign-off and reset power ran beside it. Its longest entries were
 N50's layout checks (541 s) after the block's (523 s), N50's flow (317 s),
 the mutants of the tree (300 s) and of the patched copy (294 s), and the
 early checks of the block (218 s) and of N50 (204 s).
+
+C16: the release-1.4 commit
+---------------------------
+
+C16 is the continuous integration run of the release-1.4 commit
+``37b6f1f`` (``.ci/run`` on a clean checkout with an empty environment),
+which passed every entry in 26 min 36 s (1,596 s), within the aim of
+30 minutes and against 14 min 33 s for release 1.3.1 (C12). Its per-entry
+times and CPU time were not kept.

@@ -48,6 +48,8 @@ N2     74a0b66         20       N50 timing   +13.9     0         +8.2      0    
 N3     74a0b66~        20       N50 timing   +21.0     0         +8.0      0     0    n/r        floorplan_n50.rst
 N5     8100e2d         20       N50 groups   +21.3     0         +8.7      0     0    10,977*    floorplan_n50.rst
 N6     ffbba1a         20       N6 PASS      +21.3     0         +8.7      0     0    10,977*    floorplan_n50.rst, signoff.rst
+S15    2ea9937         20       S15 PASS     +21.3     0         +8.7      n/r   0    10,977*    signoff.rst
+S16    37b6f1f         20       S16 PASS     +21.3     0         +8.7      n/r   0    10,977*    signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
@@ -169,6 +171,15 @@ checks passed, the record of ``fmb_n50`` was written, and the own checks on
 N50's database and the patched copy passed, in 33 minutes. N6R and N6W are
 the reset power and whole-run power of the same layout (1.28% drop on VDD
 at 232.5 mW, and 63.37 mW), in ``runs/signoff.rst``.
+
+S15 and S16 are release runs of release 1.4 (``make release``) from a
+clean checkout: the base and E2 rebuilt equal to release 1.3.1 by their
+digests, N50 built again, and the whole sign-off of E2 and of N50 under the
+release bars, each followed by its own checks. Their rows give N50's
+figures; E2's equal S14's. S15 ran on commit ``2ea9937``, and S16 on the
+release-1.4 commit ``37b6f1f``, whose design, flow and scripts equal
+``2ea9937``'s but for one comment; both gave ``SIGNOFF PASS`` for both
+layouts, and S16's report is excerpted in ``runs/signoff.rst``.
 
 P2 and P3: 20 engines
 ---------------------

@@ -658,3 +658,78 @@ channel between banks 22 and 23, the worst VSS node at a clock tree buffer
 ``make n50-reset-power`` (N6R) gave 1.28% on VDD and 1.18% on VSS at
 232.5 mW, both worst at the task table macro, and ``make n50-whole-power``
 (N6W) 63.37 mW over the whole workload run.
+
+S16: release run of release 1.4
+--------------------------------
+
+S16 is ``make release THREADS=8 SIGNOFF_JOBS=8`` in a clean clone of
+``37b6f1f``, the release-1.4 commit, with an empty home folder and
+environment. It synthesized and laid out the base L7b and the ECO E2, and
+found both equal to release 1.3.1 by their committed digests (the base DEF,
+E2's DEF and netlist, and the date-free digests of both GDS). It then ran
+the ECO's whole sign-off under the release bars, with the frozen check
+against the base and its own checks (16 chains shifted, 31 control outputs
+known, load latency 6 cycles, start utilization 58.3%, the spare check),
+built N50 from the patched copy's synthesized netlist, its views and the
+abstract and pin-order checks, and ran N50's whole sign-off under the
+release bars with its own checks (16 chains of 13,899 flops shifted with no
+wrong bit, 31 control outputs known, load latency 6 cycles, start
+utilization 57.9%, the spare check of 146 clusters, the floorplan check).
+Every step passed, and ``make`` ended with status 0. The whole run took
+2 h 36 min 36 s (9,396 s), of which the two sign-off runs took about
+62 minutes each.
+
+The 19 figures of each report that ``runs/signoff.csv`` records equal the
+committed records to their stored digits, and the figures quoted here equal
+those of the runs that S16 repeats: E2 those of
+S14 (setup +38.1 ps at SS, hold +7.9 ps at FF, 106.97 mW, 705.3 mm of
+wire), N50 those of N6 (setup +21.3 ps at SS, hold +8.7 ps at FF, shift
+setup +515.4 ps, 107.46 mW, drop 0.80% on VDD, port-register skew 13.5 ps,
+clock-pin slew 38.1 ps, 730.9 mm of wire). The SLVT share of the final
+netlists, counted by ``scripts/vt_share.tcl`` after the run, is 12.49% of
+78,531 cells for E2 and 11.65% of 79,976 cells for N50. The SRAM timing and
+power rest on the fakeram abstract and its single-corner model, so the
+timing, power and drop figures are estimates.
+
+E2, ``signoff/fmb_eco.toml`` (excerpt)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 5 s
+    PASS  frozen       4 of 4 items passed, 491 s
+    PASS  electrical   13 of 13 items passed, 564 s
+    PASS  slack        42 of 42 items passed, 593 s
+    PASS  clocks       16 of 16 items passed, 2252 s
+    PASS  gatesim      24 of 24 items passed, 2594 s
+    PASS  power        4 of 4 items passed, 2838 s
+    PASS  drc          3 of 3 items passed, 3088 s
+            note: 85893 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 3162 s
+    PASS  mutants      2 of 2 items passed, 3256 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 450 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fmb_eco: 32 passed; not applicable: antenna, levels
+
+N50, ``signoff/fmb_n50.toml`` (excerpt)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 5 s
+    PASS  electrical   13 of 13 items passed, 636 s
+    PASS  slack        42 of 42 items passed, 644 s
+    PASS  power        4 of 4 items passed, 1519 s
+    PASS  ir           2 of 2 items passed, 2629 s
+    PASS  clocks       16 of 16 items passed, 2766 s
+    PASS  drc          3 of 3 items passed, 2998 s
+            note: 85587 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 3166 s
+    PASS  faults       9 of 9 items passed, 502 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fmb_n50: 31 passed; not applicable: frozen, antenna, levels
+
+An earlier release run, S15, made in the same way on commit ``2ea9937``
+(whose design, flow and scripts equal those of ``37b6f1f``, which changes
+documents, run records and one comment in ``flow/layouts/n50.tcl``), gave
+the same two verdicts in 74 min 45 s on the machine of that day. Its logs
+were not kept, so S16 is the release run that the documents name.
