@@ -569,7 +569,8 @@ the cases D1 to D5.
        ``make check-digests`` compares them and the base DEF's digest with
        the rebuilt files. The committed views of release 1.3.1 stay under
        the rebuilt check of ``signoff/fmb_eco.toml``.
-     - the digest steps in CI and in the release run, ``make
+     - the digest steps in CI and in the release run S16 (all equal),
+       ``make
        check-digests`` and ``make check-digests-broken`` (every comparison
        seen to fail on a copy with one change)
    * - D3
@@ -594,7 +595,8 @@ the cases D1 to D5.
        no second bench, coverage or mutant run, since its sources are the
        patched copy's. The time is recorded.
      - the CI record in ``runs/ci.rst``: run C15 passed every entry in
-       25 min 2 s, N50's layout checks (541 s) the longest
+       25 min 2 s, N50's layout checks (541 s) the longest, and C16, the
+       run of the release-1.4 commit ``37b6f1f``, in 26 min 36 s
    * - D5
      - The plan said that N50 differs from the block only in notch share
        and outline side, while its floorplan is to be set from N50's

@@ -35,10 +35,14 @@ commit 47c480b). ``make eco-check-abstract`` fails unless the size of the
 abstract of E2 and all 706 of its pins, the supply straps among them, equal
 the LEF of release 1.0 and the pin order file is unchanged.
 
-Release 1.4 adds the derivative N50, a second layout of the netlist of
-release 1.3.1 for a tile whose compute core is larger, in a square of
-220.32 um with a notch of 110.16 um. What differs for N50 is given under
-`Derivative N50`_.
+Release 1.4 (commit 37b6f1f) adds the derivative N50, a second layout of
+the netlist of release 1.3.1 for a tile whose compute core is larger, in a
+square of 220.32 um with a notch of 110.16 um. What differs for N50 is
+given under `Derivative N50`_. The release run S16 of release 1.4, from a
+clean checkout of 37b6f1f, rebuilt E2 equal to release 1.3.1 by its
+digests and gave ``SIGNOFF PASS`` under the release bars for E2 and for
+N50, with the same figures as S14 for E2 and as N6 for N50, so every
+figure of these notes holds for release 1.4.
 
 
 Outline and notch
@@ -767,7 +771,9 @@ port budgets, the scan ports and shift, and the bring-up are those given
 above for the block. The figures that rest on the layout, the scan chains
 among them, are N50's own and are given in this section. The whole
 sign-off of N50's layout N5 (``make signoff-n50``, run N6) passed, and the
-figures named N6 come from it. N6R is the reset power run and N6W the power
+figures named N6 come from it. The release run S16 on commit 37b6f1f
+rebuilt N50 and gave ``SIGNOFF PASS`` under the release bars with the same
+figures. N6R is the reset power run and N6W the power
 run over the whole workload, both on the same layout. The Liberty figures
 are read from the committed views, which N6 found equal to those built from
 N5.

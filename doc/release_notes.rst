@@ -26,7 +26,7 @@ committed digests.
 Item                         Value
 ===========================  =================================================
 Version                      1.4
-Commit                       @COMMIT@
+Commit                       37b6f1f
 Sources                      ``rtl/``, ``model/`` and ``tb/`` of release 1.3
                              with the patches in ``eco/`` of release 1.3.1,
                              unchanged
@@ -34,8 +34,10 @@ Layouts                      E2 of release 1.3.1, rebuilt and held to the
                              digests of its release run S14, and N50, laid
                              out in ``build/n50`` from the patched copy's
                              synthesized netlist
-Release run                  @RUN@, ``make release`` from a clean checkout
-Verdict                      @N50:verdict@
+Release run                  S16, ``make release`` from a clean checkout
+Verdict                      ``SIGNOFF PASS fmb_eco: 32 passed`` and
+                             ``SIGNOFF PASS fmb_n50: 31 passed``, both
+                             under ``--release``; own checks of both pass
 ===========================  =================================================
 
 ``make release`` judges both shipped layouts under the release bars: E2
@@ -145,15 +147,18 @@ Flow changes
   check, the proof of its final netlist and its own checks, and the digest
   steps. N50 adds no second bench, coverage or mutant run, since its
   sources are the patched copy's. CI run C15 on commit ``4c2216d`` took
-  25 min 2 s (174 CPU-min, with other runs beside it), against 14 min 33 s
-  for release 1.3.1 (run C12). The record is in ``runs/ci.rst``.
+  25 min 2 s (174 CPU-min, with other runs beside it), and C16, the CI
+  run of the release-1.4 commit ``37b6f1f``, 26 min 36 s, against
+  14 min 33 s for release 1.3.1 (run C12). The record is in
+  ``runs/ci.rst``.
 
 Targets of both layouts
 -----------------------
 
 The block's figures are those of release 1.3.1 (layout E2). N50's figures
 come from its whole run N6 (``make signoff-n50 RECORD=1``) unless the run
-column names another run. @S15SAME@
+column names another run. The release run S16 on commit 37b6f1f gave
+the same figures for both layouts (E2 those of S14, N50 those of N6).
 The SRAM timing and power rest on the fakeram abstract and its single-corner
 model, so every timing, power and drop figure of both layouts is an
 estimate.
