@@ -12,6 +12,12 @@ EQUIV_LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(SRAM_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
+# stages of the synthesis that made the layout's netlist, copied below the job as hints
+# Without them the search for the register relation sometimes ended with no
+# answer on a loaded machine (tools/README.rst). Hints guide the search only and
+# change nothing in the claim.
+EQUIV_LAYOUT_HINTS ?= $(SYNTH_DIR)/stages
+
 .PHONY: equiv-layout equiv-layout-broken equiv-layout-always
 
 equiv-layout: $(EQUIV_LAYOUT_DIR)/passed
@@ -58,6 +64,17 @@ equiv-layout-always:
 # libraries by their real paths, taken when the recipe runs
 EQUIV_LAYOUT_LIBS = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))
 
+# a real copy, since the proof refuses symbolic links; a missing folder stops the rule
+# The copy is redone when the folder's name or content changes. The layout's
+# netlist comes after synthesis, so the stages are there by then.
+$(EQUIV_LAYOUT_JOB)/stages.copied: $(EQUIV_LAYOUT_JOB)/fmb.v FORCE
+	@test -f $(EQUIV_LAYOUT_HINTS)/ladder.txt || { echo "no synthesis stages in $(EQUIV_LAYOUT_HINTS)"; exit 1; }
+	@{ echo '$(abspath $(EQUIV_LAYOUT_HINTS))'; cd $(EQUIV_LAYOUT_HINTS) && find . -type f | LC_ALL=C sort | xargs sha256sum; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -d $(EQUIV_LAYOUT_JOB)/stages; then rm -f $@.new; else \
+	  rm -rf $(EQUIV_LAYOUT_JOB)/stages; cp -r $(EQUIV_LAYOUT_HINTS) $(EQUIV_LAYOUT_JOB)/stages; mv -f $@.new $@; \
+	  echo "hints copied from $(EQUIV_LAYOUT_HINTS)"; fi
+
 # $(call equiv_layout_job,NETLIST,NAME): job/NAME.yaml, run from the real EQUIV_LAYOUT_DIR
 # The design has two clocks, so the glitch rule is off.
 define equiv_layout_job
@@ -74,13 +91,14 @@ define equiv_layout_job
 	  echo "clock: ['clk_core', 'clk_reg']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {$(EQUIV_LAYOUT_CONSTANTS)}"; \
+	  echo "hints: ['job/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_LAYOUT_BUDGET_S)"; \
 	  echo "report_json: 'job/$(2).json'"; \
 	  echo "log_file: 'job/$(2).log'"; } > $(EQUIV_LAYOUT_JOB)/$(2).yaml
 endef
 
-$(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_JOB)/ref.v $(EQUIV_LAYOUT_JOB)/fmb.v
+$(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_JOB)/ref.v $(EQUIV_LAYOUT_JOB)/fmb.v $(EQUIV_LAYOUT_JOB)/stages.copied
 	rm -f $@
 	$(call equiv_layout_job,fmb.v,equiv)
 	cd $(realpath $(EQUIV_LAYOUT_DIR)) && $(EQCHECK) --config job/equiv.yaml > equiv.out 2>&1 \
@@ -90,7 +108,8 @@ $(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_JOB)/ref.v $(EQUIV_LAYOUT_JOB)/fmb.v
 
 # The same proof must end NOT-EQUIVALENT (exit 1) on the netlist with one
 # gate changed. No answer (exit 2) or a refused input does not count.
-equiv-layout-broken: $(EQUIV_LAYOUT_JOB)/ref.v $(EQUIV_LAYOUT_JOB)/fmb.v tests/cases/equiv_broken.tcl
+equiv-layout-broken: $(EQUIV_LAYOUT_JOB)/ref.v $(EQUIV_LAYOUT_JOB)/fmb.v $(EQUIV_LAYOUT_JOB)/stages.copied \
+  tests/cases/equiv_broken.tcl
 	tclsh tests/cases/equiv_broken.tcl $(EQUIV_LAYOUT_JOB)/fmb.v $(EQUIV_LAYOUT_JOB)/broken.v
 	$(call equiv_layout_job,broken.v,broken)
 	@cd $(realpath $(EQUIV_LAYOUT_DIR)) && { $(EQCHECK) --config job/broken.yaml > broken.out 2>&1; status=$$?; \
