@@ -157,7 +157,9 @@ eco-clock-report: eco
 	$(ECO_MAKE) final-clock-report
 
 # the ECO's netlist against the patched RTL
-eco-equiv: eco
+# The patched copy's synthesis stages guide the proof. Those of the base
+# do not fit the patched reference, and the proof then ended with no answer.
+eco-equiv: eco eco-synth
 	$(ECO_MAKE) equiv-layout EQUIV_LAYOUT=$(abspath $(ECO_FINAL_DIR))/fmb.odb
 
 eco-check-own: eco

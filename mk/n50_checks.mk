@@ -90,7 +90,8 @@ n50-clock-report: n50
 
 # N50's final netlist against the patched RTL
 n50-equiv: n50
-	$(N50_CHECK_MAKE) equiv-layout EQUIV_LAYOUT=$(abspath $(N50_DIR))/final/fmb.odb
+	$(N50_CHECK_MAKE) equiv-layout EQUIV_LAYOUT=$(abspath $(N50_DIR))/final/fmb.odb \
+	  EQUIV_LAYOUT_HINTS=$(abspath $(ECO_DIR))/synth/stages
 
 # after the whole flow, so that no second make runs N50's stages beside it
 n50-early: n50
