@@ -99,9 +99,7 @@ n50-early: n50
 
 # legal placement, macros, supply connections, routing, slack and electrical
 # limits on N50's routed layout
-# In CI it follows the block's layout checks, so that the two runs, each
-# large, never share the memory.
-n50-layout-checks: n50 | $(if $(filter layout-checks,$(MAKECMDGOALS)),layout-checks)
+n50-layout-checks: n50
 	$(N50_SIGNOFF) --only placement,macros,grid,routing,antenna,slack,electrical --out $(SIGNOFF_DIR)/fmb_n50_layout
 
 # own checks
