@@ -259,3 +259,55 @@ C16 is the continuous integration run of the release-1.4 commit
 which passed every entry in 26 min 36 s (1,596 s), within the aim of
 30 minutes and against 14 min 33 s for release 1.3.1 (C12). Its per-entry
 times and CPU time were not kept.
+
+C17 and C18: hints for the layout proofs
+----------------------------------------
+
+C17, the run of commit ``0fa82bd`` (run records and documents after the
+release-1.4 commit), stopped after 36 min 33 s. The proof of the block's
+final netlist ended without an answer (exit 2, after 141 s) while the other
+entries loaded the machine:
+
+::
+
+   diagnosis: no trace: runs made paired registers differ, but no port showed it; 7112 registers of the golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; [...]
+
+The final DEF of a rebuild of that commit has the digest of the base
+(``eco/base.sha256``), and the same proof had passed in C16. Rerun on that
+netlist with 28 busy processes beside it on 15 cores, the job passed five
+times in six (114 s to 139 s) and ended the same way once (231 s). The
+proof of the ECO's netlist, run beside one other proof, also ended without
+an answer (138 s). Commit ``1c3140a`` gives every layout proof the stages of
+the synthesis that made its netlist as hints, which guide the search and
+change nothing in the claim, and commit ``98ec269`` takes the patched copy's
+stages for the proofs of the ECO and of N50, whose reference is the patched
+RTL. Under the same load the block's proof then passed 8 times in 8 (54 s to
+75 s), and the proofs of the ECO and of N50 passed in about 35 s
+(``tools/README.rst`` gives the details).
+
+C18, ``.ci/run`` on a clean clone of ``98ec269`` with an empty environment
+and nothing else running, passed every entry in 45 min 3 s (332 CPU-min).
+The three proofs took 28 s to 29 s each, and the broken case of the block's
+proof still ended not equivalent (exit 1). Every long entry took close to
+twice its time in C15 on the same work, so the run is over the aim of 30
+minutes:
+
+===============================  ======  ======
+entry                            C15     C18
+===============================  ======  ======
+block's layout checks            523 s   945 s
+N50's layout checks              541 s   852 s
+N50's flow through GDS           317 s   628 s
+mutants of the tree              300 s   606 s
+mutants of the patched copy      294 s   560 s
+block's early check              218 s   389 s
+N50's early check                204 s   423 s
+===============================  ======  ======
+
+The two layout checks ran one after the other (1,797 s of the 2,703 s),
+so that they would never share the memory. Run side by side on the same
+databases with nothing else, they took 965 s (block) and 913 s (N50), at
+most 7.4 GB resident in any one process and 22.6 GB in use on the
+machine at the peak, of 47 GB. Commit ``7364e19`` lets N50's layout
+checks start as soon as N50 is built.
