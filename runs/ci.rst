@@ -311,3 +311,12 @@ databases with nothing else, they took 965 s (block) and 913 s (N50), at
 most 7.4 GB resident in any one process and 22.6 GB in use on the
 machine at the peak, of 47 GB. Commit ``7364e19`` lets N50's layout
 checks start as soon as N50 is built.
+
+C19, ``.ci/run`` on a clean clone of ``13ac7f7`` with an empty environment
+and nothing else running, passed every entry in 28 min 53 s (306 CPU-min),
+within the aim of 30 minutes. The two layout checks ran side by side and
+took 796 s (block) and 809 s (N50). The proofs of the block, the ECO and
+N50 took 18 s, 43 s and 21 s, and the broken case of the block's proof
+ended not equivalent (exit 1). The other long entries were N50's flow
+(689 s), the mutants of the tree (612 s) and of the patched copy (606 s),
+and the early checks of the block (433 s) and of N50 (356 s).

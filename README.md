@@ -107,8 +107,9 @@ The test command, which continuous integration runs, is
 
 It builds the block, the ECO and N50 through GDS with their proofs, early
 checks, layout checks and own checks, and the source checks, mutants and
-digests (26 min 36 s for the release-1.4 commit 37b6f1f, run C16,
-[runs/ci.rst](runs/ci.rst)). `make release` is
+digests (26 min 36 s for the release-1.4 commit 37b6f1f, run C16, and
+28 min 53 s for commit 13ac7f7, run C19, with hints for the layout proofs
+and the two layout checks side by side, [runs/ci.rst](runs/ci.rst)). `make release` is
 the release run of release 1.4. It rebuilds the base L7b and the ECO E2 and
 stops unless they equal release 1.3.1 by their digests, then runs the
 whole sign-off of E2 with `signoff/fmb_eco.toml` and of N50 with
