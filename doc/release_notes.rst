@@ -149,7 +149,13 @@ Flow changes
   sources are the patched copy's. CI run C15 on commit ``4c2216d`` took
   25 min 2 s (174 CPU-min, with other runs beside it), and C16, the CI
   run of the release-1.4 commit ``37b6f1f``, 26 min 36 s, against
-  14 min 33 s for release 1.3.1 (run C12). The record is in
+  14 min 33 s for release 1.3.1 (run C12). After the release, the proof
+  of the block's final netlist ended once without an answer on a loaded
+  machine (run C17). The layout proofs now take the synthesis stages as
+  hints, which leave the claim as it was, and the layout checks of the
+  block and of N50 run side by side. Run C19 of commit ``13ac7f7`` passed
+  in 28 min 53 s. These changes touch no stage of the layout or the
+  sign-off, so the release run S16 of ``37b6f1f`` stands. The record is in
   ``runs/ci.rst``.
 
 Targets of both layouts
