@@ -40,7 +40,7 @@ module register_decode #(
 );
 
   localparam logic [23:0] IdUpper = 24'h464d_00;
-  localparam logic [7:0] Revision = 8'h01;
+  localparam logic [7:0] Revision = 8'h02;
 
   typedef enum logic [1:0] {
     Idle,

@@ -41,11 +41,12 @@ module route_table #(
     .gated_clk   (entry_clk)
   );
 
+  // a refused lane change still takes the directions
   always_ff @(posedge entry_clk) begin
     if (tile_reset) begin
       entries <= '0;
-    end else if (write_enable && !blocked) begin
-      entries[write_color] <= write_data;
+    end else if (write_enable) begin
+      entries[write_color] <= {write_data[5] ^ blocked, write_data[4:0]};
     end
   end
 

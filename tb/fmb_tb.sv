@@ -209,8 +209,6 @@ module fmb_tb;
   string test_name;
   int seed;
   bit trace;
-  bit revision_given;
-  int revision;
   int errors;
   longint cycle;
   bit armed;
@@ -240,14 +238,6 @@ module fmb_tb;
       $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
       $finish;
     end
-  endfunction
-
-  // The model knows only metal revision 0x01. The ID is expected with revision N in bits 7:0 when
-  // +revision=N (hex) is given, or else when the bench is built with FMB_REVISION=N.
-  function automatic logic [31:0] with_revision(input logic [31:0] id);
-    if (!revision_given)
-      return id;
-    return {id[31:8], revision[7:0]};
   endfunction
 
   function automatic string link_name(input int link);
@@ -326,15 +316,6 @@ module fmb_tb;
     core_task_ready = 0;
     rst_core_n = 0;
     rst_reg_n = 0;
-    revision_given = $value$plusargs("revision=%h", revision);
-`ifdef FMB_REVISION
-    if (!revision_given) begin
-      revision = `FMB_REVISION;
-      revision_given = 1;
-    end
-`endif
-    if (revision_given && revision[31:8] != 0)
-      fail($sformatf("revision %0h does not fit the ID's low byte", revision));
     start_up();
     if (!(test_name == "workload"
           || test_name == "ordering"

@@ -38,6 +38,7 @@
   bit route_changing [32];
   logic [5:0] route_before [32];
   logic [5:0] route_after [32];
+  longint route_begun [32];
   longint route_settled [32];
 
   longint ack_rise;
@@ -138,6 +139,7 @@
     end
     for (int c = 0; c < 32; c++) begin
       route_changing[c] = 0;
+      route_begun[c] = 0;
       route_settled[c] = 0;
     end
     for (int t = 0; t < 64; t++) begin
@@ -378,7 +380,12 @@
       return;
     end
     other = route;
-    if (route_changing[color]) begin
+
+    // once the write is acknowledged only the new route holds
+    if (route_changing[color] && ack_rise > route_begun[color] && cycle > ack_rise + 1) begin
+      route = route_after[color];
+      other = route_after[color];
+    end else if (route_changing[color]) begin
       route = route_before[color];
       other = route_after[color];
     end else if (cycle <= route_settled[color]) begin

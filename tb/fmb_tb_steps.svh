@@ -253,8 +253,9 @@
       route_before[address - REG_ROUTE] = model.route[address - REG_ROUTE];
       route_after[address - REG_ROUTE] = value[5:0];
       if (model.owns_engine[address - REG_ROUTE] && model.route[address - REG_ROUTE][5] != value[5])
-        route_after[address - REG_ROUTE] = model.route[address - REG_ROUTE];
+        route_after[address - REG_ROUTE][5] = model.route[address - REG_ROUTE][5];
       route_changing[address - REG_ROUTE] = 1;
+      route_begun[address - REG_ROUTE] = cycle;
     end
     if (address >= REG_TASK && address < REG_TASK + 64) begin
       task_entry_old[address - REG_TASK] = model.task_entry[address - REG_TASK];
@@ -302,8 +303,6 @@
     logic [31:0] mask;
     if (op.kind == OP_CHECK) begin
       expected = model.read_register(op.address, mask);
-      if (op.address == REG_ID)
-        expected = with_revision(expected);
       if (op.address == REG_FRONT_STATUS) begin
         expected = 32'(front_status);
         mask = front_status_known ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;

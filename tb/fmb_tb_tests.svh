@@ -874,7 +874,7 @@
     check_counters();
     set_route(2, 0);
 
-    // a lane change of a color that owns an engine is refused, other changes are taken
+    // a lane change of a color that owns an engine keeps the lane, other changes are taken
     set_task(14, 24'h014014, 3);
     set_route(14, TO_RAMP0);
     descriptor = model.descriptor(3000, 1, 1, 1, 1200, 1, 1, 14, 0);
@@ -908,6 +908,62 @@
     reg_check(REG_REFUSED_LANE);
     reg_write(REG_REFUSED_LANE, 0);
     reg_check(REG_REFUSED_LANE);
+    foreach (written[k])
+      load_descriptor(written[k]);
+    wait_core_idle(4000);
+
+    // directions of a refused lane change, shown by traffic
+    written.delete();
+    set_task(20, 24'h020020, 2);
+    set_route(17, TO_RAMP1 | TO_E);
+    descriptor = model.descriptor(5000, 1, 1, 1, 256, 1, 1, 20, 0);
+    push_descriptor(17, descriptor, 1);
+    written.push_back(descriptor);
+    send_stream(NORTH, 17, 160);
+    wait_cycles(10);
+    set_route(17, TO_RAMP0 | TO_W);
+    reg_check(REG_ROUTE + 17);
+    reg_check(REG_REFUSED_LANE);
+    send_stream(NORTH, 17, 32);
+    settle(1000);
+    set_route(17, TO_RAMP1 | TO_S);
+    reg_check(REG_ROUTE + 17);
+    reg_check(REG_REFUSED_LANE);
+    send_stream(SOUTH, 17, 32);
+    settle(1000);
+
+    // The ramp bit changes only while no wavelet of the color is in flight, since the bench cannot tell
+    // which of them the ramp takes.
+    set_route(17, TO_N);
+    reg_check(REG_ROUTE + 17);
+    send_through(WEST, 17, 6);
+    settle(1000);
+    set_route(17, TO_RAMP0 | TO_E);
+    reg_check(REG_ROUTE + 17);
+    reg_check(REG_REFUSED_LANE);
+    send_stream(EAST, 17, 32);
+    settle(1000);
+    take_tasks(1000);
+
+    // with its engine released the color takes a lane change whole
+    set_route(17, TO_RAMP0 | TO_N);
+    reg_check(REG_ROUTE + 17);
+    send_through(EAST, 17, 4);
+    settle(1000);
+    check_counters();
+
+    // a refused change from lane 0 to lane 1
+    set_task(21, 24'h021021, 2);
+    descriptor = model.descriptor(5200, 1, 1, 1, 8, 1, 1, 21, 0);
+    push_descriptor(17, descriptor, 1);
+    written.push_back(descriptor);
+    set_route(17, TO_RAMP1 | TO_E);
+    reg_check(REG_ROUTE + 17);
+    send_stream(SOUTH, 17, 8);
+    settle(1000);
+    take_tasks(1000);
+    check_counters();
+    set_route(17, 0);
     foreach (written[k])
       load_descriptor(written[k]);
     wait_core_idle(4000);
@@ -1096,7 +1152,7 @@
     // its acknowledge is done after the reset with the staged words, and one acknowledged before it is cleared.
     start_traffic();
     for (int phase = 0; phase < 4; phase++) begin
-      reset_during_access(0, phase, REG_ID, with_revision(32'h464D_0001));
+      reset_during_access(0, phase, REG_ID, model.ID_VALUE);
       wait_cycles(100);
       reset_during_access(1, phase, REG_ROUTE + 24 + phase, 32'(TO_N | TO_S));
       wait_cycles(100);
@@ -1309,7 +1365,7 @@
         register_reset_pulse(4);
       end
     join
-    if (data !== with_revision(32'h464D_0001))
+    if (data !== model.ID_VALUE)
       fail($sformatf("ID read through a register reset gave 0x%08x", data));
 
     // register reset while the acknowledge is high
