@@ -98,6 +98,7 @@ module fabric #(
   logic [1:0]              ramp_ready;
   logic [1:0][31:0]        ramp_data;
   logic [1:0][4:0]         ramp_color;
+  logic [1:0]              ramp_looped;
   logic                    up_valid;
   logic                    up_ready;
   logic [31:0]             up_data;
@@ -156,6 +157,7 @@ module fabric #(
     .ramp_ready     (ramp_ready),
     .ramp_data      (ramp_data),
     .ramp_color     (ramp_color),
+    .ramp_looped    (ramp_looped),
     .up_valid       (up_valid),
     .up_ready       (up_ready),
     .up_data        (up_data),
@@ -180,6 +182,7 @@ module fabric #(
     .ramp_ready           (ramp_ready),
     .ramp_data            (ramp_data),
     .ramp_color           (ramp_color),
+    .ramp_looped          (ramp_looped),
     .fw_valid             (fw_valid),
     .fw_ready             (fw_ready),
     .fw_addr              (fw_addr),

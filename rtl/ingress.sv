@@ -9,6 +9,7 @@ module ingress #(
   output logic [1:0]               ramp_ready,
   input  logic [1:0][31:0]         ramp_data,
   input  logic [1:0][4:0]          ramp_color,
+  input  logic [1:0]               ramp_looped,
   output logic [1:0]               fw_valid,
   input  logic [1:0]               fw_ready,
   output logic [1:0][12:0]         fw_addr,
@@ -64,6 +65,7 @@ module ingress #(
   logic [1:0]                    head_ready;
   logic [1:0][31:0]              head_data;
   logic [1:0][4:0]               head_color;
+  logic [1:0]                    head_looped;
   logic [1:0][ENGINES-1:0]       head_match;
   logic [1:0]                    lane_map_valid;
   logic [ENGINES-1:0]            engine_receiving;
@@ -179,11 +181,13 @@ module ingress #(
       .write_valid     (ramp_valid[l]),
       .write_data      (ramp_data[l]),
       .write_color     (ramp_color[l]),
+      .write_looped    (ramp_looped[l]),
       .space           (ramp_ready[l]),
       .read_valid      (head_valid[l]),
       .read_ready      (head_ready[l]),
       .read_data       (head_data[l]),
       .read_color      (head_color[l]),
+      .read_looped     (head_looped[l]),
       .engine_color    (engine_color),
       .engine_free     (free),
       .allocate_color  (stage_push_color),
@@ -214,8 +218,10 @@ module ingress #(
     // a wavelet whose engine runs an outbound stream is discarded as well, because waiting for the end of that
     // stream stops the lane for good when the stream is routed to its own ramp. the check starts from the
     // match flops, so it adds no load to the owner select of the step.
+    // a looped back wavelet is discarded by where it came from, because the last wavelets of an outbound
+    // stream can reach the lookup after its engine has switched to an inbound stream or been released.
     assign lane_receiving[l] = |(head_match[l] & engine_receiving);
-    assign discard[l] = head_valid[l] & ~lane_receiving[l] & ~arbiter_reset;
+    assign discard[l] = head_valid[l] & (~lane_receiving[l] | head_looped[l]) & ~arbiter_reset;
     assign head_ready[l] = take[l] | discard[l];
     assign release_color[l] = take[l] & lane_last[l] & lane_release[l];
 
@@ -240,8 +246,9 @@ module ingress #(
 
   // a lane change made before the color got its engine can leave its wavelets on both lanes, so lane 0 goes first
   assign lane_conflict = head_valid[0] & (|(lane_select[0] & lane_select[1]));
-  assign take[0] = head_valid[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~arbiter_reset;
-  assign take[1] = head_valid[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict & ~arbiter_reset;
+  assign take[0] = head_valid[0] & ~head_looped[0] & lane_map_valid[0] & lane_ready[0] & fw_free[0] & ~arbiter_reset;
+  assign take[1] = head_valid[1] & ~head_looped[1] & lane_map_valid[1] & lane_ready[1] & fw_free[1] & ~lane_conflict
+                 & ~arbiter_reset;
   assign engine_step = (lane_select[0] & {ENGINES{take[0]}}) | (lane_select[1] & {ENGINES{take[1]}});
 
   // color map: set by the push that reserves an engine, cleared in the cycle the engine is released

@@ -7,11 +7,13 @@ module ramp_queue #(
   input  logic                     write_valid,
   input  logic [31:0]              write_data,
   input  logic [4:0]               write_color,
+  input  logic                     write_looped,
   output logic                     space,
   output logic                     read_valid,
   input  logic                     read_ready,
   output logic [31:0]              read_data,
   output logic [4:0]               read_color,
+  output logic                     read_looped,
   input  logic [ENGINES-1:0][4:0]  engine_color,
   input  logic [ENGINES-1:0]       engine_free,
   input  logic [4:0]               allocate_color,
@@ -21,6 +23,7 @@ module ramp_queue #(
   logic                     second_valid;
   logic [31:0]              second_data;
   logic [4:0]               second_color;
+  logic                     second_looped;
   logic [ENGINES-1:0]       head_match;
   logic [ENGINES-1:0]       second_match;
   logic [ENGINES-1:0]       write_match;
@@ -65,6 +68,7 @@ module ramp_queue #(
     if (head_load) begin
       read_data <= second_valid ? second_data : write_data;
       read_color <= second_valid ? second_color : write_color;
+      read_looped <= second_valid ? second_looped : write_looped;
       head_match <= second_valid ? second_match_kept : write_match;
     end else begin
       head_match <= head_match_kept;
@@ -89,6 +93,7 @@ module ramp_queue #(
     if (second_load) begin
       second_data <= write_data;
       second_color <= write_color;
+      second_looped <= write_looped;
     end
   end
 

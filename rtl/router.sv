@@ -16,6 +16,7 @@ module router (
   input  logic [1:0]       ramp_ready,
   output logic [1:0][31:0] ramp_data,
   output logic [1:0][4:0]  ramp_color,
+  output logic [1:0]       ramp_looped,
   input  logic             up_valid,
   output logic             up_ready,
   input  logic [31:0]      up_data,
@@ -224,5 +225,9 @@ module router (
   assign ramp_valid = send_valid[5:4];
   assign ramp_data = send_data[5:4];
   assign ramp_color = send_color[5:4];
+
+  // a wavelet granted from the ramp up input is an outbound wavelet on its way back to its own tile
+  assign ramp_looped[0] = data_grant[4][4];
+  assign ramp_looped[1] = data_grant[5][4];
 
 endmodule
