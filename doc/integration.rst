@@ -243,7 +243,8 @@ drivers. It also leaves out the path exceptions that end at a port, so its
 ``scan_out`` arcs in function mode are those of ordinary paths.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are read after ``reg_req`` has
-passed its synchronizer and must stay stable for the whole handshake.
+passed its synchronizer, so the host holds them stable until it drops
+``reg_req``.
 
 
 Power
@@ -443,9 +444,9 @@ DISCARDED, DROPPED, REFUSED_PUSH and REFUSED_LANE count what software got
 wrong, and DROPPED also counts wavelets that a neighbour sent into a full
 receive FIFO. ENGINE_USE shows how many engines are reserved. After a core
 reset alone, FRONT_STATUS is set, routes, the staging words and the task
-table are kept, and descriptors must be pushed again. Software clears
-FRONT_STATUS no earlier than 14 cycles of ``clk_reg`` after the core reset
-has ended.
+table are kept, and descriptors must be pushed again. The reset notice can
+still set FRONT_STATUS after ``rst_core_n`` rises, so software clears it no
+earlier than allowed under *Registers* in *Fabric memory bridge interface*.
 
 
 Views delivered

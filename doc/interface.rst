@@ -220,9 +220,13 @@ the lower ID where priorities are equal. While an offer is not accepted, a
 ready task of strictly higher priority, or of equal priority and lower ID,
 replaces it. ID and entry then change together in one cycle,
 ``core_task_valid`` stays high, and the replaced task stays ready. The
-comparison uses the priority with which the offer was selected. If acceptance
-and replacement fall in one cycle, the task on the port in that cycle is
-accepted, and the other stays ready for a later selection.
+comparison uses the priority with which the offer was selected, even after a
+TASK write lowers the task's priority. A TASK write that raises the offered
+task's priority above that one reloads the offer with the written entry and
+priority, as a replacement does, and the written priority is then the one
+compared. If acceptance and replacement fall in one cycle, the task on the
+port in that cycle is accepted, and the other stays ready for a later
+selection.
 
 A stream that completes in cycle 0 puts its task on the port in cycle 8 if
 the port holds no offer or the task replaces the offer. After an acceptance
@@ -401,10 +405,11 @@ Notes on the registers:
 * FRONT_STATUS is held in the register front end and is read and cleared
   also during a core reset. A core reset of any length sets it, through a
   notice that crosses to ``clk_reg`` and is repeated while the reset lasts.
-  The last notice can set the bit up to about 13 ``clk_reg`` cycles after the
-  core reset ends, so software clears it after that. After a tile reset it
-  reads 0 or 1, order free. A set and a clearing write in one cycle leave it
-  set.
+  The last notice can set the bit again after ``rst_core_n`` rises, so a
+  write that clears it after a core reset must raise ``reg_req`` no earlier
+  than the 14th rising edge of ``clk_reg`` after ``rst_core_n`` rises. After
+  a tile reset it reads 0 or 1, order free. A set and a clearing write in one
+  cycle leave it set.
 * The counters stop at 0xFFFF. An event close to the cycle of a clearing
   write may or may not be counted.
 * A ROUTE write that would change bit 5 of a color that owns an engine is
@@ -526,16 +531,20 @@ while the stream runs. The ramp lane goes on serving the other colors.
 An inbound stream is complete in the cycle of the grant of its last write,
 which is 5 cycles after its last wavelet reaches the link pins when nothing
 waits. An outbound stream is complete in the cycle after its last wavelet
-enters the router. Either marks the stream's task ready. A following stream
-of the same color may access the store before the accesses of the previous
-stream are complete, so software waits for the previous stream's task before
-it relies on the data.
+enters the router, which is one cycle before that wavelet reaches the pins of
+a free N or E output and two cycles before it reaches those of a W or S
+output (so its task can be on the port 7 cycles after the N or E pins and 6
+after the W or S pins). Either marks the stream's task ready. A following
+stream of the same color may access the store before the accesses of the
+previous stream are complete, so software waits for the previous stream's
+task before it relies on the data.
 
 The first two streams of a color run back to back with no lost cycle. The
-loader then needs 5 cycles to load the next descriptor, so a later stream of
-fewer than 5 words ends before its successor is loaded, and the color's
-wavelets wait for the load. A run of short streams therefore takes about 5
-cycles a stream, and the sustained rates assume streams of at least 5 words.
+loader then needs 5 cycles to load the next descriptor, so a stream after
+the first that has fewer than 5 words ends before its successor is loaded,
+and the color's wavelets wait for the load. A run of short streams therefore
+takes about 5 cycles a stream, and the sustained rates assume that every
+stream of a color after the first has at least 5 words.
 
 
 Collisions
@@ -590,9 +599,11 @@ Collisions
      - Counted in REFUSED_LANE, lane kept. Bits 4:0 taken from revision
        0x02; at revision 0x01 the entry is unchanged.
    * - TASK write while the task is ready or offered
-     - An offer on the port keeps its ID and entry until it is accepted or
-       replaced. Selections after the write use the new values. A selection
-       in the cycle of the write may use either.
+     - A write that raises the offered task's priority above the one it was
+       selected with reloads the offer with the written entry (see `Task
+       start`_). Otherwise the offer keeps its ID and entry until it is
+       accepted or replaced. Selections after the write use the new values.
+       A selection in the cycle of the write may use either.
    * - DESC_STAGE write while descriptors are queued or running
      - No effect on them. Only the next push copies the staging words.
    * - DESC_PUSH for a color whose stream is running
@@ -651,9 +662,11 @@ The environment must keep both clocks running while a reset lasts, keep
 ``clk_core`` at least twice as fast as ``clk_reg`` in function mode, hold a
 reset pin low for at least four cycles of its own clock, and, for the tile
 reset, hold both pins low together for at least four cycles of ``clk_reg``.
-The tile reset must be applied to every tile of the mesh together, and a core
-reset and a register reset of one tile must not overlap otherwise, because
-the tile reset clears the link credit layer on one side of each link only.
+Outside resets, ``clk_reg`` may stop between accesses, with ``reg_req`` and
+``reg_ack`` low. The tile reset must be applied to every tile of the mesh
+together, and a core reset and a register reset of one tile must not overlap
+otherwise, because the tile reset clears the link credit layer on one side of
+each link only.
 When a register reset is asserted the host must drop ``reg_req``, and it may
 raise a new request only after the reset has ended and ``reg_ack`` is low.
 The front end's own reset takes effect two ``clk_reg`` edges after the pin

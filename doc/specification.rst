@@ -158,8 +158,8 @@ Routing layers                     signals on M1 to M7, power on M8 and M9
 
 The sustained rates hold while the core loads and stores to banks that the
 streams are not using. They need at least three engines (two inbound streams
-and one outbound stream at once), and they assume streams of at least five
-words after the first two streams of a color (see `Short streams`_).
+and one outbound stream at once), and they assume that every stream of a
+color after the first has at least five words (see `Short streams`_).
 
 
 Units
@@ -1131,8 +1131,9 @@ A slot is reserved at issue in cycle 0 and freed by the pop in cycle 7 (under
 `Egress`_), and it can be issued again in the cycle of its pop, so seven
 slots cover the loop at one wavelet a cycle. The buffer has eight, one more
 than the loop, so that one cycle of delay in the loop (a lost bank
-arbitration or a stalled ramp-up input) costs no issue slot. Longer delays
-cost outbound cycles only while they last.
+arbitration or a stalled ramp-up input) costs the outbound stream that one
+cycle and no issue slot. Longer delays cost outbound cycles only while they
+last.
 
 Lane queues
 -----------
@@ -1147,12 +1148,13 @@ Each engine runs the first two streams of its color (the active one and the
 standby copy) with no lost cycle at the boundary. After each switch the
 loader needs 5 cycles to fill the standby copy again, because it reads the
 descriptor macros through a command register, the macro and a capture
-register. A stream shorter than 5 words that follows therefore ends before
-its successor is loaded, and the color's wavelets wait on the loader. A run
-of one-word streams takes about 5 cycles a stream. A standby load that lands in the cycle of the last step switches
-one cycle late. A push has the descriptor macros first, and one loader serves
-every engine, lowest engine first. The throughput targets assume streams of
-at least 5 words after the first two of a color.
+register. A stream after the first that is shorter than 5 words therefore
+ends before its successor is loaded, and the color's wavelets wait on the
+loader. A run of one-word streams takes about 5 cycles a stream. A standby
+load that lands in the cycle of the last step switches one cycle late. A push
+has the descriptor macros first, and one loader serves every engine, lowest
+engine first. The throughput targets assume that every stream of a color
+after the first has at least 5 words.
 
 
 Scan

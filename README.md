@@ -52,7 +52,7 @@ single-corner model, so every timing, power and drop figure is an estimate.
 | outline fixed at RTL freeze (die at most 45,267 um2) | die 45,266.8 um2, outline and pins kept | S14, S16 | die 48,540.9 um2 (N50 limit 48,541), pins in release 1.0's order on every edge | N6, S16 |
 | a change of function in metal only on the base layers of release 1.3 | 12 of 47 layers changed, all metal or via | S14, S16 | not applicable, a new layout of the same netlist | n/a |
 | planned 78,000 cells, `ENGINES` 2 to 20 | 56,339 synthesized cells at `ENGINES` = 20 | S14, S16 | the same 56,339 synthesized cells | N6, S16 |
-| full scan, 16 chains per clock domain | 16 chains shift | S14, S16 | 16 chains shift | N6, S16 |
+| full scan, 16 chains (15 on `clk_core`, 1 on `clk_reg`) | 16 chains shift | S14, S16 | 16 chains shift | N6, S16 |
 | registers on port paths within 30 ps of the mean arrival | 15.9 ps | S14, S16 | 13.5 ps | N6, S16 |
 | clock-pin slew at most 60 ps at TT | 50.2 ps | S14, S16 | 38.1 ps | N6, S16 |
 | static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% on VDD, 0.76% on VSS | S14, S16 | 0.80% on VDD, 0.77% on VSS | N6, S16 |
