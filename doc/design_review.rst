@@ -45,9 +45,9 @@ named by their check.
      - medium
      - Each engine holds a standby copy of its color's next descriptor and
        switches to it with no lost cycle. The loader refills the standby
-       copy 5 cycles after a switch, so later streams shorter than 5 words
-       wait on it, and the throughput target assumes streams of 5 words or
-       more.
+       copy 5 cycles after a switch, so a stream after the first that is
+       shorter than 5 words waits on it, and the throughput target assumes
+       that every stream of a color after the first has 5 words or more.
      - ``+test=workload`` with streams of 5 words or more,
        ``ingress_per_kcycle`` of 2000
    * - O3
