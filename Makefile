@@ -13,6 +13,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 all: place
 
+include mk/reference.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -24,10 +25,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/spares.mk
 include mk/ci.mk
-include mk/eco.mk
-include mk/masks.mk
 include mk/n50.mk
-include mk/digests.mk
 include mk/n50_checks.mk
 
 # sign-off groups that need only the sources
@@ -35,19 +33,19 @@ include mk/n50_checks.mk
 # that no rule lists. The latency check reads it.
 bench: $(SIGNOFF_DIR)/bench/report.json
 
-$(SIGNOFF_DIR)/bench/report.json: FORCE
+$(SIGNOFF_DIR)/bench/report.json: $(SIGNOFF_DESIGN) FORCE
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/bench
 
-mutants:
+mutants: $(SIGNOFF_DESIGN)
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/mutants
 
 # constraints and taps on the placed layout
-early: $(BUILD)/place/fmb.def
+early: $(BUILD)/place/fmb.def $(SIGNOFF_DESIGN)
 	$(SIGNOFF) --early $(BUILD)/place/fmb.def --out $(SIGNOFF_DIR)/early
 
 # legal placement, macros, supply connections, routing, slack and electrical
 # limits on the routed layout
-layout-checks: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+layout-checks: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds $(SIGNOFF_DESIGN)
 	$(SIGNOFF) --only placement,macros,grid,routing,antenna,slack,electrical --out $(SIGNOFF_DIR)/layout
 
 # the last netlist of the flow against the RTL
@@ -64,17 +62,17 @@ test: ci
 # the project's own checks
 # The own checks run whatever the verdict, and take the load latency from the
 # whole run's bench figures. RECORD=1 writes the run's figures into runs/signoff.csv.
-signoff: gds final-clock-report check-views check-abstract
+signoff: gds final-clock-report check-views check-abstract $(SIGNOFF_DESIGN)
 	status=0; $(SIGNOFF) $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(SIGNOFF_DIR)/fmb || status=1; \
 	$(MAKE) check-own LATENCY_SOURCE=$(SIGNOFF_DIR)/fmb/report.json || status=1; \
 	exit $$status
 
 # static drop while a core reset clocks all 35 macros, on the routed layout
-reset-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+reset-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds $(SIGNOFF_DESIGN)
 	signoff run signoff/fmb_reset_power.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(SIGNOFF_DIR)/fmb-reset
 
 # power of the whole workload run, as release 1.0 stated it
-whole-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds
+whole-power: $(BUILD)/final/fmb.def $(BUILD)/final/fmb.gds $(SIGNOFF_DESIGN)
 	signoff run signoff/fmb_whole_power.toml -j $(SIGNOFF_JOBS) --only power --out $(SIGNOFF_DIR)/fmb-whole
 
 # power by group and the flip-flops by unit, from the instance table of a power run
@@ -106,19 +104,16 @@ drop-record-broken: tests/cases/drop_run_broken.tcl
 	    || { echo "drop record failed $$case_name for another reason"; cat $(DROP_BROKEN_DIR)/$$case_name.log; exit 1; }; \
 	done
 
-# the release run of release 1.4: the block rebuilt and held to the digests of
-# releases 1.3 and 1.3.1, the ECO on it, N50, and the sign-off of E2 and N50
-# under the release bars
-# A digest that differs stops the run. Each layout's sign-off and own checks
-# then run whatever the other's verdict.
-release: check-digests
-	status=0; $(MAKE) signoff-eco RELEASE=1 || status=1; \
+# the release run: both layouts from a clean checkout, each signed off under
+# the release bars with its own checks, whatever the other's verdict
+release:
+	status=0; $(MAKE) signoff RELEASE=1 || status=1; \
 	$(MAKE) signoff-n50 RELEASE=1 || status=1; \
 	exit $$status
 
-# the views that a release delivers, copied from the ECO's layout
+# the views that a release delivers
 RELEASED_VIEWS := fmb.lef fmb_SS.lib fmb_TT.lib fmb_FF.lib fmb_pins.csv
 
-release-views: eco-views
+release-views: views
 	mkdir -p views
-	cp $(addprefix $(ECO_DIR)/views/,$(RELEASED_VIEWS)) views/
+	cp $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) views/

@@ -8,14 +8,14 @@ CHECK_STDCELL_DIR := $(CHECK_PLATFORM_DIR)/verilog/stdcell
 CHECK_MACRO_MODELS := $(sort $(wildcard macros/fakeram7_*.v))
 
 .PHONY: check-own check-own-broken check-scan check-xprop check-latency check-utilization \
-  check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken
+  check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken check-vt check-vt-broken
 
-check-own: check-scan check-xprop check-latency check-utilization check-spares
+check-own: check-scan check-xprop check-latency check-utilization check-spares check-vt
 
 # Each check must fail on its bad input from tests/cases, and for the
 # right reason, or this target fails.
 check-own-broken: check-scan-broken check-xprop-broken check-latency-broken check-utilization-broken \
-  check-spares-broken
+  check-spares-broken check-vt-broken
 
 # cell models for the netlist
 # The platform models the RVT flavour only. The LVT and SLVT models are
@@ -159,6 +159,34 @@ check-utilization-broken: $(UTILIZATION_DEF) $(UTILIZATION_NETLIST) tests/cases/
 	@grep -q "^floorplan check: FAIL utilization" $(BROKEN_DIR)/utilization/floorplan.log \
 	  && grep -q "^start utilization: FAIL" $(BROKEN_DIR)/utilization/start.log \
 	  || { echo "utilization check passed a grown outline"; exit 1; }
+
+# SLVT share of the final netlist
+# The specification's limit, in percent of the standard cells. Synthesis
+# counts its own netlist against it too.
+VT_SHARE_MAX ?= 25
+VT_NETLIST ?= $(FINAL_DIR)/fmb.v
+VT_DIR := $(CHECK_DIR)/vt
+
+check-vt: $(VT_NETLIST) scripts/vt_share.tcl
+	@mkdir -p $(VT_DIR)
+	tclsh scripts/vt_share.tcl $(VT_NETLIST) $(VT_SHARE_MAX) > $(VT_DIR)/vt_share.txt 2>&1 \
+	  || { cat $(VT_DIR)/vt_share.txt; exit 1; }
+	@cat $(VT_DIR)/vt_share.txt
+
+# Every RVT cell of the final netlist turned SLVT, and a netlist cut after
+# its ports: the first must fail on the share, the second as uncounted.
+check-vt-broken: $(VT_NETLIST) scripts/vt_share.tcl tests/cases/netlist_vt_broken.tcl
+	@mkdir -p $(BROKEN_DIR)/vt
+	@for case_name in slvt cut; do \
+	  tclsh tests/cases/netlist_vt_broken.tcl $$case_name $(VT_NETLIST) $(BROKEN_DIR)/vt/$$case_name.v || exit 1; \
+	  status=0; tclsh scripts/vt_share.tcl $(BROKEN_DIR)/vt/$$case_name.v $(VT_SHARE_MAX) \
+	    > $(BROKEN_DIR)/vt/$$case_name.log 2>&1 || status=$$?; \
+	  sed "s/^/$$case_name: /" $(BROKEN_DIR)/vt/$$case_name.log | grep -E "FAIL|vt_share:" ; \
+	  case $$case_name in \
+	    slvt) test $$status -eq 1 && grep -q "^FAIL: SLVT share" $(BROKEN_DIR)/vt/$$case_name.log ;; \
+	    cut) test $$status -eq 2 && grep -q "no standard cells" $(BROKEN_DIR)/vt/$$case_name.log ;; \
+	  esac || { echo "SLVT check ended with exit $$status on the case $$case_name"; exit 1; }; \
+	done
 
 # own checks for the sign-off's faults check
 # These take the built files as they are and never remake a flow stage. The

@@ -9,11 +9,10 @@ CI_JOBS ?= 5
 # The proof of the final netlist and its broken case run in this make, on
 # the final database. A second make, as in equiv-final, would write the
 # proof's netlist and the stage hashes while this one reads them.
-CI_TARGETS := bench mutants eco-bench eco-mutants layout-checks early check-views final-clock-report equiv-layout \
+CI_TARGETS := bench mutants layout-checks early check-views final-clock-report equiv-layout \
   synth place layout-timing check-floorplan check-floorplan-broken gds check-views-broken \
   clock-report-broken check-port-buffers-broken equiv-layout-broken check-own check-own-broken \
-  eco eco-base-check-broken eco-equiv ci-eco-own compare-masks compare-masks-broken \
-  check-digests check-digests-broken n50 n50-early n50-equiv ci-n50-own n50-layout-checks
+  n50 n50-early n50-equiv ci-n50-own n50-layout-checks
 CI_FLAGS := -j $(CI_JOBS) --output-sync=target --no-print-directory EQUIV_LAYOUT=$(BUILD)/final/fmb.odb CI_TIMES=1
 
 # wall time of every recipe line but the content hashes, printed with its output
@@ -21,27 +20,13 @@ ifdef CI_TIMES
 SHELL = $(if $(filter %.hash,$@),/bin/sh,/usr/bin/time -f time:\ $@\ %e\ s /bin/sh)
 endif
 
-# release 1.3.1 on the rebuilt base
-# The ECO's bench runs on the patched copy. Its own checks follow the ECO
-# stage and the bench, whose report gives the load latency.
-.PHONY: eco-bench eco-mutants ci-eco-own
-
-eco-bench: eco-copy
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/eco_bench
-
-eco-mutants: eco-copy
-	$(ECO_SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/eco_mutants
-
-ci-eco-own: eco eco-bench
-	$(ECO_MAKE) check-own check-spares-broken LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
-
-# N50 on the patched copy's netlist
-# Its own checks take the load latency from the ECO's bench, which runs the
-# same sources, so N50 has no bench or mutant run of its own here. The
+# N50
+# Its own checks take the load latency from the block's bench, which runs
+# the same sources, so N50 has no bench or mutant run of its own here. The
 # checks and their broken cases share one make, because two makes beside
 # each other wrote the same cell models at once.
 .PHONY: ci-n50-own
 
-ci-n50-own: n50 eco-bench
+ci-n50-own: n50 bench
 	$(N50_CHECK_MAKE) check-own check-floorplan check-own-broken check-floorplan-broken \
-	  LATENCY_LIMITS=signoff/fmb_n50.limits.toml LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/eco_bench/report.json
+	  LATENCY_LIMITS=signoff/fmb_n50.limits.toml LATENCY_SOURCE=$(abspath $(SIGNOFF_DIR))/bench/report.json

@@ -1,14 +1,13 @@
 # N50's views, reports, own checks and sign-off
-# They run in the patched copy, as N50's flow does. The placed and final
-# layouts are kept from remaking there, because the stage hashes name N50's
-# folder by its full path: a moved folder or a copy for a planted fault
-# would otherwise start the flow again.
+# They run in a make of N50's folder, as N50's flow does. The placed and
+# final layouts are kept from remaking there, because the stage hashes name
+# N50's folder by its full path: a moved folder or a copy for a planted
+# fault would otherwise start the flow again.
 N50_KEEP = $(foreach file,place/5_place.odb place/fmb.def final/final.hash final/gds.hash final/fmb.odb final/fmb.def \
   final/fmb.v final/fmb.gds,-o $(abspath $(N50_DIR))/$(file))
 N50_CHECK_MAKE = $(N50_MAKE) $(N50_KEEP)
 N50_VIEWS_DIR = $(N50_DIR)/views
-N50_SIGNOFF_VARS = $(if $(filter-out build/n50,$(N50_DIR)),-D n50=$(N50_DIR)) \
-  $(if $(filter-out build/eco,$(ECO_DIR)),-D eco=$(ECO_DIR))
+N50_SIGNOFF_VARS = $(if $(filter-out build/n50,$(N50_DIR)),-D n50=$(N50_DIR))
 N50_SIGNOFF = signoff run signoff/fmb_n50.toml -j $(SIGNOFF_JOBS) $(N50_SIGNOFF_VARS)
 N50_SIGNOFF_DIR = $(SIGNOFF_DIR)/fmb_n50
 
@@ -17,7 +16,7 @@ N50_SIGNOFF_DIR = $(SIGNOFF_DIR)/fmb_n50
   n50-reset-power n50-whole-power n50-drop-record
 
 # any target of the tree on N50's layout as built: make n50-check-sub N50_TARGET=TARGETS
-n50-check-sub: eco-copy
+n50-check-sub: model-copy
 	$(N50_CHECK_MAKE) $(N50_TARGET)
 
 # views
@@ -88,18 +87,19 @@ n50-check-abstract-broken: n50-views scripts/compare_pin_order.tcl scripts/check
 n50-clock-report: n50
 	$(N50_CHECK_MAKE) final-clock-report
 
-# N50's final netlist against the patched RTL
+# N50's final netlist against the RTL, with the stages of the synthesis
+# that made its netlist as hints
 n50-equiv: n50
 	$(N50_CHECK_MAKE) equiv-layout EQUIV_LAYOUT=$(abspath $(N50_DIR))/final/fmb.odb \
-	  EQUIV_LAYOUT_HINTS=$(abspath $(ECO_DIR))/synth/stages
+	  EQUIV_LAYOUT_HINTS=$(abspath $(SYNTH_DIR))/stages
 
 # after the whole flow, so that no second make runs N50's stages beside it
-n50-early: n50
+n50-early: n50 $(SIGNOFF_DESIGN)
 	$(N50_SIGNOFF) --early $(N50_DIR)/place/fmb.def --out $(SIGNOFF_DIR)/fmb_n50_early
 
 # legal placement, macros, supply connections, routing, slack and electrical
 # limits on N50's routed layout
-n50-layout-checks: n50
+n50-layout-checks: n50 $(SIGNOFF_DESIGN)
 	$(N50_SIGNOFF) --only placement,macros,grid,routing,antenna,slack,electrical --out $(SIGNOFF_DIR)/fmb_n50_layout
 
 # own checks
@@ -114,17 +114,17 @@ n50-check-own-broken: n50
 	$(N50_CHECK_MAKE) check-own-broken check-floorplan-broken $(N50_OWN)
 
 # sign-off
-# N50's whole run and own checks, as make signoff-eco runs the ECO's.
-signoff-n50: n50 n50-views n50-clock-report n50-check-views n50-check-abstract
+# N50's whole run and own checks, as make signoff runs the block's.
+signoff-n50: n50 n50-views n50-clock-report n50-check-views n50-check-abstract $(SIGNOFF_DESIGN)
 	status=0; $(N50_SIGNOFF) $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(N50_SIGNOFF_DIR) || status=1; \
 	$(MAKE) n50-check-own || status=1; \
 	exit $$status
 
-n50-reset-power: n50
+n50-reset-power: n50 $(SIGNOFF_DESIGN)
 	signoff run signoff/fmb_n50_reset_power.toml -j $(SIGNOFF_JOBS) $(N50_SIGNOFF_VARS) --only power,ir \
 	  --out $(SIGNOFF_DIR)/fmb_n50_reset
 
-n50-whole-power: n50
+n50-whole-power: n50 $(SIGNOFF_DESIGN)
 	signoff run signoff/fmb_n50_whole_power.toml -j $(SIGNOFF_JOBS) $(N50_SIGNOFF_VARS) --only power \
 	  --out $(SIGNOFF_DIR)/fmb_n50_whole
 

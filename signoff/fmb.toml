@@ -1,5 +1,5 @@
 include = "signoff/fmb.limits.toml"
-design = "design.json"
+design = "build/reference/design.json"
 patience = 3
 
 [files]
@@ -91,16 +91,19 @@ reason = "held stable by the four-phase handshake while the request or acknowled
 [[fault]]
 name = "credit_give_back_lost"
 patch = "tests/faults/credit_give_back_lost.patch"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]
 name = "engine_release_on_push"
 patch = "tests/faults/engine_release_on_push.patch"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]
 name = "task_offer_held"
 patch = "tests/faults/task_offer_held.patch"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]

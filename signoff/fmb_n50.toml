@@ -1,14 +1,13 @@
 include = "signoff/fmb_n50.limits.toml"
-design = "$eco/design.json"
+design = "build/reference/design.json"
 patience = 3
 
-# N50's folder and the patched copy whose netlist it lays out
+# N50's folder
 [vars]
 n50 = "build/n50"
-eco = "build/eco"
 
 [files]
-synth = "$eco/synth/fmb.v"
+synth = "build/synth/fmb.v"
 def = "$n50/final/fmb.def"
 gds = "$n50/final/fmb.gds"
 
@@ -93,25 +92,24 @@ from = ["u_register_front_end.write", "u_register_front_end.address", "u_registe
 reason = "held stable by the four-phase handshake while the request or acknowledge that qualifies them crosses its synchronizer"
 
 # planted faults
-# The RTL faults reach the patched copy through make eco-copy. The layout
-# faults are planted in N50's folder, and the checks take N50's layout as
-# built (make n50-check-sub).
+# The layout faults are planted in N50's folder, and the checks take N50's
+# layout as built (make n50-check-sub).
 [[fault]]
 name = "credit_give_back_lost"
 patch = "tests/faults/credit_give_back_lost.patch"
-build = "make eco-copy"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]
 name = "engine_release_on_push"
 patch = "tests/faults/engine_release_on_push.patch"
-build = "make eco-copy"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]
 name = "task_offer_held"
 patch = "tests/faults/task_offer_held.patch"
-build = "make eco-copy"
+build = "make model-copy"
 fails = "bench"
 
 [[fault]]
@@ -139,7 +137,7 @@ name = "outline_grown"
 build = "make n50-check-sub N50_TARGET=plant-outline-grown"
 command = "make n50-check-sub N50_TARGET=check-utilization"
 says = "start utilization: FAIL"
-needs = ["build/n50/place/fmb.def", "build/eco/synth/fmb.v"]
+needs = ["build/n50/place/fmb.def", "build/synth/fmb.v"]
 
 [[fault]]
 name = "floorplan_broken"

@@ -5,13 +5,12 @@ name = "fmb-n50-whole"
 kind = "block"
 kit = "asap7"
 cells = 156000
-design = "$eco/design.json"
+design = "build/reference/design.json"
 patience = 3
 
-# N50's folder and the patched copy whose netlist it lays out
+# N50's folder
 [vars]
 n50 = "build/n50"
-eco = "build/eco"
 
 [limits]
 ir_drop_pct = 3
@@ -25,7 +24,7 @@ macro_mw.fakeram7_128x64 = 0.965
 macro_mw.fakeram7_64x28 = 0.965
 
 [files]
-synth = "$eco/synth/fmb.v"
+synth = "build/synth/fmb.v"
 def = "$n50/final/fmb.def"
 gds = "$n50/final/fmb.gds"
 

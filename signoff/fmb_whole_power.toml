@@ -5,7 +5,7 @@ name = "fmb-whole"
 kind = "block"
 kit = "asap7"
 cells = 156000
-design = "design.json"
+design = "build/reference/design.json"
 patience = 3
 
 [limits]
