@@ -4,7 +4,8 @@ SIM_PERIOD_NS ?= 0.666
 
 TB_TOP := fmb_tb
 TB_INCLUDE := tb
-TB_FILES := model/fmb_reference.sv tb/link_source.sv tb/link_sink.sv tb/core_port_driver.sv \
+TB_MODEL ?= model/fmb_reference.sv
+TB_FILES := $(TB_MODEL) tb/link_source.sv tb/link_sink.sv tb/core_port_driver.sv \
             tb/register_host.sv tb/fmb_tb.sv
 TB_HEADERS := $(wildcard tb/*.svh)
 TB_CELLS := $(sort $(wildcard tb/cells/*.v))

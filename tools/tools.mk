@@ -35,7 +35,6 @@ $(SLOW_LIB_DIR)/fakeram7_%.lib: $(NLDM_DIR)/fakeram7_%.lib
 SYNTH_RTL := $(wildcard rtl/*.sv)
 SYNTH_SDC := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS := tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(SLOW_LIBS)
-VT_SHARE_MAX ?= 25
 
 # folder, then parameter=value words for trials
 define run_synthesis
