@@ -30,15 +30,17 @@
   always @(posedge clk_core)
     link_reset <= (!rst_core_n && !rst_reg_n) || cycle < tile_rise + 8;
 
-  // register handshake bounds do not hold around a reset
+  // register handshake bounds do not hold around a reset. they are given for the rated register clock, so a
+  // test that runs it at twice the core clock period sets reg_clock_fast to lift them.
   int reg_cycles_since_reset;
+  bit reg_clock_fast;
 
   always @(posedge clk_reg) begin
     if (!rst_core_n || !rst_reg_n)
       reg_cycles_since_reset = 0;
     else if (reg_cycles_since_reset < 100)
       reg_cycles_since_reset++;
-    host.excuse = reg_cycles_since_reset < 12;
+    host.excuse = reg_cycles_since_reset < 12 || reg_clock_fast;
   end
 
   function automatic logic [31:0] fresh(input logic [3:0] tag);
@@ -51,6 +53,7 @@
     data_next = 0;
     continuous_phase = 0;
     reg_busy = 0;
+    reg_clock_fast = 0;
     link_reset = 1;
     wait_cycles(8);
     armed = 1;

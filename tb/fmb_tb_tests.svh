@@ -393,6 +393,160 @@
     settle(3000);
     take_tasks(1000);
     check_quiet_counters();
+
+    loop_behind_outbound();
+    loop_behind_held_outbound(TO_N | TO_RAMP0, 3, 4);
+    loop_behind_held_outbound(TO_N | TO_RAMP1, 5, 6);
+    loop_after_release(TO_E | TO_RAMP0, -1, 7, 8);
+    loop_after_release(TO_E | TO_RAMP1, 11, 7, 8);
+    check_quiet_counters();
+  endtask
+
+  task automatic check_discarded(input int expected, input string label);
+    logic [31:0] value;
+    reg_read(REG_DISCARDED, value);
+    if (value !== 32'(expected))
+      fail($sformatf("%s: DISCARDED reads %0d, expected %0d", label, value, expected));
+  endtask
+
+  // the landing words of a queued inbound stream still hold what the core stored there
+  task automatic check_untouched(input int base, input int count);
+    load_range(base, count);
+    wait_core_idle(2000);
+  endtask
+
+  // all but the last wavelet leave the task unmarked; the last one marks it, and the words read back
+  task automatic finish_inbound(input int link, input int color, input int base, input int count,
+                                input int task_id, input string label);
+    logic [31:0] ready;
+    hold_tasks();
+    send_stream(link, 5'(color), count - 1);
+    settle(2000);
+    reg_read(task_id < 32 ? REG_READY_LO : REG_READY_HI, ready);
+    if (ready[task_id % 32] || (core_task_valid === 1'b1 && int'(core_task_id) == task_id))
+      fail($sformatf("%s: task %0d marked %0d wavelets into its stream of %0d", label, task_id, count - 1, count));
+    send_stream(link, 5'(color), 1);
+    wait_offer(task_id, 400);
+    take_tasks(1000);
+    check_untouched(base, count);
+  endtask
+
+  // An outbound stream on the ramp of its own color, at the fastest register clock, with an inbound stream
+  // of the color pushed while it runs. Nothing is sent to the tile until the outbound task is taken.
+  task automatic loop_behind_outbound();
+    string label;
+    label = "loop back, inbound queued";
+    reg_period_ns = 2.0 * period_ns;
+    reg_clock_fast = 1;
+    reg_write(REG_DISCARDED, 0);
+    set_route(8, TO_RAMP0);
+    set_task(1, 24'h400001, 3);
+    set_task(2, 24'h400002, 4);
+    fill_words(100, 1500);
+    fill_words(4100, 30);
+    wait_core_idle(4000);
+
+    push_descriptor(8, model.descriptor(100, 1, 1, 1, 1500, 1, 1, 1, 1), 1);
+    reg_check(REG_PUSH_STATUS);
+    push_descriptor(8, model.descriptor(4100, 1, 1, 1, 30, 1, 1, 2, 0), 1);
+    reg_check(REG_PUSH_STATUS);
+    wait_offer(1, 4000);
+    wait_cycles(60);
+
+    check_discarded(1500, label);
+    check_counters();
+    reg_check(REG_COLOR_MAP + 8);
+    check_untouched(4100, 30);
+    finish_inbound(NORTH, 8, 4100, 30, 2, label);
+    reg_check(REG_COLOR_MAP + 8);
+    check_counters();
+    reg_period_ns = 10.0;
+    reg_clock_fast = 0;
+  endtask
+
+  // at the rated clocks: the N neighbour holds its credits, so the outbound stream is still running when the
+  // inbound one is pushed behind it
+  task automatic loop_behind_held_outbound(input logic [5:0] route, input int outbound_task, input int inbound_task);
+    string label;
+    label = $sformatf("loop back, route 0x%02x, inbound queued", route);
+    reg_write(REG_DISCARDED, 0);
+    set_route(8, route);
+    fill_words(1700, 20);
+    fill_words(4200, 30);
+    wait_core_idle(2000);
+
+    sink_n.hold = 1;
+    push_descriptor(8, model.descriptor(1700, 1, 1, 1, 20, 1, 1, outbound_task, 1), 1);
+    push_descriptor(8, model.descriptor(4200, 1, 1, 1, 30, 1, 1, inbound_task, 0), 1);
+    reg_check(REG_PUSH_STATUS);
+    sink_n.hold = 0;
+    settle(2000);
+    take_tasks(1000);
+
+    check_discarded(20, label);
+    check_counters();
+    reg_check(REG_COLOR_MAP + 8);
+    check_untouched(4200, 30);
+    finish_inbound(WEST, 8, 4200, 30, inbound_task, label);
+    reg_check(REG_COLOR_MAP + 8);
+    check_counters();
+  endtask
+
+  // The E neighbour returns no credit, so the outbound stream issues its last read and releases its engine
+  // with six wavelets still short of the router. The inbound stream pushed then must not take them.
+  // With other_color set, an inbound stream of that color holds the lowest engine in the same ramp lane.
+  task automatic loop_after_release(input logic [5:0] route, input int other_color, input int outbound_task,
+                                    input int inbound_task);
+    string label;
+    int sent;
+    int waited;
+    label = $sformatf("loop back, route 0x%02x, inbound after the release", route);
+    reg_write(REG_DISCARDED, 0);
+    set_route(9, route);
+    fill_words(200, 14);
+    fill_words(4300, 30);
+    if (other_color >= 0) begin
+      fill_words(4400, 4);
+      set_route(other_color, {route[5], 5'b10000});
+    end
+    wait_core_idle(2000);
+    if (other_color >= 0)
+      push_descriptor(other_color, model.descriptor(4400, 1, 1, 1, 4, 1, 1, 9, 0), 1);
+
+    sink_e.hold = 1;
+    sent = transmitted[EAST];
+    push_descriptor(9, model.descriptor(200, 1, 1, 1, 14, 1, 1, outbound_task, 1), 1);
+    waited = 0;
+    while (transmitted[EAST] - sent < 8 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(40);
+    if (transmitted[EAST] - sent != 8)
+      fail($sformatf("%s: link e sent %0d wavelets on eight credits", label, transmitted[EAST] - sent));
+
+    // the engine is free while its last wavelets wait, which the model does not follow
+    reg_check_value(REG_COLOR_MAP + 9, 0, 32'hFFFF_FFE0);
+    push_descriptor(9, model.descriptor(4300, 1, 1, 1, 30, 1, 1, inbound_task, 0), 1);
+    reg_check(REG_PUSH_STATUS);
+    reg_check(REG_COLOR_MAP + 9);
+    sink_e.hold = 0;
+    settle(2000);
+    take_tasks(1000);
+
+    check_discarded(14, label);
+    check_counters();
+    check_untouched(4300, 30);
+    finish_inbound(WEST, 9, 4300, 30, inbound_task, label);
+    reg_check(REG_COLOR_MAP + 9);
+    if (other_color >= 0) begin
+      send_stream(NORTH, 5'(other_color), 4);
+      settle(2000);
+      take_tasks(1000);
+      check_untouched(4400, 4);
+      reg_check(REG_COLOR_MAP + other_color);
+    end
+    check_counters();
   endtask
 
   task automatic test_engines();
