@@ -72,6 +72,29 @@ puts "tree: $swapped register clock gates now $register_clock_gate"
 # Every switching port gets a buffer of its own, so that no port meets the
 # logic inside directly.
 buffer_ports
+
+# An input port that the placement repair had buffered gets no buffer here,
+# and its buffer could sit more than 100 um inside the die, so the port's
+# driver saw the whole wire (N50's W valid input missed setup by 3.5 ps
+# behind 241 ps of slew). Each input port's buffer is moved to its pin.
+set moved 0
+foreach bterm [buffered_ports $block] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  incr moved
+}
+puts "port buffers: $moved input buffers moved to their pins"
 keep_port_nets $block
 detailed_placement
 
