@@ -76,7 +76,10 @@ buffer_ports
 # An input port that the placement repair had buffered gets no buffer here,
 # and its buffer could sit more than 100 um inside the die, so the port's
 # driver saw the whole wire (N50's W valid input missed setup by 3.5 ps
-# behind 241 ps of slew). Each input port's buffer is moved to its pin.
+# behind 241 ps of slew). Each input port's buffer is moved to its pin and
+# made strong enough to drive that wire, because a BUFx2 at the pin left
+# the block's S link inputs at 0 ps.
+set port_input_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set moved 0
 foreach bterm [buffered_ports $block] {
   if {[$bterm getIoType] ne "INPUT"} {
@@ -92,9 +95,10 @@ foreach bterm [buffered_ports $block] {
   }
   set pin_box [$bterm getBBox]
   $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $inst swapMaster $port_input_buffer
   incr moved
 }
-puts "port buffers: $moved input buffers moved to their pins"
+puts "port buffers: $moved input buffers moved to their pins as [$port_input_buffer getName]"
 keep_port_nets $block
 detailed_placement
 
