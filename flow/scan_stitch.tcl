@@ -335,8 +335,17 @@ while {[llength $loads] > $fanout} {
     incr buffer_count
   }
   set loads $inputs
+  set top_buffers [lrange $enable_buffers end-[expr {[llength $inputs] - 1}] end]
   incr level
   set fanout [expr {$scan_enable_fanout / 2}]
+}
+
+# the top level drives buffers spread over the whole die
+set root_master [$db findMaster $scan_enable_root_buffer]
+if {$root_master ne $buffer_master && [info exists top_buffers]} {
+  foreach buffer $top_buffers {
+    $buffer swapMaster $root_master
+  }
 }
 foreach buffer $enable_buffers {
   $buffer setDoNotTouch 1

@@ -108,6 +108,7 @@ set reset_chain_patterns {*reset_control.*}
 set synchronizer_first_stages {*first_stage*}
 set clock_ports {clk_core clk_reg}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_root_buffer $scan_enable_buffer
 set scan_band 10.0
 
 # spares

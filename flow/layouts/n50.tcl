@@ -37,8 +37,14 @@ set m9_offset 3.24
 # placement and buffering
 # A first-level enable buffer of 24 loads took in the spare flops over the
 # whole right field (90 x 88 um), whose scan enable pins then saw up to
-# 364 ps of slew at SS against 320, so the groups are smaller.
+# 364 ps of slew at SS against 320, so the groups are smaller. A second-level
+# BUFx4 placed in the upper band then drove two first-level buffers of the
+# right arm 50 to 90 um away, whose inputs saw 344 ps, so the tree is built
+# of BUFx6f. Its top level drove seven buffers spread over the whole die,
+# the farthest of which saw 325 ps, so the top level is BUFx12f.
 set scan_enable_fanout 16
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_repeater_swaps {INVx1 INVx4 INVx2 INVx4 BUFx2 BUFx4 BUFx3 BUFx4}
 set place_density 0.62
 set max_wire_length 180
