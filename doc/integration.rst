@@ -9,40 +9,49 @@ leave from the outer edges. Port behaviour and registers are specified in
 *Fabric memory bridge interface*, and the outline, floorplan and planning
 figures in *Fabric memory bridge specification*.
 
-These notes are those of release 1.3.1 (commit 14db5f7, layout E2). E2 is
-layout L7b of release 1.3 with a change of function made in metal alone:
-every cell, pin and supply strap of L7b is where it was, and only the
-wires and vias of 22 signal nets differ. Figures named by the run E2 come
-from the release run S14 of release 1.3.1, or from the release run S13
-and the record run S12 of the same layout, which gave the same figures. Figures named L7b were
-measured on the layout of release 1.3 and hold for E2, since they rest on
-cells, clock trees, straps or pins that the change left as they were.
+These notes are those of release 1.4.1 (commit 8d68f86). The block is
+delivered as layout L8, and the derivative N50 (see `Derivative N50`_) as
+layout N7. Both layouts were made from one synthesis of the RTL in
+``rtl/`` (55,999 cells, 8,461 um2), which holds the lane rule of release
+1.3.1 and one change of ingress. A wavelet of an outbound stream that comes
+back down the ramp of its own tile is discarded and counted in DISCARDED,
+whatever the state of its color's engine. The function is otherwise that of
+release 1.3.1, and ID reads 0x464D_0002.
 
-Release 1.3.1 changes one rule of the route table. A ROUTE write that would
-change the lane bit of a color that owns an engine takes bits 4:0, keeps
-bit 5 and is still counted in REFUSED_LANE, and ID reads 0x464D_0002 (see
-`Release 1.3.1 change`_). Release 1.3 is the block of release 1.2 made
-ready for changes in metal alone. Its one RTL change takes the low byte of
-ID, the metal revision, from tie cells, and its layout adds spare clusters
-and decoupling cells (see `Spare cells and the metal revision`_). Release
-1.2 runs the block of release 1.1 at 1.5 GHz, with clock trees and register
-clock gates built from SLVT cells. The outline is frozen with the RTL
-(specification, section RTL freeze) and does not change between runs. The
-pins, the pin order and the outline of the abstract equal those of release
-1.0 (layout L4, commit 8fa673b), release 1.1 (layout L5, commit cbd5254),
-release 1.2 (layout L6b, commit 64ff3e3) and release 1.3 (layout L7b,
-commit 47c480b). ``make eco-check-abstract`` fails unless the size of the
-abstract of E2 and all 706 of its pins, the supply straps among them, equal
-the LEF of release 1.0 and the pin order file is unchanged.
+Both layouts were built by ``make release`` in a clean clone of 8d68f86,
+where the views and abstract checks of both passed. Their whole sign-offs
+then ran in the same clone, not under the release bars: S17 on L8 (``make
+signoff RECORD=1``) and S18 on N7 (``make signoff-n50 RECORD=1``). They
+gave ``SIGNOFF PASS fmb: 29 passed`` and ``SIGNOFF PASS fmb_n50: 29
+passed``, and the own checks of each layout passed after its run. The core
+reset of L8 was run in the same clone with ``make reset-power``. Figures
+named S17 or S18 come from these runs, and figures named by a make target
+were read on L8 or N7 with that target. A figure named E2 or N5, or by one
+of their runs (N6R, N6W), was measured on that earlier layout and has not
+been measured on L8 or N7.
 
-Release 1.4 (commit 37b6f1f) adds the derivative N50, a second layout of
-the netlist of release 1.3.1 for a tile whose compute core is larger, in a
-square of 220.32 um with a notch of 110.16 um. What differs for N50 is
-given under `Derivative N50`_. The release run S16 of release 1.4, from a
-clean checkout of 37b6f1f, rebuilt E2 equal to release 1.3.1 by its
-digests and gave ``SIGNOFF PASS`` under the release bars for E2 and for
-N50, with the same figures as S14 for E2 and as N6 for N50, so every
-figure of these notes holds for release 1.4.
+L8 replaces layout E2 of releases 1.3.1 and 1.4. It keeps the outline,
+pins, pin order, floorplan settings, spare clusters, revision ties and
+decoupling cells of the block's earlier layouts, but every cell is placed
+anew, and a tile that holds E2 takes the whole GDS of L8. The block has run
+at 1.5 GHz since release 1.2, with clock trees and register clock gates
+built from SLVT cells, and has been ready for changes in metal alone since
+release 1.3 (see `Spare cells and the metal revision`_). E2 was L7b of
+release 1.3 with the lane rule of release 1.3.1 made in metal. The ECO
+stage that made it, its digests and its mask comparison run at commit
+37b6f1f (release 1.4) and are not part of this tree's make. Release 1.4
+added N50, laid out as N5 from the netlist of release 1.3.1 and signed off
+in run N6, and N7 replaces N5.
+
+The outline is frozen with the RTL (specification, section RTL freeze) and
+does not change between runs. The pins, the pin order and the outline of
+the abstract equal those of release 1.0 (layout L4, commit 8fa673b),
+release 1.1 (L5, commit cbd5254), release 1.2 (L6b, commit 64ff3e3),
+release 1.3 (L7b, commit 47c480b) and releases 1.3.1 and 1.4 (E2, commits
+14db5f7 and 37b6f1f). ``make check-abstract`` fails unless the size of the
+abstract and all 706 of its pins, the supply straps among them, equal the
+LEF of release 1.0 and the pin order file is unchanged. It passed on L8 in
+S17.
 
 
 Outline and notch
@@ -69,8 +78,9 @@ of the kit has no OVERLAP layer (its definition is commented out), so the
 abstract can't carry the L as an overlap shape. ``fmb.lef`` therefore has
 a SIZE of 212.76 by 212.76 um and shows the notch only by leaving it
 empty, with no pin and no obstruction inside the notch square. No shape of
-the abstract reaches into it (66,980 shapes on layout L5), and
-``make check-views`` fails on any that does.
+the abstract reaches into it, and ``make check-views`` fails on any that
+does. In S17 it found the 78,670 obstruction shapes of L8 outside the
+notch.
 
 When the core is placed in the notch, the tile's placer sees the core's box
 overlap the block's SIZE box, and a placer or legalizer that checks
@@ -110,28 +120,28 @@ port of the block runs on a divided clock.
 The block has its own clock trees, built from SLVT buffers with SLVT clock
 gates. The insertion delay from each clock port to the clock pins of its
 registers is given below as the sign-off's mean arrival (extracted wires,
-every register taken midway between its early and late arrival, release
-run S14 on E2, equal to L7b's), and from the clock tree arcs of the
-Liberty views at the least input slew.
+every register taken midway between its early and late arrival, S17 on
+L8), and from the clock tree arcs of L8's Liberty views at the least input
+slew.
 
 ======  ===========  ===============  ===============  ===============  ===============
 Corner  Run          ``clk_core``,    ``clk_core``,    ``clk_reg``,     ``clk_reg``,
                      mean arrival     Liberty (min     mean arrival     Liberty
                                       to max)
 ======  ===========  ===============  ===============  ===============  ===============
-SS      E2           239.5 ps         198.7 to 286.8   123.8 ps         105.7 to 119.9
-TT      E2           186.7 ps         156.1 to 226.3   97.0 ps          83.5 to 93.3
-FF      E2           159.3 ps         133.6 to 194.2   82.7 ps          71.4 to 79.9
+SS      S17          261.1 ps         226.3 to 303.9   115.5 ps         93.2 to 110.2
+TT      S17          205.0 ps         178.3 to 242.4   89.1 ps          74.2 to 85.9
+FF      S17          175.6 ps         152.7 to 209.7   75.4 ps          64.6 to 74.7
 ======  ===========  ===============  ===============  ===============  ===============
 
 Every arc of the Liberty model starts at a clock port, so each
 clock-to-output time, setup and hold includes the insertion delay. The
 model also carries the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, so a tile tree builder that reads them can
-balance each clock port as a sink with that delay. The sign-off found the
-registers at the ports within 15.9 ps of the mean arrival of their clock
-(limit 30 ps), the worst register clock pin slew at 50.2 ps at TT (limit
-60 ps) and a clock skew of 27.3 ps.
+balance each clock port as a sink with that delay. In S17 the sign-off
+found the registers at the ports within 9.7 ps of the mean arrival of their
+clock (limit 30 ps), the worst register clock pin slew at 28.0 ps at TT
+(limit 60 ps) and a clock skew of 19.9 ps.
 
 
 Resets
@@ -199,44 +209,44 @@ must meet. Since the port registers lie close to the mean arrival, that
 skew is the skew of the tile's clock tree between the two blocks.
 
 The minimum period of ``clk_core`` at each corner is the period less the
-worst setup slack of the function mode at that corner, from the release
-run S14 on E2. The budgets outside the block are fixed delays, so a shorter
-period takes the same amount from every path, ports included, and at the
-minimum period the worst path has no slack left with the same uncertainty
-and derates. The layout is not repaired again for it.
+worst setup slack of the function mode at that corner, from S17 on L8.
+The budgets outside the block are fixed delays, so a shorter period takes
+the same amount from every path, ports included, and at the minimum period
+the worst path has no slack left with the same uncertainty and derates. The layout is not repaired again for it.
 
 ======  ======  ======================  ========================
 Corner  Run     Worst setup slack at    Minimum period of
                 666 ps                  ``clk_core``
 ======  ======  ======================  ========================
-SS      E2      +38.1 ps                627.9 ps
-TT      E2      +102.2 ps               563.8 ps
-FF      E2      +126.3 ps               539.7 ps
+SS      S17     +11.2 ps                654.8 ps
+TT      S17     +78.1 ps                587.9 ps
+FF      S17     +106.2 ps               559.8 ps
 ======  ======  ======================  ========================
 
-The Liberty views give the block's own figures in function mode, measured
-from the clock port. The ranges below cover every port of a group at the
-least input slew and the least load, from the earliest to the latest arc.
+The Liberty views of L8 give the block's own figures in function mode,
+measured from the clock port. The ranges below cover every port of a group
+at the least input slew and the least load, from the earliest to the latest
+arc.
 
 ======  ======  ==============  ==============  ==============  ===============
 Corner  Run     Clock to        Clock to        ``link_*``      ``core_*``
                 ``link_*``      ``core_*``      input setup,    input setup,
                 outputs         outputs         hold            hold
 ======  ======  ==============  ==============  ==============  ===============
-SS      E2      307.1 to 397.0  349.2 to 478.8  -137.9 to       -20.3 to 102.0,
-                                                -40.5, 104.3    53.9 to 166.1
-                                                to 205.4
-TT      E2      233.1 to 316.0  261.9 to 352.1  -108.8 to       -40.8 to 58.9,
-                                                -51.5, 94.8     66.7 to 133.2
-                                                to 157.2
-FF      E2      192.4 to 271.4  214.0 to 283.9  -92.6 to        -51.1 to 39.1,
-                                                -54.2, 91.2     77.1 to 121.3
-                                                to 134.0
+SS      S17     331.8 to 423.9  367.0 to 498.0  -113.4 to       -40.2 to 96.6,
+                                                -23.8, 104.0    63.6 to 171.0
+                                                to 191.8
+TT      S17     257.7 to 342.1  273.9 to 362.9  -88.5 to        -53.3 to 50.0,
+                                                -31.9, 85.9     74.5 to 139.7
+                                                to 147.3
+FF      S17     213.7 to 297.7  222.6 to 292.3  -84.8 to        -58.9 to 32.6,
+                                                -28.0, 77.9     81.9 to 122.6
+                                                to 129.3
 ======  ======  ==============  ==============  ==============  ===============
 
 The input holds are large because the registers see the clock one
 insertion delay after the port. A neighbour's earliest clock-to-output
-(192.4 ps at FF) must cover the latest link hold (134.0 ps at FF) when
+(213.7 ps at FF) must cover the latest link hold (129.3 ps at FF) when
 both blocks are clocked at the same time. The model is written without the
 driving cells of the constraints, so the tile adds the delay of its own
 drivers. It also leaves out the path exceptions that end at a port, so its
@@ -269,8 +279,9 @@ straps, either with straps of its own on the same x positions or with Pad
 straps that cross them through V9. The straps are set in ``flow/pdn.tcl``
 (width 0.40 um, spacing 0.20 um, pitch 4.32 um, offset 1.08 um). The
 positions above were read from the final DEF and the abstract of L4, and
-the abstracts of L5, L6b, L7b and E2 hold the same straps (``make
-check-abstract`` compares the supply pins with the others).
+the abstracts of every later layout of the block, L8 among them, hold the
+same straps (``make check-abstract`` compares the supply pins with those of
+L4).
 
 The static drop limit of 3% per rail covers the tile grid and the block
 together, because their drops add. No split of the limit is fixed. The
@@ -282,10 +293,10 @@ what the block leaves.
 Rail   Run               Case                     Block drop   Share of 0.70 V  Left for the tile
                                                                                 grid within 3%
 =====  ================  =======================  ===========  ===============  ====================
-VDD    E2, S14           steady window, 107.0 mW  5.74 mV      0.82%            13.2 mV
-VSS    E2, S14           steady window, 107.0 mW  5.30 mV      0.76%            13.6 mV
-VDD    E2, reset power   core reset, 230.2 mW     8.75 mV      1.25%            10.2 mV
-VSS    E2, reset power   core reset, 230.2 mW     8.08 mV      1.15%            10.8 mV
+VDD    S17               steady window, 108.1 mW  4.90 mV      0.70%            14.0 mV
+VSS    S17               steady window, 108.1 mW  4.48 mV      0.64%            14.4 mV
+VDD    L8, reset power   core reset, 232.5 mW     8.75 mV      1.25%            10.2 mV
+VSS    L8, reset power   core reset, 232.5 mW     8.08 mV      1.15%            10.8 mV
 =====  ================  =======================  ===========  ===============  ====================
 
 Both drops are computed at the typical corner (0.70 V) with every M9 strap
@@ -296,29 +307,34 @@ specification*, section Power grid). The decoupling cells have no Liberty
 view and are counted in neither case. The workload case takes the steady
 window of the run ``test=workload``, cycles 30,307 to 31,307 (20,184 to
 20,850 ns), in which two inbound and one outbound wavelet pass each cycle
-with two core loads and a store. There the Liberty power is 62.9 mW, of
-which 41.4 mW is in the macros, and with the access power the drop stands
-for every bank accessed every cycle. Against 3% of the 0.63 V of the slow
-corner (18.9 mV) the tile grid keeps what the block's drop leaves.
+with two core loads and a store. There the Liberty power of L8 is
+64.0 mW, of which 41.4 mW is in the macros (S17), and with the access power
+the drop stands for every bank accessed every cycle. Against 3% of the
+0.63 V of the slow corner (18.9 mV) the tile grid keeps what the block's
+drop leaves. The drop record of S17 (``make drop-record``) places the
+worst VDD node at a clock buffer in the channel between banks 4 and 5, and
+the worst VSS node at a clock buffer in the channel between banks 6 and 7,
+both in the upper arm. During a core reset both worst nodes lie at the
+task table's macro.
 
 Releases 1.0 and 1.1 stated lower power at 1.4 GHz: 64.7 mW over the whole
 workload run on L4, and 99.6 mW in the steady window on L5 with a drop of
-4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound at 1.5 GHz,
-where the block draws 107.0 mW on L7b and E2 for the same energy a
-cycle. Release
-1.2 stated 106.8 mW on L6b with 7.23 mV on VDD and 6.43 mV on VSS. The
-power of the whole run is given by ``make whole-power`` and is 63.30 mW on
-E2 and on L7b (62.79 mW on L6b).
+4.05 mV on VDD and 4.43 mV on VSS. These drops are no bound at 1.5 GHz.
+In the steady window at 1.5 GHz, release 1.2 stated 106.8 mW on L6b with
+7.23 mV on VDD and 6.43 mV on VSS, and releases 1.3.1 and 1.4 stated
+107.0 mW on E2 with 5.74 mV on VDD and 5.30 mV on VSS. The power of the
+whole run is given by ``make whole-power``. It was 63.30 mW on E2 and
+62.79 mW on L6b, and has not been measured on L8.
 
 While a core reset lasts every macro clock gate is forced on, so all 35
 macros are clocked. The reset power run (``make reset-power``, configuration
 ``signoff/fmb_reset_power.toml``) takes its activity from the core reset of
-the run ``test=reset_core``, where the Liberty power is 186.1 mW, of which
-146.5 mW is in the macros. The share of the tile grid while a core reset
-lasts is what the block's drop on that run leaves of the slow corner's
+the run ``test=reset_core``, where the Liberty power of L8 is 188.4 mW, of
+which 146.5 mW is in the macros. The share of the tile grid while a core
+reset lasts is what the block's drop on that run leaves of the slow corner's
 18.9 mV. On release 1.1 the core reset drew 214.2 mW with 8.17 mV on VDD
-and 7.54 mV on VSS, and on release 1.2 (L6b) 231.3 mW with 8.75 mV on VDD
-and 8.08 mV on VSS.
+and 7.54 mV on VSS. On release 1.2 (L6b) it drew 231.3 mW and on E2
+230.2 mW, with the same drops as L8.
 
 Pin order
 =========
@@ -358,7 +374,7 @@ Edge             Pins  Layers   Span (um)                        Listed
 The core pins are 0.024 by 0.192 um, 0.192 um apart, and stand 0.072 um
 back from the notch edges inside the L. Counted from the notch corner, the
 first pin's centre lies 3.024 um away on each edge. Read from the notch
-corner, the order on E2 equals the order given under *Pins* in the
+corner, the order on L8 equals the order given under *Pins* in the
 specification, pin by pin. Along the north edge ``core_ld0`` comes first
 and then ``core_ld1``, and along the east edge ``core_st`` and then
 ``core_task``, each bus from bit 0. The other edges are ordered by the pin placer for wire length
@@ -371,44 +387,42 @@ Scan
 The block has full scan in 16 chains, and chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz with the same edges. In function mode both are 0.
-The chains below were traced on the final netlist of E2, and are those of
-L7b. The stitch
-balances the flops of each domain over its chains. The 131 spare flops (see
-`Spare cells and the metal revision`_) joined the 15 chains of
-``clk_core``, so these are longer than at release 1.2. On the netlist of
-E2 ``make check-scan`` shifted all 16 chains with no wrong bit (own checks
-after S14).
+The stitch balances the flops of each domain over its chains, and the 142
+spare flops of L8 (see `Spare cells and the metal revision`_) are part of
+the 15 chains of ``clk_core``. The chains below were traced on the final
+netlist of L8 by ``make check-scan``, which shifted all 16 of them with no
+wrong bit in the own checks of S17.
 
 =====  ============  =====  =========
 Chain  Clock         Flops  Inverts
 =====  ============  =====  =========
-0      ``clk_core``  919    yes
-1      ``clk_core``  920    no
-2      ``clk_core``  919    yes
-3      ``clk_core``  920    no
-4      ``clk_core``  919    yes
-5      ``clk_core``  919    yes
-6      ``clk_core``  920    no
-7      ``clk_core``  919    yes
-8      ``clk_core``  920    no
-9      ``clk_core``  919    yes
-10     ``clk_core``  919    yes
-11     ``clk_core``  920    no
-12     ``clk_core``  919    yes
-13     ``clk_core``  920    no
-14     ``clk_core``  919    yes
+0      ``clk_core``  920    no
+1      ``clk_core``  921    yes
+2      ``clk_core``  920    no
+3      ``clk_core``  921    yes
+4      ``clk_core``  920    no
+5      ``clk_core``  920    no
+6      ``clk_core``  921    yes
+7      ``clk_core``  920    no
+8      ``clk_core``  921    yes
+9      ``clk_core``  920    no
+10     ``clk_core``  920    no
+11     ``clk_core``  921    yes
+12     ``clk_core``  920    no
+13     ``clk_core``  921    yes
+14     ``clk_core``  920    no
 15     ``clk_reg``   93     yes
 =====  ============  =====  =========
 
-The 13,884 scan flops are ``SDFH`` cells, whose output is inverted, and
+The 13,899 scan flops are ``SDFH`` cells, whose output is inverted, and
 every chain holds an even number of inverters between its flops. A chain
 therefore inverts when it holds an odd number of flops. No chain holds a
 falling-edge flop, so the latency of a chain is its flop count in cycles.
 The 14 flops of the reset chains are not on any chain.
 
-In the shift mode the setup slack was +507.4 ps at SS and the hold slack
-+7.9 ps at FF in the release run S14 on E2, with 4 ns of the period outside
-the block at ``scan_in`` and ``scan_out``. In function mode ``scan_out``
+In the shift mode the setup slack was +512.4 ps at SS and the hold slack
++7.3 ps at FF in S17 on L8, with 4 ns of the period outside the block at
+``scan_in`` and ``scan_out``. In function mode ``scan_out``
 shows the inverted state of the last flop of each chain and changes with it,
 so the tile leaves it unobserved. Only the shift is timed and simulated.
 Capture is not a mode of the sign-off.
@@ -419,9 +433,9 @@ Bring-up
 
 1. Start both clocks. Hold ``rst_core_n`` and ``rst_reg_n`` low together on
    every tile for at least 4 cycles of ``clk_reg``, then release them.
-2. Read ID (0x464D_0002 at release 1.3.1, 0x464D_0001 up to release 1.3,
-   whose low byte is the metal revision) and CONFIG (20 engines). The first request is acknowledged once both resets have
-   ended. Write 1 to FRONT_STATUS to clear it, since it can read 1 after
+2. Read ID (0x464D_0002 from release 1.3.1, 0x464D_0001 up to release 1.3,
+   whose low byte is the metal revision) and CONFIG (20 engines). The first
+   request is acknowledged once both resets have ended. Write 1 to FRONT_STATUS to clear it, since it can read 1 after
    the tile reset.
 3. Write TASK[t] for every task that a stream will mark. The task table is
    not reset and is unknown after power-up.
@@ -441,8 +455,9 @@ Bring-up
    the stores.
 
 DISCARDED, DROPPED, REFUSED_PUSH and REFUSED_LANE count what software got
-wrong, and DROPPED also counts wavelets that a neighbour sent into a full
-receive FIFO. ENGINE_USE shows how many engines are reserved. After a core
+wrong. DISCARDED also counts the wavelets of an outbound stream that its
+route sends back down this tile's ramp, and DROPPED the wavelets that a
+neighbour sent into a full receive FIFO. ENGINE_USE shows how many engines are reserved. After a core
 reset alone, FRONT_STATUS is set, routes, the staging words and the task
 table are kept, and descriptors must be pushed again. The reset notice can
 still set FRONT_STATUS after ``rst_core_n`` rises, so software clears it no
@@ -452,13 +467,13 @@ earlier than allowed under *Registers* in *Fabric memory bridge interface*.
 Views delivered
 ===============
 
-``make eco-views`` writes every view of E2 into ``build/eco/views`` from
-the database of the ECO stage, and writes a view again when that database,
-the constraints or the scripts behind it change in content. ``make views``
-does the same for the base L7b into ``build/views``. The LEF abstract, the
-three Liberty files and the pin order of E2 are also committed under
+``make views`` writes every view of L8 into ``build/views`` from the
+routed database, and writes a view again when that database, the
+constraints or the scripts behind it change in content. The LEF abstract,
+the three Liberty files and the pin order are also committed under
 ``views/``, copied there by ``make release-views``. The GDS, netlist, SPEF
-and SDC are built by ``make eco-views`` only.
+and SDC are built by ``make views`` only. In S17 the sign-off found each
+committed file equal to the one that ``make views`` built.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +504,7 @@ and SDC are built by ``make eco-views`` only.
    * - GDS
      - ``fmb.gds``
      - no
-     - The merged layout of the ECO stage (of the finish stage for the
-       base). The fakeram macros are empty
+     - The merged layout of the finish stage. The fakeram macros are empty
        cells, since the kit has no layout of them.
    * - Netlist
      - ``fmb.v``
@@ -509,8 +523,7 @@ and SDC are built by ``make eco-views`` only.
      - The constraints of each mode, read with the extracted wires of the
        slow and fast corners and written out flat.
 
-``make eco-check-views`` (``make check-views`` for the base) fails
-unless the LEF size equals the die, no LEF
+``make check-views`` fails unless the LEF size equals the die, no LEF
 shape lies in the notch, every port has a LEF pin and a pin in each
 Liberty file, each Liberty file times inputs and outputs against
 ``clk_core``, each file carries its own corner's library name, voltage and
@@ -533,7 +546,7 @@ Spare clusters
 --------------
 
 A cluster is a row of 14 RVT cells side by side. The cells of cluster n
-(0 to 130) are named ``spare_<n>_<role>``.
+(0 to 141 on L8) are named ``spare_<n>_<role>``.
 
 ==========================  =======  ===========================================
 Role                        Cell     Use
@@ -566,41 +579,47 @@ One cluster lies beside each stream engine and each hub lane queue, two
 beside the route table and three each beside the register decode and the
 task trigger. Further clusters are added where a placed cell lies farther
 than 14 um from every cluster. ``make check-spares`` reports the figures
-below and fails on an incomplete cluster, a spare input moved to a
+below, read on L8 in the own checks of S17, and fails on an incomplete
+cluster, a spare input moved to a
 functional net, a spare flop off the clock tree, the enable tree or the
 chains, a distance over 25 um or a revision pair apart.
 
 =============================================  ========================
-Item                                           L7b
+Item                                           L8
 =============================================  ========================
-clusters                                       131
-spare cells                                    1,834
-spare cell area                                194.8 um2
-largest distance from a placed cell to a       19.49 um (limit 25 um)
+clusters                                       142
+spare cells                                    1,988
+spare cell area                                211.2 um2
+largest distance from a placed cell to a       14.54 um (limit 25 um)
 cluster
-decoupling cells                               46,015, 8,961.5 um2
+decoupling cells                               45,876, 8,816.4 um2
 =============================================  ========================
+
+No spare is used on L8, so each of the 142 clusters holds all of its cells
+for a change.
 
 Metal revision
 --------------
 
-ID bits 7:0 are the metal revision, 0x02 at release 1.3.1 and 0x01 at
+ID bits 7:0 are the metal revision, 0x02 from release 1.3.1 and 0x01 at
 release 1.3. Bit i is driven by one cell of a pair placed side by side
 under ``u_register_decode.u_revision.g_bit[i]``, a TIEHIx1 (``u_high``) and
-a TIELOx1 (``u_low``). The other cell of the pair has its output open.
+a TIELOx1 (``u_low``). The other cell of the pair has its output open. On
+L8 and N7 the ties come from the synthesis of ``rtl/revision_tie.sv`` at
+revision 0x02, so each bit is driven by the cell that its group name gives.
 
 ====  =====  ==================================================
-Bit   Value  Driven by at release 1.3.1
+Bit   Value  Driven by on L8 and N7
 ====  =====  ==================================================
-0     0      ``g_bit[0].g_high.u_low`` (TIELOx1)
-1     1      ``g_bit[1].g_low.u_high`` (TIEHIx1)
+0     0      ``g_bit[0].g_low.u_low`` (TIELOx1)
+1     1      ``g_bit[1].g_high.u_high`` (TIEHIx1)
 2-7   0      ``g_bit[i].g_low.u_low`` (TIELOx1) of each bit
 ====  =====  ==================================================
 
 A new revision is set by moving the wire of each bit that changes to the
 other cell of its pair. The instance names keep their ``g_high`` or
-``g_low`` from synthesis, so after release 1.3.1 the names of bits 0 and 1
-no longer give their value.
+``g_low`` from synthesis, so after such a change the name of a moved bit
+no longer gives its value.
 
 Decoupling cells
 ----------------
@@ -614,75 +633,20 @@ them out.
 ECO stage
 ---------
 
-A metal-only change goes through the ECO stage, a scripted stage that starts
-from the signed-off final database and a changed netlist. It maps each new
-gate and register onto the nearest unused spare of the same cell, repairs
-hold at FF with the spare delay cells only, reroutes the changed nets and
-writes a new database, GDS, netlist, SPEF, SDC and the list of spares it
-used. Its trial on release 1.3 is recorded in ``runs/eco_trial.rst``, and
-the change of release 1.3.1 in ``runs/eco_1_3_1.rst``.
-
-Release 1.3.1 change
---------------------
-
-The change of release 1.3.1 uses four spares of cluster 3, the first of
-the two clusters beside the route table, and rewires 35 pins on 15 nets.
-No cell was added, removed, moved or resized, and no delay cell was
-needed.
-
-=====================  ===========  ==========================================
-Spare                  Cell         Use at release 1.3.1
-=====================  ===========  ==========================================
-``spare_3_xor2``       XOR2x2       written bit 5 xor ``blocked``
-``spare_3_buffer``     BUFx4        drives 13 lane gates of the route table
-``spare_3_nor2``       NOR2x1       bit 5 for the register decode's staging
-                                    words
-``spare_3_tie_low``    TIELOx1      low level for one enable gate, shared with
-                                    the cluster's spare inputs
-=====================  ===========  ==========================================
-
-Left for the next change, every one unused and with its inputs tied:
-
-==================  ====  ========================================
-Cell                Left  Where
-==================  ====  ========================================
-``NAND2x1``         131   every cluster
-``NOR2x1``          130   every cluster but 3
-``INVx1``           262   every cluster
-``AOI22x1``         131   every cluster
-``OAI22x1``         131   every cluster
-``XOR2x2``          130   every cluster but 3
-``BUFx4``           130   every cluster but 3
-``BUFx2`` (delay)   393   every cluster
-``SDFHx1``          131   every cluster, on the clock tree and chains
-``TIEHIx1``         131   every cluster
-==================  ====  ========================================
-
-Cluster 4 beside the route table is untouched. ``make check-spares``, given
-the stage's list (``SPARES_USED``), fails unless the used spares are
-connected and every other spare is as placed.
-
-Only metal and via masks changed. ``make compare-masks`` compares the GDS
-of the rebuilt release 1.3 layout with that of E2 layer by layer, and fails
-on a difference in any layer that is not metal or via.
-
-=====  ==============  =====  ==============
-Layer  Changed shapes  Layer  Changed shapes
-=====  ==============  =====  ==============
-M2     102             V1     74
-M3     108             V2     139
-M4     80              V3     102
-M5     41              V4     69
-M6     16              V5     17
-M7     8               V6     20
-=====  ==============  =====  ==============
-
-The other 35 of the 47 layers, M1 and every front-end layer among them,
-are equal to release 1.3's, so a tile that holds release 1.3 needs these
-twelve masks for release 1.3.1.
+A metal-only change goes through the ECO stage, a scripted stage that
+starts from the signed-off final database and a changed netlist. It maps
+each new gate and register onto the nearest unused spare of the same cell,
+repairs hold at FF with the spare delay cells only, reroutes the changed
+nets and writes a new database, GDS, netlist, SPEF, SDC and the list of
+spares it used. The stage, its netlist edit, the digests that hold its base
+to a release and the comparison of masks run at commit 37b6f1f, where they
+made E2 of release 1.3.1 from L7b (``runs/eco_1_3_1.rst``). This tree's
+make has no target for them. ``make check-spares``, given the stage's
+list (``SPARES_USED``), fails unless the used spares are connected and
+every other spare is as placed.
 
 
-Known limits of release 1.3.1
+Known limits of release 1.4.1
 =============================
 
 The fakeram macros come with an abstract, a Liberty view at one typical
@@ -694,31 +658,29 @@ estimate.
    :widths: 28 16 56
 
    * - Limit
-     - Figure (E2)
+     - Figure (L8)
      - What it means for the tile
    * - Setup margin at SS
-     - +38.1 ps
-     - The worst path is the new path of release 1.3.1, from the register
-       decode's ``route_color[3]`` through the spare XOR into the route
-       table's ``entries[137]``. The paths of L7b follow: the read
-       registers of the bank slices to the hub's return registers (bank
-       11's ``read_data[10]`` to ``return_hold[106]``, +38.6 ps, eight
-       stages with no buffer), and the worst path into a macro at +39.5 ps
-       on E2 (the hub's ``launch_row[28]`` to an address pin of bank 20,
-       seven stages of which two are hold buffers). Its margin rests on the typical view derated by 10% at
-       every corner, as do the Liberty model's figures. The worst link
-       input is at +49.1 ps on L7b (``link_n_rx_data[2]``, a port buffer
-       and a hold buffer before the receive register), with the 390 ps of
-       the link budget outside the block.
+     - +11.2 ps (S17)
+     - The worst path is a link input, ``link_s_rx_data[2]`` through its
+       port buffer and four hold buffers into the router's
+       ``rx_data[66]``, with the 390 ps of the link budget outside the
+       block. ``make report-paths`` on L8 finds the worst path between
+       registers at +20.0 ps (the hub's ``current[1]`` into the store lane
+       queue's ``head_data[61]``, 17 stages) and the worst path into a
+       macro at +23.1 ps (the hub's ``launch_data[109]`` to a write data
+       pin of bank 17, nine stages of which five are hold buffers). The
+       margin of a path that touches a macro rests on the typical view
+       derated by 10% at every corner, as do the Liberty model's figures.
    * - Power
-     - 106.97 mW (S14), 230.2 mW during a core reset (reset power run on
-       E2)
+     - 108.1 mW (S17), 232.5 mW during a core reset (reset power run on
+       L8)
      - Liberty power at TT in the steady window of the workload run
-       (62.9 mW, 41.4 mW of it in the macros) or of the core reset
-       (186.1 mW), with no glitch power, plus the specification's 44.08 mW
+       (64.0 mW, 41.4 mW of it in the macros) or of the core reset
+       (188.4 mW), with no glitch power, plus the specification's 44.08 mW
        of macro access power in both cases.
    * - Static drop
-     - 0.82% (S14), 1.25% during a core reset (reset power run on E2)
+     - 0.70% (S17), 1.25% during a core reset (reset power run on L8)
      - Rests on the macro power above and on an ideal supply at all 49
        straps of each rail. The tile grid keeps within what is left of the
        3% (see `Power`_).
@@ -729,12 +691,11 @@ estimate.
    * - DRC sample
      - 97 of 484 windows a draw
      - The sign-off runs the deck on a sample of windows, and the part of
-       the die that no draw covers is not checked. On E2 the draw of S14
-       passed, and its 85,893 markers lie in 18 rule classes that stock
-       blocks also break and are not judged (85,888 on L7b's record run). The draw of S8 on
-       L6b and those of S6 and S7 on L5 passed (86,957 such markers in 19
-       classes on S7). On L4 of release 1.0 five draws passed with 79,903
-       to 85,973 such markers in 17 to 19 classes.
+       the die that no draw covers is not checked. The draw of S17 passed
+       on L8, and its 83,019 markers lie in 17 rule classes that stock
+       blocks also break and are not judged. On N7 the draw of S18 ran on 106 of
+       the die's 529 windows and passed, with 86,805 such markers in 18
+       classes.
    * - Fakeram macros in DRC and LVS
      - 35 black boxes
      - The macros are taken as their LEF pins. The kit has no LVS deck, so
@@ -745,39 +706,38 @@ estimate.
      - The SPEF files of the three corners hold the same wires, so only the
        cells differ between corners.
    * - Decoupling cells
-     - 46,015 cells, 8,961.5 um2
+     - 45,876 cells, 8,816.4 um2
      - The kit has no Liberty view of them, so their leakage is in neither
        the power nor the drop figures.
 
 The SRAM timing view can be slower than the fakeram's typical view by
-these amounts before L7b fails a check, read from the worst path of each
-class in the path record of L7b (``runs/timing_paths.rst``): the
-clock-to-output by 102.0 ps at SS (the SRAM-launched paths keep +112.2 ps,
-which the 10% derate of the view divides by 1.10), the setup time by
-39.4 ps at SS (the hub's ``launch_row`` paths into the address pins), and
-the hold time by 19.2 ps at FF at the bank macros (the grant index of
-bank 13's arbiter into the write data of bank 13). On E2 the paths into
-the address pins read +39.5 ps at SS in S14, and the other classes were
-not read again. A real SRAM view that stays within these margins at every
-corner keeps the block's timing as signed off.
+these amounts before L8 fails a check. They are read from the worst path
+of each class by ``make report-paths`` on L8, with the sign-off's
+extraction of S17. The clock-to-output may grow by 116.8 ps at SS (the
+SRAM-launched paths keep +128.5 ps, which the 10% derate of the view
+divides by 1.10), the setup time by 23.1 ps at SS (the hub's
+``launch_data`` paths into the write data pins of the banks), and the hold
+time by 21.6 ps at FF at the bank macros (the hub's ``launch_data[14]``
+into the write data of bank 7). A real SRAM view that stays within these
+margins at every corner keeps the block's timing as signed off.
 
 
 Derivative N50
 ==============
 
-N50 lays out the netlist of release 1.3.1 (ID 0x464D_0002) in a larger
-outline, for a tile whose compute core needs a notch of 110.16 um. Its
-ports and their behaviour, the registers, the clock and reset rules, the
-port budgets, the scan ports and shift, and the bring-up are those given
-above for the block. The figures that rest on the layout, the scan chains
-among them, are N50's own and are given in this section. The whole
-sign-off of N50's layout N5 (``make signoff-n50``, run N6) passed, and the
-figures named N6 come from it. The release run S16 on commit 37b6f1f
-rebuilt N50 and gave ``SIGNOFF PASS`` under the release bars with the same
-figures. N6R is the reset power run and N6W the power
-run over the whole workload, both on the same layout. The Liberty figures
-are read from the committed views, which N6 found equal to those built from
-N5.
+N50 lays out the block's netlist (ID 0x464D_0002) in a larger outline, for
+a tile whose compute core needs a notch of 110.16 um. Its ports and their
+behaviour, the registers, the clock and reset rules, the port budgets, the
+scan ports and shift, and the bring-up are those given above for the block.
+The figures that rest on the layout, the scan chains among them, are N50's
+own and are given in this section. N50's layout N7 was made from the same
+synthesis as L8, with N50's floorplan settings, which also build its scan
+enable tree of BUFx6f with a BUFx12f at its top (the block's is of BUFx4).
+Figures named S18 come from N7's whole sign-off. N6R and N6W are the
+reset power run and the power run over the whole workload on N5, N50's
+layout of release 1.4, and have not been run on N7. The Liberty figures
+are read from the committed views, which S18 found equal to those built
+from N7.
 
 The views of both layouts name the cell ``fmb`` (the LEF macro and the
 Liberty cell) and the Liberty libraries ``fmb_SS``, ``fmb_TT`` and
@@ -860,38 +820,39 @@ Liberty views at the least input slew.
      - ``clk_reg``, mean arrival
      - ``clk_reg``, Liberty (min to max)
    * - SS
-     - N6
-     - 246.2 ps
-     - 206.8 to 285.1
-     - 121.0 ps
-     - 102.6 to 118.0
+     - S18
+     - 265.8 ps
+     - 224.2 to 314.8
+     - 108.9 ps
+     - 93.7 to 112.5
    * - TT
-     - N6
-     - 192.4 ps
-     - 162.4 to 226.5
-     - 94.0 ps
-     - 81.5 to 90.2
+     - S18
+     - 208.8 ps
+     - 175.8 to 253.0
+     - 86.8 ps
+     - 76.0 to 93.1
    * - FF
-     - N6
-     - 164.9 ps
-     - 139.1 to 196.0
-     - 79.7 ps
-     - 70.7 to 76.7
+     - S18
+     - 178.9 ps
+     - 150.0 to 219.6
+     - 75.3 ps
+     - 67.3 to 82.9
 
-The registers at the ports lie within 13.5 ps of the mean arrival of their
-clock (limit 30 ps), and the worst register clock pin slew is 38.1 ps at TT
-(limit 60 ps).
+In S18 the registers at the ports lay within 18.2 ps of the mean arrival of
+their clock (limit 30 ps), the worst register clock pin slew was 33.0 ps at
+TT (limit 60 ps) and the clock skew 35.2 ps. The worst setup path at SS is
+a link input, ``link_n_rx_data[30]`` into the router's ``rx_data[30]``.
 
 ======  ======  ===========================  ===========================
 Corner  Run     Worst setup slack at 666 ps  Minimum period of
                                              ``clk_core``
 ======  ======  ===========================  ===========================
-SS      N6      +21.3 ps                     644.7 ps
-TT      N6      +91.5 ps                     574.5 ps
-FF      N6      +121.4 ps                    544.6 ps
+SS      S18     +17.1 ps                     648.9 ps
+TT      S18     +78.1 ps                     587.9 ps
+FF      S18     +100.8 ps                    565.2 ps
 ======  ======  ===========================  ===========================
 
-The Liberty views of N50 give these ranges, over every port of a group at
+The Liberty views of N7 give these ranges, over every port of a group at
 the least input slew and the least load.
 
 .. list-table::
@@ -905,23 +866,23 @@ the least input slew and the least load.
      - ``link_*`` input setup, hold
      - ``core_*`` input setup, hold
    * - SS
-     - N6
-     - 311.8 to 392.7
-     - 352.4 to 492.9
-     - -132.7 to -15.5, 93.8 to 200.1
-     - -31.6 to 116.0, 55.7 to 149.8
+     - S18
+     - 327.0 to 429.7
+     - 383.7 to 522.0
+     - -127.3 to -30.9, 106.1 to 197.1
+     - -59.3 to 82.7, 81.0 to 176.1
    * - TT
-     - N6
-     - 239.7 to 309.6
-     - 263.6 to 354.9
-     - -103.2 to -34.6, 89.7 to 150.2
-     - -43.8 to 67.6, 68.2 to 123.6
+     - S18
+     - 249.5 to 338.9
+     - 289.1 to 379.2
+     - -98.2 to -26.3, 82.9 to 150.7
+     - -59.7 to 44.6, 81.0 to 145.7
    * - FF
-     - N6
-     - 199.0 to 264.8
-     - 214.8 to 281.8
-     - -87.8 to -37.2, 81.7 to 130.1
-     - -49.6 to 39.2, 74.6 to 115.1
+     - S18
+     - 206.6 to 289.4
+     - 237.3 to 302.2
+     - -88.2 to -18.5, 69.9 to 130.9
+     - -64.9 to 26.2, 84.7 to 128.4
 
 N50 power
 ---------
@@ -964,25 +925,25 @@ check reported two M9 spacing violations between the two (x 109.96 to
      - Share of 0.70 V
      - Left for the tile grid within 3%
    * - VDD
-     - N6
-     - steady window, 107.5 mW
-     - 5.58 mV
-     - 0.80%
-     - 13.3 mV
+     - S18
+     - steady window, 108.1 mW
+     - 6.23 mV
+     - 0.89%
+     - 12.7 mV
    * - VSS
-     - N6
-     - steady window, 107.5 mW
-     - 5.39 mV
-     - 0.77%
-     - 13.5 mV
+     - S18
+     - steady window, 108.1 mW
+     - 6.36 mV
+     - 0.91%
+     - 12.5 mV
    * - VDD
-     - N6R
+     - N6R (N5)
      - core reset, 232.5 mW
      - 8.96 mV
      - 1.28%
      - 9.9 mV
    * - VSS
-     - N6R
+     - N6R (N5)
      - core reset, 232.5 mW
      - 8.27 mV
      - 1.18%
@@ -993,9 +954,10 @@ The cases, the window and the macro access power are those of the block
 Liberty view and are estimates. The core reset case is ``make
 n50-reset-power`` with ``signoff/fmb_n50_reset_power.toml``, and ``make
 n50-whole-power`` gives the power of the whole workload run (63.37 mW in
-N6W). The drop record of N6 (``make n50-drop-record``) places the worst VDD
-node at the clock gate of bank 22's macro, in the channel between banks 22
-and 23, and the worst VSS node at a clock buffer 1.72 um east of bank 15.
+N6W). Neither has been run on N7, so the core reset rows are those of N5.
+The drop record of S18 (``make n50-drop-record``) places the worst VDD node
+at the read clock gate of bank 22 and the worst VSS node at the clock gate
+of bank 22's macro, both in the channel between banks 22 and 23.
 
 N50 views
 ---------
@@ -1031,41 +993,38 @@ N50 spares and revision
 -----------------------
 
 N50 has the spare clusters, revision tie pairs and decoupling cells of the
-block, placed by the same stages on N50's placement. No spare is used.
-The figures below were read on layout N5 by ``make n50-check-own`` after
-N6.
+block, placed by the same stages on N50's placement, and its clusters also
+cover the clock pins of the SRAMs. No spare is used. The figures below
+were read on N7 by ``make n50-check-own`` in S18.
 
 =============================================  ==============================
-Item                                           N50
+Item                                           N7
 =============================================  ==============================
-clusters                                       146
-spare cells                                    2,044
-spare cell area                                217.1 um2
-largest distance from a placed cell to a       17.72 um (limit
+clusters                                       143
+spare cells                                    2,002
+spare cell area                                212.7 um2
+largest distance from a placed cell to a       21.97 um (limit
 cluster                                        25 um)
-decoupling cells                               46,744, 9,059.3 um2
-scan flops, spare flops included               13,899
+decoupling cells                               46,985, 9,089.2 um2
+scan flops, spare flops included               13,900
 =============================================  ==============================
 
 The 16 chains keep the block's ports and clocks, but their lengths are
-N50's own. After N6 ``make n50-check-own`` shifted all of them with no
-wrong bit.
+N7's own. In S18 ``make n50-check-own`` shifted all of them with no wrong
+bit.
 
 =============================  ============  =====  =======
 Chains                         Clock         Flops  Inverts
 =============================  ============  =====  =======
-1, 3, 6, 8, 11, 13             ``clk_core``  921    yes
-0, 2, 4, 5, 7, 9, 10, 12, 14   ``clk_core``  920    no
+1, 3, 5, 7, 9, 11, 13          ``clk_core``  921    yes
+0, 2, 4, 6, 8, 10, 12, 14      ``clk_core``  920    no
 15                             ``clk_reg``   93     yes
 =============================  ============  =====  =======
 
-ID reads 0x464D_0002 on N50 as on E2. On N50 the revision comes from the
-synthesis of the RTL of release 1.3.1, so each bit is driven by the cell
-that its group name gives: bit 1 by ``g_bit[1].g_high.u_high`` (TIEHIx1)
-and every other bit by ``g_bit[i].g_low.u_low`` (TIELOx1). A later
-revision is set on N50 by moving a bit's wire to the other cell of its
-pair, as on the block.
+ID reads 0x464D_0002 on N7 as on L8, and the revision ties of N7 are
+driven as given under `Metal revision`_. A later revision is set on N50 by
+moving a bit's wire to the other cell of its pair, as on the block.
 
-The limits given under `Known limits of release 1.3.1`_ hold for N50 as
-well, with N50's own figures in *Fabric memory bridge release notes*,
-section Release 1.4.
+The limits given under `Known limits of release 1.4.1`_ hold for N50 as
+well. N7's own figures are given in this section and in *Fabric memory
+bridge release notes*, section Release 1.4.1.

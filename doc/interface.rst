@@ -515,8 +515,9 @@ that arrives after the release is discarded.
 
 A wavelet that goes down a ramp lane is handled by the color's engine:
 
-* If the color owns no engine, or its engine runs an outbound stream, the
-  wavelet is discarded and counted in DISCARDED.
+* If the wavelet came up the ramp of this tile, the color owns no engine, or
+  its engine runs an outbound stream, the wavelet is discarded and counted in
+  DISCARDED.
 * If the color's engine runs an inbound stream, the wavelet is written to
   the stream's next address.
 * If the color's engine has no loaded stream, the wavelet waits at the head
@@ -618,6 +619,10 @@ Collisions
      - Discarded, counted in DISCARDED. Its credit is returned as usual.
    * - Wavelet on the ramp whose color's engine runs an outbound stream
      - Discarded, counted in DISCARDED. Its credit is returned as usual.
+   * - Wavelet of an outbound stream back down the ramp after its engine has
+       switched to the color's next stream or been released
+     - Discarded, counted in DISCARDED. The next stream of the color takes
+       none of it.
    * - Wavelet with an empty route
      - Popped unsent, counted in DROPPED, credit returned.
    * - Counter event close to a clearing write

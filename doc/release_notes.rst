@@ -8,6 +8,82 @@ one flat ASAP7 block at 1.5 GHz (1.4 GHz up to release 1.1) with 20 stream
 engines and 35 SRAM macros, inside an L-shaped outline of 212.76 um with a
 notch of 95.58 um.
 
+Release 1.4.1
+=============
+
+Release 1.4.1 mends one rule of ingress and lays out both outlines again.
+A wavelet of an outbound stream that comes back down the ramp of its own
+tile is discarded and counted whatever the state of its color's engine.
+Before, the lookup judged it by the engine alone, and the engine switches
+to the color's next stream, or is released, at the issue of the stream's
+last read, so the stream's last wavelets could be written as the first
+words of an inbound stream queued behind it or pushed after the release.
+The router now marks each wavelet that a ramp output takes from the ramp-up
+input, and the ramp-lane queue carries the mark to the lookup. The function
+is otherwise that of release 1.3.1, and the ID stays 0x464D_0002.
+
+===========================  =================================================
+Item                         Value
+===========================  =================================================
+Version                      1.4.1
+Commit                       8d68f86
+Sources                      ``rtl/`` and ``tb/`` with the lane rule and ID
+                             of release 1.3.1 and the mend; the reference
+                             model of release 1.3 with ``eco/model.patch``
+Layouts                      L8 of the block and N7 of N50, both from one
+                             synthesis of the tree's RTL
+Sign-off runs                S17 (``make signoff RECORD=1``) and S18
+                             (``make signoff-n50 RECORD=1``) from a clean
+                             checkout
+Verdict                      ``SIGNOFF PASS fmb: 29 passed`` and
+                             ``SIGNOFF PASS fmb_n50: 29 passed``; own checks
+                             of both pass; no run under ``--release`` yet
+===========================  =================================================
+
+Because the mend adds four flip-flops and changes the lookup, both layouts
+are new rather than a metal-only change of E2 and of release 1.4's N50. The
+block keeps its outline, pins and pin order, its floorplan settings
+(``flow/layouts/fmb.tcl``), spare clusters, revision ties and decoupling
+cells. N50 keeps its outline and settings but for the scan enable tree,
+which is built of BUFx6f with a BUFx12f at its top, because the BUFx4 tree
+left up to 344 ps of slew at SS on first-level inputs of the right arm.
+
+Flow changes
+------------
+
+* The clock tree stage moves each input port's buffer to its pin and makes
+  it a BUFx6f. A port that the placement repair had buffered got no port
+  buffer of its own, and its buffer could lie more than 100 um inside the
+  die, so the port drove the wire (N50's W link valid input missed setup by
+  3.5 ps).
+* ``make check-vt`` counts the SLVT share of each layout's final netlist
+  against the specification's 25%, as part of ``make check-own``, with two
+  broken cases in ``make check-own-broken``. Synthesis still counts its own
+  netlist.
+* Both layouts are made from the tree's synthesis. The reference model's
+  copy in ``build/reference`` replaces the patched copy of the sources.
+* ``make release`` runs the whole sign-off of the block with
+  ``signoff/fmb.toml`` and of N50 with ``signoff/fmb_n50.toml``. The ECO of
+  release 1.3.1, its digests and the mask comparison left the build, CI and
+  the release, and run at commit 37b6f1f.
+
+Targets of both layouts
+-----------------------
+
+=============================================  ==============  ==============
+Target                                         L8 (block)      N7 (N50)
+=============================================  ==============  ==============
+setup at SS, 666 ps                            +11.2 ps        +17.1 ps
+hold at FF                                     +7.3 ps         +9.1 ps
+power in the steady window, at most 108.27 mW  108.09 mW       108.11 mW
+SLVT share of the final netlist, at most 25%   14.46%          13.00%
+start utilization                              58.2%           57.8%
+port register skew, within 30 ps               9.7 ps          18.2 ps
+clock-pin slew at TT, at most 60 ps            28.0 ps         33.0 ps
+static drop on VDD, VSS, at most 3%            0.70%, 0.64%    0.89%, 0.91%
+signal wire                                    725.1 mm        763.2 mm
+=============================================  ==============  ==============
+
 Release 1.4
 ===========
 
@@ -390,11 +466,11 @@ Layout of the repository
    * - constraints/
      - SDC for the func and shift modes
    * - flow/
-     - floorplan, pins, grid, scan, placement, clock tree, routing, ECO stage, GDS
+     - floorplan, pins, grid, scan, placement, clock tree, routing, GDS, and the ECO stage of release 1.3.1, which runs at commit 37b6f1f
    * - flow/layouts/
      - floorplan settings of each layout (fmb.tcl for the block, n50.tcl for N50)
    * - eco/
-     - release 1.3.1: patches of the RTL, reference model and testbench, the netlist edit, the digest of the base DEF
+     - the reference model's patch (lane rule and ID of release 1.3.1), which make applies to a copy; the RTL and testbench patches, netlist edit and digests of release 1.3.1, which run at commit 37b6f1f
    * - scripts/
      - the project's own checks
    * - signoff/
@@ -408,7 +484,7 @@ Layout of the repository
    * - tests/
      - test inputs of the project's own checks, planted faults, the trial ECO's patch and netlist change
    * - views/
-     - released LEF, Liberty and pin order of release 1.3.1
+     - released LEF, Liberty and pin order of the block (fmb*) and of N50 (fmb_n50*)
 
 
 Release 1.3.1

@@ -65,7 +65,8 @@ standby copy, which becomes the active stream when the engine has none or when
 the active stream takes its last step. The engine is released at the last
 step of a stream when its color has nothing queued, loaded or being pushed. A
 push that finds no free engine is refused. A wavelet on a ramp lane is
-discarded and counted when its color owns no engine, or when the color's
+discarded and counted when it came up the tile's own ramp (a wavelet of one of
+its outbound streams), when its color owns no engine, or when the color's
 engine runs an outbound stream. Because of these rules a lane never waits for
 an engine that another color holds, nor for an outbound stream to end.
 
@@ -299,7 +300,13 @@ copy in the same cycle or, when the color has nothing left, releases the
 engine and clears the map entry. A wavelet whose color's engine has no loaded
 stream waits in the ramp-lane queue, and the lane with it. One whose color owns
 no engine, or whose engine runs an outbound stream, is discarded at the lookup
-and counted in DISCARDED.
+and counted in DISCARDED. The router marks each wavelet that a ramp output
+takes from the ramp-up input, and the mark travels with it through the
+ramp-lane queue, so the lookup discards such a wavelet whatever the state of
+its color's engine. The engine switches to its standby copy, or is released,
+at the issue of an outbound stream's last read, while that stream's last
+wavelets can still be in the outbound buffer, the router or the ramp-lane
+queue, and stay there while an output that the route names lacks credits.
 
 An engine is released only in a cycle in which its standby copy is empty, its
 queue is empty, the loader holds nothing for it, and no push for its color is
@@ -597,15 +604,15 @@ M4 to M7. M8 and M9 carry only supply straps.
 Derivative N50
 --------------
 
-N50 is a second layout of the netlist of release 1.3.1 (ID 0x464D_0002) for
-a tile generation whose compute core is larger. Its outline is a square of
+N50 is a second layout of the block's netlist (ID 0x464D_0002) for a tile
+generation whose compute core is larger. Its outline is a square of
 side 220.32 um with the southwest 0.50 S by 0.50 S (110.16 um) removed,
 derived under `Outline size`_. The function, the clocks and their targets,
 the port budgets, the power goal, the drop limit, the Vt mix, the routing
 layers, scan, the spare clusters, the revision ties and the decoupling cells
 are the block's, and so are the regions, the shape of the bank fields and
-the edges and order of the pins. The block ``fmb`` and its releases are not
-changed by it.
+the edges and order of the pins. N50's settings leave the block's layout
+unchanged.
 
 Both layouts are built by the same stage scripts. Each layout has a
 settings file under ``flow/layouts/`` that holds its floorplan choices, and
@@ -617,7 +624,7 @@ pitch, stay in ``flow/settings.tcl``.
 
 ======================  ==========================  ==========================
 Setting                 ``flow/layouts/fmb.tcl``    ``flow/layouts/n50.tcl``
-                        (block, L7b's values)       (N50)
+                        (block)                     (N50)
 ======================  ==========================  ==========================
 ``notch_share``         0.45                        0.50
 ``outline_side``        212.76 um                   220.32 um
@@ -631,19 +638,25 @@ Setting                 ``flow/layouts/fmb.tcl``    ``flow/layouts/n50.tcl``
 ``spare_macro_clock_``  none                        ``clk``: the SRAM clock
 ``pin``                                             pins are covered too
 ``scan_enable_fanout``  24                          16
+``scan_enable_buffer``  BUFx4                       BUFx6f
+``scan_enable_root_``   the same as the tree        BUFx12f
+``buffer``
 ``scan_enable_``        none                        INVx1 and INVx2 to INVx4,
 ``repeater_swaps``                                  BUFx2 and BUFx3 to BUFx4
 ``place_density``       0.62                        the same
 ``max_wire_length``     180 um                      the same
 ======================  ==========================  ==========================
 
-The last three rows are N50's answers to its first sign-off runs. A group
+The scan enable rows are N50's answers to its sign-off runs. A group
 of 24 scan enable loads spanned the right field and gave the spare flops'
 scan enable pins 364 ps of slew at SS (limit 320 ps), and an ``INVx1``
 that the wire length repair put on the enable gave ten pins 344 ps. Both
 modes hold the enable constant, so no repair sees these slews: the
 repeaters are made stronger after the repair and the enable tree is then
-kept untouchable. The tree stage moves each SRAM's clock gate beside its
+kept untouchable. On N7 a tree of BUFx4 left 344 ps at first-level inputs
+of the right arm, and one of BUFx6f 325 ps at the far end of its single
+top-level net, so N50's tree is built of BUFx6f with a BUFx12f at its top.
+The tree stage moves each SRAM's clock gate beside its
 macro's clock pin, which left the gate of bank 8 27.4 um from the nearest
 spare cluster, so the clusters also cover those pins.
 
@@ -690,9 +703,9 @@ them for N50.
 
 The farthest banks (8 and 9, 22 and 23) lie about 8 um farther from the
 notch corner, by Manhattan distance, than in the block. That is about
-20 ps at SS (est.) of the block's setup margin of +38.1 ps, within which
-the load latency of six cycles must still hold. On N50 the hub-to-bank
-paths keep +31.4 ps at SS, 8 ps less than on L7b.
+20 ps at SS (est.), within which the load latency of six cycles must still
+hold. On N50's layout of release 1.4 (N6) the hub-to-bank paths kept
++31.4 ps at SS, 8 ps less than on L7b.
 
 Every edge keeps its ports and release 1.0's pin order. The pins of an
 outer edge are spread in that order over the span that the settings give,
@@ -965,9 +978,9 @@ The layout stages derived S from the synthesized netlist, in steps of
 (55,503 synthesized cells).
 
 The derivative N50 (see `Derivative N50`_) follows the same rule with a
-notch of 0.50 S, snapped to two rows (0.54 um). Its netlist is the patched
-copy's synthesis of release 1.3.1, with 8,497 um2 of cells and the same
-12,045.9 um2 of macros. The core is the L 1.08 um inside the die, of area
+notch of 0.50 S, snapped to two rows (0.54 um). Its outline was frozen
+from the synthesis of the sources of release 1.3.1, with 8,497 um2 of cells
+and the same 12,045.9 um2 of macros. The core is the L 1.08 um inside the die, of area
 (S - 2.16)\ :sup:`2` - notch\ :sup:`2`. The first trial side,
 ((8,497 + 12,045.9) / 0.58 / (1 - 0.50\ :sup:`2`))\ :sup:`1/2` = 217.3 um,
 is rounded up to the next step, and the side grows from there.
@@ -981,7 +994,8 @@ S (um)      Notch (um)  Core (um2)  Utilization
 ==========  ==========  ==========  ===========
 
 S = 220.32 um is therefore the smallest side, with about 23 um2 of cells
-left below 58%. The notch is 110.16 um (204 x 0.54 um).
+left below 58%. The notch is 110.16 um (204 x 0.54 um). The netlist of
+release 1.4.1 has 8,461 um2 of cells, which fill 57.8%.
 
 ==========================  ==================  ==================
 Item                        Block               N50
@@ -991,8 +1005,8 @@ notch                       95.58 um            110.16 um
 die, bounding square        45,266.8 um2        48,540.9 um2
 die, L area                 36,131.3 um2        36,405.7 um2
 core (L, 1.08 um inside)    35,217 um2          35,458.6 um2
-start utilization, cells    58.3%               57.9%
-of release 1.3.1
+start utilization,          58.2%               57.8%
+release 1.4.1
 ==========================  ==================  ==================
 
 N50's die limit is 48,541 um2, and its outline is frozen with it. Like the
@@ -1072,6 +1086,11 @@ release 1.2 each answer a line of the path record at 666 ps
        levels. Four copies of ``launch_row`` and ``launch_data`` (about 600
        flops, 175 um2) would take the start utilization past 58.5%.
 
+From release 1.4.1 the tree stage also moves each input port's buffer to
+its pin and makes it a BUFx6f. A port that the placement repair had
+already buffered gets no port buffer of its own, and that buffer could lie
+more than 100 um inside the die, so the port drove the whole wire.
+
 Release 1.3 is a fourth freeze. Its one RTL change is the metal revision:
 the ID register's low byte comes from the tie cells of ``revision_tie``
 instead of a constant, so that a later change of function can set a new
@@ -1082,10 +1101,9 @@ utilization of 58.3%. The spare clusters (194.8 um2) and the decoupling
 cells are not part of the synthesized netlist, and their areas are reported
 beside it.
 
-Release 1.3.1 leaves ``rtl/`` at the fourth freeze. Its change is
-``eco/rtl.patch``, made in metal on the base of release 1.3 (see Lane rule
-of revision 0x02). The patched copy's synthesis is what the start
-utilization counts for it.
+From release 1.4.1 the lane rule of release 1.3.1 (see Lane rule of
+revision 0x02) and the mend of the ramp lookup are part of ``rtl/``. Their
+synthesis gives 8,461 um2 of cells, a start utilization of 58.2%.
 
 ==========================  ===============================================
 Item                        Value
@@ -1264,14 +1282,16 @@ compares the result with the base database. A trial of the stage on the
 layout of release 1.3, which is not released, is recorded in
 ``runs/eco_trial.rst``.
 
-The change of release 1.3.1 is kept apart from the frozen design. Its RTL,
-reference model and testbench changes are patches in ``eco/`` that make
-applies to a copy of ``rtl/``, ``model/`` and ``tb/`` under the ECO's build
-folder, and ``eco/netlist.tcl`` makes the changed netlist from the base
-database. The copy's synthesis is what the equivalence check compares the
-ECO's netlist with. The base is rebuilt from the tree and must equal the
-final DEF of release 1.3, whose digest is ``eco/base.sha256``, before the
-stage runs.
+Release 1.3.1 made its change this way on layout L7b. Its RTL, reference
+model and testbench changes were patches in ``eco/`` applied to a copy of
+the sources, ``eco/netlist.tcl`` made the changed netlist from the base
+database, and the base had to equal the final DEF of release 1.3 by the
+digest in ``eco/base.sha256``. From release 1.4.1 the RTL and testbench
+changes are part of ``rtl/`` and ``tb/`` and both layouts are laid out
+anew, so the ECO stage, its netlist edit and its digests run only at commit
+37b6f1f (release 1.4). The reference model stays as locked at release 1.3,
+and make applies ``eco/model.patch`` to a copy of it in ``build/reference``,
+which the sign-off's design file names.
 
 Lane rule of revision 0x02
 --------------------------
@@ -1341,7 +1361,13 @@ that a core reset loses, at most the one in each W and S extra stage.
        counts whose low bits are zero, one-word and two-word streams back to
        back on one color on both lanes, ramp lane 1 stalled on the loader by
        streams shorter than a load, ``COLOR_MAP`` after each release, and
-       outbound streams.
+       outbound streams. Outbound streams routed to their own ramp come back
+       with an inbound stream of the color queued behind them (``clk_reg``
+       at twice the ``clk_core`` period, and at the rated clocks with the N
+       neighbour holding its credits, on both lanes) or pushed after the
+       release while the E neighbour holds its credits (both lanes, the
+       second on another engine). DISCARDED, the inbound stream's words and
+       its task are checked before its own wavelets arrive.
    * - ``engines``
      - More colors than engines, refused pushes, full queues (six pushes
        accepted), discarded wavelets, pushes swept cycle by cycle across the
@@ -1362,7 +1388,7 @@ that a core reset loses, at most the one in each W and S extra stage.
    * - ``registers``
      - Access, latency and reset value of every register, refused ramp-lane
        changes during a stream, route, task and descriptor writes while in
-       use. The bench of release 1.3.1 (``eco/tb.patch``) adds, on color 17
+       use. From release 1.3.1 the run adds, on color 17
        while it owns an engine, lane changes in both directions that take
        the new directions under traffic, keep the lane and count in
        REFUSED_LANE, one that turns the ramp off and on again, and a write

@@ -50,6 +50,16 @@ N5     8100e2d         20       N50 groups   +21.3     0         +8.7      0    
 N6     ffbba1a         20       N6 PASS      +21.3     0         +8.7      0     0    10,977*    floorplan_n50.rst, signoff.rst
 S15    2ea9937         20       S15 PASS     +21.3     0         +8.7      n/r   0    10,977*    signoff.rst
 S16    37b6f1f         20       S16 PASS     +21.3     0         +8.7      n/r   0    10,977*    signoff.rst
+L8a    4f4092a         20       layout chk   +13.3     0         +7.7      n/r   0    10,914*    layouts_1_4_1.rst
+N7a    4f4092a         20       route rep.   -3.5      -3.5      +8.4      n/r   0    n/r        layouts_1_4_1.rst
+L8b    33b0736         20       layout chk   -0.02     -0.02     +7.2      n/r   0    10,879*    layouts_1_4_1.rst
+N7b    33b0736         20       layout chk   +8.5      0         +7.2      n/r   0    10,979*    layouts_1_4_1.rst
+L8     428110d         20       layout chk   +11.2     0         +7.3      n/r   0    10,926*    layouts_1_4_1.rst
+N7c    428110d         20       layout chk   +19.8     0         +4.3      n/r   0    10,956*    layouts_1_4_1.rst
+N7d    428110d~        20       layout chk   +27.4     0         +8.9      n/r   0    11,005*    layouts_1_4_1.rst
+N7     8b7d92d         20       layout chk   +17.1     0         +9.1      n/r   0    10,946*    layouts_1_4_1.rst
+S17    8d68f86         20       S17 PASS     +11.2     0         +7.3      n/r   0    10,926*    signoff.rst
+S18    8d68f86         20       S18 PASS     +17.1     0         +9.1      n/r   0    10,946*    signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3
