@@ -27,7 +27,7 @@ passed``, and the own checks of each layout passed after its run. The core
 reset of L8 was run in the same clone with ``make reset-power``. Figures
 named S17 or S18 come from these runs, and figures named by a make target
 were read on L8 or N7 with that target. A figure named E2 or N5, or by one
-of their runs (N6R, N6W), was measured on that earlier layout and has not
+of their runs (N6W), was measured on that earlier layout and has not
 been measured on L8 or N7.
 
 L8 replaces layout E2 of releases 1.3.1 and 1.4. It keeps the outline,
@@ -733,9 +733,10 @@ The figures that rest on the layout, the scan chains among them, are N50's
 own and are given in this section. N50's layout N7 was made from the same
 synthesis as L8, with N50's floorplan settings, which also build its scan
 enable tree of BUFx6f with a BUFx12f at its top (the block's is of BUFx4).
-Figures named S18 come from N7's whole sign-off. N6R and N6W are the
-reset power run and the power run over the whole workload on N5, N50's
-layout of release 1.4, and have not been run on N7. The Liberty figures
+Figures named S18 come from N7's whole sign-off, and the core reset rows
+from ``make n50-reset-power`` on N7 after it. N6W is the power run over
+the whole workload on N5, N50's layout of release 1.4, and has not been run
+on N7. The Liberty figures
 are read from the committed views, which S18 found equal to those built
 from N7.
 
@@ -937,14 +938,14 @@ check reported two M9 spacing violations between the two (x 109.96 to
      - 0.91%
      - 12.5 mV
    * - VDD
-     - N6R (N5)
-     - core reset, 232.5 mW
+     - N7, reset power
+     - core reset, 232.1 mW
      - 8.96 mV
      - 1.28%
      - 9.9 mV
    * - VSS
-     - N6R (N5)
-     - core reset, 232.5 mW
+     - N7, reset power
+     - core reset, 232.1 mW
      - 8.27 mV
      - 1.18%
      - 10.6 mV
@@ -954,7 +955,8 @@ The cases, the window and the macro access power are those of the block
 Liberty view and are estimates. The core reset case is ``make
 n50-reset-power`` with ``signoff/fmb_n50_reset_power.toml``, and ``make
 n50-whole-power`` gives the power of the whole workload run (63.37 mW in
-N6W). Neither has been run on N7, so the core reset rows are those of N5.
+N6W on N5, not run on N7). On N7 the core reset drew 232.1 mW, with the
+same drops as on N5.
 The drop record of S18 (``make n50-drop-record``) places the worst VDD node
 at the read clock gate of bank 22 and the worst VSS node at the clock gate
 of bank 22's macro, both in the channel between banks 22 and 23.

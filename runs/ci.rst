@@ -320,3 +320,14 @@ N50 took 18 s, 43 s and 21 s, and the broken case of the block's proof
 ended not equivalent (exit 1). The other long entries were N50's flow
 (689 s), the mutants of the tree (612 s) and of the patched copy (606 s),
 and the early checks of the block (433 s) and of N50 (356 s).
+
+C20, ``.ci/run`` on a clean clone of ``ab47ae2`` (release 1.4.1, with the
+sign-off record of S17 and S18) with an empty environment and nothing else
+running, passed every entry in 16 min 37 s (169 CPU-min). The ECO, its
+bench and mutants, the digests and the mask comparison have left CI, so it
+builds one synthesis, the block and N50. The longest entries were the
+layout checks of N50 (569 s) and of the block (542 s), side by side,
+N50's flow through GDS (387 s), the mutants (304 s) and the early checks
+of the block (263 s) and of N50 (252 s). The machine of that day ran the
+same work faster than that of C19, so the two runs' times are not a
+comparison of the builds.

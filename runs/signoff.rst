@@ -733,3 +733,88 @@ An earlier release run, S15, made in the same way on commit ``2ea9937``
 documents, run records and one comment in ``flow/layouts/n50.tcl``), gave
 the same two verdicts in 74 min 45 s on the machine of that day. Its logs
 were not kept, so S16 is the release run that the documents name.
+
+S17 and S18: whole runs of L8 and N7 (release 1.4.1)
+----------------------------------------------------
+
+S17 is ``make signoff RECORD=1 THREADS=4 SIGNOFF_JOBS=8`` and S18
+``make signoff-n50 RECORD=1 THREADS=4 SIGNOFF_JOBS=8``, one after the other,
+in a clean clone of ``8d68f86`` with an empty home folder and environment.
+The clone first ran ``make release`` with ``RECORD=1``, which synthesized and
+laid out both layouts (14 min 43 s) and then stopped at each sign-off,
+because a run under the release bars compares its figures with the record
+and must not write it:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+S17 and S18 then ran on those layouts and wrote ``runs/signoff.csv``. S17
+took 34 min 1 s and S18 37 min 36 s, with at most 19 GB in use. Both
+layouts are those of the layout runs L8 and N7 (``runs/layouts_1_4_1.rst``):
+the final DEF of each equals the one made in the working tree. The lock check had
+nothing to compare in the clone, which has no locked limits beside it, and
+passed on the same commit's sources in the working tree's bench runs. A run
+under ``--release`` was not made for these layouts. The SRAM timing and
+power rest on the fakeram abstract and its single-corner model, so the
+timing, power and drop figures are estimates.
+
+==========================  ===================  ===================
+Figure                      L8 (S17)             N7 (S18)
+==========================  ===================  ===================
+setup at SS                 +11.2 ps             +17.1 ps
+hold at FF                  +7.3 ps              +9.1 ps
+shift setup at SS           +512.4 ps            +502.9 ps
+power, steady window        108.09 mW            108.11 mW
+cell power                  22.58 mW             22.60 mW
+static drop VDD, VSS        0.70%, 0.64%         0.89%, 0.91%
+port register skew (SS)     9.7 ps               18.2 ps
+clock-pin slew (TT)         28.0 ps              33.0 ps
+signal wire                 725.1 mm             763.2 mm
+SLVT, final netlist         14.46% of 78,977     13.00%
+mutants                     29 of 30, 20 of 20   29 of 30, 20 of 20
+coverage, lines, branches   99.79%, 98.32%       99.79%, 98.32%
+==========================  ===================  ===================
+
+The worst setup paths are link inputs to their receive registers
+(``link_s_rx_data[2]`` on L8, ``link_n_rx_data[30]`` on N7), and the worst
+hold paths scan paths between load-lane queue registers.
+
+L8, ``signoff/fmb.toml`` (excerpt)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  electrical   13 of 13 items passed, 281 s
+    PASS  slack        42 of 42 items passed, 285 s
+    PASS  bench        16 of 16 items passed, 473 s
+    PASS  clocks       16 of 16 items passed, 946 s
+    PASS  power        4 of 4 items passed, 1261 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    PASS  gatesim      24 of 24 items passed, 1514 s
+    PASS  drc          3 of 3 items passed, 1567 s
+            note: 83019 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1712 s
+    PASS  faults       9 of 9 items passed, 270 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fmb: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+N7, ``signoff/fmb_n50.toml`` (excerpt)::
+
+    PASS  equiv        6 of 6 items passed, 287 s
+    PASS  electrical   13 of 13 items passed, 313 s
+    PASS  slack        42 of 42 items passed, 316 s
+    PASS  bench        16 of 16 items passed, 507 s
+    PASS  power        4 of 4 items passed, 1434 s
+    PASS  clocks       16 of 16 items passed, 1537 s
+    PASS  ir           2 of 2 items passed, 1596 s
+    PASS  gatesim      24 of 24 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 1793 s
+    PASS  mutants      2 of 2 items passed, 1916 s
+    PASS  faults       9 of 9 items passed, 264 s
+    SIGNOFF PASS fmb_n50: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The reset power run of L8 (``make reset-power`` in the same clone after
+S17) gave 232.5 mW during the core reset and a drop of 1.25% on VDD and
+1.15% on VSS. The reset power run of N7 (``make n50-reset-power``
+after S18) gave 232.1 mW and 1.28% on VDD and 1.18% on VSS.

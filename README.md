@@ -8,64 +8,67 @@ banks. Outbound streams read the store and send wavelets back up the ramp,
 and the highest-priority ready task is offered to the core. The block is one
 flat ASAP7 level at 1.5 GHz (666 ps at SS, 0.63 V, 100 C) with 35 SRAM
 macros, inside an L-shaped outline (a square of side 212.76 um with the
-southwest 45% x 45% notched out). Release 1.3.1 changes one rule of the
-route table in metal alone, on the base layers of release 1.3.
+southwest 45% x 45% notched out).
 
-Release 1.4 adds a derivative layout N50 of the release-1.3.1 netlist for
-a tile generation with a larger compute core. N50 is a square of side
-220.32 um with its southwest 50% x 50% notched out (notch 110.16 um), built
-by the same stages with its own settings (`flow/layouts/n50.tcl`). The
-block `fmb` and its releases stay as they are, held to the digests of
-their release runs.
+The derivative N50 is the same netlist in a square of side 220.32 um with
+its southwest 50% x 50% notched out (notch 110.16 um), for a tile
+generation with a larger compute core. It is built by the same stages with
+its own settings (`flow/layouts/n50.tcl`).
 
-<img src="runs/fmb_routed.png" width="320" alt="routed layout E2: bank fields at the arm tips, hub cells in green, empty notch at the southwest"> <img src="runs/fmb_n50_routed.png" width="320" alt="routed layout N50 with the larger notch at the southwest">
+Release 1.4.1 discards every wavelet of an outbound stream that comes back
+down the ramp of its own tile, also after the stream's engine has moved on
+to the color's next stream, and lays out both outlines again from that RTL:
+layout L8 of the block and layout N7 of N50. The function is otherwise that
+of release 1.3.1 (ID 0x464D_0002).
 
-The routed layouts E2 of release 1.3.1 (left) and N50 (right), with the
-signal wires in grey, the macros in yellow and the cells of the hub in green.
+<img src="runs/fmb_routed.png" width="320" alt="routed layout L8: bank fields at the arm tips, hub cells in green, empty notch at the southwest"> <img src="runs/fmb_n50_routed.png" width="320" alt="routed layout N7 of N50 with the larger notch at the southwest">
+
+The routed layouts L8 (left) and N7 of N50 (right), with the signal wires
+in grey, the macros in yellow and the cells of the hub in green.
 
 ## Targets and measured results
 
-E2's figures (release 1.3.1, commit 14db5f7) come from its release run S14,
-and N50's from its whole run N6 (`make signoff-n50 RECORD=1` on commit
-ffbba1a), unless the run column names another run. The release run S16,
-`make release` from a clean checkout of the release-1.4 commit 37b6f1f,
-gave `SIGNOFF PASS` under the release bars for E2 (32 checks passed) and
-N50 (31 checks passed), with the own checks of both passing and the same
-figures; later commits add only run records and the documents that name
-S16. The SRAM timing and power rest on the fakeram abstract and its
-single-corner model, so every timing, power and drop figure is an estimate.
-[runs/runs.rst](runs/runs.rst) lists every run, and the
+Every figure comes from the whole sign-off runs S17 of L8
+(`make signoff RECORD=1`) and S18 of N7 (`make signoff-n50 RECORD=1`), both
+from a clean checkout of commit 8d68f86, which gave `SIGNOFF PASS fmb: 29
+passed` and `SIGNOFF PASS fmb_n50: 29 passed` with the own checks of both
+passing, unless the run column names another run. A release run under the
+release bars (`make release`) has not been made for these layouts. Later
+commits add only the sign-off record, run records and documents. The SRAM timing and power
+rest on the fakeram abstract and its single-corner model, so every timing,
+power and drop figure is an estimate. [runs/runs.rst](runs/runs.rst) lists
+every run, [runs/layouts_1_4_1.rst](runs/layouts_1_4_1.rst) records the
+mend and the layout runs of release 1.4.1, and the
 [release notes](doc/release_notes.rst) give each release in detail.
 
-| target (specification) | 1.3.1 (E2) | run | N50 | run |
-|---|---|---|---|---|
-| power in the steady window at TT, macro access power included, at most 108.27 mW | 106.97 mW | S14, S16 | 107.46 mW | N6, S16 |
-| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup +38.1 ps at SS | S14, S16 | setup +21.3 ps at SS | N6, S16 |
-| hold also met at FF | hold +7.9 ps at FF | S14, S16 | hold +8.7 ps at FF | N6, S16 |
-| register clock 100 MHz, scan shift 100 MHz | met, shift setup +507.4 ps at SS | S14, S16 | met, shift setup +515.4 ps at SS | N6, S16 |
-| two inbound wavelets a cycle sustained | 2,000 a thousand cycles | S14, workload run | 2,000 a thousand cycles | N6, workload run |
-| one outbound wavelet a cycle sustained | 1,000 a thousand cycles | S14, workload run | 1,000 a thousand cycles | N6, workload run |
-| core load latency at most 6 cycles to any bank | 6 cycles | S14, S16 | 6 cycles | N6, S16 |
-| one-cycle nine-request round-robin bank arbitration | built so, `+test=banks` passes | S14, S16 | built so, `+test=banks` passes | N6, S16 |
-| SLVT at most 25% of cells | 12.49% of the final netlist | S14, S16 | 11.65% of the final netlist | N6, S16 |
-| starting utilization 58% over the L | 58.3% | S14, S16 | 57.9% | N6, S16 |
-| outline fixed at RTL freeze (die at most 45,267 um2) | die 45,266.8 um2, outline and pins kept | S14, S16 | die 48,540.9 um2 (N50 limit 48,541), pins in release 1.0's order on every edge | N6, S16 |
-| a change of function in metal only on the base layers of release 1.3 | 12 of 47 layers changed, all metal or via | S14, S16 | not applicable, a new layout of the same netlist | n/a |
-| planned 78,000 cells, `ENGINES` 2 to 20 | 56,339 synthesized cells at `ENGINES` = 20 | S14, S16 | the same 56,339 synthesized cells | N6, S16 |
-| full scan, 16 chains (15 on `clk_core`, 1 on `clk_reg`) | 16 chains shift | S14, S16 | 16 chains shift | N6, S16 |
-| registers on port paths within 30 ps of the mean arrival | 15.9 ps | S14, S16 | 13.5 ps | N6, S16 |
-| clock-pin slew at most 60 ps at TT | 50.2 ps | S14, S16 | 38.1 ps | N6, S16 |
-| static IR drop at most 3% per rail, every bank accessed every cycle | 0.82% on VDD, 0.76% on VSS | S14, S16 | 0.80% on VDD, 0.77% on VSS | N6, S16 |
-| the same during a core reset, all 35 macros clocked | 1.25% on VDD, 1.15% on VSS | reset power on E2 | 1.28% on VDD, 1.18% on VSS | reset power on N50 (N6R) |
-| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7, 705.3 mm | S14, S16 | signals on M2 to M7, 730.9 mm | N6, S16 |
-| DRC and LVS clean | no marker beyond a stock block's classes, LVS passes | S14, S16 | no marker beyond a stock block's classes, LVS passes | N6, S16 |
-| no control output unknown after reset | 31 outputs known | S14, S16 | 31 outputs known | N6, S16 |
-| spare cells for a metal change | 4 of 1,834 used | S14, S16 | 146 clusters, 2,044 cells, none used | N6, S16 |
-| ID 0x464D_0002 (metal revision 0x02) | reads 0x464D_0002, proofs pass | S14, S16 | reads 0x464D_0002, proofs pass | N6, S16 |
-| new lane rule checked in simulation | RTL and gate simulation pass | S14, S16 | RTL and gate simulation pass | N6, S16 |
-| hand-off views | equal to the rebuilt ones | S14, S16 | equal to the rebuilt ones | N6, S16 |
-| mutants | 29 of 30, 20 of 20 in control logic | S14, S16 | 29 of 30, 20 of 20 in control logic | N6, S16 |
-| planted faults | 9 of 9 caught | S14, S16 | 9 of 9 caught | N6, S16 |
+| target (specification) | block, L8 | N50, N7 | run |
+|---|---|---|---|
+| power in the steady window at TT, macro access power included, at most 108.27 mW | 108.09 mW | 108.11 mW | S17, S18 |
+| core clock 1.5 GHz (666 ps) at SS, 0.63 V, 100 C | setup +11.2 ps at SS | setup +17.1 ps at SS | S17, S18 |
+| hold also met at FF | hold +7.3 ps at FF | hold +9.1 ps at FF | S17, S18 |
+| register clock 100 MHz, scan shift 100 MHz | met, shift setup +512.4 ps at SS | met, shift setup +502.9 ps at SS | S17, S18 |
+| two inbound wavelets a cycle sustained | 2,000 a thousand cycles | 2,000 a thousand cycles | S17, S18, workload run |
+| one outbound wavelet a cycle sustained | 1,000 a thousand cycles | 1,000 a thousand cycles | S17, S18, workload run |
+| core load latency at most 6 cycles to any bank | 6 cycles | 6 cycles | S17, S18 |
+| one-cycle nine-request round-robin bank arbitration | built so, `+test=banks` passes | built so, `+test=banks` passes | S17, S18 |
+| SLVT at most 25% of cells | 14.46% of the final netlist (`make check-vt`) | 13.00% of the final netlist | S17, S18 own checks |
+| starting utilization 58% over the L | 58.2% | 57.8% | S17, S18 own checks |
+| outline fixed at RTL freeze (die at most 45,267 um2; N50 at most 48,541 um2) | die 45,266.8 um2, pins in release 1.0's places and order | die 48,540.9 um2, pins in release 1.0's order on every edge | S17, S18 |
+| planned 78,000 cells, `ENGINES` 2 to 20 | 55,999 synthesized cells at `ENGINES` = 20 | the same netlist | S17, S18 |
+| full scan, 16 chains (15 on `clk_core`, 1 on `clk_reg`) | 16 chains shift | 16 chains shift | S17, S18 own checks |
+| registers on port paths within 30 ps of the mean arrival | 9.7 ps | 18.2 ps | S17, S18 |
+| clock-pin slew at most 60 ps at TT | 28.0 ps | 33.0 ps | S17, S18 |
+| static IR drop at most 3% per rail, every bank accessed every cycle | 0.70% on VDD, 0.64% on VSS | 0.89% on VDD, 0.91% on VSS | S17, S18 |
+| the same during a core reset, all 35 macros clocked | 1.25% on VDD, 1.15% on VSS | 1.28% on VDD, 1.18% on VSS | `make reset-power`, `make n50-reset-power` after S17 |
+| routing on M1 to M7, M8 and M9 for power | signals on M2 to M7, 725.1 mm | signals on M2 to M7, 763.2 mm | S17, S18 |
+| DRC and LVS clean | no marker beyond a stock block's classes, LVS passes | no marker beyond a stock block's classes, LVS passes | S17, S18 |
+| no control output unknown after reset | 31 outputs known | 31 outputs known | S17, S18 own checks |
+| looped-back wavelets of an outbound stream discarded and counted | `+test=streams` passes, RTL and gate simulation | the same | S17, S18 |
+| spare cells for a metal change | 142 clusters, 1,988 cells, none used | 143 clusters, 2,002 cells, none used | S17, S18 own checks |
+| ID 0x464D_0002 | reads 0x464D_0002, proofs pass | reads 0x464D_0002, proofs pass | S17, S18 |
+| hand-off views | equal to the rebuilt ones | equal to the rebuilt ones | S17, S18 |
+| mutants | 29 of 30, 20 of 20 in control logic | 29 of 30, 20 of 20 in control logic | S17, S18 |
+| planted faults | 9 of 9 caught | 9 of 9 caught | S17, S18 |
 
 ## What is closed and what is open
 
@@ -77,15 +80,26 @@ Closed:
   testbench
 - constraints, synthesis, scan, floorplan, spare cells, grid, placement,
   clock tree, routing, decoupling cells, GDS and the hand-off views
-- release 1.3.1: the ECO in `eco/`, layout E2, the mask comparison and
-  the release run S14
-- release 1.4: settings by layout (`flow/layouts/`) with the digests of
-  release 1.3.1 (`make check-digests`), layout N50 with its floorplan
-  record ([runs/floorplan_n50.rst](runs/floorplan_n50.rst)), views and
-  `signoff/fmb_n50.toml`, and the release run S16
+- settings by layout (`flow/layouts/`), the block's layout L8 and N50's
+  layout N7, each with its views and configuration (`signoff/fmb.toml`,
+  `signoff/fmb_n50.toml`), and the whole sign-off runs S17 and S18
 
-No item is open, so neither `tb/pending` nor `signoff/pending` exists. A new
-miss would stand in `tb/pending` with its figure. The weaknesses that the
+The reference model stays as locked at release 1.3, and make applies
+`eco/model.patch` (the lane rule and ID of release 1.3.1) to a copy in
+`build/reference`, which the sign-off's design file names. The metal-only
+ECO of release 1.3.1 on layout L7b (`eco/netlist.tcl`, `flow/eco.tcl`,
+`signoff/fmb_eco*.toml`, the digests in `eco/`, its trial in `tests/eco/`)
+and the mask comparison are not part of this tree's build or CI. They run
+at commit 37b6f1f, release 1.4, whose `make release` rebuilds E2.
+
+Open:
+
+- `make release`, the run of both layouts under the release bars from a
+  clean checkout, has not been made for L8 and N7. Their whole runs S17
+  and S18 passed without those bars.
+
+No check misses, so neither `tb/pending` nor `signoff/pending` exists. A
+new miss would stand in `tb/pending` with its figure. The weaknesses that the
 sign-off does not judge are listed in
 [doc/weaknesses.rst](doc/weaknesses.rst), with a section for N50's own.
 
@@ -96,8 +110,8 @@ design off. Synthesis, place and route, simulation and the equivalence proof
 use the tools named in [tools/README.rst](tools/README.rst), which lists
 their versions and which tool runs each step. The sign-off runs the
 testbench in Verilator, so it must be installed. OpenROAD (pictures and the
-floorplan check), KLayout (GDS merge and mask comparison), `patch` (the
-ECO's sources) and Tcl are also used.
+floorplan check), KLayout (GDS merge), `patch` (the reference model's copy)
+and Tcl are also used.
 
 ## Building and testing
 
@@ -105,31 +119,24 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It builds the block, the ECO and N50 through GDS with their proofs, early
-checks, layout checks and own checks, and the source checks, mutants and
-digests (26 min 36 s for the release-1.4 commit 37b6f1f, run C16, and
-28 min 53 s for commit 13ac7f7, run C19, with hints for the layout proofs
-and the two layout checks side by side, [runs/ci.rst](runs/ci.rst)). `make release` is
-the release run of release 1.4. It rebuilds the base L7b and the ECO E2 and
-stops unless they equal release 1.3.1 by their digests, then runs the
-whole sign-off of E2 with `signoff/fmb_eco.toml` and of N50 with
-`signoff/fmb_n50.toml`, each with `--release` and followed by its own
-checks. Every product goes to `build/`.
+It builds the block and N50 through GDS with their proofs, early checks,
+layout checks and own checks, and runs the source checks and mutants
+(16 min 37 s for commit ab47ae2, run C20, [runs/ci.rst](runs/ci.rst)).
+`make release` is the release run: the whole sign-off of the block with
+`signoff/fmb.toml` and of N50 with `signoff/fmb_n50.toml`, each with
+`--release` and followed by its own checks. Every product goes to `build/`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | the base L7b of release 1.3 to GDS and its whole sign-off with `signoff/fmb.toml` |
-| `make eco` | the ECO of release 1.3.1 in `build/eco` |
-| `make signoff-eco` | the ECO's whole sign-off with `signoff/fmb_eco.toml`, without the release bars |
-| `make eco-sub ECO_TARGET=...` | any target of the tree on the ECO's layout, in the patched copy |
+| `make signoff` | the block to GDS and its whole sign-off with `signoff/fmb.toml` |
 | `make n50` | N50 through GDS in `build/n50` |
 | `make signoff-n50` | N50's whole sign-off with `signoff/fmb_n50.toml` |
-| `make n50-sub N50_TARGET=...` | any target of the tree on N50's layout, in the patched copy |
+| `make n50-sub N50_TARGET=...` | any target of the tree on N50's layout |
+| `make release-views`, `make n50-release-views` | the committed views of each layout |
 | `make sim` | every testbench run in four states |
-| `make check-own` | the project's own checks on the base |
+| `make check-own` | the project's own checks on the block |
 
-The release notes list the other targets, in the sections Make targets of
-release 1.3.1 and New make targets of release 1.4.
+The release notes list the other targets, in the sections on each release.
 
 The folders of the repository are listed in the release notes, section
 Layout of the repository.
