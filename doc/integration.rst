@@ -23,7 +23,11 @@ where the views and abstract checks of both passed. Their whole sign-offs
 then ran in the same clone, not under the release bars: S17 on L8 (``make
 signoff RECORD=1``) and S18 on N7 (``make signoff-n50 RECORD=1``). They
 gave ``SIGNOFF PASS fmb: 29 passed`` and ``SIGNOFF PASS fmb_n50: 29
-passed``, and the own checks of each layout passed after its run. The core
+passed``, and the own checks of each layout passed after its run. The
+release run S19, ``make release`` from a clean checkout of 55d1b8a, gave
+``SIGNOFF PASS fmb: 30 passed`` and ``SIGNOFF PASS fmb_n50: 30 passed``
+under the release bars, with the recorded figures equal to S17's and
+S18's. The core
 reset of L8 was run in the same clone with ``make reset-power``. Figures
 named S17 or S18 come from these runs, and figures named by a make target
 were read on L8 or N7 with that target. A figure named E2 or N5, or by one

@@ -37,7 +37,9 @@ Sign-off runs                S17 (``make signoff RECORD=1``) and S18
                              checkout
 Verdict                      ``SIGNOFF PASS fmb: 29 passed`` and
                              ``SIGNOFF PASS fmb_n50: 29 passed``; own checks
-                             of both pass; no run under ``--release`` yet
+                             of both pass; release run S19 (``make
+                             release``, commit 55d1b8a) passed both under
+                             ``--release`` (30 and 30 checks)
 ===========================  =================================================
 
 Because the mend adds four flip-flops and changes the lookup, both layouts

@@ -2,8 +2,8 @@
 Fabric memory bridge weaknesses
 =================================
 
-Release 1.4.1 (layouts L8 and N7, release run S17) signed off with no
-open item. The items below are the weaknesses that the sign-off does not
+Release 1.4.1 (layouts L8 and N7, whole runs S17 and S18, release run
+S19) signed off with no open item. The items below are the weaknesses that the sign-off does not
 judge, and the figures that rest on estimates.
 
 Block and sources

@@ -60,6 +60,7 @@ N7d    428110d~        20       layout chk   +27.4     0         +8.9      n/r  
 N7     8b7d92d         20       layout chk   +17.1     0         +9.1      n/r   0    10,946*    layouts_1_4_1.rst
 S17    8d68f86         20       S17 PASS     +11.2     0         +7.3      n/r   0    10,926*    signoff.rst
 S18    8d68f86         20       S18 PASS     +17.1     0         +9.1      n/r   0    10,946*    signoff.rst
+S19    55d1b8a         20       S19 PASS     +11.2     0         +7.3      n/r   0    10,926*    signoff.rst
 =====  ==============  =======  ===========  ========  ========  ========  ====  ===  =========  ===========================
 
 Overflow for P1 is from a trial global route of that placement; P2 and P3

@@ -818,3 +818,22 @@ The reset power run of L8 (``make reset-power`` in the same clone after
 S17) gave 232.5 mW during the core reset and a drop of 1.25% on VDD and
 1.15% on VSS. The reset power run of N7 (``make n50-reset-power``
 after S18) gave 232.1 mW and 1.28% on VDD and 1.18% on VSS.
+
+S19: release run of release 1.4.1
+---------------------------------
+
+S19 is ``make release THREADS=4 SIGNOFF_JOBS=8`` in a clean clone of
+``55d1b8a`` with an empty home folder and environment. It synthesized and
+laid out both layouts and ran each whole sign-off under the release bars
+with its own checks. The record check compared each run's figures with
+``runs/signoff.csv`` (21 items each) and found them equal to S17's and
+S18's, so the figures of S17 and S18 stand for the release. The lock check
+had nothing to compare in the clone. The row S19 of ``runs/runs.rst``
+gives L8's figures; N7's are S18's.
+
+Excerpt::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fmb: 30 passed; not applicable: lock, frozen, antenna, levels
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fmb_n50: 30 passed; not applicable: lock, frozen, antenna, levels

@@ -32,9 +32,11 @@ Every figure comes from the whole sign-off runs S17 of L8
 (`make signoff RECORD=1`) and S18 of N7 (`make signoff-n50 RECORD=1`), both
 from a clean checkout of commit 8d68f86, which gave `SIGNOFF PASS fmb: 29
 passed` and `SIGNOFF PASS fmb_n50: 29 passed` with the own checks of both
-passing, unless the run column names another run. A release run under the
-release bars (`make release`) has not been made for these layouts. Later
-commits add only the sign-off record, run records and documents. The SRAM timing and power
+passing, unless the run column names another run. The release run S19,
+`make release` from a clean checkout of commit 55d1b8a, gave `SIGNOFF PASS
+fmb: 30 passed` and `SIGNOFF PASS fmb_n50: 30 passed` under the release
+bars, with every recorded figure equal to S17's and S18's and the own
+checks passing. Later commits add only run records and documents. The SRAM timing and power
 rest on the fakeram abstract and its single-corner model, so every timing,
 power and drop figure is an estimate. [runs/runs.rst](runs/runs.rst) lists
 every run, [runs/layouts_1_4_1.rst](runs/layouts_1_4_1.rst) records the
@@ -82,7 +84,8 @@ Closed:
   clock tree, routing, decoupling cells, GDS and the hand-off views
 - settings by layout (`flow/layouts/`), the block's layout L8 and N50's
   layout N7, each with its views and configuration (`signoff/fmb.toml`,
-  `signoff/fmb_n50.toml`), and the whole sign-off runs S17 and S18
+  `signoff/fmb_n50.toml`), the whole sign-off runs S17 and S18, and the
+  release run S19
 
 The reference model stays as locked at release 1.3, and make applies
 `eco/model.patch` (the lane rule and ID of release 1.3.1) to a copy in
@@ -91,12 +94,6 @@ ECO of release 1.3.1 on layout L7b (`eco/netlist.tcl`, `flow/eco.tcl`,
 `signoff/fmb_eco*.toml`, the digests in `eco/`, its trial in `tests/eco/`)
 and the mask comparison are not part of this tree's build or CI. They run
 at commit 37b6f1f, release 1.4, whose `make release` rebuilds E2.
-
-Open:
-
-- `make release`, the run of both layouts under the release bars from a
-  clean checkout, has not been made for L8 and N7. Their whole runs S17
-  and S18 passed without those bars.
 
 No check misses, so neither `tb/pending` nor `signoff/pending` exists. A
 new miss would stand in `tb/pending` with its figure. The weaknesses that the
